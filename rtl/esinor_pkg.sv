@@ -2,7 +2,7 @@
 package esinor_pkg;
 
   // Window sizing, shared by the channel and the top's credit counters
-  localparam int WINDOW_DEPTH = 64;
+  localparam int WINDOW_DEPTH = 32;
   localparam int ENTRY_W = $clog2(WINDOW_DEPTH);
 
   // Intake request from the depth-test unit
