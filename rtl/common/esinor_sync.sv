@@ -1,0 +1,23 @@
+// Two-flop synchronizer
+module esinor_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  // WIDTH above 1 is only for buses whose bits may settle independently,
+  // such as Gray-coded pointers that change one bit at a time. The stages
+  // take no reset, so the raw input alone clears them.
+  logic [WIDTH-1:0] meta_q;
+  logic [WIDTH-1:0] sync_q;
+
+  always_ff @(posedge clk) begin
+    meta_q <= data_in;
+    sync_q <= meta_q;
+  end
+
+  assign data_out = sync_q;
+
+endmodule
