@@ -218,30 +218,53 @@ module esinor_chan_window #(
   end
 
   // Last memory access picked
+  // The in-flight table takes its own copy, because its write order queue loads every bit
+  // of the bucket. The window's copy is split again by groups of entries to keep the
+  // bucket compare of the pick path off a buffer tree.
+  localparam int GROUP_SIZE = 8;
+  localparam int GROUPS = (WINDOW_DEPTH + GROUP_SIZE - 1) / GROUP_SIZE;
+
+  logic issue_valid_q;
+  logic issue_write_q;
+  logic [BUCKET_W-1:0] issue_bucket_q;
   logic last_valid_q;
   logic last_write_q;
-  logic [BUCKET_W-1:0] last_bucket_q;
+  logic [GROUPS-1:0] group_valid_q;
+  logic [GROUPS-1:0] group_write_q;
+  logic [BUCKET_W-1:0] group_bucket_q [GROUPS];
   logic [3:0] last_bank_q;
   logic [39:17] last_row_q;
+  logic picked;
+
+  assign picked = pick_read | pick_write | pick_expand;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      issue_valid_q <= 1'b0;
       last_valid_q <= 1'b0;
+      group_valid_q <= '0;
     end else begin
-      last_valid_q <= pick_read | pick_write | pick_expand;
+      issue_valid_q <= picked;
+      last_valid_q <= picked;
+      group_valid_q <= {GROUPS{picked}};
     end
   end
 
   always_ff @(posedge clk) begin
+    issue_write_q <= pick_write | pick_expand;
+    issue_bucket_q <= pick_bucket;
     last_write_q <= pick_write | pick_expand;
-    last_bucket_q <= pick_bucket;
     last_bank_q <= pick_addr[16:13];
     last_row_q <= pick_addr[39:17];
+    for (int g = 0; g < GROUPS; g++) begin
+      group_write_q[g] <= pick_write | pick_expand;
+      group_bucket_q[g] <= pick_bucket;
+    end
   end
 
-  assign last_valid = last_valid_q;
-  assign last_write = last_write_q;
-  assign last_bucket = last_bucket_q;
+  assign last_valid = issue_valid_q;
+  assign last_write = issue_write_q;
+  assign last_bucket = issue_bucket_q;
 
   // In-flight wait bits
   // A bit is set by the last pick into the entry's bucket and cleared one cycle after the
@@ -255,7 +278,8 @@ module esinor_chan_window #(
 
   always_comb begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      last_match[i] = last_valid_q & (last_bucket_q == bucket_q[i]) & (last_write_q != is_write[i]);
+      last_match[i] = group_valid_q[i / GROUP_SIZE] & (group_bucket_q[i / GROUP_SIZE] == bucket_q[i])
+                    & (group_write_q[i / GROUP_SIZE] != is_write[i]);
       if (is_write[i]) begin
         zero_match[i] = read_zero_valid & (read_zero_bucket == bucket_q[i]);
       end else begin
@@ -266,7 +290,7 @@ module esinor_chan_window #(
 
   assign inflight_wait = wait_q | last_match;
 
-  assign ins_last_match = last_valid_q & (last_bucket_q == ins_bucket)
+  assign ins_last_match = last_valid_q & (issue_bucket_q == ins_bucket)
                         & (last_write_q != (ins_req.op == ACC_WRITE));
   assign ins_wait = ((ins_req.op == ACC_WRITE) ? busy_read[ins_bucket] : busy_write[ins_bucket])
                   | ins_last_match;
@@ -457,7 +481,8 @@ module esinor_chan_window #(
 
   // Credits and occupancy
   // A read leaves at its pick, late in the cycle, so it only selects between sums that
-  // were formed from the other releases.
+  // were formed from the other releases. An entry is counted at its insert rather than at
+  // its claim, which keeps the req_valid port out of the counter.
   logic [1:0] credit_q;
   logic [ENTRY_W:0] occupancy_q;
   logic read_left;
@@ -466,7 +491,7 @@ module esinor_chan_window #(
 
   assign read_left = |read_release;
   assign released_early = 2'(|write_release) + 2'(|clear_release);
-  assign occupancy_early = occupancy_q + (ENTRY_W + 1)'(|claim) - (ENTRY_W + 1)'(released_early);
+  assign occupancy_early = occupancy_q + (ENTRY_W + 1)'(ins_valid) - (ENTRY_W + 1)'(released_early);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

@@ -171,11 +171,16 @@ module esinor_chan_wqueue #(
   logic stage_last_q;
   logic [255:0] beat_data;
 
+  // The last flag is reset because the idle W queue loads it into axi_wlast.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       stage_valid_q <= 1'b0;
+      stage_last_q <= 1'b0;
     end else begin
       stage_valid_q <= issue;
+      if (issue) begin
+        stage_last_q <= last_beat;
+      end
     end
   end
 
@@ -185,7 +190,6 @@ module esinor_chan_wqueue #(
       stage_take_stencil_q <= take_stencil;
       stage_strobe_q <= strobe;
       stage_fill_q <= fill;
-      stage_last_q <= last_beat;
     end
   end
 

@@ -446,7 +446,7 @@ module esinor_channel #(
     if (!rst_sync_n) begin
       core_idle_q <= 1'b0;
     end else begin
-      core_idle_q <= (occupancy == '0) & ~last_valid & inflight_idle & issue_idle & wqueue_idle & resp_idle;
+      core_idle_q <= (occupancy == '0) & ~in_valid & ~last_valid & inflight_idle & issue_idle & wqueue_idle & resp_idle;
     end
   end
 
