@@ -1,0 +1,20 @@
+# Partition views for the top from the routed block: abstract LEF, or the timing view of one corner
+
+# A timing view session loads its own corner alone, and reads the SDC without driving cells, which
+# would count the slow corner's input drive into every arc of the view.
+if {$::env(VIEW) ne "lef"} {
+  set ::env(CORNER) $::env(VIEW)
+}
+set ::timing_view 1
+
+source [file join [file dirname [info script]] common.tcl]
+
+if {$::env(VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+} else {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_constraints
+  write_timing_model -corner $::env(VIEW) -library_name ${level}_$::env(VIEW) -cell_name $level \
+    $build_dir/$level.$::env(VIEW).lib
+}

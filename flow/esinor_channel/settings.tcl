@@ -1,0 +1,23 @@
+# Channel partition settings
+
+set utilization 0.62
+set place_density 0.70
+set scan_chains {{clk scan_in scan_out}}
+set first_stage_pattern {*meta_q*}
+set asynchronous_inputs {}
+
+# Floorplan
+# Rows stop this far beside and above or below each macro.
+set macro_halo {2.16 1.08}
+set pin_sides {
+  left {clk rst_sync_n channel_index* req_* credit_return* scan_* test_mode}
+  right {axi_* rsp_*}
+  top {cfg_in_*}
+  bottom {cfg_out_*}
+}
+
+# Routing layers
+# M7 stays free for the top, and M8 and M9 carry power alone.
+set signal_layers M2-M6
+set clock_layers M4-M6
+set supply_pin_layer M6

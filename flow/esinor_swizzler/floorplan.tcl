@@ -1,0 +1,29 @@
+# Swizzler partition floorplan
+
+source [file join [file dirname [info script]] .. common.tcl]
+source $flow_dir/scan_swap.tcl
+source $flow_dir/outline.tcl
+
+# Outline
+# The plan's swizzler is a 30 by 240 um column on the west edge of the die, behind the intake pins.
+lassign [size_outline $cell_area $macro_area $utilization [expr {30.0 / 240.0}]] width height
+puts [format "outline: cells %.1f um2, macros %.1f um2, utilization %.2f, core %.3f x %.3f um" \
+  $cell_area $macro_area $utilization $width $height]
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+set_level_layers
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+source $flow_dir/pdn_block.tcl
+
+# Pins
+# Intake faces the west edge and the plane accesses face the top's strip on the east edge. The
+# ring enters at the south end, from channel 3, and leaves at the north end towards the top's node.
+dict for {side patterns} $pin_sides {
+  set_io_pin_constraint -region $side:* -pin_names [port_names $patterns]
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 1.0
+
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

@@ -1,0 +1,21 @@
+# Swizzler partition settings
+
+set utilization 0.68
+set place_density 0.75
+set scan_chains {{clk scan_in scan_out}}
+set first_stage_pattern {*meta_q*}
+set asynchronous_inputs {}
+
+# Floorplan
+set pin_sides {
+  left {dt_req*}
+  right {clk rst_sync_n stop plane_* scan_* test_mode}
+  bottom {cfg_in_*}
+  top {cfg_out_*}
+}
+
+# Routing layers
+# M7 stays free for the top, and M8 and M9 carry power alone.
+set signal_layers M2-M6
+set clock_layers M4-M6
+set supply_pin_layer M6

@@ -1,0 +1,21 @@
+# Top level settings
+
+set place_density 0.60
+set scan_chains {{clk scan_in[0] scan_out[0]} {ring_clk scan_in[1] scan_out[1]}}
+set first_stage_pattern {*meta_q*}
+set asynchronous_inputs {rst_n ring_rst_n}
+
+# Routing layers
+# The top routes on M7 only over the partitions. M8 and M9 carry power alone.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Floorplan
+# Rows stop 4 um short of every partition, which leaves the plain channels and the edge gaps free.
+set macro_halo {4.0 4.0}
+set pin_sides {
+  left {dt_req*}
+  right {axi* rsp*}
+  top {ring_in_* ring_out_* clk rst_n ring_clk ring_rst_n}
+  bottom {scan_en test_mode scan_in* scan_out*}
+}

@@ -1,0 +1,80 @@
+# Top power grid
+# The top's own rows get M1 and M2 rails with M5 and M6 straps. M7 straps run over the whole die and
+# land on the partitions' M6 supply pins, and an M8 and M9 mesh carries the supply from the bumps.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.416 -pitch 10.88 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Via pitches
+# The stock via arrays between M6 and M7 and between M8 and M9 break the cut spacing rules of the
+# kit's deck, so these cuts get wider pitches.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions
+# The M7 straps pass over each partition and join its M6 supply pins.
+set partition_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partition_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $partition_masters] -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Wiring gaps
+# The M5 and M6 straps serve only the top's rows. Over the edge gaps and plain channels they would cover
+# the partition pins that face the die edge and each other, so temporary routing obstructions keep them
+# out of those gaps while the grid is built.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set gaps {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMax] - [$box xMax]} {
+    lappend gaps [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    lappend gaps [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]
+  }
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [[$other getMaster] isBlock] && [$other_box xMin] == [$box xMin] && [$other_box yMin] > [$box yMax]} {
+      lappend gaps [list [$box xMin] [$box yMax] [$box xMax] [$other_box yMin]]
+    }
+  }
+}
+set obstructions {}
+foreach gap $gaps {
+  foreach layer {M5 M6} {
+    lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$gap]
+  }
+}
+
+pdngen
+
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# Wire resistance of M8 and M9, which the platform leaves out
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

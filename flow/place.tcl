@@ -1,0 +1,27 @@
+# Global placement, scan stitching, repair and detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+global_placement -timing_driven -density $place_density
+
+source $flow_dir/scan_stitch.tcl
+
+# Repair on placement parasitics
+# The stitched scan_en net reaches every flop, and repair_design gives it its buffer tree.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -digits 1 -format full_clock_expanded -fields {fanout cap slew} -group_path_count 5 > $build_dir/place_paths.rpt
+report_checks -path_delay max -digits 1 -format end -group_path_count 50 >> $build_dir/place_paths.rpt
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v

@@ -1,0 +1,50 @@
+# Global route with repair, then detailed route
+
+source [file join [file dirname [info script]] common.tcl]
+set_propagated_clock [all_clocks]
+
+# Global route
+# Layer adjustments leave room on the lower layers, where the pins of the cells crowd.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-[lindex [split $signal_layers -] 1] 0.15
+global_route -congestion_report_file $build_dir/congestion.rpt
+estimate_parasitics -global_routing
+read_constraints
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -congestion_report_file $build_dir/congestion.rpt
+
+estimate_parasitics -global_routing
+read_constraints
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -digits 1 -format full_clock_expanded -group_path_count 5 > $build_dir/grt_paths.rpt
+write_db $build_dir/grt.odb
+
+# Detailed route
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64
+
+# Repair on extracted parasitics
+# Hold at the ports reads up to 30 ps worse once extracted than on global routes, mostly through the
+# leaf nets behind the clock gates. Where the tool has its own routed repair, its hook runs it here.
+if {[info commands post_route_repair] ne ""} {
+  post_route_repair
+}
+# Fillers of every Vt, so that each gap takes the implant of its neighbours
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+write_db $build_dir/route.odb
+write_def $build_dir/route.def
+write_verilog $build_dir/route.v

@@ -1,0 +1,400 @@
+#!/usr/bin/env python3
+"""Hold a level's floorplan and placed DEF to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+import tomllib
+
+FLUSH_TOLERANCE_UM = 0.001
+UTILIZATION_TOLERANCE = 0.02
+PLAIN_CHANNEL_MAX_UM = 10.0
+TAP_MASTERS = ("TAPCELL_",)
+PASS_THROUGH = {"BUF": ("A", "Y", False), "HB": ("A", "Y", False), "INV": ("A", "Y", True)}
+PARTITION_MASTERS = ("esinor_channel", "esinor_swizzler")
+
+
+class CheckError(Exception):
+    pass
+
+
+# Inputs
+
+def read_text(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"cannot read {path}")
+    with open(path) as handle:
+        return handle.read()
+
+
+def read_settings(path):
+    text = read_text(path)
+    settings = {}
+    for match in re.finditer(r"^set (\w+) (\{[^\n]*\}|\{\n.*?\n\}|\S+)[ \t]*$", text, re.M | re.S):
+        settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def tcl_list(value):
+    return re.findall(r"\{([^{}]*)\}|(\S+)", value.strip()[1:-1] if value.startswith("{") else value)
+
+
+def words(value):
+    return [first or second for first, second in tcl_list(value)]
+
+
+def pin_sides(value):
+    sides = {}
+    for line in value.strip()[1:-1].strip().splitlines():
+        side, patterns = line.strip().split(" ", 1)
+        sides[side] = patterns.strip()[1:-1].split()
+    return sides
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = read_text(path)
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            block = re.search(r"CLASS BLOCK", match.group(2)) is not None
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)), block)
+    return sizes
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+    if not match:
+        raise CheckError(f"DEF has no {name} section")
+    return match.group(1)
+
+
+def read_def(path):
+    text = read_text(path)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        raise CheckError(f"{path}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design = {"die": [int(value) / scale for value in die.groups()], "rows": [], "components": {}, "pins": {}}
+
+    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = row.groups()
+        width = int(count_x) * int(step_x) if int(step_x) else 0
+        design["rows"].append((int(x) / scale, int(y) / scale, (int(x) + width) / scale))
+
+    for entry in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"- (\S+) (\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        design["components"][match.group(1)] = {
+            "master": match.group(2),
+            "placed": place is not None,
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    for entry in section(text, "PINS").split(";"):
+        name = re.search(r"- (\S+) \+ NET", entry)
+        if not name:
+            continue
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        special = "+ SPECIAL" in entry or "USE POWER" in entry or "USE GROUND" in entry
+        direction = re.search(r"\+ DIRECTION (\S+)", entry)
+        design["pins"][name.group(1)] = {
+            "direction": direction.group(1) if direction else None,
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "special": special,
+        }
+
+    nets = {}
+    for entry in section(text, "NETS").split(";"):
+        name = re.search(r"- (\S+)", entry)
+        if not name:
+            continue
+        nets[name.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+    design["nets"] = nets
+    design["pin_net"] = {}
+    for net, pins in nets.items():
+        for component, pin in pins:
+            design["pin_net"][(component, pin)] = net
+    return design
+
+
+# Checks
+
+def check_utilization(floorplan, sizes, target, failures):
+    die = floorplan["die"]
+    core = (die[2] - die[0]) * (die[3] - die[1])
+    area = 0.0
+    for name, component in floorplan["components"].items():
+        if component["master"].startswith(TAP_MASTERS):
+            continue
+        if component["master"] not in sizes:
+            raise CheckError(f"no LEF size for {component['master']}")
+        width, height, _ = sizes[component["master"]]
+        area += width * height
+    utilization = area / core
+    print(f"start utilization {utilization:.3f} (target {target:.2f}, core {core:.1f} um2, cells and macros {area:.1f} um2)")
+    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+        failures.append(f"start utilization {utilization:.3f} is not within {UTILIZATION_TOLERANCE} of {target}")
+
+
+def macros_of(design, sizes):
+    return {name: component for name, component in design["components"].items()
+            if sizes.get(component["master"], (0, 0, False))[2]}
+
+
+def macro_box(component, sizes):
+    width, height, _ = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+
+def check_macros(design, sizes, halo, failures):
+    die = design["die"]
+    for name, component in sorted(macros_of(design, sizes).items()):
+        if component["master"].startswith(PARTITION_MASTERS):
+            continue
+        if not component["placed"]:
+            failures.append(f"macro {name} is not placed")
+            continue
+        if component["orient"] not in ("N", "FN"):
+            failures.append(f"macro {name} has orientation {component['orient']}, not N or FN")
+        x1, y1, x2, y2 = macro_box(component, sizes)
+        flush = [edge for edge, gap in (("west", x1 - die[0]), ("south", y1 - die[1]),
+                                        ("east", die[2] - x2), ("north", die[3] - y2)) if abs(gap) <= FLUSH_TOLERANCE_UM]
+        if not flush:
+            failures.append(f"macro {name} is flush with no partition edge")
+        print(f"macro {name} {component['master']} {component['orient']} at ({x1:.3f}, {y1:.3f}) flush {','.join(flush) or 'none'}")
+
+        # Keep-out: no row inside the halo
+        keep_out = (x1 - halo[0], y1 - halo[1], x2 + halo[0], y2 + halo[1])
+        for row_x1, row_y, row_x2 in design["rows"]:
+            row_y2 = row_y + 0.27
+            if row_x1 < keep_out[2] - 1e-6 and row_x2 > keep_out[0] + 1e-6 and row_y < keep_out[3] - 1e-6 and row_y2 > keep_out[1] + 1e-6:
+                failures.append(f"a row at y {row_y:.3f} from x {row_x1:.3f} enters the keep-out of {name}")
+                break
+
+
+def pin_side(pin, die):
+    gaps = {"left": abs(pin["x"] - die[0]), "bottom": abs(pin["y"] - die[1]),
+            "right": abs(die[2] - pin["x"]), "top": abs(die[3] - pin["y"])}
+    return min(gaps, key=gaps.get), min(gaps.values())
+
+
+def check_pins(design, sides, top_layer, supply_layer, failures):
+    die = design["die"]
+    layer_rank = lambda layer: int(layer[1:]) if layer and layer[1:].isdigit() else 99
+    for name, pin in sorted(design["pins"].items()):
+        if pin["x"] is None:
+            failures.append(f"pin {name} is not placed")
+            continue
+        if pin["special"]:
+            if supply_layer and pin["layer"] != supply_layer:
+                failures.append(f"supply pin {name} is on {pin['layer']}, not {supply_layer}")
+            continue
+        if layer_rank(pin["layer"]) > layer_rank(top_layer):
+            failures.append(f"pin {name} is on {pin['layer']}, above {top_layer}")
+        wanted = [side for side, patterns in sides.items() if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        if not wanted:
+            failures.append(f"pin {name} has no side in the floorplan settings")
+            continue
+        side, gap = pin_side(pin, die)
+        if side != wanted[0] or gap > 0.5:
+            failures.append(f"pin {name} is on the {side} edge, not {wanted[0]}")
+
+
+def check_routing_layers(settings, limits, failures):
+    top_layer = limits.get("routing", {}).get("top_layer")
+    supply_layer = limits.get("routing", {}).get("top_supply_layer")
+    if top_layer is None:
+        raise CheckError("the limits have no routing.top_layer")
+    for key in ("signal_layers", "clock_layers"):
+        if key not in settings:
+            raise CheckError(f"the flow settings have no {key}")
+        highest = settings[key].split("-")[-1]
+        if highest != top_layer:
+            failures.append(f"{key} reach {highest}, the specification's top layer is {top_layer}")
+    if "supply_pin_layer" in settings and settings["supply_pin_layer"] != supply_layer:
+        failures.append(f"supply pins on {settings['supply_pin_layer']}, the specification's supply layer is {supply_layer}")
+    return top_layer, settings.get("supply_pin_layer")
+
+
+def check_plain_channels(design, sizes, failures):
+    partitions = {name: macro_box(component, sizes) for name, component in design["components"].items()
+                  if component["master"].startswith(PARTITION_MASTERS)}
+    channels = sorted((box for name, box in partitions.items()
+                       if design["components"][name]["master"].startswith("esinor_channel")), key=lambda box: -box[1])
+    if len(partitions) != 5:
+        failures.append(f"the top holds {len(partitions)} partitions, not 5")
+    for upper, lower in zip(channels, channels[1:]):
+        gap = upper[1] - lower[3]
+        print(f"plain channel between channels: {gap:.3f} um")
+        if gap <= 0 or gap > PLAIN_CHANNEL_MAX_UM:
+            failures.append(f"plain channel of {gap:.3f} um, limit {PLAIN_CHANNEL_MAX_UM} um")
+
+
+def trace_source(design, net, inversions=0):
+    for _ in range(64):
+        pins = design["nets"].get(net, [])
+        for component, pin in pins:
+            if component == "PIN" and design["pins"].get(pin, {}).get("direction") == "INPUT":
+                return ("PIN", pin), inversions
+        drivers = [(component, pin) for component, pin in pins
+                   if component != "PIN" and pin in ("Y", "QN", "Q", "GCLK")]
+        if not drivers:
+            return None, inversions
+        component, pin = drivers[0]
+        master = design["components"][component]["master"]
+        kind = next((kind for kind in PASS_THROUGH if master.startswith(kind + "x")), None)
+        if kind is None or pin != PASS_THROUGH[kind][1]:
+            return (component, pin), inversions
+        inversions += PASS_THROUGH[kind][2]
+        net = design["pin_net"].get((component, PASS_THROUGH[kind][0]))
+        if net is None:
+            return None, inversions
+    return None, inversions
+
+
+def clock_root(design, component):
+    net = design["pin_net"].get((component, "CLK"))
+    for _ in range(64):
+        if net is None:
+            return None
+        source, _ = trace_source(design, net)
+        if source is None or source[0] == "PIN":
+            return source[1] if source else None
+        driver, pin = source
+        if pin != "GCLK":
+            return None
+        net = design["pin_net"].get((driver, "CLK"))
+    return None
+
+
+def first_stage(design, component, asynchronous_inputs, pattern):
+    if fnmatch.fnmatchcase(component.replace("\\", ""), pattern):
+        return True
+    net = design["pin_net"].get((component, "D"))
+    source, _ = trace_source(design, net) if net else (None, 0)
+    if source is None:
+        return False
+    if source[0] == "PIN":
+        return source[1] in asynchronous_inputs
+    driver = source[0]
+    return (design["components"][driver]["master"].startswith("SDF")
+            and clock_root(design, driver) != clock_root(design, component))
+
+
+def check_chains(design, chains_path, expected, asynchronous_inputs, pattern, failures):
+    text = read_text(chains_path)
+    chains = []
+    for line in text.splitlines():
+        if line.startswith("chain "):
+            _, clock, scan_in, scan_out, length = line.split()
+            chains.append({"clock": clock, "scan_in": scan_in, "scan_out": scan_out, "length": int(length), "flops": []})
+        elif line.startswith("  ") and chains:
+            chains[-1]["flops"].append(line.strip())
+    if [(chain["clock"], chain["scan_in"], chain["scan_out"]) for chain in chains] != expected:
+        failures.append(f"chains {[(c['clock'], c['scan_in'], c['scan_out']) for c in chains]} differ from the settings {expected}")
+
+    scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
+    on_chains = [flop for chain in chains for flop in chain["flops"]]
+    if len(on_chains) != len(set(on_chains)):
+        failures.append("a flop stands on two chains")
+    if set(on_chains) != scan_flops:
+        failures.append(f"{len(scan_flops - set(on_chains))} scan flops are on no chain, {len(set(on_chains) - scan_flops)} chain entries are no scan flop")
+
+    unescape = lambda name: name.replace("\\", "")
+    by_name = {unescape(name): name for name in design["components"]}
+    for chain in chains:
+        if chain["length"] != len(chain["flops"]):
+            failures.append(f"chain {chain['scan_out']} lists {len(chain['flops'])} flops, not {chain['length']}")
+        broken = 0
+        inverted_buffers = 0
+        previous = ("PIN", chain["scan_in"])
+        for flop in chain["flops"]:
+            component = by_name.get(unescape(flop))
+            net = design["pin_net"].get((component, "SI"))
+            source, inversions = trace_source(design, net) if net else (None, 0)
+            expected_source = previous if previous[0] == "PIN" else (previous[0], "QN")
+            if source != expected_source:
+                broken += 1
+            inverted_buffers += inversions
+            enable_net = design["pin_net"].get((component, "SE"))
+            enable, _ = trace_source(design, enable_net) if enable_net else (None, 0)
+            if enable != ("PIN", "scan_en"):
+                broken += 1
+            previous = (component, "QN")
+        out_net = next((net for net, pins in design["nets"].items() if ("PIN", chain["scan_out"]) in pins), None)
+        source, inversions = trace_source(design, out_net) if out_net else (None, 0)
+        if source != previous:
+            broken += 1
+        print(f"chain {chain['scan_in']} -> {chain['scan_out']} ({chain['clock']}): {len(chain['flops'])} flops, "
+              f"{broken} broken links, {inverted_buffers + inversions} inverters on links")
+        if broken:
+            failures.append(f"chain {chain['scan_out']} has {broken} broken links")
+        clocks = {clock_root(design, by_name.get(unescape(flop))) for flop in chain["flops"]}
+        if clocks != {chain["clock"]}:
+            failures.append(f"chain {chain['scan_out']} holds flops of clocks {sorted(map(str, clocks))}")
+        if chain["flops"] and first_stage(design, by_name.get(unescape(chain["flops"][-1])), asynchronous_inputs, pattern):
+            failures.append(f"chain {chain['scan_out']} ends on a synchronizer first stage, {chain['flops'][-1]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--floorplan", required=True, help="floorplan DEF (start utilization)")
+    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+
+    failures = []
+    try:
+        settings = read_settings(args.settings)
+        with open(args.limits, "rb") as handle:
+            limits = tomllib.load(handle)
+        sizes = lef_sizes(args.lef)
+        floorplan = read_def(args.floorplan)
+        placed = read_def(args.placed)
+
+        top_layer, supply_layer = check_routing_layers(settings, limits, failures)
+        if "utilization" in settings:
+            check_utilization(floorplan, sizes, float(settings["utilization"]), failures)
+        halo = [float(value) for value in words(settings.get("macro_halo", "{0 0}"))]
+        check_macros(placed, sizes, halo, failures)
+        if "pin_sides" not in settings:
+            raise CheckError("the flow settings have no pin_sides")
+        check_pins(placed, pin_sides(settings["pin_sides"]), top_layer, supply_layer, failures)
+        if args.level == "esinor_top":
+            check_plain_channels(placed, sizes, failures)
+        expected = [tuple(words(chain)) for chain in (first or second for first, second in tcl_list(settings["scan_chains"]))]
+        asynchronous_inputs = words(settings.get("asynchronous_inputs", "{}"))
+        check_chains(placed, args.chains, expected, asynchronous_inputs, settings.get("first_stage_pattern", "{}")[1:-1], failures)
+        unplaced = [name for name, component in placed["components"].items() if not component["placed"]]
+        if unplaced:
+            failures.append(f"{len(unplaced)} instances are not placed, such as {unplaced[0]}")
+    except (CheckError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        print(f"check_floorplan {args.level}: cannot check: {error}")
+        return 2
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"check_floorplan {args.level}: {'FAIL' if failures else 'PASS'} ({len(failures)} failures)")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
