@@ -1,0 +1,194 @@
+# Esinor-DSA build: synthesis, layout, checks and hand-off views
+#
+# A stage is redone when the content of its inputs changes: its .inputs file holds their sha256 sums
+# and the settings, and is rewritten only when they differ.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD := build
+LEVELS := esinor_channel esinor_swizzler esinor_top
+PARTITIONS := esinor_channel esinor_swizzler
+
+include tools/tools.mk
+include mk/pnr.mk
+-include mk/model.mk
+
+# RTL of each level
+PKG_RTL := rtl/esinor_pkg.sv
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+CHANNEL_RTL := $(sort $(wildcard rtl/channel/*.sv))
+SWIZZLER_RTL := $(sort $(wildcard rtl/swizzler/*.sv))
+TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
+
+esinor_channel_RTL := $(PKG_RTL) $(COMMON_RTL) $(CHANNEL_RTL)
+esinor_swizzler_RTL := $(PKG_RTL) $(COMMON_RTL) $(SWIZZLER_RTL)
+esinor_top_RTL := $(PKG_RTL) $(COMMON_RTL) $(TOP_RTL) rtl/channel/esinor_channel.sv rtl/swizzler/esinor_swizzler.sv
+
+# The top sees its partitions as black boxes.
+esinor_channel_BLACKBOXES :=
+esinor_swizzler_BLACKBOXES :=
+esinor_top_BLACKBOXES := $(PARTITIONS)
+
+esinor_channel_RESETS := rst_sync_n
+esinor_swizzler_RESETS := rst_sync_n
+esinor_top_RESETS :=
+
+esinor_channel_CLOCKS := clk
+esinor_swizzler_CLOCKS := clk
+esinor_top_CLOCKS := clk ring_clk
+
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+define synth_rules
+$(BUILD)/$(1)/synth.inputs: force
+	$$(call content_stamp,$$($(1)_RTL) constraints/$(1).func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SS_LIBS) $(MACRO_LIBS) $(SYNTH_EFFORT) $(SYNTH_GATING) $$($(1)_BLACKBOXES))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
+	@echo "synthesis: $(1)"
+	@rm -rf $(BUILD)/$(1)/synth
+	@mkdir -p $(BUILD)/$(1)/synth
+	@$$(call synth_env,$(1),$(BUILD)/$(1)/synth,constraints/$(1).func.sdc,$$($(1)_RTL),$$($(1)_BLACKBOXES),$$($(1)_RESETS)) \
+	  SYNTH_NETLIST=$$@ $(SYNTH_RUN) $(BUILD)/$(1)/synth/run.json $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/synth/synth.log; echo "synthesis: $(1) failed, log in $(BUILD)/$(1)/synth/synth.log"; exit 1; }
+	@grep -o 'FLOW-04[0-2]\] .*' $(BUILD)/$(1)/synth/synth.log | sed 's/^/  /'
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+.PHONY: synth-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+
+# Equivalence of each level's last netlist with its RTL
+# The last netlist is that of the latest layout stage, else the synthesized one.
+last_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v $(BUILD)/$(1)/route.v $(BUILD)/$(1)/place.v) $(BUILD)/$(1)/synth.v)
+
+define eqcheck_rules
+eqcheck-$(1): $(BUILD)/$(1)/synth.v
+	@LEVEL=$(1) NETLIST=$$(call last_netlist,$(1)) HINTS=$(BUILD)/$(1)/synth/hints RTL='$$($(1)_RTL)' \
+	  BLACKBOXES='$$($(1)_BLACKBOXES)' CLOCKS='$$($(1)_CLOCKS)' WORK=$(BUILD)/$(1)/eqcheck \
+	  LIBS='$(SS_LIBS) $(MACRO_LIBS)' REF='$(REF)' EQUIV='$(EQUIV)' JOB=$(EQUIV_JOB) \
+	  THREADS=$(THREADS) WALL_S=$(EQUIV_WALL_S) tools/eqcheck/run.sh
+.PHONY: eqcheck-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
+
+eqcheck: $(foreach level,$(LEVELS),eqcheck-$(level))
+
+# Sign-off
+lock:
+	signoff lock
+
+bench:
+	signoff run signoff/esinor_top.toml --only lock,design,bench
+
+early_input = $(if $(wildcard $(BUILD)/$(1)/place.def),$(BUILD)/$(1)/place.def,$(BUILD)/$(1)/synth.v)
+
+define signoff_rules
+early-$(1):
+	signoff run signoff/$(1).toml --early $$(call early_input,$(1))
+
+signoff-$(1): $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
+	signoff run signoff/$(1).toml
+.PHONY: early-$(1) signoff-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+early: $(foreach level,$(LEVELS),early-$(level))
+
+# Partitions first: the top's levels check needs their passing runs. Every step runs, and the summary counts them.
+SIGNOFF_STEPS := signoff-esinor_channel signoff-esinor_swizzler signoff-esinor_top \
+  vt-mix-esinor_channel vt-mix-esinor_swizzler vt-mix-esinor_top
+
+signoff:
+	@passed=0; failed=0; failures=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# Setup and hold slack of the latest layout stage, unless signoff/pending lists the miss
+latest_layout_log = $(firstword $(wildcard $(BUILD)/$(1)/final.log $(BUILD)/$(1)/route.log $(BUILD)/$(1)/cts.log) $(BUILD)/$(1)/place.log)
+
+slack-%: $(BUILD)/%/place.odb
+	python3 scripts/check_slack.py --level $* --log $(call latest_layout_log,$*)
+
+slack: $(foreach level,$(LEVELS),slack-$(level))
+
+# Flat timing of the whole hierarchy, one session a corner
+flat_timing_inputs = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+
+flat-timing-%: $(flat_timing_inputs)
+	@mkdir -p $(BUILD)/flat
+	BUILD_ROOT=$(BUILD) CORNER=$* REPORT=$(BUILD)/flat/$*.txt $(PNR) scripts/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/flat/$*.log; echo "flat timing: $* failed, log in $(BUILD)/flat/$*.log"; exit 1; }
+	@cat $(BUILD)/flat/$*.txt
+
+flat-timing: flat-timing-slow flat-timing-fast
+
+# Share of SLVT cells in the last netlist
+vt-mix-%: $(BUILD)/%/synth.v
+	python3 scripts/check_vt_mix.py $(call last_netlist,$*)
+
+vt-mix: $(foreach level,$(LEVELS),vt-mix-$(level))
+
+# Hand-off views
+HANDOFF := $(BUILD)/handoff
+handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef
+
+handoff:
+	@missing=0; for file in $(foreach level,$(LEVELS),$(call handoff_files,$(level))) \
+	  $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block).slow.lib $(BUILD)/$(block)/$(block).fast.lib); do \
+	  if [ ! -f $$file ]; then echo "handoff: $$file not yet built"; missing=1; fi; done; \
+	  if [ $$missing = 1 ]; then echo "handoff: the layout has not been routed to its final stage"; exit 1; fi
+	@mkdir -p $(HANDOFF)
+	cp $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(HANDOFF)/
+	cp $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block).slow.lib $(BUILD)/$(block)/$(block).fast.lib) $(HANDOFF)/
+	cp constraints/*.sdc $(HANDOFF)/
+
+# Continuous integration: every step runs, and the summary counts them.
+CI_STEPS := bench \
+  synth-esinor_channel synth-esinor_swizzler synth-esinor_top \
+  place-esinor_channel place-esinor_swizzler place-esinor_top \
+  route-esinor_channel route-esinor_swizzler route-esinor_top \
+  early-esinor_channel early-esinor_swizzler early-esinor_top \
+  slack-esinor_channel slack-esinor_swizzler slack-esinor_top \
+  vt-mix-esinor_channel vt-mix-esinor_swizzler vt-mix-esinor_top \
+  check-floorplan-esinor_channel check-floorplan-esinor_swizzler check-floorplan-esinor_top \
+  eqcheck-esinor_channel eqcheck-esinor_swizzler eqcheck-esinor_top
+
+ci:
+	@passed=0; failed=0; failures=; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; fi; \
+	  echo "=== $$step $$result in $$((SECONDS - start)) s"; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+versions:
+	@$(TOOL_VERSIONS)
+
+help:
+	@echo "make synth | floorplan | place | bench | early | check-floorplan | eqcheck | signoff | handoff | model | ci"
+
+.PHONY: synth eqcheck lock bench early signoff check-floorplan slack vt-mix flat-timing handoff ci versions help force
+force:

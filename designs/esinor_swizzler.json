@@ -1,0 +1,70 @@
+{
+  "top": "esinor_swizzler",
+  "files": [
+    "rtl/esinor_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/swizzler/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    }
+  ],
+  "reset": {
+    "port": "rst_sync_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "esinor_tb",
+    "files": [
+      "rtl/channel/*.sv",
+      "rtl/top/*.sv",
+      "tb/esinor_tb_pkg.sv",
+      "tb/esinor_tb_memory.sv",
+      "tb/esinor_tb_ring.sv",
+      "tb/esinor_tb_axi_protocol.sv",
+      "tb/esinor_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_swizzler",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=order",
+      "+test=hotspot",
+      "+test=tiles",
+      "+test=misses",
+      "+test=hazards",
+      "+test=axi_stress",
+      "+test=resets",
+      "+test=ring"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/esinor_model/block.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/esinor_swizzler.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
