@@ -1,0 +1,1400 @@
+// Top-level testbench of Esinor-DSA
+`timescale 1ns/1ps
+
+module esinor_tb;
+
+  import esinor_pkg::*;
+  import esinor_tb_pkg::*;
+
+  // Reset figures of the specification
+  localparam real CORE_RESET_MIN_NS = 30.0;
+  localparam real RING_RESET_MIN_NS = 30.0;
+  localparam real POWER_UP_RESET_NS = 80.0;
+  localparam int CORE_RESET_QUIET_CYCLES = 5;
+  localparam int RING_RESET_QUIET_CYCLES = 4;
+  localparam int INTAKE_READY_CYCLES = 6;
+  localparam int RING_READY_CYCLES = 8;
+
+  localparam longint WATCHDOG_CYCLES = 60000;
+
+  // Clocks and resets
+
+  real period_ns = 0.8333;
+  real ring_period_ns = 10.0;
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8333;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(ring_period_ns / 4.0);
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // Ports
+
+  logic dt_valid [2];
+  logic dt_ready [2];
+  logic [223:0] dt_data [2];
+  logic [0:0] awid [4];
+  logic [39:0] awaddr [4];
+  logic [7:0] awlen [4];
+  logic [2:0] awsize [4];
+  logic [1:0] awburst [4];
+  logic awvalid [4];
+  logic awready [4];
+  logic [255:0] wdata [4];
+  logic [31:0] wstrb [4];
+  logic wlast [4];
+  logic wvalid [4];
+  logic wready [4];
+  logic [0:0] bid [4];
+  logic [1:0] bresp [4];
+  logic bvalid [4];
+  logic bready [4];
+  logic [26:0] arid [4];
+  logic [39:0] araddr [4];
+  logic [7:0] arlen [4];
+  logic [2:0] arsize [4];
+  logic [1:0] arburst [4];
+  logic arvalid [4];
+  logic arready [4];
+  logic [26:0] rid [4];
+  logic [255:0] rdata [4];
+  logic [1:0] rresp [4];
+  logic rlast [4];
+  logic rvalid [4];
+  logic rready [4];
+  logic rsp_valid [4];
+  logic [15:0] rsp_id [4];
+  logic rsp_plane [4];
+  logic [1:0] rsp_status [4];
+  logic [127:0] rsp_data [4];
+  logic ring_in_valid;
+  logic ring_in_ready;
+  logic [47:0] ring_in_data;
+  logic ring_out_valid;
+  logic ring_out_ready;
+  logic [47:0] ring_out_data;
+  logic [6:0] scan_out;
+
+  esinor_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .dt_req0_valid(dt_valid[0]),
+    .dt_req0_ready(dt_ready[0]),
+    .dt_req0_data(dt_data[0]),
+    .dt_req1_valid(dt_valid[1]),
+    .dt_req1_ready(dt_ready[1]),
+    .dt_req1_data(dt_data[1]),
+    .axi0_awid(awid[0]),
+    .axi0_awaddr(awaddr[0]),
+    .axi0_awlen(awlen[0]),
+    .axi0_awsize(awsize[0]),
+    .axi0_awburst(awburst[0]),
+    .axi0_awvalid(awvalid[0]),
+    .axi0_awready(awready[0]),
+    .axi0_wdata(wdata[0]),
+    .axi0_wstrb(wstrb[0]),
+    .axi0_wlast(wlast[0]),
+    .axi0_wvalid(wvalid[0]),
+    .axi0_wready(wready[0]),
+    .axi0_bid(bid[0]),
+    .axi0_bresp(bresp[0]),
+    .axi0_bvalid(bvalid[0]),
+    .axi0_bready(bready[0]),
+    .axi0_arid(arid[0]),
+    .axi0_araddr(araddr[0]),
+    .axi0_arlen(arlen[0]),
+    .axi0_arsize(arsize[0]),
+    .axi0_arburst(arburst[0]),
+    .axi0_arvalid(arvalid[0]),
+    .axi0_arready(arready[0]),
+    .axi0_rid(rid[0]),
+    .axi0_rdata(rdata[0]),
+    .axi0_rresp(rresp[0]),
+    .axi0_rlast(rlast[0]),
+    .axi0_rvalid(rvalid[0]),
+    .axi0_rready(rready[0]),
+    .rsp0_valid(rsp_valid[0]),
+    .rsp0_id(rsp_id[0]),
+    .rsp0_plane(rsp_plane[0]),
+    .rsp0_status(rsp_status[0]),
+    .rsp0_data(rsp_data[0]),
+    .axi1_awid(awid[1]),
+    .axi1_awaddr(awaddr[1]),
+    .axi1_awlen(awlen[1]),
+    .axi1_awsize(awsize[1]),
+    .axi1_awburst(awburst[1]),
+    .axi1_awvalid(awvalid[1]),
+    .axi1_awready(awready[1]),
+    .axi1_wdata(wdata[1]),
+    .axi1_wstrb(wstrb[1]),
+    .axi1_wlast(wlast[1]),
+    .axi1_wvalid(wvalid[1]),
+    .axi1_wready(wready[1]),
+    .axi1_bid(bid[1]),
+    .axi1_bresp(bresp[1]),
+    .axi1_bvalid(bvalid[1]),
+    .axi1_bready(bready[1]),
+    .axi1_arid(arid[1]),
+    .axi1_araddr(araddr[1]),
+    .axi1_arlen(arlen[1]),
+    .axi1_arsize(arsize[1]),
+    .axi1_arburst(arburst[1]),
+    .axi1_arvalid(arvalid[1]),
+    .axi1_arready(arready[1]),
+    .axi1_rid(rid[1]),
+    .axi1_rdata(rdata[1]),
+    .axi1_rresp(rresp[1]),
+    .axi1_rlast(rlast[1]),
+    .axi1_rvalid(rvalid[1]),
+    .axi1_rready(rready[1]),
+    .rsp1_valid(rsp_valid[1]),
+    .rsp1_id(rsp_id[1]),
+    .rsp1_plane(rsp_plane[1]),
+    .rsp1_status(rsp_status[1]),
+    .rsp1_data(rsp_data[1]),
+    .axi2_awid(awid[2]),
+    .axi2_awaddr(awaddr[2]),
+    .axi2_awlen(awlen[2]),
+    .axi2_awsize(awsize[2]),
+    .axi2_awburst(awburst[2]),
+    .axi2_awvalid(awvalid[2]),
+    .axi2_awready(awready[2]),
+    .axi2_wdata(wdata[2]),
+    .axi2_wstrb(wstrb[2]),
+    .axi2_wlast(wlast[2]),
+    .axi2_wvalid(wvalid[2]),
+    .axi2_wready(wready[2]),
+    .axi2_bid(bid[2]),
+    .axi2_bresp(bresp[2]),
+    .axi2_bvalid(bvalid[2]),
+    .axi2_bready(bready[2]),
+    .axi2_arid(arid[2]),
+    .axi2_araddr(araddr[2]),
+    .axi2_arlen(arlen[2]),
+    .axi2_arsize(arsize[2]),
+    .axi2_arburst(arburst[2]),
+    .axi2_arvalid(arvalid[2]),
+    .axi2_arready(arready[2]),
+    .axi2_rid(rid[2]),
+    .axi2_rdata(rdata[2]),
+    .axi2_rresp(rresp[2]),
+    .axi2_rlast(rlast[2]),
+    .axi2_rvalid(rvalid[2]),
+    .axi2_rready(rready[2]),
+    .rsp2_valid(rsp_valid[2]),
+    .rsp2_id(rsp_id[2]),
+    .rsp2_plane(rsp_plane[2]),
+    .rsp2_status(rsp_status[2]),
+    .rsp2_data(rsp_data[2]),
+    .axi3_awid(awid[3]),
+    .axi3_awaddr(awaddr[3]),
+    .axi3_awlen(awlen[3]),
+    .axi3_awsize(awsize[3]),
+    .axi3_awburst(awburst[3]),
+    .axi3_awvalid(awvalid[3]),
+    .axi3_awready(awready[3]),
+    .axi3_wdata(wdata[3]),
+    .axi3_wstrb(wstrb[3]),
+    .axi3_wlast(wlast[3]),
+    .axi3_wvalid(wvalid[3]),
+    .axi3_wready(wready[3]),
+    .axi3_bid(bid[3]),
+    .axi3_bresp(bresp[3]),
+    .axi3_bvalid(bvalid[3]),
+    .axi3_bready(bready[3]),
+    .axi3_arid(arid[3]),
+    .axi3_araddr(araddr[3]),
+    .axi3_arlen(arlen[3]),
+    .axi3_arsize(arsize[3]),
+    .axi3_arburst(arburst[3]),
+    .axi3_arvalid(arvalid[3]),
+    .axi3_arready(arready[3]),
+    .axi3_rid(rid[3]),
+    .axi3_rdata(rdata[3]),
+    .axi3_rresp(rresp[3]),
+    .axi3_rlast(rlast[3]),
+    .axi3_rvalid(rvalid[3]),
+    .axi3_rready(rready[3]),
+    .rsp3_valid(rsp_valid[3]),
+    .rsp3_id(rsp_id[3]),
+    .rsp3_plane(rsp_plane[3]),
+    .rsp3_status(rsp_status[3]),
+    .rsp3_data(rsp_data[3]),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_ready(ring_in_ready),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_ready(ring_out_ready),
+    .ring_out_data(ring_out_data),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(7'h0),
+    .scan_out(scan_out)
+  );
+
+  // Memories and checkers
+
+  bit started = 0;
+  logic ports_active;
+  logic ring_active;
+
+  // The partitions leave reset four cycles after rst_n rises, and the ports follow
+  int core_run_cycles = 0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      core_run_cycles <= 0;
+    else if (core_run_cycles <= INTAKE_READY_CYCLES)
+      core_run_cycles <= core_run_cycles + 1;
+
+  assign ports_active = started && rst_n && core_run_cycles > INTAKE_READY_CYCLES && !stop_checking;
+  assign ring_active = started && rst_n && ring_rst_n;
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    esinor_tb_memory #(.CHANNEL(c)) u_memory (
+      .clk(clk),
+      .rst_n(rst_n),
+      .awid(awid[c]),
+      .awaddr(awaddr[c]),
+      .awlen(awlen[c]),
+      .awsize(awsize[c]),
+      .awburst(awburst[c]),
+      .awvalid(awvalid[c]),
+      .awready(awready[c]),
+      .wdata(wdata[c]),
+      .wstrb(wstrb[c]),
+      .wlast(wlast[c]),
+      .wvalid(wvalid[c]),
+      .wready(wready[c]),
+      .bid(bid[c]),
+      .bresp(bresp[c]),
+      .bvalid(bvalid[c]),
+      .bready(bready[c]),
+      .arid(arid[c]),
+      .araddr(araddr[c]),
+      .arlen(arlen[c]),
+      .arsize(arsize[c]),
+      .arburst(arburst[c]),
+      .arvalid(arvalid[c]),
+      .arready(arready[c]),
+      .rid(rid[c]),
+      .rdata(rdata[c]),
+      .rresp(rresp[c]),
+      .rlast(rlast[c]),
+      .rvalid(rvalid[c]),
+      .rready(rready[c])
+    );
+
+    esinor_tb_axi_protocol #(.CHANNEL(c)) u_protocol (
+      .clk(clk),
+      .active(ports_active),
+      .awid(awid[c]),
+      .awaddr(awaddr[c]),
+      .awlen(awlen[c]),
+      .awsize(awsize[c]),
+      .awburst(awburst[c]),
+      .awvalid(awvalid[c]),
+      .awready(awready[c]),
+      .wdata(wdata[c]),
+      .wstrb(wstrb[c]),
+      .wlast(wlast[c]),
+      .wvalid(wvalid[c]),
+      .wready(wready[c]),
+      .bready(bready[c]),
+      .arid(arid[c]),
+      .araddr(araddr[c]),
+      .arlen(arlen[c]),
+      .arsize(arsize[c]),
+      .arburst(arburst[c]),
+      .arvalid(arvalid[c]),
+      .arready(arready[c]),
+      .rready(rready[c])
+    );
+  end
+
+  esinor_tb_ring u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .active(ring_active),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_ready(ring_in_ready),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_ready(ring_out_ready),
+    .ring_out_data(ring_out_data)
+  );
+
+  int core_reset_cycles = 0;
+  int ring_reset_cycles = 0;
+
+  // Intake driver and monitor
+
+  initial begin
+    dt_valid[0] = 0;
+    dt_valid[1] = 0;
+    dt_data[0] = 0;
+    dt_data[1] = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    // Lane 0 is the older of a cycle
+    for (int lane = 0; lane < 2; lane++)
+      if (dt_valid[lane] && dt_ready[lane] === 1'b1) begin
+        // A request accepted before the reset reaches the port is lost with the rest
+        if (core_reset_cycles >= CORE_RESET_QUIET_CYCLES)
+          bench_fail($sformatf("intake lane %0d accepted a request while the core is in reset", lane));
+        else if (rst_n && core_reset_cycles == 0)
+          reference_accept(quad_req_t'(dt_data[lane]));
+        lane_busy[lane] = 0;
+      end
+
+    for (int lane = 0; lane < 2; lane++)
+      if (!lane_busy[lane] && lane_queue[lane].size() > 0 && !chance(intake_gap_percent)) begin
+        dt_data[lane] <= lane_queue[lane].pop_front();
+        lane_busy[lane] = 1;
+      end
+    dt_valid[0] <= lane_busy[0];
+    dt_valid[1] <= lane_busy[1];
+
+    if (ports_active && $isunknown({dt_ready[0], dt_ready[1]}))
+      bench_fail($sformatf("unknown intake ready %b %b", dt_ready[0], dt_ready[1]));
+  end
+
+  // Read returns
+
+  always @(posedge clk) begin
+    if (ports_active)
+      for (int c = 0; c < 4; c++) begin
+        if ($isunknown(rsp_valid[c]))
+          bench_fail($sformatf("channel %0d: unknown rsp_valid", c));
+        else if (rsp_valid[c]) begin
+          if ($isunknown({rsp_id[c], rsp_plane[c], rsp_status[c]}) || (rsp_status[c] != RSP_ERROR && $isunknown(rsp_data[c])))
+            bench_fail($sformatf("channel %0d: unknown rsp fields id %h plane %b status %b data %h", c, rsp_id[c], rsp_plane[c], rsp_status[c], rsp_data[c]));
+          else
+            scoreboard_rsp(c, rsp_id[c], rsp_plane[c], rsp_status[c], rsp_data[c]);
+        end
+      end
+  end
+
+  // Ports idle in reset
+
+  always @(posedge clk) begin
+    if (rst_n)
+      core_reset_cycles <= 0;
+    else
+      core_reset_cycles <= core_reset_cycles + 1;
+    if (started && core_reset_cycles >= CORE_RESET_QUIET_CYCLES) begin
+      if (dt_ready[0] !== 1'b0 || dt_ready[1] !== 1'b0)
+        bench_fail($sformatf("intake ready %b %b while the core is in reset", dt_ready[0], dt_ready[1]));
+      for (int c = 0; c < 4; c++)
+        if (awvalid[c] !== 1'b0 || wvalid[c] !== 1'b0 || arvalid[c] !== 1'b0 || bready[c] !== 1'b0 || rready[c] !== 1'b0
+            || rsp_valid[c] !== 1'b0)
+          bench_fail($sformatf("channel %0d: awvalid %b wvalid %b arvalid %b bready %b rready %b rsp_valid %b while the core is in reset",
+                               c, awvalid[c], wvalid[c], arvalid[c], bready[c], rready[c], rsp_valid[c]));
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (rst_n && ring_rst_n)
+      ring_reset_cycles <= 0;
+    else
+      ring_reset_cycles <= ring_reset_cycles + 1;
+    if (started && ring_reset_cycles >= RING_RESET_QUIET_CYCLES)
+      if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0)
+        bench_fail($sformatf("ring_in_ready %b ring_out_valid %b while a reset is asserted", ring_in_ready, ring_out_valid));
+  end
+
+  // Watchdog
+
+  always @(posedge clk)
+    if (cycle > WATCHDOG_CYCLES) begin
+      bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      $fatal(1, "BENCH FAIL watchdog");
+    end
+
+  // Helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (ring_send_queue.size() > 0 || ring_in_flight.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_fail($sformatf("ring: %0d packets unsent and %0d unanswered after %0d cycles", ring_send_queue.size(), ring_in_flight.size(), limit));
+        ring_send_queue.delete();
+        ring_in_flight.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic report_outstanding();
+    for (int c = 0; c < 4; c++) begin
+      bench_note($sformatf("channel %0d: %0d unissued, %0d awaiting rsp, %0d writes awaiting W, %0d W beats unmatched, memory %0d",
+                           c, unissued[c].size(), awaiting_rsp[c].size(), write_order[c].size(), w_beat_data[c].size(), memory_busy[c]));
+      if (unissued[c].size() > 0)
+        bench_note($sformatf("  oldest unissued: serial %0d id %h plane %0d write %0d addr %h accepted at %0d",
+                             unissued[c][0].serial, unissued[c][0].id, unissued[c][0].plane, unissued[c][0].write,
+                             unissued[c][0].addr, unissued[c][0].accept_cycle));
+      if (awaiting_rsp[c].size() > 0)
+        bench_note($sformatf("  oldest awaiting rsp: serial %0d id %h plane %0d memory %0d accepted at %0d",
+                             awaiting_rsp[c][0].serial, awaiting_rsp[c][0].id, awaiting_rsp[c][0].plane,
+                             awaiting_rsp[c][0].memory, awaiting_rsp[c][0].accept_cycle));
+    end
+  endtask
+
+  task automatic wait_drain(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!intake_idle() || outstanding() > 0 || memory_outstanding() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_fail($sformatf("traffic did not drain within %0d cycles", limit));
+        report_outstanding();
+        return;
+      end
+    end
+  endtask
+
+  // Ports ready within the specification's figures after the resets end
+  task automatic wait_ready(bit core);
+    fork
+      if (core) begin
+        int edges;
+        edges = 0;
+        do begin
+          @(posedge clk);
+          edges++;
+        end while (dt_ready[0] !== 1'b1 && edges < 100);
+        if (edges > INTAKE_READY_CYCLES + 1)
+          bench_fail($sformatf("intake ready rose %0d cycles after the reset ended, the bound is %0d", edges - 1, INTAKE_READY_CYCLES));
+        if (started && dt_valid[0] !== 1'b1)
+          bench_fail("no request waiting on lane 0 when intake ready rose");
+        if (dt_ready[1] !== 1'b1)
+          bench_fail("intake lane 1 not ready with lane 0");
+      end
+      begin
+        int edges;
+        edges = 0;
+        do begin
+          @(posedge ring_clk);
+          edges++;
+        end while (ring_in_ready !== 1'b1 && edges < 100);
+        if (ring_send_queue.size() > 0 && ring_in_valid !== 1'b1)
+          bench_fail("no ring packet waiting when ring_in_ready rose");
+        if (edges > RING_READY_CYCLES + 1)
+          bench_fail($sformatf("ring_in_ready rose %0d ring cycles after the resets ended, the bound is %0d", edges - 1, RING_READY_CYCLES));
+      end
+    join
+  endtask
+
+  task automatic ring_read(bit [2:0] node, bit [9:0] address, output bit [31:0] value);
+    ring_push(0, node, address, 0);
+    wait_ring();
+    value = ring_last_response[31:0];
+  endtask
+
+  // Surfaces
+
+  task automatic configure_surface(int surface, descriptor_t d);
+    program_surface(surface, d);
+    wait_ring();
+  endtask
+
+  task automatic configure_clear_values(int surface);
+    for (int c = 0; c < 4; c++) begin
+      ring_push(1, 3'(1 + c), 10'(surface), random32());
+      ring_push(1, 3'(1 + c), 10'(16 + surface), random32());
+    end
+    wait_ring();
+  endtask
+
+  // Metadata flush on every channel, then wait for busy to clear
+  task automatic flush_metadata();
+    bit [31:0] status;
+    for (int c = 0; c < 4; c++)
+      ring_push(1, 3'(1 + c), 10'h20, 32'h1);
+    wait_ring();
+    for (int c = 0; c < 4; c++) begin
+      int polls;
+      polls = 0;
+      do begin
+        ring_read(3'(1 + c), 10'h20, status);
+        polls++;
+      end while (status[0] && polls < 100);
+      if (status[0])
+        bench_fail($sformatf("channel %0d: metadata flush still busy after %0d polls", c, polls));
+    end
+  endtask
+
+  // Registers that must read back at rest
+  task automatic check_idle_registers();
+    ring_push(0, NODE_TOP, 10'h0, 0);
+    for (int c = 0; c < 4; c++) begin
+      ring_push(0, 3'(1 + c), 10'h23, 0);
+      ring_push(0, 3'(1 + c), 10'h22, 0);
+    end
+    ring_push(0, NODE_SWIZZLER, 10'h200, 0);
+    wait_ring();
+  endtask
+
+  task automatic finish_traffic();
+    wait_drain();
+    flush_metadata();
+    wait_drain();
+    check_memory();
+    check_idle_registers();
+  endtask
+
+  // Traffic
+
+  task automatic random_traffic(int count, int surface_count);
+    for (int i = 0; i < count; i++) begin
+      push(random_range(0, 1), random_request(surface_count));
+      if (lane_queue[0].size() + lane_queue[1].size() > 64)
+        wait (lane_queue[0].size() + lane_queue[1].size() <= 32);
+    end
+  endtask
+
+  // Tests
+
+  // One read per metadata line of a window, so later traffic hits
+  task automatic warm_lines(int surface, int quads_x, int quads_y);
+    bit seen [bit [39:6]];
+    for (int y = 0; y < quads_y; y++)
+      for (int x = 0; x < quads_x; x++)
+        for (int plane = 0; plane < 2; plane++) begin
+          plane_address_t a;
+          a = address_of(surface, plane[0], x, y);
+          if (!seen.exists(a.meta[39:6])) begin
+            seen[a.meta[39:6]] = 1;
+            push(x % 2, make_request(OP_READ, 4'(surface), 16'(x), 16'(y), plane ? 4'h0 : 4'hf, plane ? 4'hf : 4'h0));
+          end
+        end
+    wait_drain();
+  endtask
+
+  // Sustained workload: every cycle four plane accesses to four different channels
+  task automatic test_workload();
+    descriptor_t d;
+    int permutation [4];
+    int quads_x;
+    int quads_y;
+    real quads_rate;
+    real issue_rate;
+    quads_x = 64;
+    quads_y = 32;
+    d = random_descriptor(0, 64);
+    configure_surface(0, d);
+    configure_clear_values(0);
+    set_memory(100, 120, 0);
+    preset_window(0, quads_x, quads_y, TILE_EXPANDED);
+    build_pool(0, quads_x, quads_y, 1);
+    warm_lines(0, quads_x, quads_y);
+
+    start_measure();
+    for (int i = 0; i < 1200; i++) begin
+      bit [31:0] first;
+      bit [31:0] second;
+      int tries;
+      tries = 0;
+      do begin
+        permutation = '{0, 1, 2, 3};
+        for (int k = 3; k > 0; k--) begin
+          int j;
+          int swap;
+          j = random_range(0, k);
+          swap = permutation[k];
+          permutation[k] = permutation[j];
+          permutation[j] = swap;
+        end
+        tries++;
+      end while ((pool[permutation[0]][permutation[1]].size() == 0 || pool[permutation[2]][permutation[3]].size() == 0) && tries < 100);
+      first = pool_pick(permutation[0], permutation[1]);
+      second = pool_pick(permutation[2], permutation[3]);
+      step(make_request(stream_op(0, first), 0, first[15:0], first[31:16], 4'hf, 4'hf),
+           make_request(stream_op(0, second), 0, second[15:0], second[31:16], 4'hf, 4'hf));
+    end
+    wait_drain();
+    measuring = 0;
+
+    quads_rate = rate(measure_quads, measure_first_accept, measure_last_accept);
+    issue_rate = 2.0;
+    for (int c = 0; c < 4; c++) begin
+      real channel_rate;
+      channel_rate = rate(measure_issues[c], measure_first_issue[c], measure_last_issue[c]);
+      bench_note($sformatf("channel %0d: %0d accesses issued in %0d cycles", c, measure_issues[c], measure_last_issue[c] - measure_first_issue[c] + 1));
+      if (channel_rate < issue_rate)
+        issue_rate = channel_rate;
+    end
+    bench_note($sformatf("%0d quads accepted in %0d cycles", measure_quads, measure_last_accept - measure_first_accept + 1));
+    $display("FIGURE quads_per_cycle %0.3f", quads_rate);
+    $display("FIGURE issue_per_cycle %0.3f", issue_rate);
+    if (quads_rate < 2.0)
+      bench_fail($sformatf("workload accepted %0.3f quads a cycle, the specification asks for 2", quads_rate));
+    if (issue_rate < 1.0)
+      bench_fail($sformatf("a channel issued %0.3f accesses a cycle, the specification asks for 1", issue_rate));
+    finish_traffic();
+  endtask
+
+  // Accept to AxVALID with an empty window, a metadata hit and no contention
+  task automatic test_latency();
+    descriptor_t d;
+    int worst;
+    int w_worst;
+    int samples;
+    d = random_descriptor(0, 32);
+    configure_surface(0, d);
+    configure_clear_values(0);
+    set_memory(30, 30, 0);
+    preset_window(0, 16, 16, TILE_EXPANDED);
+    build_pool(0, 16, 16, 0);
+    warm_lines(0, 16, 16);
+
+    worst = 0;
+    w_worst = 0;
+    samples = 0;
+    for (int k = 0; k < 8; k++) begin
+      bit [31:0] quad;
+      int depth_channel;
+      int stencil_channel;
+      bit [3:0] op;
+      do begin
+        depth_channel = random_range(0, 3);
+        stencil_channel = random_range(0, 3);
+      end while (depth_channel == stencil_channel || pool[depth_channel][stencil_channel].size() == 0);
+      quad = pool_pick(depth_channel, stencil_channel);
+      op = k % 2 ? OP_WRITE : OP_READ;
+      start_measure();
+      push(k / 2 % 2, make_request(op, 0, quad[15:0], quad[31:16], k < 4 ? 4'hf : 4'h0, k < 4 || k >= 6 ? 4'hf : 4'h0));
+      if (k >= 4 && k < 6)
+        lane_queue[k / 2 % 2][$].depth_mask = 4'h3;
+      wait_drain();
+      measuring = 0;
+      bench_note($sformatf("sample %0d: %s on lane %0d, accept to AxVALID %0d cycles, to WVALID %0d cycles",
+                           k, op == OP_WRITE ? "write" : "read", k / 2 % 2, latency_worst, w_latency_worst));
+      if (latency_count == 0)
+        bench_fail($sformatf("latency sample %0d issued nothing", k));
+      samples += latency_count;
+      if (latency_worst > worst)
+        worst = latency_worst;
+      if (w_latency_worst > w_worst)
+        w_worst = w_latency_worst;
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+    $display("FIGURE w_latency_cycles %0d", w_worst);
+    if (worst > LATENCY_BOUND)
+      bench_fail($sformatf("accept to AxVALID took %0d cycles, the bound is %0d", worst, LATENCY_BOUND));
+    if (w_worst > LATENCY_BOUND)
+      bench_fail($sformatf("accept to WVALID took %0d cycles, the bound is %0d", w_worst, LATENCY_BOUND));
+    finish_traffic();
+  endtask
+
+  task automatic configure_random_surfaces(int count);
+    for (int s = 0; s < count; s++) begin
+      program_surface(s, random_descriptor(s, random_range(4, 64)));
+      for (int c = 0; c < 4; c++) begin
+        ring_push(1, 3'(1 + c), 10'(s), random32());
+        ring_push(1, 3'(1 + c), 10'(16 + s), random32());
+      end
+    end
+    wait_ring();
+  endtask
+
+  // Random spread traffic against a memory that stalls and reorders
+  task automatic test_random();
+    configure_random_surfaces(4);
+    set_memory(10, 80, 20);
+    read_error_percent = 3;
+    write_error_percent = 3;
+    intake_gap_percent = 20;
+    ring_out_stall_percent = 20;
+    window_quads_x = 24;
+    window_quads_y = 24;
+    read_percent = 45;
+    write_percent = 35;
+    clear_percent = 10;
+    reserved_percent = 5;
+
+    start_measure();
+    random_traffic(1500, 4);
+    wait_drain();
+    measuring = 0;
+    $display("FIGURE random_quads_per_cycle %0.3f", rate(measure_quads, measure_first_accept, measure_last_accept));
+    read_error_percent = 0;
+    finish_traffic();
+  endtask
+
+  // Same-quad pairs across lanes, in one cycle and in adjacent cycles
+  task automatic test_order();
+    configure_random_surfaces(2);
+    set_memory(20, 120, 10);
+    for (int i = 0; i < 300; i++) begin
+      int x;
+      int y;
+      bit [3:0] first_op;
+      bit [3:0] second_op;
+      quad_req_t first;
+      quad_req_t second;
+      quad_req_t filler;
+      x = random_range(0, 7);
+      y = random_range(0, 7);
+      first_op = chance(60) ? OP_WRITE : OP_READ;
+      second_op = chance(60) ? OP_READ : OP_WRITE;
+      if (chance(5))
+        first_op = OP_CLEAR;
+      first = make_request(first_op, 0, 16'(x), 16'(y), 4'(random_range(1, 15)), 4'(random_range(1, 15)));
+      second = make_request(second_op, 0, 16'(x), 16'(y), 4'(random_range(1, 15)), 4'(random_range(1, 15)));
+      case (random_range(0, 3))
+        0: step(first, second);
+        1: begin
+          filler = make_request(chance(50) ? OP_WRITE : OP_READ, 1, 16'(random_range(0, 31)), 16'(random_range(0, 31)), 4'hf, 4'hf);
+          step(first, filler);
+          filler = make_request(chance(50) ? OP_WRITE : OP_READ, 1, 16'(random_range(0, 31)), 16'(random_range(0, 31)), 4'hf, 4'hf);
+          step(second, filler);
+        end
+        2: begin
+          filler = make_request(chance(50) ? OP_WRITE : OP_READ, 1, 16'(random_range(0, 31)), 16'(random_range(0, 31)), 4'hf, 4'hf);
+          step(filler, first);
+          filler = make_request(chance(50) ? OP_WRITE : OP_READ, 1, 16'(random_range(0, 31)), 16'(random_range(0, 31)), 4'hf, 4'hf);
+          step(second, filler);
+        end
+        default: begin
+          filler = make_request(chance(50) ? OP_WRITE : OP_READ, 1, 16'(random_range(0, 31)), 16'(random_range(0, 31)), 4'hf, 4'hf);
+          step(filler, first);
+          filler = make_request(chance(50) ? OP_WRITE : OP_READ, 1, 16'(random_range(0, 31)), 16'(random_range(0, 31)), 4'hf, 4'hf);
+          step(filler, second);
+        end
+      endcase
+    end
+    wait_drain();
+    finish_traffic();
+  endtask
+
+  // All four plane accesses of a cycle to one channel
+  task automatic test_hotspot();
+    descriptor_t d;
+    int channel;
+    real hotspot_rate;
+    d = random_descriptor(0, 64);
+    configure_surface(0, d);
+    configure_clear_values(0);
+    set_memory(40, 80, 0);
+    preset_window(0, 64, 32, TILE_EXPANDED);
+    build_pool(0, 64, 32, 1);
+    warm_lines(0, 64, 32);
+
+    start_measure();
+    channel = 0;
+    for (int i = 0; i < 400; i++) begin
+      bit [31:0] first;
+      bit [31:0] second;
+      if (i % 50 == 0)
+        do
+          channel = random_range(0, 3);
+        while (pool[channel][channel].size() == 0);
+      first = pool_pick(channel, channel);
+      second = pool_pick(channel, channel);
+      step(make_request(stream_op(0, first), 0, first[15:0], first[31:16], 4'hf, 4'hf),
+           make_request(stream_op(0, second), 0, second[15:0], second[31:16], 4'hf, 4'hf));
+    end
+    wait_drain();
+    measuring = 0;
+    hotspot_rate = rate(measure_quads, measure_first_accept, measure_last_accept);
+    $display("FIGURE hotspot_quads_per_cycle %0.3f", hotspot_rate);
+    if (hotspot_rate < 0.5)
+      bench_fail($sformatf("all accesses to one channel gave %0.3f quads a cycle, the specification gives 0.5", hotspot_rate));
+
+    // One tile in a stream, its planes on different channels and on one channel
+    for (int same = 0; same < 2; same++) begin
+      bit [31:0] quad;
+      real stream_rate;
+      real expected;
+      int depth_channel;
+      int stencil_channel;
+      do begin
+        depth_channel = random_range(0, 3);
+        stencil_channel = same ? depth_channel : random_range(0, 3);
+      end while ((same == 0 && depth_channel == stencil_channel) || pool[depth_channel][stencil_channel].size() == 0);
+      quad = pool_pick(depth_channel, stencil_channel);
+      start_measure();
+      for (int i = 0; i < 200; i++)
+        step(make_request(OP_READ, 0, {quad[15:2], 2'(random_range(0, 3))}, {quad[31:18], 2'(random_range(0, 3))}, 4'hf, 4'hf),
+             make_request(OP_READ, 0, {quad[15:2], 2'(random_range(0, 3))}, {quad[31:18], 2'(random_range(0, 3))}, 4'hf, 4'hf));
+      wait_drain();
+      measuring = 0;
+      stream_rate = rate(measure_quads, measure_first_accept, measure_last_accept);
+      expected = same ? 0.5 : 1.0;
+      if (same)
+        $display("FIGURE tile_one_channel_quads_per_cycle %0.3f", stream_rate);
+      else
+        $display("FIGURE tile_two_channels_quads_per_cycle %0.3f", stream_rate);
+      if (stream_rate < expected)
+        bench_fail($sformatf("a one-tile stream gave %0.3f quads a cycle, the specification gives %0.1f", stream_rate, expected));
+    end
+
+    // Depth writes that all expand clear tiles of one channel
+    begin
+      bit [31:0] tiles [$];
+      real expand_rate;
+      channel = random_range(0, 3);
+      for (int y = 0; y < 32 && tiles.size() < 96; y++)
+        for (int x = 0; x < 64 && tiles.size() < 96; x++)
+          if (address_of(0, PLANE_DEPTH, 4 * x, 4 * y).channel == 2'(channel))
+            tiles.push_back({16'(4 * y), 16'(4 * x)});
+      foreach (tiles[i])
+        push(i % 2, make_request(OP_CLEAR, 0, tiles[i][15:0], tiles[i][31:16], 4'hf, 4'h0));
+      wait_drain();
+      start_measure();
+      for (int i = 0; i < tiles.size(); i += 2)
+        step(make_request(OP_WRITE, 0, tiles[i][15:0], tiles[i][31:16], 4'hf, 4'h0),
+             make_request(OP_WRITE, 0, tiles[i + 1][15:0], tiles[i + 1][31:16], 4'hf, 4'h0));
+      wait_drain();
+      measuring = 0;
+      expand_rate = rate(measure_quads, measure_first_accept, measure_last_accept);
+      $display("FIGURE expansion_quads_per_cycle %0.3f", expand_rate);
+      if (expand_rate < 0.125)
+        bench_fail($sformatf("expanding depth writes gave %0.3f quads a cycle on one channel, the specification gives 0.125", expand_rate));
+    end
+    finish_traffic();
+  endtask
+
+  // Clear, expanded and compressed tiles
+  task automatic test_tiles();
+    descriptor_t d;
+    int tile_x;
+    int tile_y;
+    configure_random_surfaces(2);
+    set_memory(20, 60, 10);
+
+    // Back-to-back writes and reads to one clear tile
+    tile_x = 2;
+    tile_y = 1;
+    step(tile_request(OP_CLEAR, 0, tile_x, tile_y, 0, 4'hf, 4'hf), tile_request(OP_WRITE, 0, tile_x, tile_y, 0, 4'h5, 4'h3));
+    step(tile_request(OP_READ, 0, tile_x, tile_y, 0, 4'hf, 4'hf), tile_request(OP_WRITE, 0, tile_x, tile_y, 1, 4'hf, 4'hf));
+    step(tile_request(OP_READ, 0, tile_x, tile_y, 1, 4'hf, 4'hf), tile_request(OP_READ, 0, tile_x, tile_y, 5, 4'hf, 4'hf));
+    step(tile_request(OP_WRITE, 0, tile_x, tile_y, 0, 4'ha, 4'hc), tile_request(OP_READ, 0, tile_x, tile_y, 0, 4'hf, 4'hf));
+    step(tile_request(OP_CLEAR, 0, tile_x, tile_y, 7, 4'hf, 4'h0), tile_request(OP_READ, 0, tile_x, tile_y, 7, 4'hf, 4'hf));
+    step(tile_request(OP_WRITE, 0, tile_x, tile_y, 15, 4'h1, 4'h1), tile_request(OP_READ, 0, tile_x, tile_y, 14, 4'hf, 4'hf));
+    wait_drain();
+
+    // Two tiles that share a state byte
+    step(tile_request(OP_CLEAR, 0, 4, 0, 0, 4'hf, 4'hf), tile_request(OP_CLEAR, 0, 5, 0, 0, 4'hf, 4'hf));
+    step(tile_request(OP_WRITE, 0, 4, 0, 3, 4'hf, 4'hf), tile_request(OP_WRITE, 0, 5, 0, 6, 4'hf, 4'hf));
+    step(tile_request(OP_READ, 0, 4, 0, 2, 4'hf, 4'hf), tile_request(OP_READ, 0, 5, 0, 6, 4'hf, 4'hf));
+    step(tile_request(OP_CLEAR, 0, 6, 0, 0, 4'hf, 4'hf), tile_request(OP_WRITE, 0, 7, 0, 9, 4'h6, 4'h9));
+    step(tile_request(OP_WRITE, 0, 6, 0, 1, 4'hf, 4'hf), tile_request(OP_READ, 0, 7, 0, 1, 4'hf, 4'hf));
+    wait_drain();
+
+    // Depth and stencil of one tile in one channel keep their own states
+    build_pool(0, 32, 32, 0);
+    for (int c = 0; c < 4; c++)
+      if (pool[c][c].size() > 0) begin
+        bit [31:0] quad;
+        quad = pool_pick(c, c);
+        step(make_request(OP_CLEAR, 0, quad[15:0], quad[31:16], 4'hf, 4'hf), idle_request());
+        step(make_request(OP_WRITE, 0, quad[15:0], quad[31:16], 4'hf, 4'h0), idle_request());
+        step(make_request(OP_READ, 0, quad[15:0], quad[31:16], 4'h0, 4'hf), make_request(OP_READ, 0, quad[15:0], quad[31:16], 4'hf, 4'h0));
+      end
+    wait_drain();
+
+    // Partial stencil coverage on expanded and clear tiles
+    for (int m = 1; m < 16; m++) begin
+      step(tile_request(m % 3 == 0 ? OP_CLEAR : OP_READ, 0, 8 + m % 4, 2, m, 4'h0, 4'hf), idle_request());
+      step(tile_request(OP_WRITE, 0, 8 + m % 4, 2, m, 4'h0, 4'(m)), tile_request(OP_READ, 0, 8 + m % 4, 2, m, 4'h0, 4'hf));
+    end
+    wait_drain();
+
+    // Compressed and reserved states behave alike
+    for (int state = 2; state < 4; state++) begin
+      preset_window(1, 64, 4 + 4 * state, 2'(state));
+      step(tile_request(OP_READ, 1, 3, 1 + state, 0, 4'hf, 4'hf), tile_request(OP_READ, 1, 3, 1 + state, 9, 4'hf, 4'hf));
+      step(tile_request(OP_WRITE, 1, 3, 1 + state, 0, 4'h9, 4'h6), tile_request(OP_READ, 1, 3, 1 + state, 0, 4'hf, 4'hf));
+      step(tile_request(OP_READ, 1, 3, 1 + state, 9, 4'hf, 4'hf), tile_request(OP_CLEAR, 1, 3, 1 + state, 2, 4'hf, 4'hf));
+      step(tile_request(OP_READ, 1, 3, 1 + state, 0, 4'hf, 4'hf), tile_request(OP_WRITE, 1, 3, 1 + state, 4, 4'hf, 4'h0));
+      wait_drain();
+    end
+
+    // Random traffic on four tiles with many clears
+    window_quads_x = 8;
+    window_quads_y = 8;
+    read_percent = 40;
+    write_percent = 35;
+    clear_percent = 25;
+    random_traffic(400, 2);
+    wait_drain();
+    finish_traffic();
+  endtask
+
+  // Metadata misses over many lines, with dirty evictions
+  task automatic test_misses();
+    descriptor_t d;
+    d = random_descriptor(0, 256);
+    d.tiling = 0;
+    configure_surface(0, d);
+    configure_clear_values(0);
+    set_memory(60, 200, 10);
+
+    // Writes to clear tiles that miss and merge onto one fill
+    preset_window(0, 16, 32, TILE_CLEAR);
+    for (int row = 0; row < 8; row++)
+      for (int i = 0; i < 4; i++)
+        step(make_request(i % 2 ? OP_WRITE : OP_READ, 0, 16'(4 * i), 16'(4 * row), 4'hf, 4'hf),
+             make_request(OP_WRITE, 0, 16'(4 * i + 1), 16'(4 * row + 1), 4'hf, 4'hf));
+    wait_drain();
+
+    // A storm over 80 lines of each plane
+    window_quads_x = 16;
+    window_quads_y = 320;
+    read_percent = 40;
+    write_percent = 35;
+    clear_percent = 25;
+    random_traffic(800, 1);
+    wait_drain();
+    finish_traffic();
+  endtask
+
+  // Memory that reorders, long latency, few tiles
+  task automatic test_hazards();
+    configure_random_surfaces(2);
+    set_memory(50, 300, 5);
+    intake_gap_percent = 30;
+
+    // Expansion of a clear tile, then reads of its other quads
+    for (int t = 0; t < 4; t++) begin
+      step(tile_request(OP_CLEAR, 0, t, 0, 0, 4'hf, 4'hf), idle_request());
+      step(tile_request(OP_WRITE, 0, t, 0, 0, 4'hf, 4'hf), idle_request());
+      step(tile_request(OP_READ, 0, t, 0, 8, 4'hf, 4'hf), tile_request(OP_WRITE, 0, t, 0, 12, 4'h3, 4'h3));
+      step(tile_request(OP_READ, 0, t, 0, 12, 4'hf, 4'hf), tile_request(OP_READ, 0, t, 0, 0, 4'hf, 4'hf));
+    end
+    wait_drain();
+
+    window_quads_x = 8;
+    window_quads_y = 8;
+    read_percent = 45;
+    write_percent = 45;
+    clear_percent = 10;
+    random_traffic(800, 2);
+    wait_drain();
+    bucket_starvation();
+    finish_traffic();
+  endtask
+
+  // A read waits on its in-flight bucket while younger writes to another tile of the same
+  // bucket keep the write count above zero. Past the age limit those writes are held, so
+  // the read must issue within the age limit, one memory round trip, the older entries it
+  // may wait for and the pipeline.
+  task automatic bucket_starvation();
+    plane_address_t target;
+    int other_x;
+    int other_y;
+    int round_trip;
+    int bound;
+    round_trip = 200;
+    set_memory(round_trip, round_trip, 0);
+    intake_gap_percent = 0;
+    target = address_of(0, PLANE_DEPTH, 0, 0);
+    other_x = -1;
+    other_y = -1;
+    for (int y = 0; y < 256 && other_x < 0; y += 4)
+      for (int x = 4; x < 256 && other_x < 0; x += 4) begin
+        plane_address_t other;
+        other = address_of(0, PLANE_DEPTH, x, y);
+        if (other.channel == target.channel && bucket_of(PLANE_DEPTH, other.addr) == bucket_of(PLANE_DEPTH, target.addr)
+            && tile_key(PLANE_DEPTH, other.addr) != tile_key(PLANE_DEPTH, target.addr)) begin
+          other_x = x;
+          other_y = y;
+        end
+      end
+    if (other_x < 0) begin
+      bench_fail("bench: no second depth tile in the bucket of quad (0, 0)");
+      return;
+    end
+
+    watch_wait = -1;
+    watch_overtaken = 0;
+    for (int i = 0; i < 30; i++) begin
+      push(1, make_request(OP_WRITE, 0, 16'(other_x + i % 4), 16'(other_y), 4'hf, 4'h0));
+      if (i == 3) begin
+        push(0, make_request(OP_READ, 0, 0, 0, 4'hf, 4'h0));
+        watch_id = lane_queue[0][0].id;
+        watch_armed = 1;
+      end
+      wait_cycles(40);
+    end
+    wait_drain();
+    watch_armed = 0;
+    bound = LATENCY_BOUND + 96 + round_trip + WINDOW_DEPTH;
+    bench_note($sformatf("read held by its bucket waited %0d cycles, %0d younger accesses issued first", watch_wait, watch_overtaken));
+    $display("FIGURE bucket_wait_cycles %0d", watch_wait);
+    if (watch_wait < 0)
+      bench_fail("read held by its bucket was never issued");
+    else if (watch_wait > bound)
+      bench_fail($sformatf("read held by its bucket waited %0d cycles, the bound is %0d", watch_wait, bound));
+  endtask
+
+  // Ready held low for long stretches on one channel at a time
+  task automatic test_axi_stress();
+    configure_random_surfaces(2);
+    set_memory(10, 60, 30);
+    window_quads_x = 16;
+    window_quads_y = 16;
+    read_percent = 35;
+    write_percent = 45;
+    clear_percent = 20;
+    fork
+      begin
+        for (int round = 0; round < 9; round++) begin
+          int c;
+          int which;
+          c = random_range(0, 3);
+          which = round % 3;
+          if (which == 0)
+            aw_hold_low[c] = 1;
+          else if (which == 1)
+            w_hold_low[c] = 1;
+          else
+            ar_hold_low[c] = 1;
+          wait_cycles(random_range(100, 300));
+          aw_hold_low[c] = 0;
+          w_hold_low[c] = 0;
+          ar_hold_low[c] = 0;
+          wait_cycles(random_range(20, 80));
+        end
+      end
+      random_traffic(1000, 2);
+    join
+    wait_drain(40000);
+    row_hit_stream();
+    finish_traffic();
+  endtask
+
+  // A stream of open-row hits on channel 0 and one read of another row of the same bank.
+  // arready is held low for 40 cycles first, so the window fills with row hits and the
+  // closed-row read has to wait for the age limit. It must issue within the age limit
+  // (96 cycles after insert), the older entries it may wait for (WINDOW_DEPTH) and the
+  // pipeline (the latency bound).
+  task automatic row_hit_stream();
+    descriptor_t d;
+    int bound;
+    d = random_descriptor(2, 32);
+    d.depth_base = 40'h01_0400_0000;
+    d.tiling = 0;
+    d.chan_mask = 0;
+    d.bank_mask = 0;
+    configure_surface(2, d);
+    set_memory(20, 20, 0);
+    preset_window(2, 128, 68, TILE_EXPANDED);
+    step(make_request(OP_READ, 2, 0, 0, 4'hf, 4'h0), make_request(OP_READ, 2, 0, 64, 4'hf, 4'h0));
+    wait_drain();
+
+    watch_wait = -1;
+    watch_overtaken = 0;
+    fork
+      begin
+        ar_hold_low[0] = 1;
+        wait_cycles(40);
+        ar_hold_low[0] = 0;
+      end
+    join_none
+    for (int i = 0; i < 300; i++) begin
+      quad_req_t lane0;
+      quad_req_t lane1;
+      lane0 = make_request(OP_READ, 2, 16'(16 * random_range(0, 7) + random_range(0, 3)), 16'(random_range(0, 3)), 4'hf, 4'h0);
+      lane1 = make_request(OP_READ, 2, 16'(16 * random_range(0, 7) + random_range(0, 3)), 16'(random_range(0, 3)), 4'hf, 4'h0);
+      if (i == 4) begin
+        lane0 = make_request(OP_READ, 2, 16'(16 * random_range(0, 7)), 16'd64, 4'hf, 4'h0);
+        watch_id = lane0.id;
+        watch_armed = 1;
+      end
+      step(lane0, lane1);
+    end
+    wait_drain();
+    watch_armed = 0;
+    bound = LATENCY_BOUND + 96 + WINDOW_DEPTH;
+    bench_note($sformatf("closed-row read waited %0d cycles, overtaken by %0d younger row hits", watch_wait, watch_overtaken));
+    $display("FIGURE closed_row_wait_cycles %0d", watch_wait);
+    if (watch_wait < 0)
+      bench_fail("closed-row read was never issued");
+    else if (watch_overtaken == 0)
+      bench_fail("no younger row hit overtook the closed-row read, so the run did not exercise the row preference");
+    else if (watch_wait > bound)
+      bench_fail($sformatf("closed-row read waited %0d cycles, the bound is %0d", watch_wait, bound));
+  endtask
+
+  // Resets
+
+  task automatic assert_reset(bit core, bit ring, real length_ns);
+    bench_note($sformatf("%s low for %0.1f ns", core && ring ? "rst_n and ring_rst_n" : core ? "rst_n" : "ring_rst_n", length_ns));
+    #(period_ns * 0.3);
+    if (core) begin
+      rst_n = 0;
+      stop_checking = 1;
+      reference_reset();
+      lane_queue[0].delete();
+      lane_queue[1].delete();
+    end
+    if (ring)
+      ring_rst_n = 0;
+    ring_reset();
+
+    // The first access after the reset waits on lane 0 once the intake is closed
+    if (core) begin
+      wait_cycles(CORE_RESET_QUIET_CYCLES + 1);
+      push(0, make_request(OP_READ, 0, 16'(1024 + random_range(0, 15)), 16'(random_range(0, 15)), 4'hf, 4'hf));
+      #(length_ns - (CORE_RESET_QUIET_CYCLES + 1.3) * period_ns);
+    end else
+      #(length_ns);
+    if (core)
+      rst_n = 1;
+    if (ring)
+      ring_rst_n = 1;
+    if (core)
+      stop_checking = 0;
+    wait_ready(core);
+  endtask
+
+  task automatic reset_traffic(int count);
+    window_quads_x = 32;
+    window_quads_y = 16;
+    for (int i = 0; i < count; i++) begin
+      quad_req_t request;
+      request = random_request(2);
+      request.quad_x += 1024;
+      push(random_range(0, 1), request);
+    end
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    set_memory(20, 80, 10);
+    read_percent = 50;
+    write_percent = 40;
+    clear_percent = 10;
+
+    for (int round = 0; round < 3; round++) begin
+      bit core;
+      bit ring;
+      core = round != 1;
+      ring = round != 0;
+      configure_random_surfaces(2);
+      reset_traffic(200);
+      queue_ring_checks(12);
+      wait_cycles(random_range(60, 200));
+      bench_note($sformatf("reset: %s in mid-traffic", core && ring ? "both resets" : core ? "core reset alone" : "ring reset alone"));
+      // The first access after the reset is queued before it ends
+      assert_reset(core, ring, core ? CORE_RESET_MIN_NS : RING_RESET_MIN_NS);
+      queue_ring_checks(4);
+      wait_ring();
+      wait_drain(20000);
+    end
+
+    // Reset in each ring cycle of a transfer between the clocks
+    for (int offset = 0; offset < 12; offset++) begin
+      bit core;
+      bit ring;
+      core = offset % 3 != 1;
+      ring = offset % 3 != 0;
+      wait_drain();
+      ring_push(0, NODE_TOP, 10'h0, 0);
+      @(posedge ring_clk);
+      while (ring_in_flight.size() == 0)
+        @(posedge ring_clk);
+      repeat (offset)
+        @(posedge ring_clk);
+      assert_reset(core, ring, core ? CORE_RESET_MIN_NS : RING_RESET_MIN_NS);
+      wait_drain();
+      ring_read(NODE_TOP, 10'h0, value);
+      queue_ring_checks(4);
+      wait_ring();
+    end
+    ring_stale.delete();
+
+    configure_random_surfaces(2);
+    reset_traffic(200);
+    wait_drain();
+    finish_traffic();
+  endtask
+
+  // Address vectors of the reference model: descriptors and quads of every surface
+  logic [511:0] vectors [0:319];
+
+  task automatic address_vectors();
+    for (int s = 0; s < 16; s++) begin
+      descriptor_t d;
+      logic [511:0] record;
+      record = vectors[20 * s];
+      d.depth_base = record[39:0];
+      d.stencil_base = record[79:40];
+      d.depth_meta = record[119:80];
+      d.stencil_meta = record[159:120];
+      d.pitch = record[175:160];
+      d.tiling = record[176];
+      d.chan_mask = record[195:180];
+      d.bank_mask = record[211:196];
+      program_surface(s, d);
+    end
+    wait_ring();
+
+    for (int r = 0; r < 320; r++) begin
+      logic [511:0] record;
+      plane_address_t depth;
+      plane_address_t stencil;
+      record = vectors[r];
+      if ($isunknown(record) || record[511:496] != 16'(r) || record[463:460] != 4'(r / 20)) begin
+        bench_fail($sformatf("address vector %0d is missing or malformed", r));
+        continue;
+      end
+      depth = plane_address(descriptor(r / 20), PLANE_DEPTH, record[227:212], record[243:228]);
+      stencil = plane_address(descriptor(r / 20), PLANE_STENCIL, record[227:212], record[243:228]);
+      if (depth.tile != record[275:244] || depth.addr != record[319:280] || depth.meta != record[359:320]
+          || depth.tile_slot != record[367:360] || 4'(depth.channel) != record[279:276]
+          || stencil.addr != record[411:372] || stencil.meta != record[451:412] || stencil.tile_slot != record[459:452]
+          || 4'(stencil.channel) != record[371:368])
+        bench_fail($sformatf("address vector %0d: bench reference gives depth %h %h %0d stencil %h %h %0d", r,
+                             depth.addr, depth.meta, depth.tile_slot, stencil.addr, stencil.meta, stencil.tile_slot));
+      push(r % 2, make_request(OP_READ, 4'(r / 20), record[227:212], record[243:228], 4'hf, 4'hf));
+    end
+    wait_drain();
+  endtask
+
+  // Register ring: every node, unmapped addresses, unknown nodes, flush
+  task automatic test_ring();
+    bit [31:0] value;
+    ring_out_stall_percent = 30;
+
+    ring_push(0, NODE_TOP, 10'h0, 0);
+    ring_push(0, NODE_TOP, 10'h1, 0);
+    ring_push(1, NODE_TOP, 10'h3ff, random32());
+    for (int s = 0; s < 16; s++)
+      for (int r = 0; r < 8; r++)
+        ring_push(1, NODE_SWIZZLER, 10'(8 * s + r), random32());
+    for (int s = 0; s < 16; s++)
+      for (int r = 0; r < 8; r++)
+        ring_push(0, NODE_SWIZZLER, 10'(8 * s + r), 0);
+    foreach (value[i]) ;
+    ring_push(0, NODE_SWIZZLER, 10'h80, 0);
+    ring_push(0, NODE_SWIZZLER, 10'h1ff, 0);
+    ring_push(0, NODE_SWIZZLER, 10'h200, 0);
+    ring_push(0, NODE_SWIZZLER, 10'h201, 0);
+    ring_push(1, NODE_SWIZZLER, 10'h3ff, random32());
+    for (int c = 0; c < 4; c++) begin
+      for (int a = 0; a < 32; a++)
+        ring_push(1, 3'(1 + c), 10'(a), random32());
+      for (int a = 0; a < 40; a++)
+        ring_push(0, 3'(1 + c), 10'(a), 0);
+      ring_push(1, 3'(1 + c), 10'h21, random32());
+      ring_push(0, 3'(1 + c), 10'h3ff, 0);
+    end
+    ring_push(0, 3'd6, 10'h0, random32());
+    ring_push(1, 3'd7, 10'h155, random32());
+    ring_send_queue.push_back('{packet: ring_packet(0, 1, 1, NODE_SWIZZLER, 10'h0, 32'h1234_5678),
+                                expected: ring_packet(0, 1, 1, NODE_SWIZZLER, 10'h0, 32'h1234_5678), compare: '1});
+    wait_ring();
+
+    $readmemh("tests/cases/address_vectors.hex", vectors);
+    address_vectors();
+
+    // Traffic that leaves dirty lines, then a flush that must report busy
+    configure_random_surfaces(2);
+    set_memory(80, 120, 0);
+    write_error_percent = 30;
+    window_quads_x = 32;
+    window_quads_y = 32;
+    read_percent = 30;
+    write_percent = 30;
+    clear_percent = 30;
+    reserved_percent = 10;
+    random_traffic(300, 2);
+    wait_drain();
+    write_error_percent = 0;
+    for (int c = 0; c < 4; c++)
+      ring_push(1, 3'(1 + c), 10'h20, 32'h1);
+    ring_read(3'd1, 10'h20, value);
+    if (!value[0])
+      bench_fail("channel 0: metadata flush not busy right after the command, with dirty lines cached");
+    flush_metadata();
+    wait_drain();
+    check_memory();
+    check_idle_registers();
+
+    // Counters clear on write
+    ring_push(1, NODE_SWIZZLER, 10'h200, 0);
+    for (int c = 0; c < 4; c++)
+      ring_push(1, 3'(1 + c), 10'h22, 0);
+    check_idle_registers();
+    finish_traffic();
+  endtask
+
+  // Run
+
+  initial begin
+    string name;
+    int seed;
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    test_name = name;
+    random_seed(seed);
+    memory_salt = random32();
+    reset_core_registers();
+    ring_out_stall_percent = 0;
+    set_memory(20, 60, 0);
+
+    // Power-up reset at the minimum length, from whatever state the flops hold
+    rst_n = 0;
+    ring_rst_n = 0;
+    push(0, make_request(OP_READ, 0, 16'(1024 + random_range(0, 15)), 16'(random_range(0, 15)), 4'hf, 4'hf));
+    ring_push(0, NODE_TOP, 10'h0, 0);
+    #(POWER_UP_RESET_NS);
+    rst_n = 1;
+    ring_rst_n = 1;
+    started = 1;
+    wait_ready(1);
+    bench_note($sformatf("test %s seed %0d period %0.4f ns", name, seed, period_ns));
+
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "order": test_order();
+      "hotspot": test_hotspot();
+      "tiles": test_tiles();
+      "misses": test_misses();
+      "hazards": test_hazards();
+      "axi_stress": test_axi_stress();
+      "resets": test_resets();
+      "ring": test_ring();
+      default: bench_fail($sformatf("unknown test %s", name));
+    endcase
+
+    bench_note($sformatf("%0d rsp (%0d clear answers), %0d expansions, %0d fills, %0d write-backs, %0d read errors, %0d ring answers",
+                         rsp_count, clear_rsp_count, expansion_count, fill_count, writeback_count, read_error_count, ring_responses));
+    if (fail_count == 0)
+      $display("BENCH PASS");
+    else
+      $fatal(1, $sformatf("BENCH FAIL %0d failures", fail_count));
+    $finish(0);
+  end
+
+endmodule
