@@ -1,0 +1,128 @@
+Port budgets
+============
+
+The channel partition is hardened once and placed four times, so one constraint set has to hold for
+every instance. Its port budgets are therefore taken from the worst of the four contexts at the top,
+not from the nearest one. The swizzler has a single instance, but its budgets are set the same way.
+This record gives each budget as first set, with its derivation, and will also hold the budgets after
+the single rebudget from flat timing.
+
+A budget is the input or output delay that the partition's SDC places on a port, counted from the mean
+clock arrival at the partition's registers. An input budget is the time that the top may spend before
+the signal reaches the pin, and an output budget is the time that the top and the receiving block may
+spend after it. Times are in ps at the slow corner (SS, 0.63 V, 100 C) with the 5% derate.
+
+Figures used
+------------
+
+The derivations use a few round figures. They are estimates from the kit's tables and the floorplan,
+not measurements of this layout.
+
+==========================================  ==========  ===============================================
+Figure                                      Value       Source
+==========================================  ==========  ===============================================
+Clock period                                833 ps      specification
+Setup uncertainty                           25 ps       specification
+Clock-to-output of a port register          90 ps       DFFHQNx1 (RVT, SS), 3 fF, late derate
+Buffered wire                               0.65 ps/um  65 um segments of M4/M5 with a BUFx4 each
+Port buffer and wire at a top-level port    20 ps       buffer at the port and up to 4 um of wire
+Spread of port registers about the mean     30 ps       sign-off's port-register limit for ASAP7
+==========================================  ==========  ===============================================
+
+The floorplan puts the four channels (about 190 by 94 um) on the east edge, channel 0 north, with 8 um
+between them. The top's strip (about 32 um wide) runs the full height west of the channels, with the
+crossbar at mid-height and an edge register beside each channel. The swizzler (about 30 by 240 um) sits
+on the west edge.
+
+Channel
+-------
+
+=========================================  =====  ======  ====================================================
+Ports                                      Dir.   Budget  Worst context
+=========================================  =====  ======  ====================================================
+``req_valid``, ``req_data``                in     300     edge register at the far corner of the strip
+``rst_sync_n``, ``channel_index``          in     150     reset pipeline flop beside the clock pin
+``credit_return``                          out    550     end instance to the credit counter at mid-height
+``axi_*`` inputs and outputs, ``rsp_*``    both   470     any instance, to the east-edge ports
+``cfg_*`` inputs                           in     320     channel 3 to the swizzler's south end
+``cfg_*`` outputs                          out    650     as above
+``scan_in``, ``scan_out`` (func)           both   330     as the intake; shift mode 4,000
+=========================================  =====  ======  ====================================================
+
+Requests come from the top's edge register beside each channel. In the worst instance that register
+sits at a corner of the strip, up to 94 um along the channel's west edge and 32 um across the strip from
+the far pin, so the top needs 90 + 130 x 0.65 + 30 = about 205 ps. The budget of 300 ps leaves the top
+about 100 ps of margin, and the channel still has 833 - 25 - 300 = 508 ps from the pin to its input
+register.
+
+The credit return is registered in the channel. Its worst reader is a credit counter at mid-height,
+which for an end instance lies up to two channel heights (about 190 um) away: 125 ps of wire, about
+150 ps for the add and the send decision, 20 ps of setup and 30 ps of spread give 325 ps. The budget of
+550 ps gives that path room and leaves the channel 258 ps, which covers its clock-to-output and pin
+drive (about 120 ps).
+
+The AXI and read-return ports go straight to the top's east-edge ports, 4 um away, with no logic. The
+top's own budget there is the specification's 420 ps. The top adds a port buffer and the short wire
+(20 ps), and the channel's port registers may lie 30 ps from the top's mean arrival, so the channel takes
+420 + 20 + 30 = 470 ps on both sides. Every instance has the same context here.
+
+The register ring enters each channel on its north edge and leaves on its south edge. The longest hop
+runs from channel 3's south edge to the swizzler's south end, about 250 um, which takes about 160 ps
+buffered. Every ring node registers its outputs, so an input sees a clock-to-output, that wire and the
+spread: 90 + 160 + 30 = 280 ps, budgeted at 320 ps. The receiving node decodes the packet before its
+register, so the output side takes the rest: with 650 ps out, the sender keeps 833 - 25 - 650 = 158 ps
+for its clock-to-output and pin drive (about 120 ps), the receiver keeps 833 - 25 - 320 = 488 ps, and
+the hop's wire may take up to 808 - 158 - 488 = 162 ps when both use their whole share.
+
+The reset pipeline ends in a flop per partition beside its clock pin, and the channel index is tied
+at the top. Both get 150 ps, which leaves the channel 658 ps to fan ``rst_sync_n`` out to its control
+flops.
+
+Swizzler
+--------
+
+=========================================  =====  ======  ====================================================
+Ports                                      Dir.   Budget  Worst context
+=========================================  =====  ======  ====================================================
+``dt_req*`` inputs and ``dt_req*_ready``   both   380     straight to the top's west-edge ports
+``stop``, ``rst_sync_n``                   in     150     stop flop in the strip beside the swizzler
+``plane_*``                                out    550     far end of the swizzler to the crossbar
+``cfg_*`` inputs                           in     320     ring hop from channel 3, as for the channel
+``cfg_*`` outputs                          out    650     as above
+``scan_in``, ``scan_out`` (func)           both   330     as the intake; shift mode 4,000
+=========================================  =====  ======  ====================================================
+
+The intake ports reach the swizzler's west pins from the top's west-edge ports with no logic, so the
+specification's 330 ps grows by the port buffer and the spread to 380 ps.
+
+``stop`` comes from a flop in the strip next to the swizzler: 90 ps plus a short wire and the spread
+make 150 ps. The swizzler then has 658 ps to fan the stall out to the enables of its whole pipeline
+(about 7,000 flops behind about 1,200 clock gates in the first synthesis).
+
+The plane requests leave registered and cross up to 120 um (half the swizzler's height) to the
+crossbar at mid-height. The crossbar computes the write slot of each of the four requests in its
+channel FIFO, which takes about 250 ps, so with wire, setup and spread the top needs about 380 ps. The
+budget of 550 ps leaves the swizzler 258 ps for clock-to-output and drive.
+
+Top
+---
+
+The top's port budgets are the specification's and are not derived here: 330 ps at the intake, 420 ps
+at the AXI and read-return ports and 4 ns at the ring ports, against ``ring_clk``. The scan ports carry
+no data in functional mode, so there they are held only to the period (a delay of 0). In shift mode they
+take 3 ns.
+
+Changes before the rebudget
+---------------------------
+
+The ring ports were first set at 500 ps on both sides. The first placement of the swizzler (placed
+timing at SS) missed by up to 110 ps on paths from ``cfg_in_data`` through the ring node's
+decode, because 500 ps at the input overstated what a registered neighbour needs. The split was moved to
+320 ps in and 650 ps out, which keeps the sum consistent for the longest hop.
+
+Rebudget
+--------
+
+The specification asks for one rebudget from flat timing with extracted parasitics across both levels,
+with each port's budget recorded before and after. That needs routed partitions and a routed top. No
+level has been routed yet, so the rebudget has not been done and every budget above is the one first set.

@@ -1,0 +1,183 @@
+=========================
+Esinor-DSA design review
+=========================
+
+The plan was reviewed against the requirements before design work started, by working
+concrete cases through it step by step: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding below is a case that fails under the plan as it stood. Findings R1
+to R13 cover the whole plan, and S1 to S6 the channel's ordering rules in more detail. The
+plan was changed for every one of them, and the design specification describes the result.
+
+Bench runs are named by their plusargs, as in the verification plan. ``make model`` runs
+the protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Head-of-line blocking. With one FIFO per source and one grant per channel, an access
+       waits behind one for a busy channel. Four sources into four single-grant outputs
+       saturate at 0.655 each, 1.31 quads a cycle, and a cycle lost at full channel load is
+       never made up.
+     - serious
+     - A credit FIFO per channel, written by the crossbar with up to four accesses a cycle
+       in intake order.
+     - ``+test=workload`` (2.0 quads and 1.0 issue a cycle), ``+test=random +seed=1``,
+       ``+test=hotspot``
+   * - R2
+     - Per-pixel order broken across lanes. Lane 0 writes quad P and lane 1 reads it in the
+       same cycle. A round-robin crossbar delivers the read first, the window ranks it
+       older, and it returns the old depth.
+     - serious
+     - The per-channel FIFOs keep intake order, and lane 0 is the older within a cycle.
+     - ``+test=order``
+   * - R3
+     - Tile state read before an older access changes it. A read of a clear tile inserted
+       the cycle after a write to it still sees clear in the SRAM. Two writes to one clear
+       tile both expand it, and the later expansion overwrites the earlier quad. Two tiles
+       sharing a state word lose one update.
+     - serious
+     - A pending-state overlay in flops, merged into every lookup with a bypass from the
+       entry resolving in the same cycle. A younger access to a tile with a pending change
+       depends on the entry that made it.
+     - ``make model`` (pipeline model), ``+test=tiles``
+   * - R4
+     - Depth and stencil share one tile state. A depth write expands tile T, and a later
+       stencil read of T sees expanded and returns stencil memory that was never written.
+     - serious
+     - One metadata base per plane, which gives each plane its own tile states.
+     - ``+test=tiles``
+   * - R5
+     - Metadata fills and write-backs deadlock or lose order. As window entries they find no
+       slot once every credited entry waits on the missing line. Outside the window, a fill
+       issued after the write-back of its line can return the old line, and a second lookup
+       can place the line in both ways.
+     - serious
+     - A miss table outside the credited window. A fill waits for the B of a write-back of
+       its line, later misses merge onto a pending fill, and a full table holds only the
+       accesses that miss.
+     - ``make model`` (message model), ``+test=misses``
+   * - R6
+     - Window depth tied to memory latency. With entries held until completion, one issue a
+       cycle needs a round trip under about 55 cycles at 64 entries. At 100 cycles a channel
+       issues 0.59 a cycle.
+     - serious
+     - Reads leave the window at AR issue and writes after their last W beat. An in-flight
+       table of outstanding reads and writes holds back a conflicting access. Quad writes
+       share one AWID.
+     - ``make model`` (message model), ``+test=workload`` with a round trip of 100 cycles or
+       more, ``+test=hazards``
+   * - R7
+     - One reset breaks the ring crossing. ``rst_n`` alone clears the core side's pointers
+       while the ring side still runs on the old synchronized pointer, so it sees entries
+       that were never written and sends them out on ``ring_out``.
+     - serious
+     - Each reset is synchronized into the other domain, both sides of the crossing stay in
+       reset until both have seen it, and the ring ports stay not ready until both are out.
+       The specification gives each reset's minimum length.
+     - ``+test=resets``
+   * - R8
+     - The channel outline is too small. 178 x 88 um at 62% leaves 7,746 um\ :sup:`2` for
+       standard cells, and about 16,000 scan flops take 5,830 um\ :sup:`2` of it, which
+       leaves 0.049 um\ :sup:`2` for each of 39,000 other cells.
+     - serious
+     - Channels of about 190 x 94 um in a die of about 256 x 410 um. ``WINDOW_DEPTH`` is
+       capped by channel area as well as by cells. Only control flops take a reset.
+     - First synthesis of each level (cell and area count), from which the channel outline
+       and ``WINDOW_DEPTH`` (32) were set. The floorplan check on the placed channel at 62%
+       start utilization has not run on the channel's own netlist yet.
+   * - R9
+     - Single-port metadata macros oversubscribed. Every insert reads both ways, and state
+       writes, fills and write-backs take insert cycles, down to 16 of 17 after a fast
+       clear.
+     - serious
+     - Tags in flops compared at the input register, only the hit way's macro read, and
+       state changes drained from the overlay in idle macro cycles.
+     - ``+test=misses``, ``+test=tiles``
+   * - R10
+     - W channel collision. An eight-beat expansion holds W while a later write wants its
+       beat, and AXI4 has no write interleaving.
+     - minor
+     - A W queue of payload rows in AW order. The picker holds writes while it is nearly
+       full.
+     - AXI protocol assertions in every run, ``+test=axi_stress``
+   * - R11
+     - Picker starvation. A steady stream of open-row hits holds back an access to a closed
+       row and everything that depends on it.
+     - minor
+     - An age limit overrides the row preference.
+     - ``+test=axi_stress`` (bound on the closed-row access's wait)
+   * - R12
+     - The stencil write mask has no effect. The window keeps byte masks and W has byte
+       strobes, so a mask of 0x0F cannot keep the upper bits of a stencil byte.
+     - minor
+     - The depth-test unit applies the mask to its data. The request carries separate depth
+       and stencil coverage and no write mask.
+     - Interface specification, ``+test=tiles`` (partial stencil coverage)
+   * - R13
+     - The row-hit refresh does not fit the pick cycle. Grant, bank and row select,
+       broadcast and compare come to about 850 ps with derate.
+     - minor
+     - Row-hit bits are refreshed one cycle after the pick. The picker may use SLVT cells
+       within the 32% share.
+     - Placed timing of the channel at SS, and the Vt-mix script. Neither has run yet.
+   * - S1
+     - Two writes waiting on one metadata fill both expand a clear tile. Write A (quad 0)
+       misses, write B (quad 1) merges onto the fill, and no dependency was recorded because
+       their bytes differ. Both see clear when the fill returns, and B's expansion writes
+       the clear value over A's quad.
+     - serious
+     - Entries waiting on a fill resolve one at a time, oldest first, each seeing the
+       changes of the older ones. Dependencies are at tile granularity for every pair with a
+       write. Later hits on the line wait until the waiting entries have resolved.
+     - ``make model`` (pipeline model), ``+test=misses``
+   * - S2
+     - The in-flight table does not cover the whole tile written by an expansion. An
+       expansion of tile 0x1000 is counted in the bucket of 0x1000 only, so a read of
+       0x1080 issues while the expansion's B is outstanding and can return old memory. A
+       later quad write with another AWID could also pass the expansion.
+     - serious
+     - The in-flight table is indexed by the tile address of every access. Expansions use
+       AWID 0, like quad writes.
+     - ``+test=hazards`` (memory that reorders reads against writes), ``make model``
+   * - S3
+     - A full miss table stalls accesses that the top has already sent against window
+       credits. The channel has no ready. A stalled access is overwritten, or, if set
+       aside, a younger read of the same pixel is inserted first and returns stale data.
+     - serious
+     - Every credited access is inserted at once, unresolved, and waits in the window for a
+       miss-table entry, which is allocated oldest first.
+     - ``+test=misses`` (miss storm with a full window), ``make model``
+   * - S4
+     - Younger traffic in one hash bucket blocks an entry forever. A read waits for the
+       bucket's outstanding write, while younger writes to another tile in the same bucket
+       keep issuing, so the count never falls to zero and the age limit does not help.
+     - serious
+     - An entry held by the in-flight table past the age limit holds back younger accesses
+       of the blocking kind to its bucket until it issues.
+     - ``+test=hazards``
+   * - S5
+     - Evicting a metadata line loses states still held in the overlay. The write-back reads
+       the macro and stores the old state, and the overlay later drains the stale word into
+       the line that was filled into the same rows.
+     - serious
+     - The victim line's overlay words drain into the macro before its write-back, with
+       priority over lookups, and no state change for the line is accepted until it is
+       replaced.
+     - ``+test=misses`` (dirty evictions), ``make model``
+   * - S6
+     - Software cannot flush dirty metadata. A retired surface leaves a dirty line in a
+       channel, its metadata page is reused, and a much later eviction writes the old line
+       over the new buffer.
+     - serious
+     - A flush command in each channel's META_CONTROL register writes back every dirty line
+       and invalidates the cache. Busy stays set until every write-back has its B and no
+       lookup is pending.
+     - ``+test=ring`` (flush command and busy status)

@@ -1,0 +1,695 @@
+================================
+Esinor-DSA design specification
+================================
+
+Esinor-DSA is the depth-stencil address and reorder unit of the GPU's raster backend. The
+GPU has eight raster backends, each with one Esinor, and each Esinor serves four of the
+GPU's 32 memory channels. It takes two quad requests a cycle from the depth-test unit,
+turns each into a depth-plane and a stencil-plane access, and issues them on four AXI4
+masters, one per memory channel. Each channel keeps its accesses in a reorder window so
+that it can favor open DRAM rows, and it never lets an access pass an older one to the
+same tile. Each channel also caches the per-tile fast-clear state and answers reads of
+cleared tiles without touching memory.
+
+The block is built in ASAP7 at 1.2 GHz, about 295,000 cells and 16 SRAM macros, as a top
+level with two kinds of hardened partition. The ports, formats, registers and the outcome
+of every collision are specified in the interface specification, which this document
+does not repeat.
+
+Targets
+=======
+
+=================================  =============================================================================
+Target                             Value
+=================================  =============================================================================
+Core clock ``clk``                 833.3 ps (1.2 GHz) at SS, 0.63 V, 100 C
+Ring clock ``ring_clk``            10 ns, asynchronous to ``clk``
+Scan shift                         10 ns on both clocks
+Intake rate                        Two quads a cycle
+Issue rate                         One AXI address a cycle in each channel when traffic spreads across channels
+Latency                            12 cycles at most from accept to AxVALID (interface specification, *Latency*)
+Setup and hold uncertainty         25 ps and 8 ps; hold also at FF
+On-chip variation                  5% early and late, 10% on the SRAM macros
+Vt mix                             SLVT at most 32% of cells, LVT unrestricted
+Static IR drop                     3% per rail: 2.0% top, 1.0% partition
+Start utilization                  Channel 62%, swizzler 68%
+Plain channels between partitions  10 um at most
+=================================  =============================================================================
+
+Normal operation
+================
+
+We follow one depth write through the block. The depth-test unit presents a WRITE on lane
+0 for quad (13, 600) of surface 2, with ``depth_mask`` 0xF and ``stencil_mask`` 0. The
+swizzler accepts it at edge 0 and reads descriptor 2 at edge 1. At edges 2 and 3 it forms
+tile index 9603 and the linear address 0x0040258310, and at edge 4 it swizzles the address
+to 0x004025C310, which falls in channel 3, bank 14. The stencil mask is zero, and
+only one plane access, for the depth plane, leaves the swizzler.
+
+At edge 5 the top's crossbar writes the access into channel 3's credit FIFO, and at edge 6
+the FIFO head moves to the edge register beside channel 3, spending one credit. Channel 3
+registers it at edge 7 and compares its metadata line 0x00600025C0 with the tags in flops.
+At edge 8 it inserts the access into a free window entry, writes the quad's data into the
+payload SRAM row of that entry, and reads the hit way's metadata word. At edge 9 the tile's
+state resolves to expanded, which makes the access a plain quad write. The picker grants it at
+edge 10 into the AW register (``awvalid`` high at the east edge), and the payload row is
+read into the W register by edge 12. Once the payload row of its last beat is read, the entry is released
+and a credit goes back to the top.
+
+A READ follows the same path, but its entry is released when it is picked, since the AR
+register then holds all that the read needs. The R beat
+carries the request ID, plane and byte lane in its RID, and the channel forms the ``rsp``
+from RID and RDATA alone. A READ of a clear tile is answered on ``rsp`` from the clear
+value register after it is picked, with no memory access.
+
+While the window holds many accesses, the picker prefers accesses that hit the open row of
+their DRAM bank, and then the oldest. An access never passes an older access to the same
+tile of the same plane when either of them writes. Two reads may pass each other freely.
+
+Levels and partitions
+=====================
+
+========  ===================  ================================  =======================  =======
+Level     Module               Instances                         Planned cells            Ceiling
+========  ===================  ================================  =======================  =======
+Top       ``esinor_top``       1                                 30,000 of its own logic  60,000
+Swizzler  ``esinor_swizzler``  ``u_swizzler``                    45,000                   90,000
+Channel   ``esinor_channel``   ``u_channel0`` to ``u_channel3``  55,000 each              110,000
+========  ===================  ================================  =======================  =======
+
+Both partitions are hardened once and instantiated with no parameter override. A channel
+learns its index from the tied input ``channel_index``. The window depth is the package
+constant ``WINDOW_DEPTH``, set to 32 (see *Sizing*). Every level has its own constraints, sign-off
+configuration and design description.
+
+Data flow and pipeline
+======================
+
+The pipeline below is the path of an access with an empty window, a metadata hit and no
+contention. Edge *n* is the *n*-th rising edge of ``clk`` after the accept.
+
+======  ========  ===========================================================================
+Edge    Level     Stage
+======  ========  ===========================================================================
+0       swizzler  Intake register (accept)
+1       swizzler  Surface descriptor read
+2       swizzler  Tile index as a carry-save sum (product and addend)
+3       swizzler  Tile index, tile slot, both plane linear addresses, both metadata line sums
+4       swizzler  Bank and channel swizzle, four plane accesses out (registered)
+5       top       Crossbar into the per-channel credit FIFOs
+6       top       Edge register beside each channel
+7       channel   Input register, metadata tag compare from the tag flops
+8       channel   Window insert with address compare, payload write, hit way's metadata read
+9       channel   Tile state resolve with the pending-state overlay, entry ready
+10      channel   Pick, AW or AR register (AxVALID)
+11, 12  channel   Payload SRAM read, W register (WVALID)
+======  ========  ===========================================================================
+
+AxVALID therefore rises at edge 10, two cycles inside the 12-cycle bound, and WVALID at
+edge 12, exactly on it. We keep the two spare cycles for AxVALID rather than spend them,
+because the risky paths of the design sit on this route:
+
+- The end channels lie farthest from the crossbar at mid-height. The long wire runs from
+  the FIFO to the edge register beside each channel, inside the top, and takes a full cycle
+  (edge 6). The edge register to channel hop is short in every instance.
+- The picker must grant and update the age matrix in one cycle (edge 10), or a channel
+  cannot issue every cycle.
+- The payload read (218 ps clock-to-output at SS, plus the 10% derate) feeds the W register
+  two cycles after the pick, and the W data then crosses the channel's edge to the top's
+  port. The payload macros stand near the channel's east edge and the W register is the
+  channel's output flop. The crossing is therefore only the 4 um from the W pins to the die
+  edge, within the AXI port budget.
+
+Swizzler
+========
+
+The swizzler holds the 16 surface descriptors in flops and computes four plane accesses a
+cycle. Each lane has an intake skid buffer: the intake ``valid`` lands in a flop and
+``ready`` comes from a flop. A request with a reserved op is dropped and counted at intake.
+
+Each lane has a depth and a stencil address generator. The tile index of either tiling
+mode is one product and one addend: for block tiling the factor 16 is folded into the
+multiplier and the Morton bits of the tile into the addend. A carry-save tree of 15 rows
+reduces them to a sum and a carry row at edge 2. At edge 3 each of the tile slot, the two
+plane linear addresses and the two metadata line sums takes one carry-save step and one
+carry-propagate add from that pair. Edge 4 applies the channel and bank XOR swizzle, and
+the output register holds the four plane accesses and their channels. Fields that the
+plane access format fixes (the plane bit, the low address bits, the upper data bits of a
+stencil access) are constants and take no flop.
+
+The whole pipeline holds while the top's ``stop`` is high. The intake ``ready`` is
+``stop`` inverted and registered, and is 0 in reset. A request that was accepted in the
+cycle in which ``stop`` rose waits in the skid buffer.
+
+Top
+===
+
+Crossbar and credit FIFOs
+-------------------------
+
+Each channel has a credit FIFO in the top. The crossbar writes every plane access of a
+cycle into the FIFO of its channel, up to four writes a cycle into one FIFO, in intake
+order (lane 0 depth, lane 0 stencil, lane 1 depth, lane 1 stencil). Because each channel
+has its own FIFO, no access waits behind one for another channel, and because the writes
+keep intake order, two accesses to one tile from both lanes of a cycle reach their
+channel oldest first.
+
+A FIFO is eight entries deep, built as four interleaved banks of two rows. The *k*-th
+write of a cycle goes to slot ``write_pointer + k``. The head moves to the edge register
+beside the channel while the channel has a credit. The credit counter starts at
+``WINDOW_DEPTH``, loses one for each access sent and gains ``credit_return`` each cycle.
+
+Stop rule
+---------
+
+The top raises ``stop`` from a flop. It is set at an edge when, after that cycle's writes
+and pop, any FIFO holds more than four accesses, that is, has room for fewer than four.
+While ``stop`` is high the crossbar writes nothing and the swizzler's output register
+holds. So at most one cycle of writes, at most four accesses into one FIFO, can follow a
+room check, and the FIFO has room for them. Four free entries are enough because the check
+sees the count after the current cycle's writes.
+
+The cost shows in the hotspot case, where every access of every cycle goes to one channel.
+The FIFO count then runs 4, 7, 6, 5, 4: one cycle of four writes and three stopped cycles,
+while the channel pops one access every cycle. The channel still issues one address a
+cycle, and the intake takes 0.5 quads a cycle, which is the rate stated in the interface
+specification.
+
+Ring crossing and ring node
+---------------------------
+
+The register ring enters on ``ring_in`` in the ``ring_clk`` domain and crosses into
+``clk`` through a four-entry asynchronous FIFO with Gray pointers. It leaves through a
+second four-entry FIFO back into ``ring_clk``. The pointer synchronizers use the common
+synchronizer wrapper. The core-clock ring runs top, channel 0, 1, 2, 3, swizzler and back
+to the top, on each partition's ``cfg_in`` and ``cfg_out`` ports. Every
+node has an input and an output register stage and forwards a packet within four cycles
+when the next hop is ready. The top's node holds the CREDITS register.
+
+Channel
+=======
+
+The channel is where the ordering and the throughput of the block are decided. Its parts
+are the input register, the window with its dependency and age matrices, the metadata
+cache, the picker with the open-row table, the in-flight table, the payload SRAM, the W
+queue, the read return and the register node.
+
+Window
+------
+
+The window holds ``WINDOW_DEPTH`` entries. Every credited access is inserted at edge 8,
+the cycle after it arrives, and is marked unresolved. The window never refuses an access,
+because the top only sends against credits. An entry keeps in flops everything that is
+compared every cycle or needed at issue: its address, op, request ID, plane, coverage,
+surface, in-flight bucket, tile state, age and flags (see *Main sizes and margins*). Its data sits in the payload SRAM at the
+row of its entry index.
+
+Dependency rule
+---------------
+
+At insert, the new access's tile address is compared with every valid entry, and the
+result is kept as the new entry's row of the dependency matrix. Two accesses conflict when
+they are in the same plane and the same tile and at least one of them is a WRITE or a
+CLEAR. We compare at tile granularity for every pair that involves a write, because
+whether a write expands its tile is known only after resolve, and an expansion covers the
+whole tile. A dependency bit clears when the older entry is picked, or, for a CLEAR, when
+it resolves. An entry with any dependency bit set cannot be picked. From the pick on, the
+in-flight table keeps the order (see below).
+
+Metadata cache and tile state
+-----------------------------
+
+The metadata cache holds the two-bit state of each tile, per plane, in 64-byte lines. It
+has two ways, each one 256x64 single-port macro: a word holds 32 tile states, a line is
+eight words, and each way holds 32 lines. The tags of all 64 lines live in flops. They
+are compared at the input register (edge 7), and only the hit way's macro is read at edge 8.
+
+A state change (an expansion, or a WRITE or CLEAR that changes the state) is written into a
+pending-state overlay of eight words in flops. Every later lookup merges the overlay into
+the word it reads, with a bypass from the entry that resolves in the same cycle. The
+overlay drains into the macro in cycles when lookups leave that way idle, and takes the way
+ahead of lookups when fewer than two overlay words are free. Lookups of one set, and
+therefore of one line, resolve in insert order, each seeing the state left by the older
+ones. A lookup that cannot resolve yet waits in a queue of ``WINDOW_DEPTH`` records in
+insert order, and lookups of other sets pass it, so a miss does not hold up hits.
+
+A lookup that misses waits in the window, unresolved, while the miss table fetches the
+line. The miss table has four entries, one for each outstanding fill and for each
+write-back that waits for its B. A miss on a line with a fill already outstanding merges
+onto it. When the fill returns, the entries waiting on it resolve one at a time, oldest
+first, and later hits on that line wait until they have resolved. A fill of a line waits
+for the B of a write-back of the same line. When all four entries are in use, only lookups
+that miss wait; hits carry on, and the window keeps taking credited accesses.
+
+The victim is an invalid way if the set has one, else the least recently used way (one
+bit per set). A dirty line chosen as a victim has its overlay words drained into the macro first, with
+priority over lookups, and no new state change for that line is accepted until it is
+replaced. Its write-back then reads the macro. The flush command of the register node
+writes back every dirty line and invalidates the cache (interface specification,
+*Registers*).
+
+Picker and open-row table
+-------------------------
+
+The picker grants one entry a cycle among entries that are valid, resolved, free of
+dependencies and not held by the in-flight table. Among those it prefers entries that hit
+the open row of their bank, and then the oldest by the age matrix. An entry older than the
+age limit overrides the row preference: while any eligible entry is old, the picker takes
+the oldest eligible entry. A stream of row hits therefore cannot starve a closed-row entry. An
+entry is old between 65 and 96 cycles after its insert, and once old it waits at most for
+the older eligible entries. Selection and age update happen in the same cycle, and the
+picker's outputs are the AW and AR registers.
+
+The open-row table holds, for each of the 16 banks, the row of the last access picked to
+that bank. Each entry's row-hit bit is refreshed one cycle after the pick that opens a
+row, because grant, row select, broadcast and compare do not fit one cycle together.
+A stale row-hit bit costs only a less good choice for one cycle.
+
+Picked writes queue their payload rows in AW order for the W channel. The picker holds
+writes while the W queue is nearly full. Metadata fills and write-backs take the AR and AW
+channels ahead of picked accesses.
+
+In-flight table
+---------------
+
+A read entry is released when it is picked into the AR queue, and a write entry when the
+payload row of its last W beat has been read,
+so the window depth does not limit the memory round trip. AXI orders neither reads against
+writes nor transactions with different IDs. The channel therefore counts issued accesses
+that are still outstanding in an in-flight table, indexed by a hash of the tile address. A read
+waits while its bucket has outstanding writes, and a write while its bucket has
+outstanding reads. Every access is counted by its tile address, and an expansion protects
+its whole tile. Quad writes and expansions share AWID 0, which keeps writes to one tile in
+order in the fabric without waiting for each other.
+
+Two tiles that share a bucket cost only issue slots. To keep such a false match from
+starving an entry, an entry held by the in-flight table past the age limit holds back
+younger accesses of the blocking kind to its bucket until it issues.
+
+Payload and W channel
+---------------------
+
+The payload memory is two 128x64 1R1W macros side by side, 128 rows of 128 bits. An entry's
+quad data is written at insert (edge 8) and read when the W queue reaches its write. The
+W register builds each beat: the covered pixels at their byte lanes for a quad write, or
+the tile image of an expansion from the quad and the surface's clear value. W beats follow the
+AW order, and an expansion holds the W channel for its eight (depth) or two (stencil)
+beats.
+
+Read return and credits
+-----------------------
+
+R beats form ``rsp`` directly from RID and RDATA, and reads need no table. Clear answers
+(reads of clear tiles) wait in a short queue and use the ``rsp`` port in cycles without R
+data. The picker holds clear-answer reads while that queue is nearly full. ``bready`` and
+``rready`` stay high, and the memory side does not wait on the channel.
+
+``credit_return`` counts the entries released in a cycle: a read (or clear answer) at its
+pick, a write at the payload read of its last W beat, and a CLEAR at resolve. At most three
+entries are released in one cycle.
+
+Rates
+=====
+
+The rates for each kind of traffic are listed in the interface specification, section
+*Throughput*. They follow from three limits: each channel takes one access a cycle from its
+FIFO, issues one address a cycle, and sends one W beat a cycle. All quads of a tile go to
+one channel, and a stream inside one tile reaches only one quad a cycle. Two quads a cycle
+need traffic that spreads across the channels, which the swizzle masks are there to give.
+
+Clocking
+========
+
+============  ============  ==============================  ==============  ============================================
+Clock         Port          Mode ``func``                   Mode ``shift``  Domain
+============  ============  ==============================  ==============  ============================================
+``clk``       ``clk``       833.3 ps                        10 ns           Everything but the ring side of the crossing
+``ring_clk``  ``ring_clk``  10 ns, asynchronous to ``clk``  10 ns           Ring ports and the ring side of the crossing
+============  ============  ==============================  ==============  ============================================
+
+The two clocks meet only in the ring crossing and the reset synchronizers. In mode
+``shift``, ``scan_en`` is 1 by case analysis and both clocks run at 100 MHz.
+
+Each partition builds its own clock tree from a clock pin on its side facing the top's
+strip. The top's tree runs from ``clk`` down the strip to the partitions' clock pins and the
+top's own flops, and allows for the insertion delay that each partition's timing view
+gives. SRAM clock pins join the register tree rather than a separate macro tree, and the
+macros are clocked with the flops around them.
+
+Resets
+======
+
+``rst_n`` resets the core domain and is also ARESETn of the four AXI ports, and the fabric
+resets with the block. ``ring_rst_n`` resets the ring domain. Both are asynchronous inputs.
+ASAP7 scan flops have no asynchronous reset. All flops use a synchronous reset, and only
+control flops take one.
+
+Core domain
+-----------
+
+``rst_n`` passes a two-flop synchronizer in ``clk`` and then a flop that fans out to one
+flop for each partition, which drives that partition's ``rst_sync_n``. Both edges of the
+reset are delayed alike, by four ``clk`` cycles, and all partitions leave reset in the
+same cycle.
+
+The ring crossing
+-----------------
+
+Each side of the crossing has two states besides running: idle, in which its port is
+inactive and its FIFO pointers hold, and clear, in which the pointers are zeroed. A side
+goes idle as soon as it sees either reset through its own synchronizers. The pointers are
+cleared only inside a four-phase handshake that the core side runs. It raises its request
+once the ring side's acknowledge is low, the ring side clears and acknowledges, and the
+core side then clears and drops the request. Neither side therefore clears its pointers
+while the other still runs, and a reset of either domain, however short, passes through
+both sides. The ring side answers the request only once its own reset has ended, so the
+core side stays idle while ``ring_rst_n`` is held.
+
+After the handshake the core side stays idle for another 31 ``clk`` cycles. While idle it
+takes and drops every packet that comes back from the partitions. Every node forwards a
+packet within four cycles when the next hop is ready, so the five partition nodes empty
+well inside those 31 cycles, and no response to a request from before the reset leaves
+``ring_out`` after it. The core side leaves idle first and the ring side three or four
+``ring_clk`` cycles later.
+
+What each reset does
+--------------------
+
+==============  ================================================================================================================================================================  ===================================================================  =================  ===================================
+Reset alone     Core domain                                                                                                                                                       Ring crossing                                                        Registers          Quad traffic
+==============  ================================================================================================================================================================  ===================================================================  =================  ===================================
+``rst_n``       Every control flop resets. The window empties, the FIFOs empty, the credits return to ``WINDOW_DEPTH``, the metadata cache is invalidated (dirty lines are lost)  Both sides reset, packets dropped                                    Reset to zero      Lost. The AXI fabric resets with it
+``ring_rst_n``  Not affected                                                                                                                                                      Both sides reset, packets in the crossing and in every node dropped  Keep their values  Not affected
+==============  ================================================================================================================================================================  ===================================================================  =================  ===================================
+
+Minimum length
+--------------
+
+The handshake carries a reset to the other side whatever its length, as long as the
+synchronizer of its own domain catches it. That needs two periods of the catching clock
+whatever the phase, and one more in case the first stage goes metastable. For
+``ring_rst_n`` that is three ``ring_clk`` periods. ``rst_n`` would need only three ``clk``
+periods for the same reason, but we ask for the same 30 ns, because ``rst_n`` is also
+ARESETn of the AXI ports and one figure for both resets is simpler to meet.
+
+At power-up the state of the crossing is unknown, and the handshake has to run once
+inside the reset: three ``ring_clk`` edges for the ring synchronizer, one to clear, one to
+acknowledge, under one for the core side to raise its request, and three for the request
+to reach the ring side. Both resets must therefore be low together for eight ``ring_clk``
+periods at power-up. A shorter power-up reset leaves the crossing's control flops unknown
+in a four-state simulation, and the handshake then finishes after the reset, with the
+ring ports idle until it does.
+
+=======================  =================================================
+Reset                    Minimum low time
+=======================  =================================================
+``rst_n`` alone          3 ``ring_clk`` periods, 30 ns (36 ``clk`` cycles)
+``ring_rst_n`` alone     3 ``ring_clk`` periods, 30 ns
+Power-up, both together  8 ``ring_clk`` periods, 80 ns
+=======================  =================================================
+
+Apart from power-up, the two resets may overlap in any order and follow each other with
+any gap.
+
+Entry and exit
+--------------
+
+A reset reaches the ports a few cycles after its input falls, because it passes the
+synchronizers first. The core ports stop within five ``clk`` cycles of ``rst_n`` falling.
+The ring ports can still complete transfers for up to three ``ring_clk`` cycles and four
+``clk`` cycles after either reset falls. A packet accepted on ``ring_in`` in that time is
+lost, and a response already in the crossing may still leave on ``ring_out``. After that,
+nothing from before the reset leaves.
+
+After ``rst_n`` rises, the partitions leave reset four or five ``clk`` cycles later and
+``dt_reqL_ready`` can rise one cycle after that, within six cycles in all. The first
+request accepted is served normally. The core side of the crossing runs again at least 31
+``clk`` cycles after it sees the reset end, and the ring side three or four ``ring_clk``
+cycles after that. After ``ring_rst_n`` rises, ``ring_in_ready`` rises within eight
+``ring_clk`` cycles. A testbench waits for ``ring_in_ready`` rather than a fixed time.
+
+Scan and clock gating
+=====================
+
+Full scan uses ASAP7 scan flops. They are swapped in after the floorplan and stitched by
+location after a first global placement. Chains stay inside one level and one clock
+domain. The block has seven: one for each of the top's two clock domains, one for the
+swizzler and one for each channel (interface specification, *Scan*). No chain ends on a
+synchronizer's first stage. The ASAP7 scan flop has only an inverted output. Data along a
+chain therefore alternates in polarity, which the shift simulation accounts for.
+
+Clock gates are the ASAP7 integrated clock gate behind a wrapper with an enable and a test
+enable. The test enable of each gate is ``scan_en``, which keeps the gated registers shifting in
+mode ``shift``. ``scan_en`` is distributed by a buffer tree. ``test_mode`` is held at 1
+throughout scan test. No logic reads it yet, and it is kept as a port so that test-only
+behaviour can be added without changing the interface. The scan ports are declared in the
+RTL of every level and tied off until stitching.
+
+A channel's chain is its longest. The first synthesis gave a channel 25,490 registers at
+64 entries, 2,967 of them clock gates, so its chain holds about 22,500 flops and one scan
+load takes about 225 us at 100 MHz. At the chosen 32 entries the chain is at most 16,600
+flops long and a load takes at most 166 us.
+The chains are kept one per partition because the partition ports are fixed at one scan
+input and output each.
+
+Floorplan
+=========
+
+The die is a tall rectangle of 1.6:1, about 256 by 410 um in the plan and 281.7 by
+453.6 um at the chosen 32 entries (see *Die*). The data flow runs west to
+east: intake pins on the west edge, the swizzler behind them, the top's strip with the
+crossbar, and the four channels stacked along the east edge with their AXI ports.
+
+.. code-block:: text
+
+             north: ring ports, clocks, resets
+       +-------+--------+-----------------------------+----+
+       |  top  |  top   |  channel 0                  |    |
+       +-------+ strip  +-----------------------------+    |
+       |       | 32 um  |  channel 1                  |    |
+  west |  swz  |        +-----------------------------+    | east
+  dt_  |       | cross- |  channel 2                  |    | axi0..3
+  req  |       | bar    +-----------------------------+    | rsp0..3
+       +-------+        |  channel 3                  |    |
+       |  top  |        |                             |    |
+       +-------+--------+-----------------------------+----+
+             south: scan
+
+The sketch is not to scale. The lines between the channels are the 8 um plain channels,
+and the column on the east is the 4 um left to the die edge.
+
+Partition sizes
+---------------
+
+A partition's core area is the standard-cell area of its scan netlist plus its macros,
+divided by the start utilization. The outline keeps the aspect of the plan (190:94 for a
+channel, 30:240 for the swizzler), with its height on the 4.32 um grid of rows and M4
+tracks. A channel is at least 94 um tall, which fits both metadata macros (42 um each)
+and 10 um between them. Synthesis maps registers to plain flops (DFFHQNx1,
+0.2916 um\ :sup:`2`), and the scan swap later turns each into SDFHx1
+(0.3645 um\ :sup:`2`), so we add 0.073 um\ :sup:`2` for every register of the synthesized
+netlist. The macros are two metadata macros (fakeram_256x64, 16.72 x 42.0 um) and two
+payload macros (fakeregfile_128x64, 8.36 x 33.6 um), 1,966 um\ :sup:`2` per channel.
+
+The plan column uses the planned counts, with an average of 0.082 um\ :sup:`2` for a
+cell other than a flop (two-input gates are 0.058, AO and XOR cells 0.131). The floorplan
+column is the channel and swizzler as floorplanned from their scan netlists at 32
+entries, after the first synthesis set ``WINDOW_DEPTH`` (run record *First synthesis of
+every level*). The last column estimates the channel at 64 entries from that run's count,
+adding the scan swap to its synthesized area.
+
+==============================================  ===================  =====================  ====================================
+Item                                            Plan, 64 entries     Floorplan, 32 entries  Estimate, 64 entries
+==============================================  ===================  =====================  ====================================
+Channel cells (registers)                       56,000 (16,000)      57,514 (16,587)        95,631 (25,490)
+Channel cell area of the scan netlist           9,112 um\ :sup:`2`   10,830 um\ :sup:`2`    16,866 + 1,858 = 18,724 um\ :sup:`2`
+Channel core area at 62%                        17,868 um\ :sup:`2`  20,639 um\ :sup:`2`    33,372 um\ :sup:`2`
+Channel outline                                 188.4 x 95.0 um      199.2 x 103.7 um       257.9 x 129.6 um
+Swizzler cells (registers)                      45,000 (7,300)       21,057 (6,998)         as at 32 entries
+Swizzler cell area of the scan netlist          5,752 um\ :sup:`2`   4,158 um\ :sup:`2`
+Swizzler core area at 68%                       8,459 um\ :sup:`2`   6,115 um\ :sup:`2`
+Swizzler outline                                32.4 x 263.5 um      27.6 x 224.6 um
+Channel stack, 4 channels and 3 plain channels  404.2 um             438.7 um               542.4 um
+Die                                             260.9 x 419.0 um     281.7 x 453.6 um       345.6 x 553.0 um
+==============================================  ===================  =====================  ====================================
+
+The planned swizzler flops are the intake skid buffers and registers (900), the
+descriptor table (16 x 179 = 2,864), the descriptor and address stages (2,400), the
+output register (956) and the ring node and counter (about 200). The swizzler came out at
+less than half of its planned cells, and the channel at 64 entries 70% over its plan.
+
+The snapping of the outline to the row and track grids costs a little utilization. The
+placed channel starts at 62.0%, and the swizzler at 66.9%, 1.1 points under its 68%,
+because both its height and its width were rounded up.
+
+Die
+---
+
+The height follows from the channel stack: four channels and three plain channels of
+8 um, plus 5 um at the north and south edges. The width is the height divided by 1.6,
+unless the row across the die is wider: 4 um at the west edge, the swizzler, at least
+32 um of top strip, a channel and 4 um at the east edge for the AXI and ``rsp`` wires.
+The row sets the width in the plan (260.8 um against 414.2 / 1.6 = 258.9 um), and the
+stack sets it at 32 entries (448.7 / 1.6 = 280.5 um against a row of 266.8 um). The width
+is then snapped to 1.728 um and the height, 1.6 times the width, to 4.32 um. The plan's
+die of about 256 by 410 um therefore becomes 281.7 by 453.6 um (1.61:1) at 32 entries,
+and the top strip widens to 46.8 um.
+
+The plain channels are 8 um wide, within the 10 um limit (7.9 to 8.1 um once the
+partitions sit on the 0.192 um grid of the M4 to M7 tracks). They carry the ring hop from
+one channel's ``cfg_out`` (south edge) to the next one's ``cfg_in`` (north edge) and the
+top's M7 power straps.
+
+The top's own logic fills the strip east of the swizzler over the full height, and the
+space north and south of the swizzler. That is about 39,000 um\ :sup:`2` at 32 entries.
+The first synthesis of the top gave 38,542 cells and 9,157 registers, 6,312 um\ :sup:`2`
+with scan flops, so its cells use about a sixth of that area. The credit FIFOs
+(4 x 8 x 237 = 7,584 flops) are most of its registers. The strip is wider than its cells
+need because it also carries the four 237-bit buses from the crossbar at mid-height to the
+edge registers beside each channel.
+
+Placement inside the partitions
+-------------------------------
+
+In a channel, accesses enter on the west edge, the window sits in the middle, and the AXI
+and ``rsp`` pins fill the east edge on M4 and M6. The two metadata macros stand near the
+insert logic on the west side and the two payload macros near the east edge. Each macro is
+flush with a partition edge, upright (N or FN), with its pins facing the logic that reads
+it. Channel pins are on the west edge for accesses, credits and the clock, on the north
+edge for ``cfg_in`` and on the south edge for ``cfg_out``. The ring thus runs straight down
+the stack. The swizzler's intake pins face the west edge, its plane outputs face the
+strip, ``cfg_in`` is at its south end and ``cfg_out`` at its north end.
+
+Partitions route signals on M1 to M6. The top routes on M1 to M7 in its own area and on M7
+only over the partitions. M8 and M9 carry power alone.
+
+Power grid and IR drop
+======================
+
+A partition has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The top joins
+them with M7 straps and carries a mesh on M8 and M9. Power enters from a bump array with
+each rail's bumps 50 um apart, and the IR sources are the M9 straps under each bump.
+
+The static drop at a cell inside a partition is the drop of the top grid down to the
+partition's M6 pins plus the drop inside the partition. The 3% limit is therefore shared
+out between the levels: 2.0% for the top and 1.0% for each partition. For IR analysis each 1R1W payload
+macro counts 3 mW and each 256x64 metadata macro 4 mW, which is 14 mW for a channel's four
+macros and 56 mW for the block.
+
+Timing budgets
+==============
+
+======================================================  =========================================
+Item                                                    Value
+======================================================  =========================================
+``clk`` period, mode ``func``                           833.3 ps
+``ring_clk`` period, and both clocks in mode ``shift``  10 ns
+Setup uncertainty                                       25 ps
+Hold uncertainty                                        8 ps
+Derate on cells and nets                                5% early and late
+Derate on the SRAM macros                               10%, because their views are typical only
+Intake ports ``dt_req*``                                330 ps input and output delay
+AXI and ``rsp`` ports                                   420 ps input and output delay
+Ring ports                                              4 ns input and output delay
+======================================================  =========================================
+
+Setup and hold are signed off at SS (0.63 V, 100 C) and hold also at FF, with extracted
+parasitics. At an intake input, 833.3 - 330 - 25 = 478 ps are left for the input buffer,
+the wire to the skid flop and its setup. At an AXI output, 833.3 - 420 - 25 = 388 ps are
+left from the clock edge to the pin. Both ports therefore go straight to or from a flop.
+An SRAM read leaves 833.3 - 25 - 240 (218 ps and its derate) = 568 ps for the logic and the
+setup after it.
+
+Channel constraint set
+----------------------
+
+One constraint set per mode signs off all four channel instances. Each port's budget is
+taken from the worst instance context, not the nearest. For every port group we work out
+the external delay that each instance sees at its pin, from the clock arrival at the
+top-side flop, that flop's clock-to-output and the wire and buffers to the pin, and use the
+largest of the four:
+
+- ``req_*`` and ``credit_return`` reach the edge register and credit counter beside each
+  channel. The four contexts are alike, and the budget is that of the farthest pin of the
+  west edge.
+- ``axi_*`` and ``rsp_*`` go straight to the top's east-edge ports, so the channel's budget
+  is the top's 420 ps plus the top's buffer and the 4 um of wire to the die edge.
+- ``cfg_out`` of channel 3 runs to the swizzler's ``cfg_in`` at its south end, and
+  ``cfg_in`` of channel 0 comes from the top's ring node, and these are the worst contexts
+  of the two ring ports.
+
+The first budgets and their derivation are written in the port budget record, *Port
+budgets*. They are rebudgeted once from
+flat timing with extracted parasitics across both levels, and the record then gives each
+port's budget before and after. The result to show is flat setup and hold passing at both
+corners for every instance under that one set. The swizzler's set is made the same way
+from its single context.
+
+Sizing
+======
+
+WINDOW_DEPTH
+------------
+
+``WINDOW_DEPTH`` is planned at 64 and accepted from 32 to 96. It is set after the first
+synthesis so that the total comes nearest 295,000 cells, within the channel's area as well
+as its cell ceiling. The first synthesis of every level gave these totals, counting four
+channels, the swizzler (20,536 cells) and the top's own logic (38,542 cells):
+
+================  =============  ===========
+``WINDOW_DEPTH``  Channel cells  Total cells
+================  =============  ===========
+32                58,742         294,100
+48                71,874         346,600
+64                95,631         441,600
+================  =============  ===========
+
+``WINDOW_DEPTH`` is therefore set to 32, whose total of 294,100 cells is nearest
+295,000. Placement adds buffers and the scan swap on top of these counts, and at 64
+entries the channel would also exceed its area in the floorplan by far. The rest of this
+document gives sizes at 32 entries.
+
+Main sizes and margins
+----------------------
+
+The figures below are derived at ``WINDOW_DEPTH`` = 32 (*W*).
+
+========================  ========================================================================================================  ==================================================================================================================================================================================================
+Item                      Size                                                                                                      Reason
+========================  ========================================================================================================  ==================================================================================================================================================================================================
+Window entry              81 bits in flops                                                                                          Address ``P[39:2]`` 38, request ID 16, in-flight bucket 6, op 2, plane 1, coverage 4, surface 4, state 2, age 2, and six flags (allocated, valid, resolved, issued, waiting, row hit)
+Window flops              81 x 32 = 2,592                                                                                           One entry per credit
+Dependency matrix         *W* x *W* = 1,024                                                                                         One row per entry, one bit per older entry
+Age matrix                *W* (*W* - 1) / 2 = 496                                                                                   One bit per pair of entries
+Metadata tags             64 x 29 = 1,856                                                                                           Tag ``M[39:13]`` 27, valid, dirty, for 2 ways of 32 sets
+Channel registers in all  16,563 in the first synthesis, clock gates included                                                       The above plus the pipeline, in-flight table, AXI, W, ``rsp``, metadata and register flops
+Payload memory            2 x 128x64 = 128 rows of 128 bits                                                                         One row per entry. 32 rows are used, and *W* could grow to 128 without another macro. One write and one read a cycle
+Metadata memory           2 ways x 256 x 64 bits                                                                                    32 lines of 8 words per way, 32 tile states a word, 16,384 tile states
+Metadata reach            64 lines x 64 tiles                                                                                       A line holds 256 slots, and about a quarter of them map to its channel
+Pending-state overlay     8 words                                                                                                   State changes waiting for an idle macro cycle
+In-flight table           64 buckets with a read and a write count each, at most 254 reads and 127 writes outstanding               Six bucket bits travel in ARID. Writes share AWID 0, so a queue of write buckets in AW order tells which count each B decrements. 127 writes cover a round trip of 127 cycles at one write a cycle
+Bucket hash               ``P[15:10] ^ P[21:16] ^ P[27:22] ^ P[33:28] ^ P[39:34]``, and for stencil ``P[7:6]`` into bits ``[5:4]``  Folds the whole tile address. ``P[9:8]`` is the channel and never varies, and the four stencil tiles of a 256-byte block get different buckets
+Age limit                 3 ticks of 32 cycles, so an entry is old 65 to 96 cycles after insert                                     Long enough not to disturb the row preference at the issue rate, short enough to bound a closed-row wait
+W queue                   8 jobs in AW order, then a 3-beat W skid queue                                                            The picker holds writes while the job queue is nearly full. Three beats cover the beat in flight when ``wready`` falls
+Clear-answer queue        4 answers                                                                                                 The picker holds clear-answer reads while it is nearly full
+Miss table                4 entries                                                                                                 Outstanding fills and write-backs waiting for B
+Credit FIFO               8 entries of 237 bits per channel                                                                         Four writes a cycle plus four of room (see *Stop rule*)
+Stop threshold            more than 4 accesses after a cycle's writes                                                               One cycle of four writes can follow the check
+Ring crossing             4 entries each way                                                                                        Gray pointers of two bits
+Credit counter            6 bits, read as 8                                                                                         Counts 0 to ``WINDOW_DEPTH``
+========================  ========================================================================================================  ==================================================================================================================================================================================================
+
+The credit loop decides how much window the issue rate needs. A read's credit comes back
+about seven cycles after the top sent it (edges 6 to 13) and a write's about eight. At one
+issue a cycle, eight of the 32 entries are therefore taken by the loop itself, and the
+other 24 hold accesses among which the picker can choose open-row hits.
+
+Protocol models
+===============
+
+The channel's ordering rules were model-checked before its RTL was written. The models
+and what they leave out are described in the protocol model notes. Their findings are
+built into the rules above: lookups that wait on one fill resolve one at a time, every
+credited access is inserted at once, the in-flight table works on tile addresses, a victim
+line's overlay words drain before its write-back, and an entry held by a false match holds
+back younger accesses to its bucket.
