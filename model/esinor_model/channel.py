@@ -5,7 +5,7 @@ from .fields import (ACC_CLEAR, ACC_READ, ACC_WRITE, AWID_META, AWID_QUAD, BURST
                      BURST_WRAP, PLANE_DEPTH, RSP_CLEAR, RSP_ERROR, RSP_MEMORY,
                      TILE_CLEAR, TILE_EXPANDED, bits)
 
-SATURATE = 0xFFFFFFFF
+SATURATE = 0xFFFF
 
 
 def pixel_bytes(plane):

@@ -1,6 +1,8 @@
 """Encodings shared by the intake request, the plane access and the responses."""
 
+import re
 from dataclasses import dataclass, field
+from pathlib import Path
 
 __all__ = [
     "OP_READ", "OP_WRITE", "OP_CLEAR", "ACC_READ", "ACC_WRITE", "ACC_CLEAR",
@@ -38,7 +40,18 @@ AWID_META = 1
 
 QUAD_REQ_W = 224
 PLANE_REQ_W = 237
-WINDOW_DEPTH = 64
+
+
+# The window depth is the RTL's sizing parameter, so it is read from the package
+def _window_depth():
+    package = Path(__file__).resolve().parents[2] / "rtl" / "esinor_pkg.sv"
+    found = re.search(r"localparam\s+int\s+WINDOW_DEPTH\s*=\s*(\d+)\s*;", package.read_text())
+    if found is None:
+        raise RuntimeError(f"WINDOW_DEPTH not found in {package}")
+    return int(found.group(1))
+
+
+WINDOW_DEPTH = _window_depth()
 
 
 def bits(value, high, low):

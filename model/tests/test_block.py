@@ -57,7 +57,9 @@ def test_packet_bit_positions():
 
 
 def test_credits_read_full_when_idle():
-    assert EsinorModel().ring(RingPacket(node=0, address=0)).data == 0x40404040
+    depth = EsinorModel().window_depth
+    assert 32 <= depth <= 96
+    assert EsinorModel().ring(RingPacket(node=0, address=0)).data == depth * 0x01010101
 
 
 def test_reserved_ops_are_counted_and_dropped():
@@ -68,6 +70,10 @@ def test_reserved_ops_are_counted_and_dropped():
     assert model.ring(RingPacket(node=5, address=0x200)).data == 2
     model.ring(RingPacket(write=1, node=5, address=0x200))
     assert model.ring(RingPacket(node=5, address=0x200)).data == 0
+    model.dropped = 0xFFFE
+    for _ in range(3):
+        model.submit(quad(7, 0, 0))
+    assert model.ring(RingPacket(node=5, address=0x200)).data == 0xFFFF
 
 
 # Per-pixel order in one cycle

@@ -177,11 +177,11 @@ def test_read_error_gives_error_status():
 
 def test_write_error_is_counted_and_saturates():
     channel = Channel(0)
-    channel.write_errors = 0xFFFFFFFE
+    channel.write_errors = 0xFFFE
     for _ in range(3):
         access = depth_access(ACC_WRITE)
         channel.access(memory_with_state(access, TILE_EXPANDED), access, write_error=lambda address: True)
-    assert channel.write_errors == 0xFFFFFFFF
+    assert channel.write_errors == 0xFFFF
 
 
 # Metadata line layout and traffic
