@@ -62,18 +62,26 @@ module esinor_chan_axi_resp #(
   localparam int ANSWER_COUNT_W = $clog2(ANSWERS + 1);
 
   // Ready rises one cycle after the reset and stays high
+  // Each ready port has a flop of its own, so that flop can sit at the pin: the port's
+  // output budget leaves little room for wire.
   logic ready_q;
+  logic rready_q;
+  logic bready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       ready_q <= 1'b0;
+      rready_q <= 1'b0;
+      bready_q <= 1'b0;
     end else begin
       ready_q <= 1'b1;
+      rready_q <= 1'b1;
+      bready_q <= 1'b1;
     end
   end
 
-  assign axi_rready = ready_q;
-  assign axi_bready = ready_q;
+  assign axi_rready = rready_q;
+  assign axi_bready = bready_q;
 
   // R and B registers
   logic r_valid_q;

@@ -14,7 +14,11 @@ module esinor_chan_picker #(
   input  logic [WINDOW_DEPTH-1:0] eligible,
   input  logic [WINDOW_DEPTH-1:0] row_hit,
   input  logic [WINDOW_DEPTH-1:0] old,
-  output logic [WINDOW_DEPTH-1:0] grant
+  output logic [WINDOW_DEPTH-1:0] grant,
+  input  logic [WINDOW_DEPTH-1:0] starving,
+  output logic [WINDOW_DEPTH-1:0] starving_oldest,
+  input  logic [WINDOW_DEPTH-1:0] hold_onehot,
+  output logic [WINDOW_DEPTH-1:0] hold_younger
 );
 
   // Age matrix, upper triangle: first_older_q[i][j] (i < j) is set when entry i is older
@@ -72,6 +76,14 @@ module esinor_chan_picker #(
   always_comb begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       grant[i] = eligible[i] & ~|(eligible & beats[i]);
+    end
+  end
+
+  // Starvation hold: the oldest starving entry, and the entries younger than the held one
+  always_comb begin
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      starving_oldest[i] = starving[i] & ~|(starving & older[i]);
+      hold_younger[i] = |(hold_onehot & older[i]);
     end
   end
 

@@ -51,6 +51,12 @@ module esinor_chan_window #(
   output logic [WINDOW_DEPTH-1:0] old,
   input  logic [WINDOW_DEPTH-1:0] grant,
 
+  // starvation hold, ordered by the picker's age matrix
+  output logic [WINDOW_DEPTH-1:0] starving,
+  input  logic [WINDOW_DEPTH-1:0] starving_oldest,
+  output logic [WINDOW_DEPTH-1:0] hold_onehot,
+  input  logic [WINDOW_DEPTH-1:0] hold_younger,
+
   // granted entry
   output logic pick_read,
   output logic pick_answer,
@@ -290,7 +296,7 @@ module esinor_chan_window #(
 
   assign inflight_wait = wait_q | last_match;
 
-  assign ins_last_match = last_valid_q & (issue_bucket_q == ins_bucket)
+  assign ins_last_match = last_valid_q & (group_bucket_q[0] == ins_bucket)
                         & (last_write_q != (ins_req.op == ACC_WRITE));
   assign ins_wait = ((ins_req.op == ACC_WRITE) ? busy_read[ins_bucket] : busy_write[ins_bucket])
                   | ins_last_match;
@@ -382,11 +388,11 @@ module esinor_chan_window #(
   end
 
   // Starvation hold
-  // An old entry kept waiting by the in-flight table holds every access of the blocking
-  // kind to its bucket until it issues, so that bucket's count can drain.
+  // The oldest entry that is old and kept waiting by the in-flight table holds younger
+  // accesses of the blocking kind to its bucket until it issues, so that bucket's count can
+  // drain. The picker's age matrix finds the oldest and the younger ones. Only the wait
+  // flops count here, so a wait that the last pick starts joins one cycle later.
   logic [WINDOW_DEPTH-1:0] ready;
-  logic [WINDOW_DEPTH-1:0] starving;
-  logic [WINDOW_DEPTH-1:0] starving_first;
   logic hold_valid_q;
   logic [WINDOW_DEPTH-1:0] hold_onehot_q;
   logic [BUCKET_W-1:0] hold_bucket_q;
@@ -397,21 +403,14 @@ module esinor_chan_window #(
   logic [WINDOW_DEPTH-1:0] held;
 
   assign ready = valid_q & resolved_now & ~issued_q & ~blocked;
-  assign starving = ready & old & inflight_wait & ((is_read & ~is_answer) | is_write);
-
-  esinor_chan_first #(
-    .WIDTH(WINDOW_DEPTH)
-  ) u_starving_first (
-    .request(starving),
-    .first(starving_first)
-  );
+  assign starving = ready & old & wait_q & ((is_read & ~is_answer) | is_write);
 
   always_comb begin
     starving_bucket = '0;
     starving_write = 1'b0;
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      starving_bucket = starving_bucket | (starving_first[i] ? bucket_q[i] : '0);
-      starving_write = starving_write | (starving_first[i] & is_write[i]);
+      starving_bucket = starving_bucket | (starving_oldest[i] ? bucket_q[i] : '0);
+      starving_write = starving_write | (starving_oldest[i] & is_write[i]);
     end
   end
 
@@ -429,11 +428,13 @@ module esinor_chan_window #(
 
   always_ff @(posedge clk) begin
     if (!hold_valid_q) begin
-      hold_onehot_q <= starving_first;
+      hold_onehot_q <= starving_oldest;
       hold_bucket_q <= starving_bucket;
       hold_write_q <= ~starving_write;
     end
   end
+
+  assign hold_onehot = hold_onehot_q;
 
   // The held bits follow the hold register one cycle late, which only delays a hold.
   always_ff @(posedge clk) begin
@@ -441,7 +442,7 @@ module esinor_chan_window #(
       if (!rst_sync_n) begin
         held[i] <= 1'b0;
       end else begin
-        held[i] <= hold_valid_q & (hold_bucket_q == bucket_q[i]) & (hold_write_q == is_write[i]);
+        held[i] <= hold_valid_q & hold_younger[i] & (hold_bucket_q == bucket_q[i]) & (hold_write_q == is_write[i]);
       end
     end
   end

@@ -188,6 +188,10 @@ module esinor_channel #(
   logic [WINDOW_DEPTH-1:0] row_hit;
   logic [WINDOW_DEPTH-1:0] old;
   logic [WINDOW_DEPTH-1:0] grant;
+  logic [WINDOW_DEPTH-1:0] starving;
+  logic [WINDOW_DEPTH-1:0] starving_oldest;
+  logic [WINDOW_DEPTH-1:0] hold_onehot;
+  logic [WINDOW_DEPTH-1:0] hold_younger;
   logic pick_read;
   logic pick_answer;
   logic pick_write;
@@ -235,6 +239,10 @@ module esinor_channel #(
     .row_hit(row_hit),
     .old(old),
     .grant(grant),
+    .starving(starving),
+    .starving_oldest(starving_oldest),
+    .hold_onehot(hold_onehot),
+    .hold_younger(hold_younger),
     .pick_read(pick_read),
     .pick_answer(pick_answer),
     .pick_write(pick_write),
@@ -262,7 +270,11 @@ module esinor_channel #(
     .eligible(eligible),
     .row_hit(row_hit),
     .old(old),
-    .grant(grant)
+    .grant(grant),
+    .starving(starving),
+    .starving_oldest(starving_oldest),
+    .hold_onehot(hold_onehot),
+    .hold_younger(hold_younger)
   );
 
   // In-flight table

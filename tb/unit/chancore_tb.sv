@@ -1,7 +1,8 @@
 // Unit testbench of the channel partition core: window order, picker and in-flight table
 //
 // The channel stands alone with a small AXI memory. Runs: +test=window (add +stall for random
-// ready stalls), +test=picker, +test=inflight. Each ends with CHANCORE PASS or CHANCORE FAIL.
+// ready stalls), +test=picker, +test=inflight, +test=hold. Each ends with CHANCORE PASS or
+// CHANCORE FAIL.
 `timescale 1ns / 1ps
 
 module chancore_tb;
@@ -757,6 +758,90 @@ module chancore_tb;
     write_latency = 4;
   endtask
 
+  // Window entry of each inserted access, by request ID
+  int entry_of [logic [15:0]];
+
+  always @(posedge clk) begin
+    if (rst_sync_n && dut.in_valid) begin
+      entry_of[dut.in_req.id] = int'(dut.in_entry);
+    end
+  end
+
+  // Starvation hold order: two starving reads, the younger one in the lower entry
+  task automatic test_hold();
+    longint address_h;
+    longint address_f;
+    longint address_x1;
+    longint address_x2;
+    int first;
+    int ar_x1;
+    int ar_x2;
+
+    // Reads H, F, X1 and X2 each share a bucket with the write tile beside them
+    address_h = DEPTH_BASE + 56 * 1024 + 16;
+    address_f = DEPTH_BASE + 60 * 1024 + 16;
+    address_x1 = DEPTH_BASE + 40 * 1024 + 16;
+    address_x2 = DEPTH_BASE + 48 * 1024 + 16;
+
+    pending.push_back(access_at(ACC_READ, address_h, 16'h3000));
+    wait_idle(2000);
+    first = ar_log.size();
+
+    // Blocking writes: F's for 60 cycles, H's for 600, X1's and X2's kept busy by a stream.
+    // B responses come back in AW order, so the short one goes first.
+    write_latency = 60;
+    pending.push_back(access_at(ACC_WRITE, sibling(address_f), 16'h3002));
+    repeat (15) @(posedge clk);
+    write_latency = 600;
+    pending.push_back(access_at(ACC_WRITE, sibling(address_h), 16'h3001));
+    repeat (15) @(posedge clk);
+    write_latency = 250;
+    pending.push_back(access_at(ACC_WRITE, sibling(address_x1), 16'h3003));
+    pending.push_back(access_at(ACC_WRITE, sibling(address_x2), 16'h3004));
+    repeat (15) @(posedge clk);
+
+    // H takes the hold first and keeps it while X1 and X2 grow old
+    pending.push_back(access_at(ACC_READ, address_h, 16'h3010));
+    pending.push_back(access_at(ACC_READ, address_f, 16'h3011));
+    pending.push_back(access_at(ACC_READ, address_x1, 16'h3012));
+    for (int k = 0; k < 300 && find_ar(40'(address_f), first) < 0; k++) begin
+      @(posedge clk);
+    end
+    repeat (5) @(posedge clk);
+    if (find_ar(40'(address_f), first) < 0) begin
+      fail("F had not issued before X2, so X2 cannot take its entry");
+    end
+    pending.push_back(access_at(ACC_READ, address_x2, 16'h3013));
+    repeat (5) @(posedge clk);
+    if (!entry_of.exists(16'h3012) || !entry_of.exists(16'h3013) || entry_of[16'h3013] >= entry_of[16'h3012]) begin
+      fail("X2 did not land in an entry below X1");
+    end
+
+    for (int k = 0; k < 16; k++) begin
+      repeat (100) @(posedge clk);
+      pending.push_back(access_at(ACC_WRITE, sibling(address_x1) + 32 * (k % 4), 16'(16'h3100 + k)));
+      pending.push_back(access_at(ACC_WRITE, sibling(address_x2) + 32 * (k % 4), 16'(16'h3200 + k)));
+    end
+    wait_idle(4000);
+
+    ar_x1 = find_ar(40'(address_x1), first);
+    ar_x2 = find_ar(40'(address_x2), first);
+    if (ar_x1 < 0 || ar_x2 < 0) begin
+      fail("X1 or X2 never issued");
+    end else begin
+      $display("X1 issued at cycle %0d, X2 at cycle %0d", ar_log[ar_x1].when, ar_log[ar_x2].when);
+      if (ar_x2 < ar_x1) begin
+        fail("the younger starving read took the hold before the older one");
+      end
+    end
+    write_latency = 4;
+  endtask
+
+  // Write tile in the same in-flight bucket as a read address
+  function automatic longint sibling(longint address);
+    return address ^ (longint'(1) << 10) ^ (longint'(1) << 16);
+  endfunction
+
   // Run
   initial begin
     string test;
@@ -772,6 +857,7 @@ module chancore_tb;
       "window": test_window();
       "picker": test_picker();
       "inflight": test_inflight();
+      "hold": test_hold();
       default: fail({"unknown test ", test});
     endcase
     wait_idle(2000);
