@@ -59,7 +59,7 @@ module esinor_chan_meta #(
 
   localparam int MISS_ENTRIES = 4;
   localparam int OVERLAY_ENTRIES = 8;
-  localparam int RECORD_W = ENTRY_W + 2 + 27 + 5 + 8;
+  localparam int RECORD_W = ENTRY_W + 2 + 27 + 5 + 8 + 1;
   localparam int SET_COUNT_W = $clog2(WINDOW_DEPTH + 1);
 
   typedef struct packed {
@@ -68,6 +68,7 @@ module esinor_chan_meta #(
     logic [26:0] tag;
     logic [4:0] set;
     logic [7:0] tile;
+    logic missed;
   } record_t;
 
   // Line bits [7:6] repeat the channel index. A fill is installed as
@@ -95,6 +96,7 @@ module esinor_chan_meta #(
   assign flush_busy = flush_q != FLUSH_IDLE;
 
   // Wait queue
+  logic [1:0] incoming_hit;
   record_t incoming;
   record_t head;
   logic [RECORD_W-1:0] head_bits;
@@ -108,6 +110,7 @@ module esinor_chan_meta #(
   assign incoming.tag = lookup_line[39:13];
   assign incoming.set = lookup_line[12:8];
   assign incoming.tile = lookup_tile;
+  assign incoming.missed = ~|incoming_hit;
 
   esinor_chan_meta_queue #(
     .DEPTH(WINDOW_DEPTH),
@@ -172,20 +175,22 @@ module esinor_chan_meta #(
     end
   end
 
-  // The head takes the tag stage when it is new or when something that
-  // may unblock it has happened since it last failed.
+  // The head that follows a pop takes the tag stage before a new lookup, and
+  // so does a head after an event that may unblock it. A head that arrives
+  // in an empty queue has just been tried as a new lookup, so it waits for a
+  // cycle without a new lookup or for an event of its kind.
   logic head_blocked_q;
+  logic head_idle_only_q;
   logic replay;
   record_t candidate;
   logic candidate_valid;
 
-  assign replay = head_valid & ~block & ~head_blocked_q;
+  assign replay = head_valid & ~block & ~head_blocked_q & ~(head_idle_only_q & lookup_valid);
   assign candidate = replay ? head : incoming;
   assign candidate_valid = replay | lookup_valid;
 
   // Tags
   logic [1:0] hit;
-  logic [1:0] incoming_hit;
   logic [1:0] head_hit;
   logic victim_ok;
   logic victim_way;
@@ -289,7 +294,6 @@ module esinor_chan_meta #(
     .update_valid(changed),
     .update_data(next_word),
     .room(overlay_room),
-    .exclude_valid(stage_valid_q),
     .force_valid(force_valid),
     .force_key(force_key),
     .force_pending(force_pending),
@@ -535,17 +539,28 @@ module esinor_chan_meta #(
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       head_blocked_q <= 1'b0;
+      head_idle_only_q <= 1'b0;
       head_missed_q <= 1'b0;
       port_taken_q <= '0;
     end else begin
       port_taken_q <= port_taken;
-      if (~head_valid) begin
+      if (pop) begin
         head_blocked_q <= 1'b0;
+        head_idle_only_q <= 1'b0;
+      end else if (~head_valid & ~pop_q) begin
+        head_blocked_q <= 1'b0;
+        head_idle_only_q <= 1'b1;
       end else if (replay & ~head_issue) begin
         head_blocked_q <= ~head_event;
+        head_idle_only_q <= 1'b0;
         head_missed_q <= ~|head_hit;
-      end else if (head_missed_q ? miss_event : hit_event) begin
-        head_blocked_q <= 1'b0;
+      end else begin
+        if (head_missed_q ? miss_event : hit_event) begin
+          head_blocked_q <= 1'b0;
+        end
+        if (head.missed ? miss_event : hit_event) begin
+          head_idle_only_q <= 1'b0;
+        end
       end
     end
   end

@@ -14,7 +14,6 @@ module esinor_chan_meta_overlay #(
   output logic room,
 
   // drain into the macros, one word per way and cycle
-  input  logic exclude_valid,
   input  logic force_valid,
   input  logic [5:0] force_key,
   output logic force_pending,
@@ -75,8 +74,8 @@ module esinor_chan_meta_overlay #(
   assign write_index = search_hit ? hit_index : free_index;
 
   // Drain candidates. While a victim line is drained, its way takes only the
-  // victim's words. The word being resolved is never drained, because the
-  // resolve may rewrite it on the same edge.
+  // victim's words. A word may drain on the edge where the resolve rewrites
+  // it, because the update keeps the entry valid and it drains again later.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       forced[i] = force_valid & valid_q[i] & (key_q[i][8:3] == force_key);
@@ -88,9 +87,9 @@ module esinor_chan_meta_overlay #(
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        drainable[w][i] = valid_q[i] & (key_q[i][8] == 1'(w)) & ~(exclude_valid & hit[i]);
+        drainable[w][i] = valid_q[i] & (key_q[i][8] == 1'(w));
         if (force_valid & (force_key[5] == 1'(w))) begin
-          drainable[w][i] = forced[i] & ~(exclude_valid & hit[i]);
+          drainable[w][i] = forced[i];
         end
       end
     end

@@ -322,6 +322,7 @@ module chanmeta_cache_tb;
 
   // Metadata memory: write-backs
   logic [39:0] aw_queue [$];
+  int b_latency_plan [$];
   longint b_due [$];
   logic [33:0] b_line [$];
   int w_beat = 0;
@@ -348,7 +349,11 @@ module chanmeta_cache_tb;
           if (!meta_w_last) fail("write-back without last on the second beat");
           line = aw_queue.pop_front()[39:6];
           memory_line[line] = {meta_w_data, w_low};
-          b_due.push_back(cycle + $urandom_range(min_latency, max_latency));
+          if (b_latency_plan.size() != 0) begin
+            b_due.push_back(cycle + b_latency_plan.pop_front());
+          end else begin
+            b_due.push_back(cycle + $urandom_range(min_latency, max_latency));
+          end
           b_line.push_back(line);
           w_beat = 0;
         end
@@ -712,6 +717,7 @@ module chanmeta_cache_tb;
       lines[2] = line_of(27'(round + 50), 5'd20);
       preset(lines[2], TILE_EXPANDED);
     end
+    if (writebacks != 0) fail($sformatf("%0d write-backs of clean lines", writebacks));
   endtask
 
   // A flush that starts while lookups wait, with more lookups during it
@@ -739,6 +745,40 @@ module chanmeta_cache_tb;
     check_memory();
   endtask
 
+  // Two dirty victims wait for their responses in order, and the second
+  // victim is wanted again at once: its fill waits for its own response.
+  task automatic test_bwait();
+    logic [33:0] lines [6];
+    min_latency = 60;
+    max_latency = 60;
+    for (int i = 0; i < 6; i++) begin
+      lines[i] = line_of(27'(300 + i / 2), 5'(8 + i % 2));
+      preset(lines[i], TILE_CLEAR);
+    end
+    // sets 8 and 9 each hold two dirty lines
+    for (int i = 0; i < 4; i++) begin
+      send(ACC_WRITE, lines[i], 8'd3);
+    end
+    drain();
+    min_latency = 2;
+    max_latency = 4;
+    send(ACC_READ, lines[0], 8'd0);
+    send(ACC_READ, lines[1], 8'd0);
+    drain();
+    // lines 2 and 3 are least recent in their sets; the second write-back
+    // is answered long after the first
+    b_latency_plan.push_back(2);
+    b_latency_plan.push_back(80);
+    send(ACC_READ, lines[4], 8'd0);
+    idle(1);
+    send(ACC_READ, lines[5], 8'd0);
+    idle(1);
+    send(ACC_READ, lines[3], 8'd3);
+    send(ACC_READ, lines[2], 8'd3);
+    drain();
+    if (writebacks < 2) fail($sformatf("%0d write-backs, expected 2 or more", writebacks));
+  endtask
+
   task automatic test_flush();
     logic [33:0] line;
     int fills_before;
@@ -748,9 +788,19 @@ module chanmeta_cache_tb;
       send(ACC_WRITE, line, 8'(i * 11));
       send(ACC_CLEAR, line, 8'(i * 11 + 1));
     end
+    for (int i = 0; i < 2; i++) begin
+      line = line_of(27'(110 + i), 5'd7);
+      preset(line, TILE_CLEAR);
+      send(ACC_WRITE, line, 8'(i));
+    end
     drain();
     flush();
     check_memory();
+    // both ways of set 7 are free again
+    for (int i = 0; i < 2; i++) begin
+      send(ACC_READ, line_of(27'(120 + i), 5'd7), 8'd0);
+    end
+    drain();
     // the cache is empty: every line misses again
     fills_before = fills;
     for (int i = 0; i < 4; i++) begin
@@ -779,6 +829,7 @@ module chanmeta_cache_tb;
       "victim": test_victim();
       "room": test_room();
       "lru": test_lru();
+      "bwait": test_bwait();
       "flush_busy": test_flush_busy();
       "pressure": begin
         min_latency = 1;
