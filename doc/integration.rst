@@ -144,6 +144,12 @@ Known limits
   that map to its channel are used, about a quarter of them. The cache reaches about 4,096
   tiles per channel.
 - The block's AXI ``valid`` outputs fall up to five cycles after ARESETn.
+- Lookups waiting on one metadata fill resolve one every two cycles after the fill is
+  installed, and a lookup waits behind the queued lookups of its set even when they are
+  for another line.
+- The in-flight table hashes tiles into 64 buckets, so a read can wait for the B of a
+  write to another tile in the same bucket, for at most the age limit and the drain of
+  that bucket.
 - The window holds 32 entries (``WINDOW_DEPTH``), the least of its accepted range, so that
   the block stays near its planned cell count. The payload macros have 128 rows, of which
   32 are used.

@@ -231,7 +231,10 @@ overlay drains into the macro in cycles when lookups leave that way idle, and ta
 ahead of lookups when fewer than two overlay words are free. Lookups of one set, and
 therefore of one line, resolve in insert order, each seeing the state left by the older
 ones. A lookup that cannot resolve yet waits in a queue of ``WINDOW_DEPTH`` records in
-insert order, and lookups of other sets pass it, so a miss does not hold up hits.
+insert order, and lookups of other sets pass it, so a miss does not hold up hits. Only
+its head replays, at most every second cycle, so lookups waiting on one fill resolve one
+every two cycles after the install. The miss table allocates at most one entry every two
+cycles.
 
 A lookup that misses waits in the window, unresolved, while the miss table fetches the
 line. The miss table has four entries, one for each outstanding fill and for each
@@ -242,7 +245,8 @@ for the B of a write-back of the same line. When all four entries are in use, on
 that miss wait; hits carry on, and the window keeps taking credited accesses.
 
 The victim is an invalid way if the set has one, else the least recently used way (one
-bit per set). A dirty line chosen as a victim has its overlay words drained into the macro first, with
+bit per set). Whether it is dirty is read one cycle after the miss, once any lookup of its
+line ahead of the miss has marked its change (see *Protocol models*). A dirty line chosen as a victim has its overlay words drained into the macro first, with
 priority over lookups, and no new state change for that line is accepted until it is
 replaced. Its write-back then reads the macro. The flush command of the register node
 writes back every dirty line and invalidates the cache (interface specification,
@@ -283,8 +287,8 @@ its whole tile. Quad writes and expansions share AWID 0, which keeps writes to o
 order in the fabric without waiting for each other.
 
 Two tiles that share a bucket cost only issue slots. To keep such a false match from
-starving an entry, an entry held by the in-flight table past the age limit holds back
-younger accesses of the blocking kind to its bucket until it issues.
+starving an entry, the oldest entry held by the in-flight table past the age limit holds
+back younger accesses of the blocking kind to its bucket until it issues.
 
 Payload and W channel
 ---------------------
@@ -375,12 +379,14 @@ well inside those 31 cycles, and no response to a request from before the reset 
 What each reset does
 --------------------
 
-==============  ================================================================================================================================================================  ===================================================================  =================  ===================================
-Reset alone     Core domain                                                                                                                                                       Ring crossing                                                        Registers          Quad traffic
-==============  ================================================================================================================================================================  ===================================================================  =================  ===================================
-``rst_n``       Every control flop resets. The window empties, the FIFOs empty, the credits return to ``WINDOW_DEPTH``, the metadata cache is invalidated (dirty lines are lost)  Both sides reset, packets dropped                                    Reset to zero      Lost. The AXI fabric resets with it
-``ring_rst_n``  Not affected                                                                                                                                                      Both sides reset, packets in the crossing and in every node dropped  Keep their values  Not affected
-==============  ================================================================================================================================================================  ===================================================================  =================  ===================================
+=============  ===================================================================================================================================================  ===================================================================
+Part           ``rst_n`` alone                                                                                                                                      ``ring_rst_n`` alone
+=============  ===================================================================================================================================================  ===================================================================
+Core domain    Every control flop resets: the window and FIFOs empty, credits return to ``WINDOW_DEPTH``, the metadata cache is invalidated (dirty lines are lost)  Not affected
+Ring crossing  Both sides reset, packets dropped                                                                                                                    Both sides reset, packets in the crossing and in every node dropped
+Registers      Reset to zero                                                                                                                                        Keep their values
+Quad traffic   Lost, and the AXI fabric resets with it                                                                                                              Not affected
+=============  ===================================================================================================================================================  ===================================================================
 
 Minimum length
 --------------
@@ -563,6 +569,13 @@ strip, ``cfg_in`` is at its south end and ``cfg_out`` at its north end.
 Partitions route signals on M1 to M6. The top routes on M1 to M7 in its own area and on M7
 only over the partitions. M8 and M9 carry power alone.
 
+.. figure:: images/esinor_channel_placed.png
+   :width: 90%
+
+   The channel partition after placement at 32 entries, north up. The two metadata
+   macros stand on the west side, flush with the north and south edges, and the two
+   payload macros at the east edge.
+
 Power grid and IR drop
 ======================
 
@@ -687,9 +700,45 @@ other 24 hold accesses among which the picker can choose open-row hits.
 Protocol models
 ===============
 
-The channel's ordering rules were model-checked before its RTL was written. The models
-and what they leave out are described in the protocol model notes. Their findings are
-built into the rules above: lookups that wait on one fill resolve one at a time, every
-credited access is inserted at once, the in-flight table works on tile addresses, a victim
-line's overlay words drain before its write-back, and an entry held by a false match holds
-back younger accesses to its bucket.
+The channel's ordering rules were model-checked in Murphi before its RTL was written. A
+message model treats one channel as agents that exchange requests, metadata fills and
+write-backs and AXI bursts, with a fabric that reorders across IDs and between reads and
+writes. A pipeline model follows the channel cycle by cycle with its stages, tables,
+stalls and bypasses. Both check ownership of lines, data against an in-order reference,
+order, and deadlock. Their sizes, run times and what they leave out are in the *Protocol
+model notes*. All three runs (``messages_two_ways``, ``messages_one_way`` and
+``pipeline``) pass.
+
+The models found the following, and each is a rule of this specification:
+
+- Whether a victim is dirty is decided only after every lookup of its line that has
+  passed the tag compare has resolved. Otherwise such a lookup can change a tile of a
+  line taken as clean, and the change is lost because no write-back was planned for it.
+  The first pipeline model failed on this in 13 cycles. The model meets the rule by
+  choosing no victim while such a lookup is in flight, and the RTL by reading the
+  victim's dirty bit one cycle after the miss, once the resolve ahead of it has marked
+  its change.
+- The victim's overlay words drain into the macro before its write-back reads the line,
+  and the fill is installed only after that read. Otherwise the write-back carries the
+  new line's states, or the old states overwrite the new line.
+- A change that the resolve writes into an overlay word in the cycle the word drains is
+  never lost. The model does not free such a word, and the RTL keeps it pending so that it
+  drains again later.
+- The overlay room counts both lookups that can be past the tag compare: a state change
+  is admitted only while two overlay words are free.
+- Quad writes and expansions share one AWID, because writes to one tile do not wait for
+  each other in the in-flight table.
+
+The models also confirmed the rules stated above, each of which gives a counterexample
+when removed: lookups of one line resolve in insert order with only the head of the wait
+queue replaying, a miss merges onto a pending fill, a fill waits for the B of a
+write-back of its line, an entry depends on older conflicting entries, the in-flight
+table blocks reads behind writes and writes behind reads, and a dirty victim is written
+back.
+
+Where this specification left a choice open, the pipeline model fixed it as follows. The
+macro port serves a lookup read first, then a fill install, the victim's overlay words,
+the victim's write-back read, and last an overlay drain, which may wait in idle cycles
+unless the overlay is short of room. The overlay is searched in the resolve cycle, which
+is the bypass for the lookup right behind a change. Only the head of the wait queue
+replays, at most every other cycle.

@@ -45,9 +45,11 @@ Message model   One channel's quad requests, metadata fills and write-backs, and
 Pipeline model  Insert with the dependency matrix, resolve with the overlay and bypass, the miss table, the in-flight table with hash collisions, and the pick, cycle by cycle  The same properties under the stalls and bypasses that the specification states, and nothing else
 ==============  ==============================================================================================================================================================  ========================================================================================================================
 
-What the models leave out, their sizes and their run times are given in the protocol model
-notes. Every counterexample they found is a case of the ``+test=misses`` or
-``+test=hazards`` run.
+What the models leave out, their sizes and their run times are given in the *Protocol model
+notes*. Each model carries its own in-order reference, and a message that a state does not
+expect is an error. ``make model-faults`` seeds 17 faults, one at a time, and requires
+that each makes its model fail with the expected check. Every counterexample the models
+found is a scenario of the ``+test=hazards``, ``+test=misses`` or ``+test=tiles`` run.
 
 Testbench
 =========
@@ -158,34 +160,37 @@ The following are not checked, and the reason is given for each.
   only when two synchronizers resolve a cycle apart. A third, the drain counter removed,
   is caught only at clock ratios other than the specified one, because at 10 ns the
   handshake alone outlasts the drain.
-- Removing the metadata overlay's room check (a state change is accepted only with two
-  free overlay words) is not caught by any unit test yet.
 
 Status
 ======
 
-The reference model's own tests pass (the model's pytest run, 70 tests). The protocol
-models have no results yet.
+The reference model's own tests pass (the model's pytest run, 70 tests). The three
+protocol model runs of ``make model`` pass (``messages_two_ways``, 1,051,728 states in
+17 s; ``messages_one_way``, 7,110,216 states in 114 s; ``pipeline``, 995,139 states in
+132 s), and ``make model-faults`` caught all 17 seeded faults.
 
-The testbench has run all eleven runs in Verilator on the first complete RTL. Every run
-failed on one check only, the bound on ``ring_in_ready`` after a reset: the interface
-specification then gave five ``ring_clk`` cycles, and the block takes seven. The bound was
-derived again from the reset controller and is now eight cycles. Apart from that check,
-the runs gave these figures:
+The testbench runs in Verilator. On the first complete RTL every run failed on one check
+only, the bound on ``ring_in_ready`` after a reset: the interface specification then gave
+five ``ring_clk`` cycles, and the block takes seven. The bound was derived again from the
+reset controller and is now eight cycles. In the latest bench run, on the RTL with the
+fixes below, all eleven runs pass with these figures:
 
 ========================  ====================================================
 Run                       Figure
 ========================  ====================================================
 ``+test=workload``        ``quads_per_cycle`` 2.000, ``issue_per_cycle`` 1.000
 ``+test=latency``         ``latency_cycles`` 10, WVALID after 12
-``+test=random +seed=1``  ``random_quads_per_cycle`` 0.847
+``+test=random +seed=1``  ``random_quads_per_cycle`` 0.857
 ``+test=hotspot``         ``hotspot_quads_per_cycle`` 0.512
-``+test=axi_stress``      closed-row access answered after 19 cycles
+``+test=axi_stress``      ``closed_row_wait_cycles`` 92
+``+test=hazards``         ``bucket_wait_cycles`` 10
 ========================  ====================================================
 
 Of the project's own scripts, the scan shift simulation passes on the placed netlists of
 the swizzler, the channel and the whole top (seven chains), and the Vt-mix script reads
-11.5% SLVT on the placed design. The four-state simulation fails: ``axiC_wlast`` stays
-unknown after reset, because it is a data bit of the W skid queue and takes no reset,
-while the check counts it among the control outputs. This stays listed as a miss until
-it is resolved. Flat timing and the clock checks have not run yet.
+11.5% SLVT on the placed design. The four-state simulation first failed: ``axiC_wlast``
+stayed unknown after reset, because the W skid queue loaded it from a flop without reset.
+That flop now takes the reset, and the check passes. The starvation hold was also found to
+pick the lowest-numbered starving entry rather than the oldest, and to hold older accesses
+too. It now picks the oldest and holds only younger accesses, which a unit run of the
+channel shows. Flat timing and the clock checks have not run yet.
