@@ -700,7 +700,9 @@ other 24 hold accesses among which the picker can choose open-row hits.
 Protocol models
 ===============
 
-The channel's ordering rules were model-checked in Murphi before its RTL was written. A
+The channel's ordering rules are model-checked in Murphi. The models were written alongside
+the channel's RTL, not ahead of it, so the RTL was checked against their findings afterwards
+(see the list below for the state of each). A
 message model treats one channel as agents that exchange requests, metadata fills and
 write-backs and AXI bursts, with a fabric that reorders across IDs and between reads and
 writes. A pipeline model follows the channel cycle by cycle with its stages, tables,

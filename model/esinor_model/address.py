@@ -3,7 +3,7 @@
 from dataclasses import dataclass
 
 from .fields import (ACC_CLEAR, ACC_READ, ACC_WRITE, OP_CLEAR, OP_READ, OP_WRITE,
-                     PLANE_DEPTH, PLANE_STENCIL, PlaneRequest, bits)
+                     PLANE_DEPTH, PlaneRequest, bits)
 
 ADDRESS_MASK = (1 << 40) - 1
 
@@ -142,4 +142,4 @@ def plane_request(descriptor, request, plane):
 
 __all__ = ["Descriptor", "quad_in_tile", "tile_index", "linear_address", "swizzle",
            "unswizzle", "channel_of", "bank_of", "row_of", "meta_line_address",
-           "plane_request", "PLANE_STENCIL"]
+           "plane_request"]

@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-from .fields import BURST_INCR, BURST_WRAP
+from .fields import BURST_WRAP
 
 BEAT_BYTES = 32
 

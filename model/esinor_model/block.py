@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 
 from .address import Descriptor, plane_request
 from .channel import SATURATE, Channel
-from .fields import (OP_CLEAR, OP_READ, OP_WRITE, PLANE_DEPTH, PLANE_STENCIL, WINDOW_DEPTH,
+from .fields import (OP_CLEAR, OP_READ, OP_WRITE, PLANE_DEPTH, PLANE_STENCIL, TILE_CLEAR, WINDOW_DEPTH,
                      QuadRequest)
 from .memory import Memory
 from .ring import NODE_CHANNEL0, NODE_SWIZZLER, NODE_TOP, RingPacket
@@ -73,7 +73,7 @@ class EsinorModel:
         access = plane_request(self.descriptors[surface], probe, plane)
         channel = self.channels[access.channel]
         state = channel.tile_state(self.memory, access)
-        if state == 1:
+        if state == TILE_CLEAR:
             return channel.clear_answer(access).data
         return self.memory.read(access.addr, 16 if plane == PLANE_DEPTH else 4)
 

@@ -147,11 +147,12 @@ class Channel:
         elif request.op == ACC_CLEAR:
             new_state = TILE_CLEAR
 
+        # The memory's response does not change what the channel sent, so the write is
+        # applied either way and an error response is only counted
         for write in writes:
             if write_error is not None and write_error(write.addr):
                 self.write_errors = min(self.write_errors + 1, SATURATE)
-            else:
-                write.apply(memory)
+            write.apply(memory)
         if new_state != state:
             self.set_tile_state(memory, request, new_state)
         return state, new_state, reads, writes, response

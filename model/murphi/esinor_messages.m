@@ -1,15 +1,12 @@
 -- Esinor-DSA channel messages: quad requests, metadata fills and write-backs, AXI4 read
--- and write channels that reorder across channels and IDs, and their completions.
---
--- One channel at the smallest sizes at which requests collide. Tiles 0 and 1 share
--- metadata line 0, and every other tile has a line of its own. Tiles 0 and 2 share an
--- in-flight bucket, as do 1 and 3. A request covers one whole quad, and only tile 0 is
--- used in two quads. Each write stores its own value, so a wrong read or a lost write
--- shows as a value that the in-order reference does not give.
---
--- The constants below are the two-way size. make model also runs a one-way size with
--- three requests (REQUESTS 3, TILES 3, LINES 2, WAYS 1), where every miss evicts.
+-- and write channels that reorder across channels and IDs, and their completions. Each
+-- write stores its own value, so a wrong read or a lost write shows as a value that the
+-- in-order reference does not give.
 
+-- Tiles 0 and 1 share metadata line 0, every other tile has a line of its own, and tiles
+-- 0 and 2 share an in-flight bucket, as do 1 and 3. Only tile 0 is used in two quads.
+-- make model also runs a one-way size derived from these constants (REQUESTS 3, TILES 3,
+-- LINES 2, WAYS 1), where every miss evicts.
 const
   REQUESTS: 2;
   TILES: 4;

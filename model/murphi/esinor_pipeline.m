@@ -6,11 +6,11 @@
 -- Every firing of "cycle" is one clock edge. Its parameters are what the environment does
 -- in that cycle (a request arrives or not, one AXI burst completes or not), which eligible
 -- entry the picker grants, and whether an idle macro cycle drains an overlay word. The
--- drain is left free so that words can stay pending as long as any traffic keeps them. One set and one way, so every miss evicts. Tiles 0
--- and 1 share state word 0 of line 0, tile 3 has word 1 of line 0, and tile 2 sits in
--- line 1 at the same word and bit position as tile 0. All tiles share one in-flight
--- bucket. A line has two words here, and the overlay three entries.
+-- drain is left free so that words can stay pending as long as any traffic keeps them.
 
+-- One set and one way, so every miss evicts. Tiles 0 and 1 share word 0 of line 0, tile 3
+-- has word 1, and tile 2 sits in line 1 at the same word and bit as tile 0, so a word
+-- drained into the wrong line shows. All tiles share one in-flight bucket.
 const
   REQUESTS: 3;
   TILES: 4;

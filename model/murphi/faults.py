@@ -17,6 +17,13 @@ ONE_WAY = {
     "  WAYS: 2;": "  WAYS: 1;",
 }
 
+# One overlay entry and a room of one: a lookup is let through while the entry ahead of it
+# takes the last free word
+SMALL_OVERLAY = {
+    "  OVERLAY: 3;": "  OVERLAY: 1;",
+    "  ROOM: 2;": "  ROOM: 1;",
+}
+
 # name: (model, size, {text: replacement}, the check that must fire)
 FAULTS = {
     "fill_before_writeback_b": (
@@ -84,14 +91,13 @@ FAULTS = {
         "esinor_pipeline", {},
         {"    admitted := queued = 0 & !port_busy & room": "    admitted := !port_busy & room"},
         "resolve saw a tile state"),
-    "no_overlay_room_rule": (
-        "esinor_pipeline", {},
-        {"  room := overlay_free() >= ROOM;": "  room := true;"},
+    "overlay_room_of_one": (
+        "esinor_pipeline", SMALL_OVERLAY, {},
         "overlay full at resolve"),
     "install_before_writeback_read": (
         "esinor_pipeline", {},
         {"       & (!tag_valid | !tag_dirty | victim_read);": "       & true;"},
-        "fill installed over a line with pending overlay words"),
+        "tile state and memory image agree when idle"),
     "read_passes_write_pipeline": (
         "esinor_pipeline", {},
         {"       & (entries[e].access = QUAD_READ -> writes_out = 0)": ""},

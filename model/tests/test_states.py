@@ -182,6 +182,9 @@ def test_write_error_is_counted_and_saturates():
         access = depth_access(ACC_WRITE)
         channel.access(memory_with_state(access, TILE_EXPANDED), access, write_error=lambda address: True)
     assert channel.write_errors == 0xFFFF
+    memory = memory_with_state(access, TILE_EXPANDED)
+    channel.access(memory, access, write_error=lambda address: True)
+    assert memory.read(DEPTH_TILE + 80, 4) == 0x11111111
 
 
 # Metadata line layout and traffic
