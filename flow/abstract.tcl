@@ -10,10 +10,14 @@ set ::timing_view 1
 source [file join [file dirname [info script]] common.tcl]
 
 if {$::env(VIEW) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+  # The abstract keeps the real shapes within 1 um of the edge, so that the top's router reaches the pins
+  # from outside without vias over a solid obstruction, and closes every layer further in.
+  write_abstract_lef -edge_detail 1.0 $build_dir/$level.lef
 } else {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/view.$::env(VIEW).spef
+  read_spef $build_dir/view.$::env(VIEW).spef
   read_constraints
   write_timing_model -corner $::env(VIEW) -library_name ${level}_$::env(VIEW) -cell_name $level \
     $build_dir/$level.$::env(VIEW).lib

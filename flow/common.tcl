@@ -106,6 +106,18 @@ if {[info exists ::env(DB_IN)]} {
   set_level_layers
 }
 
+# Ring pins on M5 from the west end of the north and south edges, six tracks apart, in the same order
+# on both edges, so that a ring between stacked partitions runs straight
+proc place_ring_pins {height} {
+  foreach {side edge_y} [list top $height bottom 0] {
+    set index 0
+    foreach port [lsort -dictionary [port_names [dict get $::pin_sides $side]]] {
+      place_pin -pin_name $port -layer M5 -location "[expr {3.0 + $index * 0.288}] $edge_y" -force_to_die_boundary
+      incr index
+    }
+  }
+}
+
 proc port_names {patterns} {
   return [lmap port [get_ports $patterns] {get_full_name $port}]
 }

@@ -8,9 +8,11 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
+# The timer sees the extraction once it is read back as SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-read_constraints
 write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

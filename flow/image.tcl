@@ -10,5 +10,9 @@ foreach lef $::env(EXTRA_LEFS) {
 }
 read_def $::env(DEF_IN)
 
-# Standard cells are below a pixel at this size, so the picture shows their density instead
-save_image -width 600 -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE_OUT)
+# The longer side of the die takes 480 pixels. Standard cells are below a pixel at this size, so the
+# picture shows their density instead.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set longer [expr {double(max([$die dx], [$die dy])) / [$block getDbUnitsPerMicron]}]
+save_image -resolution [expr {$longer / 480.0}] -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE_OUT)

@@ -38,34 +38,25 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -uni
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Wiring gaps
-# The M5 and M6 straps serve only the top's rows. Over the edge gaps and plain channels they would cover
-# the partition pins that face the die edge and each other, so temporary routing obstructions keep them
-# out of those gaps while the grid is built.
+# The M5 and M6 straps serve only the top's rows, which stop one halo short of every partition. Over the
+# ring of that width round each partition, which takes in the edge gaps and the plain channels, the
+# straps would cover the partition pins and their way out, so temporary routing obstructions keep them
+# out while the grid is built.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set gaps {}
+set obstructions {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  if {[$box xMin] < [$die xMax] - [$box xMax]} {
-    lappend gaps [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]]
-  } else {
-    lappend gaps [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]
-  }
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {$other ne $inst && [[$other getMaster] isBlock] && [$other_box xMin] == [$box xMin] && [$other_box yMin] > [$box yMax]} {
-      lappend gaps [list [$box xMin] [$box yMax] [$box xMax] [$other_box yMin]]
-    }
-  }
-}
-set obstructions {}
-foreach gap $gaps {
+  set halo_x [expr {round([lindex $macro_halo 0] * $dbu)}]
+  set halo_y [expr {round([lindex $macro_halo 1] * $dbu)}]
+  set ring [list [expr {max([$die xMin], [$box xMin] - $halo_x)}] [expr {max([$die yMin], [$box yMin] - $halo_y)}] \
+    [expr {min([$die xMax], [$box xMax] + $halo_x)}] [expr {min([$die yMax], [$box yMax] + $halo_y)}]]
   foreach layer {M5 M6} {
-    lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$gap]
+    lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$ring]
   }
 }
 

@@ -28,12 +28,21 @@ write_db $build_dir/grt.odb
 # Detailed route
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64
 
-# Repair on extracted parasitics
-# Hold at the ports reads up to 30 ps worse once extracted than on global routes, mostly through the
-# leaf nets behind the clock gates. Where the tool has its own routed repair, its hook runs it here.
-if {[info commands post_route_repair] ne ""} {
-  post_route_repair
-}
+# Hold repair on extracted parasitics
+# The repair buffers are placed and routed incrementally. The timer sees the extraction once it is read
+# back as SPEF.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+read_constraints
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64
+
 # Fillers of every Vt, so that each gap takes the implant of its neighbours
 set fillers {}
 foreach vt {R L SL} {

@@ -1,4 +1,4 @@
-# Layout stages: floorplan, placement and partition views, one database per stage and level
+# Layout stages of every level
 #
 # Each stage restarts from the saved database of the stage before. A stage is redone when the
 # content of one of its inputs changes: its .inputs file holds their sha256 sums and is rewritten
@@ -13,6 +13,7 @@ PYTHON_EXE ?= python3
 PNR_PARTITIONS := esinor_channel esinor_swizzler
 PNR_BUILD ?= build
 PNR_SDC_DIR ?= constraints
+PNR_MACRO_LEFS = $(PNR_SRAM_LEFS) $(foreach block,$(PNR_PARTITIONS),$(PNR_BUILD)/$(block)/$(block).lef)
 
 pnr_flow_common = flow/common.tcl flow/$(1)/settings.tcl
 pnr_partition_views = $(foreach block,$(PNR_PARTITIONS),$(PNR_BUILD)/$(block)/$(block).lef \
@@ -131,13 +132,11 @@ pnr-force:
 
 # Layout pictures
 # doc/images/LEVEL_placed.png is generated here from the placed DEF.
-PNR_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-  $(foreach block,$(PNR_PARTITIONS),$(PNR_BUILD)/$(block)/$(block).lef)
 
 doc/images/%_placed.png: $(PNR_BUILD)/%/place.odb flow/image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen EXTRA_LEFS="$(wildcard $(PNR_MACRO_LEFS))" DEF_IN=$(PNR_BUILD)/$*/place.def \
-	  IMAGE_OUT=$@ openroad -threads 4 -exit flow/image.tcl > $(PNR_BUILD)/$*/image.log 2>&1 \
+	  IMAGE_OUT=$@ $(OPENROAD) flow/image.tcl > $(PNR_BUILD)/$*/image.log 2>&1 \
 	  || { tail -n 20 $(PNR_BUILD)/$*/image.log; exit 1; }
 
 layout-images: $(foreach level,$(PNR_LEVELS),doc/images/$(level)_placed.png)

@@ -48,16 +48,7 @@ source $flow_dir/pdn_block.tcl
 # Requests, credits, clock, reset and scan face the top's strip on the west edge, AXI and rsp the
 # fabric on the east edge. The ring enters on the north edge and leaves on the south edge at the same
 # x, so it runs straight down the stack of channels.
-set ring_x 3.0
-set ring_pitch 0.288
-foreach {side edge_y} [list top $height bottom 0] {
-  set index 0
-  foreach port [lsort -dictionary [port_names [dict get $pin_sides $side]]] {
-    set x [expr {$ring_x + $index * $ring_pitch}]
-    place_pin -pin_name $port -layer M5 -location "$x $edge_y" -force_to_die_boundary
-    incr index
-  }
-}
+place_ring_pins $height
 foreach side {left right} {
   set_io_pin_constraint -region $side:* -pin_names [port_names [dict get $pin_sides $side]]
 }

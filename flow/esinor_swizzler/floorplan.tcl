@@ -20,8 +20,9 @@ source $flow_dir/pdn_block.tcl
 # Pins
 # Intake faces the west edge and the plane accesses face the top's strip on the east edge. The
 # ring enters at the south end, from channel 3, and leaves at the north end towards the top's node.
-dict for {side patterns} $pin_sides {
-  set_io_pin_constraint -region $side:* -pin_names [port_names $patterns]
+place_ring_pins $height
+foreach side {left right} {
+  set_io_pin_constraint -region $side:* -pin_names [port_names [dict get $pin_sides $side]]
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 1.0
 

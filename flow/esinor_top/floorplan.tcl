@@ -62,7 +62,8 @@ source $flow_dir/pdn_top.tcl
 # A port wired straight to a partition pin takes that pin's height and layer on the facing die edge, so
 # its wire crosses the edge gap in a straight line: intake on the west edge, each channel's AXI and rsp
 # ports on the east edge beside that channel. Ring ports, clocks and resets go on the north edge and scan
-# on the south, where the pin placer puts them.
+# on the south, where the pin placer puts them. The straight wires are kept from repair, since the gaps
+# hold no rows and a buffer would pull its wire into the strip.
 proc facing_partition_pin {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   if {$net eq "NULL"} {
@@ -90,6 +91,7 @@ foreach side {left right} {
     }
     lassign $pin layer x1 y1 x2 y2
     place_pin -pin_name $port -layer $layer -location "$edge_x [expr {($y1 + $y2) / 2.0 / $dbu}]" -force_to_die_boundary
+    [[$block findBTerm $port] getNet] setDoNotTouch 1
     incr aligned
   }
 }

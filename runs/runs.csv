@@ -1,0 +1,17 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+swizzler-place-1,esinor_swizzler,place,-110.2,-6262.0,,,,4395,swizzler-place-1.rst
+swizzler-place-2,esinor_swizzler,place,8.0,0.0,,,,4385,swizzler-place-1.rst
+swizzler-route-1,esinor_swizzler,detailed route (stopped at fillers),-14.4,-65.6,9.7,0,0,4694,swizzler-route-1.rst
+swizzler-route-2,esinor_swizzler,detailed route,-14.4,-65.6,9.7,0,0,4694,swizzler-route-1.rst
+channel-w64-place-1,esinor_channel,place,-392.1,-294053.4,,,,19520,channel-w64-place-1.rst
+channel-w64-cts-1,esinor_channel,cts,-238.4,-188610.4,0.8,,,,channel-w64-place-1.rst
+channel-w64-route-1,esinor_channel,detailed route,-238.9,-204983.2,1.2,0,814,,channel-w64-place-1.rst
+channel-w32-route-1,esinor_channel,detailed route,15.2,0.0,8.6,0,0,13624,channel-w32-route-1.rst
+channel-w32-route-2,esinor_channel,detailed route,-107.3,-13910.6,18.7,0,0,,channel-w32-route-1.rst
+channel-w32-final-1,esinor_channel,final (timer saw no wires),35.1,0.0,-30.5,0,0,,channel-w32-route-1.rst
+channel-w32-final-2,esinor_channel,final (extracted),12.4,0.0,10.5,0,0,13644,channel-w32-route-1.rst
+swizzler-final-1,esinor_swizzler,final (extracted),-3.8,-6.9,9.2,0,0,,swizzler-route-1.rst
+swizzler-final-2,esinor_swizzler,final (extracted),2.2,0.0,7.5,0,0,,swizzler-route-1.rst
+top-route-1,esinor_top,global route (failed),-33.7,-97.8,-37.4,overflow,,,top-route-1.rst
+top-route-2,esinor_top,detailed route,-90.1,-539.3,-31.1,0,913,,top-route-1.rst
+top-route-3,esinor_top,detailed route (34 markers; extraction stopped),-102.8,-372.7,-6.0,0,34,,top-route-1.rst
