@@ -75,7 +75,7 @@ module esinor_chan_meta #(
   // returned and write errors are counted by the core, so neither response
   // code is used here.
   logic unused_inputs;
-  assign unused_inputs = ^{lookup_line[7:6], meta_r_resp, meta_b_resp};
+  assign unused_inputs = ^{lookup_line[7:6], meta_r_resp, meta_b_resp, candidate.missed};
 
   // Flush control
   typedef enum logic [2:0] {

@@ -437,13 +437,7 @@ module esinor_chan_meta_miss #(
       for (int e = 0; e < ENTRIES; e++) begin
         if (alloc_valid & (alloc_index == INDEX_W'(e))) begin
           second_beat_q[e] <= 1'b0;
-          if (alloc_writeback) begin
-            phase_q[e] <= PHASE_DRAIN;
-          end else if (alloc_fill) begin
-            phase_q[e] <= PHASE_FETCH;
-          end else begin
-            phase_q[e] <= PHASE_DONE;
-          end
+          phase_q[e] <= alloc_writeback ? PHASE_DRAIN : PHASE_FETCH;
         end
 
         if (freeing[e]) begin

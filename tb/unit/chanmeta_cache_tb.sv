@@ -111,6 +111,8 @@ module chanmeta_cache_tb;
   bit entry_busy [DEPTH];
   logic [1:0] entry_expected [DEPTH];
   longint entry_sent [DEPTH];
+  int entry_latency [DEPTH];
+  int last_entry;
   int outstanding = 0;
   int resolved = 0;
   int fills = 0;
@@ -182,6 +184,7 @@ module chanmeta_cache_tb;
       default: ;
     endcase
     entry_busy[entry] = 1'b1;
+    last_entry = entry;
     entry_expected[entry] = (state == 2'd3) ? TILE_COMPRESSED : state;
     outstanding++;
     lookup_valid <= 1'b1;
@@ -253,6 +256,7 @@ module chanmeta_cache_tb;
                          entry_expected[resolve_entry]));
         end
         last_latency = int'(cycle - entry_sent[resolve_entry]);
+        entry_latency[resolve_entry] = last_latency;
         entry_busy[resolve_entry] = 1'b0;
         outstanding--;
         resolved++;
@@ -461,6 +465,28 @@ module chanmeta_cache_tb;
     send(ACC_READ, line, 8'd200);
     drain();
     if (fills != fills_before) fail("hits made a fill");
+
+    // hits to another set pass a miss that waits for its fill
+    begin
+      logic [33:0] other;
+      int hits [4];
+      other = line_of(27'h0005678, 5'd4);
+      preset(other, TILE_EXPANDED);
+      send(ACC_READ, other, 8'd0);
+      drain();
+      idle(4);
+      send(ACC_READ, line_of(27'h0001235, 5'd3), 8'd0);
+      for (int i = 0; i < 4; i++) begin
+        send(ACC_READ, other, 8'(i + 1));
+        hits[i] = last_entry;
+      end
+      drain();
+      for (int i = 0; i < 4; i++) begin
+        if (entry_latency[hits[i]] != 2) begin
+          fail($sformatf("hit %0d behind a miss resolved after %0d cycles", i, entry_latency[hits[i]]));
+        end
+      end
+    end
   endtask
 
   task automatic test_merge();
@@ -767,8 +793,8 @@ module chanmeta_cache_tb;
     drain();
     // lines 2 and 3 are least recent in their sets; the second write-back
     // is answered long after the first
-    b_latency_plan.push_back(2);
-    b_latency_plan.push_back(80);
+    b_latency_plan.push_back(20);
+    b_latency_plan.push_back(120);
     send(ACC_READ, lines[4], 8'd0);
     idle(1);
     send(ACC_READ, lines[5], 8'd0);
