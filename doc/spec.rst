@@ -739,8 +739,11 @@ table blocks reads behind writes and writes behind reads, and a dirty victim is 
 back.
 
 Where this specification left a choice open, the pipeline model fixed it as follows. The
-macro port serves a lookup read first, then a fill install, the victim's overlay words,
-the victim's write-back read, and last an overlay drain, which may wait in idle cycles
-unless the overlay is short of room. The overlay is searched in the resolve cycle, which
+model's macro port serves a lookup read first, then a fill install, the victim's overlay
+words, the victim's write-back read, and last an overlay drain, which may wait in idle
+cycles unless the overlay is short of room. The RTL orders the port differently: the miss
+table's work (a victim's drain, its write-back read, a fill install) comes first, then an
+overlay drain when fewer than two words are free, then the lookup read, and last an idle
+drain. The model was not rerun with the RTL's order. The overlay is searched in the resolve cycle, which
 is the bypass for the lookup right behind a change. Only the head of the wait queue
 replays, at most every other cycle.
