@@ -3,11 +3,11 @@
 // rst_n is synchronized into clk and drives the core-domain pipelines. Each
 // side of the ring crossing goes idle as soon as it sees either reset, but
 // FIFO pointers are cleared only inside a four-phase handshake that the core
-// side runs: it raises its request once the ring side's acknowledge is low,
-// the ring side clears and acknowledges, and the core side clears and drops
-// the request. So neither side clears while the other still runs, a reset
-// of either domain however short passes through both sides, and the core
-// side leaves first.
+// side runs: it raises its request once the ring side's acknowledge is low
+// and no ring reset is in progress, the ring side clears and acknowledges,
+// and the core side clears and drops the request. So neither side clears
+// while the other still runs, a reset of either domain however short passes
+// through both sides, and the core side leaves first.
 module esinor_reset_ctrl (
   input  logic       clk,
   input  logic       rst_n,
@@ -34,6 +34,7 @@ module esinor_reset_ctrl (
   logic       cdc_request;
   logic       cdc_pending_q;
   logic       cdc_handshake_q;
+  logic       cdc_done;
   logic [4:0] cdc_drain_q;
   logic       cdc_drained;
   logic       cdc_core_idle_q;
@@ -43,6 +44,7 @@ module esinor_reset_ctrl (
   logic       ring_synced_n;
   logic       core_idle_in_ring;
   logic       handshake_in_ring;
+  logic       cdc_ring_pending_q;
   logic       cdc_ring_idle_q;
   logic       cdc_ring_clear_q;
   logic       cdc_ring_ack_q;
@@ -99,14 +101,19 @@ module esinor_reset_ctrl (
   // A reset is pending until a handshake has run after it. The next states
   // are written as expressions so that a four-state simulation resolves them
   // from an unknown start once the reset is seen.
+  assign cdc_done = cdc_handshake_q & ring_ack_in_core & ~cdc_request & cdc_drained;
+
   always_ff @(posedge clk) begin
-    cdc_pending_q <= cdc_request | (cdc_pending_q & ~(cdc_handshake_q & ring_ack_in_core & cdc_drained));
+    cdc_pending_q <= cdc_request | (cdc_pending_q & ~cdc_done);
   end
 
   // The request waits for the acknowledge of the last handshake to fall, so
-  // an acknowledge left over from it is never taken for a new one.
+  // an acknowledge left over from it is never taken for a new one. It also
+  // waits for the end of a ring reset, and a ring reset drops it, because
+  // the ring side's clear counts only after that side's own reset.
   always_ff @(posedge clk) begin
-    cdc_handshake_q <= cdc_handshake_q ? ~(ring_ack_in_core & ~cdc_request & cdc_drained) : (cdc_pending_q & ~ring_ack_in_core);
+    cdc_handshake_q <= cdc_handshake_q ? ~(cdc_done | ~ring_reset_in_core_n)
+                                       : (cdc_pending_q & ~ring_ack_in_core & ring_reset_in_core_n);
   end
 
   always_ff @(posedge clk) begin
@@ -139,9 +146,12 @@ module esinor_reset_ctrl (
 
   // The ring side answers a request only once its own reset has ended, and
   // the acknowledge rises one cycle after the clear, when the ring side's
-  // pointers are already zero.
+  // pointers are already zero. Its own reset stays pending until that clear:
+  // a short ring reset can end before the core side's idle has come back
+  // through two synchronizers, and the ring side must not run in that gap.
   always_ff @(posedge ring_clk) begin
-    cdc_ring_idle_q <= ~ring_synced_n | core_idle_in_ring | handshake_in_ring;
+    cdc_ring_pending_q <= ~ring_synced_n | (cdc_ring_pending_q & ~cdc_ring_clear_q);
+    cdc_ring_idle_q <= ~ring_synced_n | cdc_ring_pending_q | core_idle_in_ring | handshake_in_ring;
     cdc_ring_clear_q <= handshake_in_ring & ring_synced_n;
     cdc_ring_ack_q <= cdc_ring_clear_q;
   end

@@ -235,13 +235,16 @@ module swztop_ring_tb;
   end
 
   // The ring side follows the core side into reset within three ring_clk
-  // cycles and the synchronizers
+  // cycles and the synchronizers. With +late_sync (the synchronizer model of
+  // tb/unit/swztop_jitter.f) each synchronizer on the way may take one cycle
+  // more, one of each clock.
   int lag = 0;
+  bit late_sync = $test$plusargs("late_sync");
 
   always @(negedge clk) begin
     if (!cdc_core_active && cdc_ring_active) lag += 2 * CLK_HALF_PS;
     else lag = 0;
-    if (lag > 6 * RING_HALF_PS + 10 * CLK_HALF_PS) begin
+    if (lag > 6 * RING_HALF_PS + 10 * CLK_HALF_PS + (late_sync ? 2 * RING_HALF_PS + 2 * CLK_HALF_PS : 0)) begin
       $error("core side in reset while the ring side runs");
       errors++;
     end
@@ -287,6 +290,10 @@ module swztop_ring_tb;
     ring_rst_n = 1'b1;
     powered = 1'b1;
     repeat (20) @(negedge ring_clk);
+    drain();
+
+    // Traffic without resets, so that every clock ratio checks enough responses
+    repeat (400) @(negedge ring_clk);
     drain();
 
     // Each kind of reset at each clk cycle of a transfer: the request enters
