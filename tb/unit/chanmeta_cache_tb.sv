@@ -719,6 +719,36 @@ module chanmeta_cache_tb;
   endtask
 
   // Two ways, least recently used replaced: after X Y X a miss evicts Y
+  // A miss in the cycle after a hit that changes a tile of the least recently
+  // used line (a write to a clear tile, or a CLEAR): recency is updated a cycle
+  // late, so that line is the victim, and it must be written back although it
+  // was clean when the miss was seen.
+  task automatic test_hit_victim();
+    logic [33:0] lines [3];
+    int writebacks_before;
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 3; i++) begin
+        lines[i] = line_of(27'(16 * round + i + 60), 5'd23);
+        preset(lines[i], (i == 0 && round % 2 == 0) ? TILE_CLEAR : TILE_EXPANDED);
+      end
+      send(ACC_READ, lines[0], 8'd1);
+      drain();
+      send(ACC_READ, lines[1], 8'd1);
+      drain();
+      idle(10);
+      writebacks_before = writebacks;
+      send((round % 2 == 0) ? ACC_WRITE : ACC_CLEAR, lines[0], 8'(40 + round));
+      send(ACC_READ, lines[2], 8'd0);
+      drain();
+      if (writebacks != writebacks_before + 1) begin
+        fail($sformatf("round %0d: %0d write-backs, expected the line changed just before the miss to be the dirty victim",
+                       round, writebacks - writebacks_before));
+      end
+      send(ACC_READ, lines[0], 8'(40 + round));
+      drain();
+    end
+  endtask
+
   task automatic test_lru();
     logic [33:0] lines [3];
     int fills_before;
@@ -855,6 +885,7 @@ module chanmeta_cache_tb;
       "victim": test_victim();
       "room": test_room();
       "lru": test_lru();
+      "hit_victim": test_hit_victim();
       "bwait": test_bwait();
       "flush_busy": test_flush_busy();
       "pressure": begin

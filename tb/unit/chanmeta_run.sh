@@ -27,7 +27,7 @@ run() {
 build chanmeta_cache_tb
 build chanmeta_regs_tb
 
-for test in hit_miss merge bypass evict overlay victim room lru bwait storm pressure flush flush_busy; do
+for test in hit_miss merge bypass evict overlay victim hit_victim room lru bwait storm pressure flush flush_busy; do
   run chanmeta_cache_tb "$test" +test="$test"
 done
 for seed in 1 2 3; do
