@@ -743,3 +743,7 @@ request accepted is served normally. ``bready`` and ``rready`` of every channel 
 within the same six cycles and stay high until the next reset reaches the channel. After the later of the two resets rises, the ring
 ports become ready within eight ``ring_clk`` cycles, and a sender waits for
 ``ring_in_ready``. The design specification derives these figures in section *Resets*.
+They assume that every synchronizer settles in two cycles. Each synchronizer that settles
+a cycle late (a metastable first stage) adds one cycle of its destination clock to a
+figure: the ring side then follows the core side into reset within four ``ring_clk`` and
+five ``clk`` cycles, and the ring ports may become ready a cycle after the bound.
