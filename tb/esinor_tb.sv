@@ -373,11 +373,22 @@ module esinor_tb;
       bench_fail($sformatf("unknown intake ready %b %b", dt_ready[0], dt_ready[1]));
   end
 
-  // Read returns
+  // Read returns, whose payload holds the last return while rsp_valid is low
+
+  bit rsp_seen [4] = '{default: 0};
+  logic [146:0] rsp_last [4];
 
   always @(posedge clk) begin
-    if (ports_active)
+    if (!ports_active)
+      rsp_seen = '{default: 0};
+    else
       for (int c = 0; c < 4; c++) begin
+        if (rsp_valid[c] === 1'b0 && rsp_seen[c] && {rsp_id[c], rsp_plane[c], rsp_status[c], rsp_data[c]} !== rsp_last[c])
+          bench_fail($sformatf("channel %0d: rsp payload changed while rsp_valid is low", c));
+        if (rsp_valid[c] === 1'b1) begin
+          rsp_seen[c] = 1;
+          rsp_last[c] = {rsp_id[c], rsp_plane[c], rsp_status[c], rsp_data[c]};
+        end
         if ($isunknown(rsp_valid[c]))
           bench_fail($sformatf("channel %0d: unknown rsp_valid", c));
         else if (rsp_valid[c]) begin
@@ -426,6 +437,12 @@ module esinor_tb;
     end
 
   // Helpers
+
+  function automatic string text(bit condition, string when_true, string when_false);
+    if (condition)
+      return when_true;
+    return when_false;
+  endfunction
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -476,34 +493,39 @@ module esinor_tb;
   endtask
 
   // Ports ready within the specification's figures after the resets end
+  task automatic wait_intake_ready();
+    int edges;
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+    end while (dt_ready[0] !== 1'b1 && edges < 100);
+    if (edges > INTAKE_READY_CYCLES + 1)
+      bench_fail($sformatf("intake ready rose %0d cycles after the reset ended, the bound is %0d", edges - 1, INTAKE_READY_CYCLES));
+    if (started && dt_valid[0] !== 1'b1)
+      bench_fail("no request waiting on lane 0 when intake ready rose");
+    if (dt_ready[1] !== 1'b1)
+      bench_fail("intake lane 1 not ready with lane 0");
+  endtask
+
+  task automatic wait_ring_ready();
+    int edges;
+    edges = 0;
+    do begin
+      @(posedge ring_clk);
+      edges++;
+    end while (ring_in_ready !== 1'b1 && edges < 100);
+    if (ring_send_queue.size() > 0 && ring_in_valid !== 1'b1)
+      bench_fail("no ring packet waiting when ring_in_ready rose");
+    if (edges > RING_READY_CYCLES + 1)
+      bench_fail($sformatf("ring_in_ready rose %0d ring cycles after the resets ended, the bound is %0d", edges - 1, RING_READY_CYCLES));
+  endtask
+
   task automatic wait_ready(bit core);
     fork
-      if (core) begin
-        int edges;
-        edges = 0;
-        do begin
-          @(posedge clk);
-          edges++;
-        end while (dt_ready[0] !== 1'b1 && edges < 100);
-        if (edges > INTAKE_READY_CYCLES + 1)
-          bench_fail($sformatf("intake ready rose %0d cycles after the reset ended, the bound is %0d", edges - 1, INTAKE_READY_CYCLES));
-        if (started && dt_valid[0] !== 1'b1)
-          bench_fail("no request waiting on lane 0 when intake ready rose");
-        if (dt_ready[1] !== 1'b1)
-          bench_fail("intake lane 1 not ready with lane 0");
-      end
-      begin
-        int edges;
-        edges = 0;
-        do begin
-          @(posedge ring_clk);
-          edges++;
-        end while (ring_in_ready !== 1'b1 && edges < 100);
-        if (ring_send_queue.size() > 0 && ring_in_valid !== 1'b1)
-          bench_fail("no ring packet waiting when ring_in_ready rose");
-        if (edges > RING_READY_CYCLES + 1)
-          bench_fail($sformatf("ring_in_ready rose %0d ring cycles after the resets ended, the bound is %0d", edges - 1, RING_READY_CYCLES));
-      end
+      if (core)
+        wait_intake_ready();
+      wait_ring_ready();
     join
   endtask
 
@@ -691,7 +713,7 @@ module esinor_tb;
       wait_drain();
       measuring = 0;
       bench_note($sformatf("sample %0d: %s on lane %0d, accept to AxVALID %0d cycles, to WVALID %0d cycles",
-                           k, op == OP_WRITE ? "write" : "read", k / 2 % 2, latency_worst, w_latency_worst));
+                           k, text(op == OP_WRITE, "write", "read"), k / 2 % 2, latency_worst, w_latency_worst));
       if (latency_count == 0)
         bench_fail($sformatf("latency sample %0d issued nothing", k));
       samples += latency_count;
@@ -934,6 +956,27 @@ module esinor_tb;
       wait_drain();
     end
 
+    // Changes to one state word with idle cycles between them, then changes to every word
+    // of one line back to back (row-major tiles, 64 a row: tiles 32 apart are a word apart)
+    d = random_descriptor(2, 64);
+    d.tiling = 0;
+    configure_surface(2, d);
+    for (int gap = 0; gap < 4; gap++) begin
+      int tile_x;
+      tile_x = 2 + 4 * gap;
+      step(tile_request(OP_CLEAR, 2, tile_x, 2, 0, 4'hf, 4'hf), tile_request(OP_CLEAR, 2, tile_x + 1, 2, 0, 4'hf, 4'hf));
+      wait_drain();
+      push(0, tile_request(OP_WRITE, 2, tile_x, 2, 5, 4'hf, 4'hf));
+      wait_cycles(gap);
+      push(0, tile_request(OP_WRITE, 2, tile_x + 1, 2, 10, 4'hf, 4'hf));
+      wait_drain();
+    end
+    for (int round = 0; round < 3; round++)
+      for (int word = 0; word < 8; word += 2)
+        step(tile_request(round == 1 ? OP_WRITE : OP_CLEAR, 2, 32 * (word % 2) + round, 4 + word / 2, 3, 4'hf, 4'hf),
+             tile_request(round == 1 ? OP_WRITE : OP_CLEAR, 2, 32 * (word % 2 + 1) % 64 + round, 4 + word / 2, 3, 4'hf, 4'hf));
+    wait_drain();
+
     // Random traffic on four tiles with many clears
     window_quads_x = 8;
     window_quads_y = 8;
@@ -960,6 +1003,10 @@ module esinor_tb;
       for (int i = 0; i < 4; i++)
         step(make_request(i % 2 ? OP_WRITE : OP_READ, 0, 16'(4 * i), 16'(4 * row), 4'hf, 4'hf),
              make_request(OP_WRITE, 0, 16'(4 * i + 1), 16'(4 * row + 1), 4'hf, 4'hf));
+    for (int row = 0; row < 8; row++)
+      for (int i = 0; i < 4; i++)
+        step(make_request(OP_READ, 0, 16'(4 * i), 16'(4 * row + 1), 4'hf, 4'hf),
+             make_request(OP_READ, 0, 16'(4 * i + 1), 16'(4 * row), 4'hf, 4'hf));
     wait_drain();
 
     // A storm over 80 lines of each plane
@@ -970,6 +1017,22 @@ module esinor_tb;
     clear_percent = 25;
     random_traffic(800, 1);
     wait_drain();
+
+    // A fast clear of 64 cached tiles, then reads of them, at full intake rate
+    set_memory(20, 40, 0);
+    for (int i = 0; i < 64; i++)
+      push(i % 2, make_request(OP_READ, 0, 16'(4 * (i % 4)), 16'(4 * (i / 4)), 4'hf, 4'hf));
+    wait_drain();
+    start_measure();
+    for (int i = 0; i < 64; i += 2)
+      step(make_request(OP_CLEAR, 0, 16'(4 * (i % 4)), 16'(4 * (i / 4)), 4'hf, 4'hf),
+           make_request(OP_CLEAR, 0, 16'(4 * ((i + 1) % 4)), 16'(4 * ((i + 1) / 4)), 4'hf, 4'hf));
+    for (int i = 0; i < 128; i += 2)
+      step(make_request(OP_READ, 0, 16'(4 * (i % 4) + 1), 16'(4 * (i / 8)), 4'hf, 4'hf),
+           make_request(OP_READ, 0, 16'(4 * ((i + 1) % 4) + 2), 16'(4 * ((i + 1) / 8)), 4'hf, 4'hf));
+    wait_drain();
+    measuring = 0;
+    $display("FIGURE clear_then_read_quads_per_cycle %0.3f", rate(measure_quads, measure_first_accept, measure_last_accept));
     finish_traffic();
   endtask
 
@@ -978,6 +1041,24 @@ module esinor_tb;
     configure_random_surfaces(2);
     set_memory(50, 300, 5);
     intake_gap_percent = 30;
+
+    // A read behind a write to its quad, with the B held long: the read must wait for it
+    write_extra_latency = 150;
+    for (int q = 0; q < 4; q++) begin
+      step(tile_request(OP_WRITE, 0, 6, 1, q, 4'hf, 4'hf), idle_request());
+      step(tile_request(OP_READ, 0, 6, 1, q, 4'hf, 4'hf), idle_request());
+    end
+    wait_drain();
+    write_extra_latency = 0;
+
+    // A write behind a read of its quad, with R held long: the read returns the old data
+    read_extra_latency = 150;
+    for (int q = 0; q < 4; q++) begin
+      step(tile_request(OP_READ, 0, 7, 1, q, 4'hf, 4'hf), idle_request());
+      step(tile_request(OP_WRITE, 0, 7, 1, q, 4'hf, 4'hf), idle_request());
+    end
+    wait_drain();
+    read_extra_latency = 0;
 
     // Expansion of a clear tile, then reads of its other quads
     for (int t = 0; t < 4; t++) begin
@@ -1010,7 +1091,6 @@ module esinor_tb;
     int round_trip;
     int bound;
     round_trip = 200;
-    set_memory(round_trip, round_trip, 0);
     intake_gap_percent = 0;
     target = address_of(0, PLANE_DEPTH, 0, 0);
     other_x = -1;
@@ -1029,6 +1109,12 @@ module esinor_tb;
       bench_fail("bench: no second depth tile in the bucket of quad (0, 0)");
       return;
     end
+
+    // Both metadata lines cached and the read's tile expanded first, so only the bucket holds the read
+    set_memory(20, 20, 0);
+    step(make_request(OP_WRITE, 0, 0, 0, 4'hf, 4'h0), make_request(OP_READ, 0, 16'(other_x), 16'(other_y), 4'hf, 4'h0));
+    wait_drain();
+    set_memory(round_trip, round_trip, 0);
 
     watch_wait = -1;
     watch_overtaken = 0;
@@ -1143,24 +1229,27 @@ module esinor_tb;
 
   // Resets
 
+  // rst_n falls: everything in flight is lost, and the first access after the reset waits
+  // on lane 0 once the intake is closed
+  task automatic core_reset_fall();
+    rst_n = 0;
+    stop_checking = 1;
+    reference_reset();
+    lane_queue[0].delete();
+    lane_queue[1].delete();
+    ring_reset();
+    wait_cycles(CORE_RESET_QUIET_CYCLES + 1);
+    push(0, make_request(OP_READ, 0, 16'(1024 + random_range(0, 15)), 16'(random_range(0, 15)), 4'hf, 4'hf));
+  endtask
+
   task automatic assert_reset(bit core, bit ring, real length_ns);
-    bench_note($sformatf("%s low for %0.1f ns", core && ring ? "rst_n and ring_rst_n" : core ? "rst_n" : "ring_rst_n", length_ns));
+    bench_note($sformatf("%s low for %0.1f ns", text(core && ring, "rst_n and ring_rst_n", text(core, "rst_n", "ring_rst_n")), length_ns));
     #(period_ns * 0.3);
-    if (core) begin
-      rst_n = 0;
-      stop_checking = 1;
-      reference_reset();
-      lane_queue[0].delete();
-      lane_queue[1].delete();
-    end
     if (ring)
       ring_rst_n = 0;
     ring_reset();
-
-    // The first access after the reset waits on lane 0 once the intake is closed
     if (core) begin
-      wait_cycles(CORE_RESET_QUIET_CYCLES + 1);
-      push(0, make_request(OP_READ, 0, 16'(1024 + random_range(0, 15)), 16'(random_range(0, 15)), 4'hf, 4'hf));
+      core_reset_fall();
       #(length_ns - (CORE_RESET_QUIET_CYCLES + 1.3) * period_ns);
     end else
       #(length_ns);
@@ -1200,8 +1289,7 @@ module esinor_tb;
       reset_traffic(200);
       queue_ring_checks(12);
       wait_cycles(random_range(60, 200));
-      bench_note($sformatf("reset: %s in mid-traffic", core && ring ? "both resets" : core ? "core reset alone" : "ring reset alone"));
-      // The first access after the reset is queued before it ends
+      bench_note($sformatf("reset: %s in mid-traffic", text(core && ring, "both resets", text(core, "core reset alone", "ring reset alone"))));
       assert_reset(core, ring, core ? CORE_RESET_MIN_NS : RING_RESET_MIN_NS);
       queue_ring_checks(4);
       wait_ring();
@@ -1227,7 +1315,47 @@ module esinor_tb;
       queue_ring_checks(4);
       wait_ring();
     end
-    ring_stale.delete();
+
+    // Overlapping resets, each at its minimum length, in both orders
+    for (int order = 0; order < 2; order++) begin
+      configure_random_surfaces(2);
+      reset_traffic(100);
+      queue_ring_checks(8);
+      wait_cycles(random_range(40, 120));
+      bench_note($sformatf("overlapping resets, %s first", text(order, "ring_rst_n", "rst_n")));
+      #(period_ns * 0.3);
+      if (order) begin
+        ring_rst_n = 0;
+        ring_reset();
+        #(15.0);
+        core_reset_fall();
+        #(15.0);
+        ring_rst_n = 1;
+        #(15.0);
+        rst_n = 1;
+        stop_checking = 0;
+        wait_ready(1);
+      end else begin
+        core_reset_fall();
+        #(15.0);
+        ring_rst_n = 0;
+        ring_reset();
+        #(15.0);
+        rst_n = 1;
+        stop_checking = 0;
+        fork
+          wait_intake_ready();
+          begin
+            #(15.0);
+            ring_rst_n = 1;
+            wait_ring_ready();
+          end
+        join
+      end
+      queue_ring_checks(4);
+      wait_ring();
+      wait_drain();
+    end
 
     configure_random_surfaces(2);
     reset_traffic(200);
@@ -1291,7 +1419,6 @@ module esinor_tb;
     for (int s = 0; s < 16; s++)
       for (int r = 0; r < 8; r++)
         ring_push(0, NODE_SWIZZLER, 10'(8 * s + r), 0);
-    foreach (value[i]) ;
     ring_push(0, NODE_SWIZZLER, 10'h80, 0);
     ring_push(0, NODE_SWIZZLER, 10'h1ff, 0);
     ring_push(0, NODE_SWIZZLER, 10'h200, 0);
@@ -1364,9 +1491,10 @@ module esinor_tb;
     // Power-up reset at the minimum length, from whatever state the flops hold
     rst_n = 0;
     ring_rst_n = 0;
-    push(0, make_request(OP_READ, 0, 16'(1024 + random_range(0, 15)), 16'(random_range(0, 15)), 4'hf, 4'hf));
     ring_push(0, NODE_TOP, 10'h0, 0);
-    #(POWER_UP_RESET_NS);
+    wait_cycles(CORE_RESET_QUIET_CYCLES + 1);
+    push(0, make_request(OP_READ, 0, 16'(1024 + random_range(0, 15)), 16'(random_range(0, 15)), 4'hf, 4'hf));
+    #(POWER_UP_RESET_NS - (CORE_RESET_QUIET_CYCLES + 1) * period_ns);
     rst_n = 1;
     ring_rst_n = 1;
     started = 1;

@@ -38,6 +38,8 @@ module esinor_tb_axi_protocol #(
   logic [53:0] aw_held;
   logic [288:0] w_held;
   logic [79:0] ar_held;
+  bit w_seen = 0;
+  logic [288:0] w_last_beat;
   bit aw_stalled = 0;
   bit w_stalled = 0;
   bit ar_stalled = 0;
@@ -60,6 +62,7 @@ module esinor_tb_axi_protocol #(
 
   always @(posedge clk) begin
     if (!active) begin
+      w_seen = 0;
       aw_stalled = 0;
       w_stalled = 0;
       ar_stalled = 0;
@@ -93,6 +96,10 @@ module esinor_tb_axi_protocol #(
         end
       end
 
+      // W payload holds the last beat while wvalid is low
+      if (wvalid === 1'b0 && w_seen && w_payload !== w_last_beat)
+        fail("W payload changed while wvalid is low");
+
       // Write data: strobed bytes must be known
       if (wvalid === 1'b1) begin
         if ($isunknown({wstrb, wlast}))
@@ -124,6 +131,10 @@ module esinor_tb_axi_protocol #(
       aw_stalled = awvalid === 1'b1 && awready !== 1'b1;
       w_stalled = wvalid === 1'b1 && wready !== 1'b1;
       ar_stalled = arvalid === 1'b1 && arready !== 1'b1;
+      if (wvalid === 1'b1) begin
+        w_seen = 1;
+        w_last_beat = w_payload;
+      end
       aw_held = aw_payload;
       w_held = w_payload;
       ar_held = ar_payload;

@@ -57,6 +57,8 @@ module esinor_tb_memory #(
   bit ar_waiting = 0;
   int tile_writes [bit [40:0]];
   int tile_reads [bit [40:0]];
+  int line_fills [bit [39:6]];
+  int line_writebacks [bit [39:6]];
 
   initial begin
     awready = 0;
@@ -129,6 +131,8 @@ module esinor_tb_memory #(
       read_current = null;
       tile_writes.delete();
       tile_reads.delete();
+      line_fills.delete();
+      line_writebacks.delete();
       awready <= 0;
       wready <= 0;
       arready <= 0;
@@ -170,6 +174,11 @@ module esinor_tb_memory #(
             tile_writes[t.tile] = 0;
           tile_writes[t.tile]++;
         end
+        if (!t.quad) begin
+          if (!line_writebacks.exists(awaddr[39:6]))
+            line_writebacks[awaddr[39:6]] = 0;
+          line_writebacks[awaddr[39:6]]++;
+        end
         address_only.push_back(t);
         if (!stop_checking)
           scoreboard_aw(CHANNEL, awid, awaddr, awlen, awsize, awburst, aw_since);
@@ -197,7 +206,18 @@ module esinor_tb_memory #(
             tile_reads[t.tile] = 0;
           tile_reads[t.tile]++;
         end
-        t.due = cycle + longint'(latency());
+
+        // One fill of a line at a time, and never ahead of the B of its write-back
+        if (!t.quad && !stop_checking) begin
+          if (line_fills.exists(araddr[39:6]) && line_fills[araddr[39:6]] > 0)
+            bench_fail($sformatf("channel %0d: second fill of line %h while one is outstanding", CHANNEL, {araddr[39:6], 6'h0}));
+          if (line_writebacks.exists(araddr[39:6]) && line_writebacks[araddr[39:6]] > 0)
+            bench_fail($sformatf("channel %0d: fill of line %h before the B of its write-back", CHANNEL, {araddr[39:6], 6'h0}));
+          if (!line_fills.exists(araddr[39:6]))
+            line_fills[araddr[39:6]] = 0;
+          line_fills[araddr[39:6]]++;
+        end
+        t.due = cycle + longint'(latency()) + longint'(read_extra_latency);
         reads.push_back(t);
         if (!stop_checking)
           scoreboard_ar(CHANNEL, arid, araddr, arlen, arsize, arburst, ar_since);
@@ -208,7 +228,7 @@ module esinor_tb_memory #(
         address_only[0].data.push_back(beat_data.pop_front());
         address_only[0].strobe.push_back(beat_strobe.pop_front());
         if (address_only[0].data.size() == int'(address_only[0].len) + 1) begin
-          address_only[0].due = cycle + longint'(latency());
+          address_only[0].due = cycle + longint'(latency()) + longint'(write_extra_latency);
           writes.push_back(address_only.pop_front());
         end
       end
@@ -217,6 +237,8 @@ module esinor_tb_memory #(
       if (bvalid && bready === 1'b1) begin
         if (write_current.quad && tile_writes.exists(write_current.tile))
           tile_writes[write_current.tile]--;
+        if (!write_current.quad && line_writebacks.exists(write_current.addr[39:6]))
+          line_writebacks[write_current.addr[39:6]]--;
         write_current = null;
       end
       if (write_current == null) begin
@@ -242,6 +264,8 @@ module esinor_tb_memory #(
         if (read_beat > int'(read_current.len)) begin
           if (read_current.quad && tile_reads.exists(read_current.tile))
             tile_reads[read_current.tile]--;
+          if (!read_current.quad && line_fills.exists(read_current.addr[39:6]))
+            line_fills[read_current.addr[39:6]]--;
           read_current = null;
         end
       end

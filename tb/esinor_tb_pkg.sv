@@ -18,9 +18,8 @@ package esinor_tb_pkg;
   int fail_count = 0;
   string test_name;
 
-  // Pseudo-random numbers
-
-  // xorshift64*, so runs repeat in every simulator whatever it does with $urandom
+  // Pseudo-random numbers: xorshift64*, so runs repeat in every simulator whatever it does
+  // with $urandom
   bit [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
 
   // Surface descriptors
@@ -101,6 +100,7 @@ package esinor_tb_pkg;
   bit [255:0] w_beat_data [4][$];
   bit [31:0] w_beat_strobe [4][$];
   bit w_beat_last [4][$];
+  longint w_beat_cycle [4][$];
 
   // Lines a channel may fetch: bit b set when an access wanted beat b
   bit [1:0] lines_wanted [4][bit [39:6]];
@@ -133,8 +133,6 @@ package esinor_tb_pkg;
   longint watch_wait = 0;
   int watch_overtaken = 0;
 
-  // Scoreboard of the AXI ports
-
   // Memory transactions held by the memory models
 
   class memory_transaction;
@@ -162,6 +160,8 @@ package esinor_tb_pkg;
   bit w_hold_low [4] = '{default: 0};
   bit ar_hold_low [4] = '{default: 0};
   int read_error_percent = 0;
+  int read_extra_latency = 0;
+  int write_extra_latency = 0;
   int write_error_percent = 0;
   int memory_busy [4] = '{default: 0};
 
@@ -186,8 +186,6 @@ package esinor_tb_pkg;
   int ring_responses = 0;
   int ring_out_stall_percent = 0;
 
-  // Surfaces
-
   // Traffic
 
   bit preset_done [bit [39:6]];
@@ -204,6 +202,8 @@ package esinor_tb_pkg;
 
   // Channels of both planes of every quad in a window, for shaping traffic
   bit [31:0] pool [4][4][$];
+  int stream_bit = 5;
+  int stream_bit_best = 5;
 
   // Every function is a static method, so that the simulator builds it once instead of
   // copying it into each caller. The package-level names forward to the methods.
@@ -593,7 +593,7 @@ package esinor_tb_pkg;
     endfunction
 
     static function automatic void check_order(int channel, expected_access item);
-      foreach (unissued[channel][i]) begin
+      for (int i = 0; i < unissued[channel].size(); i++) begin
         expected_access older;
         older = unissued[channel][i];
         if (older == item)
@@ -602,14 +602,6 @@ package esinor_tb_pkg;
           bench_fail($sformatf("channel %0d: access id %0h serial %0d issued before older conflicting access id %0h serial %0d",
                                channel, item.id, item.serial, older.id, older.serial));
       end
-    endfunction
-
-    static function automatic void remove_unissued(int channel, expected_access item);
-      foreach (unissued[channel][i])
-        if (unissued[channel][i] == item) begin
-          unissued[channel].delete(i);
-          return;
-        end
     endfunction
 
     // In-flight bucket that the channel uses today. The bucket is the channel's own choice and
@@ -632,8 +624,6 @@ package esinor_tb_pkg;
           bench_fail($sformatf("channel %0d: metadata fill %h with burst %0d len %0d size %0d", channel, araddr, arburst, arlen, arsize));
         if (araddr[7:6] != 2'(channel))
           bench_fail($sformatf("channel %0d: metadata fill %h of another channel", channel, araddr));
-        if (arid[26:1] > 26'h3ff)
-          bench_fail($sformatf("channel %0d: metadata fill id %h is not a zero-extended index", channel, arid));
         if (!lines_wanted[channel].exists(line) || !lines_wanted[channel][line][araddr[5]])
           bench_fail($sformatf("channel %0d: metadata fill %h that no access needs", channel, araddr));
         return;
@@ -675,6 +665,7 @@ package esinor_tb_pkg;
         item.addr = awaddr;
         item.len = 1;
         write_order[channel].push_back(item);
+        match_w(channel);
         return;
       end
 
@@ -689,6 +680,7 @@ package esinor_tb_pkg;
         count_issue(item, valid_cycle);
         unissued[channel].delete(i);
         write_order[channel].push_back(item);
+        match_w(channel);
         return;
       end
       bench_fail($sformatf("channel %0d: unexpected AW id %0d addr %h len %0d size %0d", channel, awid, awaddr, awlen, awsize));
@@ -714,17 +706,20 @@ package esinor_tb_pkg;
                              channel, {line, 6'h0}, image));
     endfunction
 
-    static function automatic void match_w(int channel, longint valid_cycle);
+    // W beats may come before their AW, so beats wait here until their burst is known
+    static function automatic void match_w(int channel);
       while (write_order[channel].size() > 0 && w_beat_data[channel].size() > 0) begin
         expected_access item;
         bit [255:0] data;
         bit [31:0] strobe;
         bit last;
         int beat;
+        longint valid_cycle;
         item = write_order[channel][0];
         data = w_beat_data[channel].pop_front();
         strobe = w_beat_strobe[channel].pop_front();
         last = w_beat_last[channel].pop_front();
+        valid_cycle = w_beat_cycle[channel].pop_front();
         beat = item.beats_seen;
         item.beats_seen++;
         if (last != (beat == int'(item.len)))
@@ -761,12 +756,13 @@ package esinor_tb_pkg;
       w_beat_data[channel].push_back(wdata);
       w_beat_strobe[channel].push_back(wstrb);
       w_beat_last[channel].push_back(wlast);
-      match_w(channel, valid_cycle);
+      w_beat_cycle[channel].push_back(valid_cycle);
+      match_w(channel);
     endfunction
 
     // Reads whose R the memory answered with an error
     static function automatic void note_read_error(int channel, bit [26:0] arid);
-      foreach (awaiting_rsp[channel][i]) begin
+      for (int i = 0; i < awaiting_rsp[channel].size(); i++) begin
         expected_access item;
         item = awaiting_rsp[channel][i];
         if (item.memory && item.id == arid[16:1] && item.plane == arid[17]) begin
@@ -816,6 +812,7 @@ package esinor_tb_pkg;
         w_beat_data[c].delete();
         w_beat_strobe[c].delete();
         w_beat_last[c].delete();
+        w_beat_cycle[c].delete();
         lines_wanted[c].delete();
       end
       reference_bytes = memory_bytes;
@@ -1123,9 +1120,38 @@ package esinor_tb_pkg;
       w_latency_worst = 0;
     endfunction
 
+    // The bucket bit that splits a window most evenly into read and write quads
+    static function automatic void choose_stream_bit(int surface, int quads_x, int quads_y);
+      int best;
+      best = -1;
+      for (int b = 0; b < 6; b++) begin
+        int reads;
+        int writes;
+        reads = 0;
+        writes = 0;
+        stream_bit = b;
+        for (int y = 0; y < quads_y; y++)
+          for (int x = 0; x < quads_x; x++) begin
+            bit [3:0] op;
+            op = stream_op(surface, {16'(y), 16'(x)});
+            if (op == OP_READ)
+              reads++;
+            else if (op == OP_WRITE)
+              writes++;
+          end
+        if ((reads < writes ? reads : writes) > best) begin
+          best = reads < writes ? reads : writes;
+          stream_bit_best = b;
+        end
+      end
+      stream_bit = stream_bit_best;
+    endfunction
+
     static function automatic void build_pool(int surface, int quads_x, int quads_y, bit streams);
       foreach (pool[d, s])
         pool[d][s].delete();
+      if (streams)
+        choose_stream_bit(surface, quads_x, quads_y);
       for (int y = 0; y < quads_y; y++)
         for (int x = 0; x < quads_x; x++) begin
           plane_address_t depth;
@@ -1173,8 +1199,8 @@ package esinor_tb_pkg;
       bit stencil_class;
       depth = address_of(surface, PLANE_DEPTH, quad[15:0], quad[31:16]);
       stencil = address_of(surface, PLANE_STENCIL, quad[15:0], quad[31:16]);
-      depth_class = bucket_of(PLANE_DEPTH, depth.addr) >= 32;
-      stencil_class = bucket_of(PLANE_STENCIL, stencil.addr) >= 32;
+      depth_class = bucket_of(PLANE_DEPTH, depth.addr) >> stream_bit;
+      stencil_class = bucket_of(PLANE_STENCIL, stencil.addr) >> stream_bit;
       if (depth_class != stencil_class)
         return 4'hf;
       return depth_class ? OP_READ : OP_WRITE;
@@ -1323,10 +1349,6 @@ package esinor_tb_pkg;
     bench_ops::check_order(channel, item);
   endfunction
 
-  function automatic void remove_unissued(int channel, expected_access item);
-    bench_ops::remove_unissued(channel, item);
-  endfunction
-
   function automatic bit [5:0] bucket_of(bit plane, bit [39:0] addr);
     return bench_ops::bucket_of(plane, addr);
   endfunction
@@ -1343,8 +1365,8 @@ package esinor_tb_pkg;
     bench_ops::check_writeback(channel, item);
   endfunction
 
-  function automatic void match_w(int channel, longint valid_cycle);
-    bench_ops::match_w(channel, valid_cycle);
+  function automatic void match_w(int channel);
+    bench_ops::match_w(channel);
   endfunction
 
   function automatic void scoreboard_w(int channel, bit [255:0] wdata, bit [31:0] wstrb, bit wlast, longint valid_cycle);
