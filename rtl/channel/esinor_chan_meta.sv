@@ -604,7 +604,11 @@ module esinor_chan_meta #(
 
   always_comb begin
     next_word = word;
-    next_word[2*stage_slot_q +: 2] = next_state;
+    for (int s = 0; s < 32; s++) begin
+      if (stage_slot_q == 5'(s)) begin
+        next_word[2*s +: 2] = next_state;
+      end
+    end
   end
 
   logic resolve_valid_q;

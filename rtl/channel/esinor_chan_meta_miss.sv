@@ -396,8 +396,10 @@ module esinor_chan_meta_miss #(
           buffer_q[e][255:0] <= meta_r_data;
         end
       end
-      if (capture_valid_q & (capture_entry_q == INDEX_W'(e))) begin
-        buffer_q[e][64*capture_word_q +: 64] <= macro_read_data[64*capture_way_q +: 64];
+      for (int w = 0; w < 8; w++) begin
+        if (capture_valid_q & (capture_entry_q == INDEX_W'(e)) & (capture_word_q == 3'(w))) begin
+          buffer_q[e][64*w +: 64] <= macro_read_data[64*capture_way_q +: 64];
+        end
       end
     end
   end
