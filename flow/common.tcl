@@ -39,7 +39,7 @@ if {[info exists ::env(CORNER)]} {
 }
 define_corners {*}$corners
 foreach corner $corners {
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   foreach vt {RVT LVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz

@@ -10,9 +10,13 @@ foreach lef $::env(EXTRA_LEFS) {
 }
 read_def $::env(DEF_IN)
 
-# The longer side of the die takes 480 pixels. Standard cells are below a pixel at this size, so the
-# picture shows their density instead.
+# The longer side of the die takes 480 pixels. Standard cells are below a pixel at this size, so a
+# placed picture shows their density instead, and a routed one hides M1, where the cells' own shapes lie.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set longer [expr {double(max([$die dx], [$die dy])) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$longer / 480.0}] -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE_OUT)
+if {[info exists ::env(IMAGE_ROUTED)]} {
+  save_image -resolution [expr {$longer / 480.0}] -display_option {Layers/M1 false} $::env(IMAGE_OUT)
+} else {
+  save_image -resolution [expr {$longer / 480.0}] -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE_OUT)
+}

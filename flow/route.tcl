@@ -3,6 +3,29 @@
 source [file join [file dirname [info script]] common.tcl]
 set_propagated_clock [all_clocks]
 
+# Partition edges
+# The top's vias onto partition pins inside the partition's edge shorted its supply straps there,
+# and those just outside crowded the pins. So M3 and M5 are kept off a strip from 0.5 um outside to
+# 1 um inside the east edge of each partition, where the AXI, rsp and plane pins are, and each pin
+# there is reached straight along its own track. The strips are removed once the wires are down.
+set block [ord::get_db_block]
+set strip [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set pin_strips {}
+if {$level eq "esinor_top"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend pin_strips [list [expr {[$box xMax] - 2 * $strip}] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
+    }
+  }
+}
+set pin_obstructions {}
+foreach box $pin_strips {
+  foreach layer {M3 M5} {
+    lappend pin_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box]
+  }
+}
+
 # Global route
 # Layer adjustments leave room on the lower layers, where the pins of the cells crowd.
 set_global_routing_layer_adjustment M2 0.5
@@ -42,6 +65,10 @@ repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64
+
+foreach obstruction $pin_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Fillers of every Vt, so that each gap takes the implant of its neighbours
 set fillers {}

@@ -116,7 +116,12 @@ $(PNR_BUILD)/$(1)/$(1).slow.lib: $(PNR_BUILD)/$(1)/abstract.inputs
 $(PNR_BUILD)/$(1)/$(1).fast.lib: $(PNR_BUILD)/$(1)/abstract.inputs
 	$$(call pnr_run,$(1),abstract_fast,flow/abstract.tcl,DB_IN=$(PNR_BUILD)/$(1)/route.odb CLOCK_TREE_BUILT=1 VIEW=fast)
 
-views-$(1): $(PNR_BUILD)/$(1)/$(1).lef $(PNR_BUILD)/$(1)/$(1).slow.lib $(PNR_BUILD)/$(1)/$(1).fast.lib
+# The typical view serves the sign-off's power and typical-corner checks of the top alone.
+$(PNR_BUILD)/$(1)/$(1).typical.lib: $(PNR_BUILD)/$(1)/abstract.inputs
+	$$(call pnr_run,$(1),abstract_typical,flow/abstract.tcl,DB_IN=$(PNR_BUILD)/$(1)/route.odb CLOCK_TREE_BUILT=1 VIEW=typical)
+
+views-$(1): $(PNR_BUILD)/$(1)/$(1).lef $(PNR_BUILD)/$(1)/$(1).slow.lib $(PNR_BUILD)/$(1)/$(1).fast.lib \
+  $(PNR_BUILD)/$(1)/$(1).typical.lib
 .PHONY: views-$(1)
 endef
 
@@ -131,7 +136,7 @@ final: $(foreach level,$(PNR_LEVELS),final-$(level))
 pnr-force:
 
 # Layout pictures
-# doc/images/LEVEL_placed.png is generated here from the placed DEF.
+# doc/images/LEVEL_placed.png is generated here from the placed DEF, and LEVEL_routed.png from the final one.
 
 doc/images/%_placed.png: $(PNR_BUILD)/%/place.odb flow/image.tcl
 	@mkdir -p $(@D)
@@ -139,8 +144,15 @@ doc/images/%_placed.png: $(PNR_BUILD)/%/place.odb flow/image.tcl
 	  IMAGE_OUT=$@ $(OPENROAD) flow/image.tcl > $(PNR_BUILD)/$*/image.log 2>&1 \
 	  || { tail -n 20 $(PNR_BUILD)/$*/image.log; exit 1; }
 
+doc/images/%_routed.png: $(PNR_BUILD)/%/final.def flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_ROUTED=1 EXTRA_LEFS="$(wildcard $(PNR_MACRO_LEFS))" DEF_IN=$(PNR_BUILD)/$*/final.def \
+	  IMAGE_OUT=$@ $(OPENROAD) flow/image.tcl > $(PNR_BUILD)/$*/image_routed.log 2>&1 \
+	  || { tail -n 20 $(PNR_BUILD)/$*/image_routed.log; exit 1; }
+
 layout-images: $(foreach level,$(PNR_LEVELS),doc/images/$(level)_placed.png)
-.PHONY: layout-images
+routed-images: $(foreach level,$(PNR_LEVELS),doc/images/$(level)_routed.png)
+.PHONY: layout-images routed-images
 
 # Floorplan and scan targets
 check-floorplan-%: $(PNR_BUILD)/%/place.odb

@@ -15,3 +15,18 @@ swizzler-final-2,esinor_swizzler,final (extracted),2.2,0.0,7.5,0,0,,swizzler-rou
 top-route-1,esinor_top,global route (failed),-33.7,-97.8,-37.4,overflow,,,top-route-1.rst
 top-route-2,esinor_top,detailed route,-90.1,-539.3,-31.1,0,913,,top-route-1.rst
 top-route-3,esinor_top,detailed route (34 markers; extraction stopped),-102.8,-372.7,-6.0,0,34,,top-route-1.rst
+swizzler-route-3,esinor_swizzler,final (extracted),13.9,0.0,10.3,0,0,,channel-w32-route-3.rst
+swizzler-final-4,esinor_swizzler,final (extracted),17.2,0.0,8.9,0,0,4656,channel-w32-route-3.rst
+channel-w32-route-3,esinor_channel,detailed route (strips on both edges; extraction stopped),-3.0,-3.0,9.0,0,107,,channel-w32-route-3.rst
+channel-w32-route-4,esinor_channel,final (extracted),17.4,0.0,10.5,0,0,,channel-w32-route-3.rst
+channel-w32-route-5,esinor_channel,detailed route (east strip; extraction stopped),,,,0,24,13924,channel-w32-route-3.rst
+channel-w32-final-6,esinor_channel,final (extracted),18.2,0.0,9.8,0,0,13924,channel-w32-route-3.rst
+top-place-4,esinor_top,place (negative latency on partition clock pins),-138.6,-54789.6,,,,,top-route-4.rst
+top-route-5,esinor_top,detailed route (36 markers; extraction stopped),2.1,0.0,-0.5,0,36,,top-route-4.rst
+top-route-6,esinor_top,final (extracted),25.0,0.0,0.8,0,0,,top-route-4.rst
+channel-w32-final-7,esinor_channel,final (extracted),18.2,0.0,10.0,0,0,,channel-w32-route-3.rst
+top-route-7,esinor_top,final (extracted; flat hold -3.1 at fast),27.2,0.0,3.8,0,0,,top-route-4.rst
+channel-w32-cts-8,esinor_channel,cts (hold margin 20; not kept),4.3,0.0,20.0,,,14168,channel-w32-route-3.rst
+channel-w32-final-9,esinor_channel,final (extracted),20.5,0.0,10.6,0,0,,channel-w32-route-3.rst
+swizzler-final-5,esinor_swizzler,final (extracted),13.9,0.0,10.3,0,0,,channel-w32-route-3.rst
+top-route-8,esinor_top,final (extracted; flat hold -2.3 at fast),19.7,0.0,1.1,0,0,,top-route-4.rst
