@@ -86,7 +86,8 @@ module esinor_chan_window #(
 
   // Entry fields
   logic plane_q [WINDOW_DEPTH];
-  logic [39:2] addr_q [WINDOW_DEPTH];
+  // Address bits 39:2, numbered from 0
+  logic [37:0] addr_q [WINDOW_DEPTH];
   logic [3:0] mask_q [WINDOW_DEPTH];
   logic [3:0] surface_q [WINDOW_DEPTH];
   logic [15:0] id_q [WINDOW_DEPTH];
@@ -192,8 +193,8 @@ module esinor_chan_window #(
   always_comb begin
     for (int j = 0; j < WINDOW_DEPTH; j++) begin
       logic same_tile;
-      same_tile = (addr_q[j][39:8] == ins_req.addr[39:8])
-                & ((ins_req.plane == PLANE_DEPTH) | (addr_q[j][7:6] == ins_req.addr[7:6]));
+      same_tile = (addr_q[j][37:6] == ins_req.addr[39:8])
+                & ((ins_req.plane == PLANE_DEPTH) | (addr_q[j][5:4] == ins_req.addr[7:6]));
       conflict[j] = valid_q[j] & ~issued_q[j] & (plane_q[j] == ins_req.plane) & same_tile
                   & ~(is_read[j] & ins_reads);
     end
@@ -313,7 +314,8 @@ module esinor_chan_window #(
 
   // Open-row table, refreshed one cycle after the pick
   logic [15:0] open_valid_q;
-  logic [39:17] open_row_q [16];
+  // Row bits 39:17, numbered from 0
+  logic [22:0] open_row_q [16];
   logic [3:0] ins_bank;
   logic [39:17] ins_row;
   logic ins_row_hit;
@@ -347,8 +349,8 @@ module esinor_chan_window #(
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       if (ins_valid && ins_onehot[i]) begin
         row_hit_q[i] <= ins_row_hit;
-      end else if (last_valid_q && addr_q[i][16:13] == last_bank_q) begin
-        row_hit_q[i] <= addr_q[i][39:17] == last_row_q;
+      end else if (last_valid_q && addr_q[i][14:11] == last_bank_q) begin
+        row_hit_q[i] <= addr_q[i][37:15] == last_row_q;
       end
     end
   end
