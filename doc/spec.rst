@@ -510,11 +510,11 @@ Item                                            Plan, 64 entries     Floorplan, 
 Channel cells (registers)                       56,000 (16,000)      57,514 (16,587)        95,631 (25,490)
 Channel cell area of the scan netlist           9,112 um\ :sup:`2`   10,830 um\ :sup:`2`    16,866 + 1,858 = 18,724 um\ :sup:`2`
 Channel core area at 62%                        17,868 um\ :sup:`2`  20,639 um\ :sup:`2`    33,372 um\ :sup:`2`
-Channel outline                                 188.4 x 95.0 um      199.2 x 103.7 um       257.9 x 129.6 um
+Channel outline                                 188.4 x 95.0 um      202.2 x 103.7 um       257.9 x 129.6 um
 Swizzler cells (registers)                      45,000 (7,300)       21,057 (6,998)         as at 32 entries
 Swizzler cell area of the scan netlist          5,752 um\ :sup:`2`   4,158 um\ :sup:`2`
 Swizzler core area at 68%                       8,459 um\ :sup:`2`   6,115 um\ :sup:`2`
-Swizzler outline                                32.4 x 263.5 um      27.6 x 224.6 um
+Swizzler outline                                32.4 x 263.5 um      27.6 x 220.3 um
 Channel stack, 4 channels and 3 plain channels  404.2 um             438.7 um               542.4 um
 Die                                             260.9 x 419.0 um     281.7 x 453.6 um       345.6 x 553.0 um
 ==============================================  ===================  =====================  ====================================
@@ -524,9 +524,11 @@ descriptor table (16 x 179 = 2,864), the descriptor and address stages (2,400), 
 output register (956) and the ring node and counter (about 200). The swizzler came out at
 less than half of its planned cells, and the channel at 64 entries 70% over its plan.
 
-The snapping of the outline to the row and track grids costs a little utilization. The
-placed channel starts at 62.0%, and the swizzler at 66.9%, 1.1 points under its 68%,
-because both its height and its width were rounded up.
+The outline is snapped to the row and track grids. The width is rounded to the nearer
+0.432 um line, and of the two 4.32 um height steps around the exact height the one nearer
+the planned aspect is taken, so the start utilization lands within a few tenths of its
+target either way. The placed channel starts at 62.0% (202.2 x 103.7 um on the netlist of
+58,836 cells) and the swizzler at 67.9% (27.6 x 220.3 um on 21,057 cells).
 
 Die
 ---
