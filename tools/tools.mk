@@ -55,12 +55,13 @@ OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
 STA := sta -no_init -no_splash -exit
 
 # Four-state simulation
-SIM := poppy sim
+SIM := poppy sim --threads $(THREADS)
 SIM_SEED ?= 1
 
 # Equivalence
 EQUIV := eqcheck
 EQUIV_JOB := tools/eqcheck/job.yaml.in
+EQUIV_RUN := tools/eqcheck/run.sh
 EQUIV_WALL_S ?= 1800
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence of one level's netlist with its RTL, run by make eqcheck-LEVEL
+# Equivalence of one level's netlist with its RTL, run by make equivalence-LEVEL
 set -euo pipefail
 
 root=$(pwd)
