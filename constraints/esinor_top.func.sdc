@@ -50,14 +50,18 @@ set_output_delay {*}$ring -max 4000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan chains, south edge (chain 1 runs on ring_clk)
-# With scan_en low the scan ports carry no data, so this mode holds them only to the period. A chain
-# runs from channel 0 to the south edge, and the shift mode times it at 100 MHz.
-set scan_core_in [get_ports {scan_in[0] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# With scan_en low the scan ports carry no data, so this mode gives them a token 100 ps. A chain runs
+# from channel 0 to the south edge, and the shift mode times it at 100 MHz.
+set scan_core_in [get_ports {scan_in[0] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] test_mode}]
 set scan_core_out [get_ports {scan_out[0] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core 0 $scan_core_in
-set_output_delay {*}$core 0 $scan_core_out
-set_input_delay {*}$ring 0 [get_ports {scan_in[1]}]
-set_output_delay {*}$ring 0 [get_ports {scan_out[1]}]
+set_input_delay {*}$core -max 100 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_output_delay {*}$core -max 100 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$ring -max 100 [get_ports {scan_in[1]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$ring -max 100 [get_ports {scan_out[1]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
 
 # Asynchronous resets
 # rst_n and ring_rst_n only reach the first stages of their two-flop synchronizers. The bound keeps the

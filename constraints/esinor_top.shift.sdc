@@ -50,7 +50,7 @@ set_output_delay {*}$ring -max 4000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan chains, south edge (chain 1 runs on ring_clk)
-set scan_core_in [get_ports {scan_in[0] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_in [get_ports {scan_in[0] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] test_mode}]
 set scan_core_out [get_ports {scan_out[0] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max 3000 $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in

@@ -4,8 +4,8 @@ Port budgets
 The channel partition is hardened once and placed four times, so one constraint set has to hold for
 every instance. Its port budgets are therefore taken from the worst of the four contexts at the top,
 not from the nearest one. The swizzler has a single instance, but its budgets are set the same way.
-This record gives each budget as first set, with its derivation, and will also hold the budgets after
-the single rebudget from flat timing.
+This record gives each budget as first set, with its derivation, and the budgets after the single
+rebudget from flat timing.
 
 A budget is the input or output delay that the partition's SDC places on a port, counted from the mean
 clock arrival at the partition's registers. An input budget is the time that the top may spend before
@@ -46,7 +46,7 @@ Ports                                      Dir.   Budget  Worst context
 ``axi_*`` inputs and outputs, ``rsp_*``    both   470     any instance, to the east-edge ports
 ``cfg_*`` inputs                           in     320     channel 3 to the swizzler's south end
 ``cfg_*`` outputs                          out    650     as above
-``scan_in``, ``scan_out`` (func)           both   330     as the intake; shift mode 4,000
+``scan_in``, ``scan_out`` (func)           both   330     channel 0 to the south-edge scan ports
 =========================================  =====  ======  ====================================================
 
 Requests come from the top's edge register beside each channel. In the worst instance that register
@@ -74,6 +74,10 @@ register, so the output side takes the rest: with 650 ps out, the sender keeps 8
 for its clock-to-output and pin drive (about 120 ps), the receiver keeps 833 - 25 - 320 = 488 ps, and
 the hop's wire may take up to 808 - 158 - 488 = 162 ps when both use their whole share.
 
+The scan ports of channel 0 lie about 450 um from the top's scan ports on the south edge, about 300 ps
+buffered. They carry no data in functional mode, so 330 ps covers that wire and nothing more. Shift mode
+gives them 4,000 ps of its 10 ns period.
+
 The reset pipeline ends in a flop per partition beside its clock pin, and the channel index is tied
 at the top. Both get 150 ps, which leaves the channel 658 ps to fan ``rst_sync_n`` out to its control
 flops.
@@ -89,7 +93,7 @@ Ports                                      Dir.   Budget  Worst context
 ``plane_*``                                out    550     far end of the swizzler to the crossbar
 ``cfg_*`` inputs                           in     320     ring hop from channel 3, as for the channel
 ``cfg_*`` outputs                          out    650     as above
-``scan_in``, ``scan_out`` (func)           both   330     as the intake; shift mode 4,000
+``scan_in``, ``scan_out`` (func)           both   330     as for the channel; shift mode 4,000
 =========================================  =====  ======  ====================================================
 
 The intake ports reach the swizzler's west pins from the top's west-edge ports with no logic, so the
@@ -108,9 +112,9 @@ Top
 ---
 
 The top's port budgets are the specification's and are not derived here: 330 ps at the intake, 420 ps
-at the AXI and read-return ports and 4 ns at the ring ports, against ``ring_clk``. The scan ports carry
-no data in functional mode, so there they are held only to the period (a delay of 0). In shift mode they
-take 3 ns.
+at the AXI and read-return ports and 4 ns at the ring ports, against ``ring_clk``. The scan ports and
+``test_mode`` carry no data in functional mode, so there they get a token 100 ps. In shift mode they take
+3 ns.
 
 Changes before the rebudget
 ---------------------------
@@ -123,6 +127,48 @@ decode, because 500 ps at the input overstated what a registered neighbour needs
 Rebudget
 --------
 
-The specification asks for one rebudget from flat timing with extracted parasitics across both levels,
-with each port's budget recorded before and after. That needs routed partitions and a routed top. No
-level has been routed yet, so the rebudget has not been done and every budget above is the one first set.
+The rebudget rests on the first flat timing of the whole hierarchy: every level at its final stage, the
+four channel instances and the swizzler linked into the top, each with its own extracted parasitics, timed
+under the top's functional constraints at each corner in a session of its own. The table gives the worst
+slack through each port group, over all instances of the partition, on the first complete layout. The
+project's flat-timing check (``make flat-timing``) repeats this timing per instance and mode. Paths through the channel's SRAMs rest on their
+typical-only views, so their figures are estimates.
+
+==============================  ==========  =========  ==========  =========
+Ports                           Slow setup  Slow hold  Fast setup  Fast hold
+==============================  ==========  =========  ==========  =========
+channel ``req_*``               117.8       174.7      444.1       76.3
+channel ``rst_sync_n``          100.1       193.9      421.1       89.5
+channel ``credit_return``       85.7        181.7      358.8       88.4
+channel ``axi_*``               48.7        12.5       203.5       1.3
+channel ``rsp_*``               171.8       32.9       281.0       8.3
+channel ``cfg_in_*``            248.1       111.3      526.3       50.0
+channel ``cfg_out_*``           226.0       111.3      503.4       50.0
+swizzler ``dt_req*``            135.2       12.9       290.4       -6.8
+swizzler ``stop``               91.0        180.6      362.4       95.5
+swizzler ``plane_*``            43.6        84.5       377.4       35.7
+swizzler ``cfg_in_*``           226.0       214.0      503.4       120.3
+swizzler ``cfg_out_*``          208.6       90.6       491.9       44.4
+==============================  ==========  =========  ==========  =========
+
+Over the whole design the slow corner gave +13.9 ps of setup and +12.5 ps of hold slack, and the fast
+corner +203.5 ps of setup and -6.8 ps of hold. Every port group keeps positive setup slack at both corners,
+so the setup budgets stand as first set.
+
+The hold miss lies on the intake, from the top's west-edge ports into the swizzler's skid registers. The
+top's budget counts from its own mean clock arrival, and the swizzler's registers are clocked later, by
+the depth of the swizzler's own tree, so a path that meets the 0 ps hold budget at the partition misses
+it at the top. The AXI and read-return ports of the channel have the same structure and kept only 1.3 ps.
+The rebudget therefore gives the hold side of these ports (the ``-min`` delays) -20 ps, which makes each
+partition repair hold for the later clock.
+
+==============================  ====================  ====================
+Ports                           Before (min, max)     After (min, max)
+==============================  ====================  ====================
+channel ``axi_*``, ``rsp_*``    0, 470                -20, 470
+swizzler ``dt_req*``            0, 380                -20, 380
+all other ports                 as in the tables      unchanged
+==============================  ====================  ====================
+
+The flat timing after the rebudget has not been run yet, because both partitions and the top have to be
+laid out again under the new budgets first.
