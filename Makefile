@@ -12,7 +12,8 @@ PARTITIONS := esinor_channel esinor_swizzler
 
 include tools/tools.mk
 include mk/pnr.mk
--include mk/model.mk
+include mk/checks.mk
+include mk/model.mk
 
 # RTL of each level
 PKG_RTL := rtl/esinor_pkg.sv
@@ -67,28 +68,28 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
 # Equivalence of each level's last netlist with its RTL
-# The last netlist is that of the latest layout stage, else the synthesized one.
-last_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v $(BUILD)/$(1)/route.v $(BUILD)/$(1)/place.v) $(BUILD)/$(1)/synth.v)
+# The last netlist is the newest of the stages' netlists, so one left from before a change of the RTL is never taken.
+last_netlist = $$(ls -t $(foreach stage,final route place synth,$(BUILD)/$(1)/$(stage).v) 2>/dev/null | head -n 1)
 
-define eqcheck_rules
-eqcheck-$(1): $(BUILD)/$(1)/synth.v
+define equivalence_rules
+equivalence-$(1): $(BUILD)/$(1)/synth.v
 	@LEVEL=$(1) NETLIST=$$(call last_netlist,$(1)) HINTS=$(BUILD)/$(1)/synth/hints RTL='$$($(1)_RTL)' \
-	  BLACKBOXES='$$($(1)_BLACKBOXES)' CLOCKS='$$($(1)_CLOCKS)' WORK=$(BUILD)/$(1)/eqcheck \
+	  BLACKBOXES='$$($(1)_BLACKBOXES)' CLOCKS='$$($(1)_CLOCKS)' WORK=$(BUILD)/$(1)/equivalence \
 	  LIBS='$(SS_LIBS) $(MACRO_LIBS)' REF='$(REF)' EQUIV='$(EQUIV)' JOB=$(EQUIV_JOB) \
-	  THREADS=$(THREADS) WALL_S=$(EQUIV_WALL_S) tools/eqcheck/run.sh
-.PHONY: eqcheck-$(1)
+	  THREADS=$(THREADS) WALL_S=$(EQUIV_WALL_S) $(EQUIV_RUN)
+.PHONY: equivalence-$(1)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
-eqcheck: $(foreach level,$(LEVELS),eqcheck-$(level))
+equivalence: $(foreach level,$(LEVELS),equivalence-$(level))
 
 # Sign-off
 lock:
 	signoff lock
 
 bench:
-	signoff run signoff/esinor_top.toml --only lock,design,bench
+	signoff run signoff/esinor_top.toml --only lock,design,bench,mutants
 
 early_input = $(if $(wildcard $(BUILD)/$(1)/place.def),$(BUILD)/$(1)/place.def,$(BUILD)/$(1)/synth.v)
 
@@ -103,11 +104,13 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
+# Once the partitions have views, the top's run reads all three corners of them.
+early-esinor_top: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).typical.lib)
+
 early: $(foreach level,$(LEVELS),early-$(level))
 
 # Partitions first: the top's levels check needs their passing runs. Every step runs, and the summary counts them.
-SIGNOFF_STEPS := signoff-esinor_channel signoff-esinor_swizzler signoff-esinor_top \
-  vt-mix-esinor_channel vt-mix-esinor_swizzler vt-mix-esinor_top
+SIGNOFF_STEPS := signoff-esinor_channel signoff-esinor_swizzler signoff-esinor_top checks
 
 signoff:
 	@passed=0; failed=0; failures=; \
@@ -123,29 +126,16 @@ signoff:
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 # Setup and hold slack of the latest layout stage, unless signoff/pending lists the miss
-latest_layout_log = $(firstword $(wildcard $(BUILD)/$(1)/final.log $(BUILD)/$(1)/route.log $(BUILD)/$(1)/cts.log) $(BUILD)/$(1)/place.log)
+latest_layout_log = $$(ls -t $(foreach stage,final route cts place,$(BUILD)/$(1)/$(stage).log) 2>/dev/null | head -n 1)
 
 slack-%: $(BUILD)/%/place.odb
 	python3 scripts/check_slack.py --level $* --log $(call latest_layout_log,$*)
 
 slack: $(foreach level,$(LEVELS),slack-$(level))
 
-# Flat timing of the whole hierarchy, one session a corner
-flat_timing_inputs = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
-
-flat-timing-%: $(flat_timing_inputs)
-	@mkdir -p $(BUILD)/flat
-	BUILD_ROOT=$(BUILD) CORNER=$* REPORT=$(BUILD)/flat/$*.txt $(PNR) scripts/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/flat/$*.log; echo "flat timing: $* failed, log in $(BUILD)/flat/$*.log"; exit 1; }
-	@cat $(BUILD)/flat/$*.txt
-
-flat-timing: flat-timing-slow flat-timing-fast
-
-# Share of SLVT cells in the last netlist
-vt-mix-%: $(BUILD)/%/synth.v
-	python3 scripts/check_vt_mix.py $(call last_netlist,$*)
-
-vt-mix: $(foreach level,$(LEVELS),vt-mix-$(level))
+# IR feed points of the top under its bump array, taken from the M9 straps of the floorplan
+bump-sources: $(BUILD)/esinor_top/floorplan.def
+	python3 scripts/bump_sources.py $< > signoff/esinor_top.power.toml
 
 # Hand-off views
 HANDOFF := $(BUILD)/handoff
@@ -168,9 +158,9 @@ CI_STEPS := bench \
   route-esinor_channel route-esinor_swizzler route-esinor_top \
   early-esinor_channel early-esinor_swizzler early-esinor_top \
   slack-esinor_channel slack-esinor_swizzler slack-esinor_top \
-  vt-mix-esinor_channel vt-mix-esinor_swizzler vt-mix-esinor_top \
   check-floorplan-esinor_channel check-floorplan-esinor_swizzler check-floorplan-esinor_top \
-  eqcheck-esinor_channel eqcheck-esinor_swizzler eqcheck-esinor_top
+  check-reset-x check-vt check-scan-esinor_channel check-scan-esinor_swizzler check-scan-esinor_top \
+  equivalence-esinor_channel equivalence-esinor_swizzler equivalence-esinor_top
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -188,7 +178,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 help:
-	@echo "make synth | floorplan | place | bench | early | check-floorplan | eqcheck | signoff | handoff | model | ci"
+	@echo "make synth | floorplan | place | route | final | bench | early | check-floorplan | slack | checks | equivalence | signoff | handoff | model | ci"
 
-.PHONY: synth eqcheck lock bench early signoff check-floorplan slack vt-mix flat-timing handoff ci versions help force
+.PHONY: synth equivalence lock bench early signoff check-floorplan slack bump-sources handoff ci versions help force
 force:

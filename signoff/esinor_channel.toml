@@ -46,12 +46,12 @@ output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "axi_*"
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [-0.020, 0.470]
+output_ns = [-0.020, 0.470]
 
 [[timing.port]]
 name = "rsp_*"
-output_ns = [0.0, 0.470]
+output_ns = [-0.020, 0.470]
 
 [[timing.port]]
 name = "cfg_*"
@@ -80,3 +80,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["test_mode"]
 reason = "the scan port set includes test_mode for test overrides, and this design has none: the clock gates open through scan_en in shift mode and no reset is bypassed"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[23]", "req_data[24]", "req_data[203]", "req_data[204]"]
+reason = "fixed by the plane access format: address bits 1 and 0 are zero for every plane, and metadata line bits 7 and 6 hold the channel's own index"

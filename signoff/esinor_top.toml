@@ -1,4 +1,4 @@
-include = "signoff/esinor_top.limits.toml"
+include = ["signoff/esinor_top.limits.toml", "signoff/esinor_top.power.toml"]
 design = "designs/esinor_top.json"
 
 [files]
@@ -68,8 +68,18 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "scan_*"
