@@ -30,3 +30,5 @@ channel-w32-cts-8,esinor_channel,cts (hold margin 20; not kept),4.3,0.0,20.0,,,1
 channel-w32-final-9,esinor_channel,final (extracted),20.5,0.0,10.6,0,0,,channel-w32-route-3.rst
 swizzler-final-5,esinor_swizzler,final (extracted),13.9,0.0,10.3,0,0,,channel-w32-route-3.rst
 top-route-8,esinor_top,final (extracted; flat hold -2.3 at fast),19.7,0.0,1.1,0,0,,top-route-4.rst
+flat-timing-1,all levels flat,final (extracted; slow),13.9,,12.5,0,0,,flat-timing-1.rst
+flat-timing-1,all levels flat,final (extracted; fast),203.5,,-6.8,0,0,,flat-timing-1.rst
