@@ -15,7 +15,7 @@ module esinor_tb;
   localparam int INTAKE_READY_CYCLES = 6;
   localparam int RING_READY_CYCLES = 8;
 
-  localparam longint WATCHDOG_CYCLES = 60000;
+  localparam longint WATCHDOG_CYCLES = 90000;
 
   // Clocks and resets
 
@@ -1033,8 +1033,237 @@ module esinor_tb;
     wait_drain();
     measuring = 0;
     $display("FIGURE clear_then_read_quads_per_cycle %0.3f", rate(measure_quads, measure_first_accept, measure_last_accept));
+    set_pairs();
+    victim_drain();
+    set_rate();
+    miss_passed(0);
     finish_traffic();
   endtask
+
+  // Two lines in every set of every channel, right after a flush that wrote back dirty lines.
+  // Set = M[12:8] (2 ways of 32 sets, tag M[39:13]). Two lines always fit their set, so each
+  // must be fetched exactly once over two rounds of reads.
+  task automatic set_pairs();
+    flush_metadata();
+    wait_drain();
+    configure_line_surface();
+    set_memory(20, 40, 0);
+
+    // Line of tile t = 256 * (32 * tag + set) + channel
+    foreach (fill_lines[c])
+      fill_lines[c].delete();
+    fill_watch = 1;
+    for (int round = 0; round < 2; round++)
+      for (int set = 0; set < 32; set++)
+        for (int tag = 0; tag < 2; tag++)
+          for (int c = 0; c < 4; c++) begin
+            int line;
+            line = 32 * tag + set;
+            push(c % 2, make_request(OP_READ, 1, 16'(4 * (256 * (line % 2) + c)), 16'(4 * (line / 2)), 4'hf, 4'h0));
+          end
+    wait_drain();
+    fill_watch = 0;
+
+    for (int c = 0; c < 4; c++) begin
+      if (fill_lines[c].size() != 64)
+        bench_fail($sformatf("channel %0d: %0d of 64 lines fetched after the flush", c, fill_lines[c].size()));
+      foreach (fill_lines[c][line])
+        if (fill_lines[c][line] != 1)
+          bench_fail($sformatf("channel %0d: line %h fetched %0d times, but no third line shares its set",
+                               c, {line, 6'h0}, fill_lines[c][line]));
+    end
+  endtask
+
+  // Surface 1 with aligned bases and no swizzle, so that tile t lies in channel t[1:0] and
+  // in metadata line t[31:8], of set t[12:8]
+  task automatic configure_line_surface();
+    descriptor_t d;
+    d.depth_base = 40'h01_c000_0000;
+    d.stencil_base = 40'h02_c000_0000;
+    d.depth_meta = 40'h03_5000_0000;
+    d.stencil_meta = 40'h03_7000_0000;
+    d.pitch = 512;
+    d.tiling = 0;
+    d.chan_mask = 0;
+    d.bank_mask = 0;
+    configure_surface(1, d);
+  endtask
+
+  // Quad of surface 1 in metadata line 32 * tag + set of a channel, at tile slot 4 * slot + channel
+  function automatic bit [31:0] line_quad(int tag, int set, int slot, int channel);
+    int tile;
+    tile = 256 * (32 * tag + set) + 4 * slot + channel;
+    return {16'(4 * (tile / 512)), 16'(4 * (tile % 512))};
+  endfunction
+
+  function automatic quad_req_t line_request(bit [3:0] op, int tag, int set, int slot, int channel);
+    bit [31:0] quad;
+    quad = line_quad(tag, set, slot, channel);
+    return make_request(op, 1, quad[15:0], quad[31:16], 4'hf, 4'h0);
+  endfunction
+
+  // A dirty victim whose state change still waits in the overlay when its line is chosen.
+  // After a flush, seven lines and the victim take one way of their sets and an eighth line
+  // the other way of the victim's set. Back-to-back lookups then change a state in each of
+  // the first eight, which fills the overlay to its last word, touch the eighth line, and
+  // keep the first way busy around a miss that evicts the victim, so the overlay cannot
+  // drain it on its own. The write-back must hold the change, which the final flush and
+  // compare of every line check.
+  task automatic victim_drain();
+    int sets [3] = '{5, 17, 29};
+    flush_metadata();
+    wait_drain();
+    for (int c = 0; c < 4; c++)
+      for (int round = 0; round < 3; round++) begin
+        int set;
+        int tag;
+        quad_req_t stream [$];
+        set = sets[round];
+        tag = 2 + 4 * round;
+        for (int i = 0; i < 7; i++)
+          preset_line(tag, (set + 1 + i) % 32, c);
+        for (int t = 1; t < 4; t++)
+          preset_line(tag + t, set, c);
+
+        // Lines in place
+        for (int i = 0; i < 7; i++)
+          push(i % 2, line_request(OP_READ, tag, (set + 1 + i) % 32, 0, c));
+        wait_drain();
+        push(0, line_request(OP_READ, tag + 1, set, 0, c));
+        wait_drain();
+        push(0, line_request(OP_READ, tag + 2, set, 0, c));
+        wait_drain();
+
+        for (int i = 0; i < 7; i++)
+          stream.push_back(line_request(OP_CLEAR, tag, (set + 1 + i) % 32, 1, c));
+        stream.push_back(line_request(OP_CLEAR, tag + 1, set, 1, c));
+        stream.push_back(line_request(OP_READ, tag + 2, set, 2, c));
+        for (int i = 0; i < 6; i++)
+          stream.push_back(line_request(OP_READ, tag, (set + 1 + i) % 32, 2, c));
+        stream.push_back(line_request(OP_READ, tag + 3, set, 0, c));
+        for (int i = 0; i < 24; i++)
+          stream.push_back(line_request(OP_READ, tag, (set + 1 + i % 7) % 32, 3 + i / 7, c));
+        for (int i = 0; i < stream.size(); i += 2)
+          step(stream[i], stream[i + 1]);
+        wait_drain();
+      end
+  endtask
+
+  // Hits keep their full rate after a set has had lookups waiting on a fill. For each set,
+  // a long read stream on one cold line per channel first makes later lookups queue behind
+  // the fill while the queue drains, and then a burst of hits on the same lines must issue
+  // at one access a cycle on every channel. Tiles 16 * j + 4 and 16 * j + 14 of a line
+  // send depth to channels 0 and 2 and stencil to channels 1 and 3.
+  task automatic set_rate();
+    for (int set = 0; set < 32; set++) begin
+      int line;
+      line = 32 * 16 + set;
+      for (int tile = 4; tile < 16; tile += 10) begin
+        bit [31:0] quad;
+        quad = tile_quad_of(256 * line + tile, 0);
+        preset_quad_lines(1, quad[15:0], quad[31:16], TILE_EXPANDED);
+      end
+
+      for (int i = 0; i < 48; i++)
+        step(set_rate_request(line, i), set_rate_request(line, 1000 + i));
+      wait_drain();
+
+      for (int c = 0; c < 4; c++) begin
+        issue_ids[c].delete();
+        issue_cycles[c].delete();
+      end
+      issue_watch = 1;
+      for (int i = 48; i < 64; i++)
+        step(set_rate_request(line, i), set_rate_request(line, 1000 + i));
+      wait_drain();
+      issue_watch = 0;
+
+      for (int c = 0; c < 4; c++) begin
+        longint span;
+        if (issue_cycles[c].size() != 16) begin
+          bench_fail($sformatf("channel %0d: %0d of 16 hit reads of set %0d issued", c, issue_cycles[c].size(), set));
+          continue;
+        end
+        span = issue_cycles[c][15] - issue_cycles[c][0] + 1;
+        if (span > 16)
+          bench_fail($sformatf("channel %0d: 16 hit reads of set %0d took %0d cycles after the set's lookups had waited on a fill",
+                               c, set, span));
+      end
+    end
+  endtask
+
+  // Hits pass a miss. On each channel a read that misses is followed at full rate by 32
+  // reads that hit lines of other sets, while the fill takes 200 extra cycles. Every hit
+  // must issue ahead of the missing read, within its count and the latency bound. When
+  // dirty is set, both ways of the missing line's set hold a changed state first, so the
+  // miss writes back a victim before its fill.
+  task automatic miss_passed(bit dirty);
+    flush_metadata();
+    wait_drain();
+    for (int c = 0; c < 4; c++) begin
+      quad_req_t cold;
+      for (int set = 0; set < 8; set++)
+        preset_line(17, set, c);
+      for (int tag = 18; tag < 21; tag++)
+        preset_line(tag, 20, c);
+      for (int set = 0; set < 8; set++)
+        push(set % 2, line_request(OP_READ, 17, set, 0, c));
+      if (dirty) begin
+        push(0, line_request(OP_CLEAR, 19, 20, 0, c));
+        push(1, line_request(OP_CLEAR, 20, 20, 0, c));
+      end
+      wait_drain();
+
+      issue_ids[c].delete();
+      issue_cycles[c].delete();
+      issue_watch = 1;
+      read_extra_latency = 200;
+      cold = line_request(OP_READ, 18, 20, 0, c);
+      push(0, cold);
+      for (int i = 0; i < 32; i++)
+        push((i + 1) % 2, line_request(OP_READ, 17, i % 8, 1 + i / 8, c));
+      wait_drain();
+      read_extra_latency = 0;
+      issue_watch = 0;
+
+      if (issue_ids[c].size() != 33)
+        bench_fail($sformatf("channel %0d: %0d of 33 reads issued around a miss", c, issue_ids[c].size()));
+      else if (issue_ids[c][32] != cold.id)
+        bench_fail($sformatf("channel %0d: %0d hits waited behind a read that missed%s", c,
+                             32 - issue_ids[c].find_first_index(id) with (id == cold.id)[0], text(dirty, " with a dirty victim", "")));
+      else if (issue_cycles[c][31] - issue_cycles[c][0] + 1 > 32 + LATENCY_BOUND)
+        bench_fail($sformatf("channel %0d: 32 hits took %0d cycles to issue while a miss waited", c, issue_cycles[c][31] - issue_cycles[c][0] + 1));
+    end
+  endtask
+
+  // Hits behind a miss that evicts a dirty line: not among the runs of the sign-off, because
+  // the design holds such hits until the fill returns (listed as an open miss)
+  task automatic test_dirty_victim();
+    configure_line_surface();
+    set_memory(20, 40, 0);
+    miss_passed(1);
+    finish_traffic();
+  endtask
+
+  // Read of quad i of tile 16 * (i % 16) + 4 (lane 0) or + 14 (i >= 1000, lane 1) of a line
+  function automatic quad_req_t set_rate_request(int line, int i);
+    bit [31:0] quad;
+    int tile;
+    tile = 256 * line + 16 * ((i % 1000) % 16) + (i >= 1000 ? 14 : 4);
+    quad = tile_quad_of(tile, (i % 1000) / 16);
+    return make_request(OP_READ, 1, quad[15:0], quad[31:16], 4'hf, 4'hf);
+  endfunction
+
+  // Quad q of tile t of surface 1 (row-major, 512 tiles a row)
+  function automatic bit [31:0] tile_quad_of(int tile, int q);
+    return {16'(4 * (tile / 512) + q / 4), 16'(4 * (tile % 512) + q % 4)};
+  endfunction
+
+  function automatic void preset_line(int tag, int set, int channel);
+    bit [31:0] quad;
+    quad = line_quad(tag, set, 0, channel);
+    preset_quad_lines(1, quad[15:0], quad[31:16], TILE_EXPANDED);
+  endfunction
 
   // Memory that reorders, long latency, few tiles
   task automatic test_hazards();
@@ -1171,7 +1400,93 @@ module esinor_tb;
     join
     wait_drain(40000);
     row_hit_stream();
+    closed_row_order();
     finish_traffic();
+  endtask
+
+  // Closed-row reads to one channel at a time, each to its own bank and row, so that no
+  // read is ever a row hit. With no row hit the picker takes the oldest eligible entry, so
+  // the reads must leave in insert order, and at one a cycle once arready rises: the last
+  // one within the number of waiting reads plus the latency bound. arready is held low
+  // while the window fills and is let go for a few cycles in between, so that younger reads
+  // take the slots freed by older ones. Every read issues well before the age limit.
+  task automatic closed_row_order();
+    descriptor_t d;
+    d.depth_base = 40'h01_8000_0000;
+    d.stencil_base = 40'h02_8000_0000;
+    d.depth_meta = 40'h03_4000_0000;
+    d.stencil_meta = 40'h03_6000_0000;
+    d.pitch = 512;
+    d.tiling = 0;
+    d.chan_mask = 0;
+    d.bank_mask = 0;
+    configure_surface(3, d);
+    set_memory(20, 20, 0);
+
+    // Tile t = 512 * row + 32 * bank + channel, with two fresh rows in each round
+    for (int round = 0; round < 2; round++)
+      for (int c = 0; c < 4; c++) begin
+        int first_batch;
+        int let_go;
+        int waiting;
+        bit [15:0] expected [$];
+        quad_req_t requests [$];
+        longint released;
+        first_batch = round == 0 ? 17 : 21;
+        let_go = round == 0 ? 8 : 12;
+
+        // Open each row in banks 0 and 8, and fetch the metadata lines
+        for (int row = 8 + 2 * round; row < 10 + 2 * round; row++)
+          for (int half = 0; half < 2; half++) begin
+            preset_quad_lines(3, 1024 * half + 4 * c, 4 * row, TILE_EXPANDED);
+            push(half, make_request(OP_READ, 3, 16'(1024 * half + 4 * c), 16'(4 * row), 4'hf, 4'h0));
+          end
+        wait_drain();
+
+        for (int bank = 1; bank < 16; bank++)
+          for (int row = 8 + 2 * round; row < 10 + 2 * round; row++)
+            if (bank != 8)
+              requests.push_back(make_request(OP_READ, 3, 16'(128 * bank + 4 * c), 16'(4 * row), 4'hf, 4'h0));
+
+        issue_ids[c].delete();
+        issue_watch = 1;
+        ar_hold_low[c] = 1;
+        for (int i = 0; i < requests.size(); i++) begin
+          if (i == first_batch) begin
+            while (!intake_idle())
+              @(posedge clk);
+            wait_cycles(first_batch / 2 + LATENCY_BOUND);
+            ar_hold_low[c] = 0;
+            wait_cycles(let_go);
+            ar_hold_low[c] = 1;
+          end
+          // The lanes start together again after the pause, lane 0 the older
+          expected.push_back(requests[i].id);
+          push((i < first_batch ? i : i - first_batch) % 2, requests[i]);
+        end
+        while (!intake_idle())
+          @(posedge clk);
+        wait_cycles((requests.size() - first_batch) / 2 + LATENCY_BOUND);
+        released = cycle;
+        waiting = expected.size() - issue_ids[c].size();
+        ar_hold_low[c] = 0;
+        wait_drain();
+        issue_watch = 0;
+
+        for (int i = 0; i < issue_ids[c].size() && i < expected.size(); i++)
+          if (issue_ids[c][i] != expected[i]) begin
+            bench_fail($sformatf("channel %0d: closed-row read %0d left as id %h, expected id %h (insert order)",
+                                 c, i, issue_ids[c][i], expected[i]));
+            break;
+          end
+        if (issue_ids[c].size() != expected.size())
+          bench_fail($sformatf("channel %0d: %0d closed-row reads issued, expected %0d", c, issue_ids[c].size(), expected.size()));
+        bench_note($sformatf("channel %0d: %0d closed-row reads waiting, the last left %0d cycles after arready rose (bound %0d)",
+                             c, waiting, issue_last_cycle[c] - released, waiting + LATENCY_BOUND));
+        if (issue_last_cycle[c] - released > longint'(waiting + LATENCY_BOUND))
+          bench_fail($sformatf("channel %0d: last of %0d closed-row reads left %0d cycles after arready rose, the bound is %0d",
+                               c, waiting, issue_last_cycle[c] - released, waiting + LATENCY_BOUND));
+      end
   endtask
 
   // A stream of open-row hits on channel 0 and one read of another row of the same bank.
@@ -1513,6 +1828,7 @@ module esinor_tb;
       "axi_stress": test_axi_stress();
       "resets": test_resets();
       "ring": test_ring();
+      "dirty_victim": test_dirty_victim();
       default: bench_fail($sformatf("unknown test %s", name));
     endcase
 

@@ -133,6 +133,14 @@ package esinor_tb_pkg;
   longint watch_wait = 0;
   int watch_overtaken = 0;
 
+  // Quad read order and metadata fills, recorded while a directed sequence watches them
+  bit issue_watch = 0;
+  bit [15:0] issue_ids [4][$];
+  longint issue_cycles [4][$];
+  longint issue_last_cycle [4] = '{default: 0};
+  bit fill_watch = 0;
+  int fill_lines [4][bit [39:6]];
+
   // Memory transactions held by the memory models
 
   class memory_transaction;
@@ -620,6 +628,11 @@ package esinor_tb_pkg;
         bit [39:6] line;
         line = araddr[39:6];
         fill_count++;
+        if (fill_watch) begin
+          if (!fill_lines[channel].exists(line))
+            fill_lines[channel][line] = 0;
+          fill_lines[channel][line]++;
+        end
         if (arburst != BURST_WRAP || arlen != 1 || arsize != 5 || araddr[4:0] != 0)
           bench_fail($sformatf("channel %0d: metadata fill %h with burst %0d len %0d size %0d", channel, araddr, arburst, arlen, arsize));
         if (araddr[7:6] != 2'(channel))
@@ -641,6 +654,11 @@ package esinor_tb_pkg;
                                channel, item.id, item.plane, araddr, arlen, arsize, arburst, arid[20:18], item.addr, item.len, item.size, lane));
         check_order(channel, item);
         count_issue(item, valid_cycle);
+        if (issue_watch) begin
+          issue_ids[channel].push_back(item.id);
+          issue_cycles[channel].push_back(cycle);
+          issue_last_cycle[channel] = cycle;
+        end
         unissued[channel].delete(i);
         return;
       end
