@@ -193,4 +193,25 @@ stayed unknown after reset, because the W skid queue loaded it from a flop witho
 That flop now takes the reset, and the check passes. The starvation hold was also found to
 pick the lowest-numbered starving entry rather than the oldest, and to hold older accesses
 too. It now picks the oldest and holds only younger accesses, which a unit run of the
-channel shows. Flat timing and the clock checks have not run yet.
+channel shows.
+
+The sign-off command's mutant check first could not judge the RTL: with no mutant on, ten
+of the eleven runs failed on its own reading of the RTL, because two writes to a part-select
+with a variable base were read as writes to slot 0 only. Both writes are now decoded by
+slot. The check then caught 24 of 30 mutants over all modules (bar 26) and 17 of 20 in
+control logic. Directed sequences in the ``axi_stress`` and ``misses`` runs took that to 28
+of 30 and 19 of 20. The two survivors over all modules are a copy of the last-pick bucket
+that every group loads with the same value, and the reset controller's drain counter, whose
+shortening only makes ``ring_in_ready`` rise earlier within its bound. The control
+survivor, a replay condition of the metadata lookup queue, has no port-visible effect that
+the runs found.
+
+A hand run, ``+test=dirty_victim``, is not among the eleven and fails on the RTL: a read
+that misses with both ways of its set dirty makes 30 of 32 following hits to other sets
+wait for its fill, against the rule that a miss does not hold up hits. The data stay
+right. It is a listed miss.
+
+Flat timing ran once on a complete layout: setup met at both corners, and hold missed by
+6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in the
+budget record. The clock checks pass at the partitions; at the top they wait for its
+typical view in the same run.

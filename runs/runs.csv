@@ -32,3 +32,7 @@ swizzler-final-5,esinor_swizzler,final (extracted),13.9,0.0,10.3,0,0,,channel-w3
 top-route-8,esinor_top,final (extracted; flat hold -2.3 at fast),19.7,0.0,1.1,0,0,,top-route-4.rst
 flat-timing-1,all levels flat,final (extracted; slow),13.9,,12.5,0,0,,flat-timing-1.rst
 flat-timing-1,all levels flat,final (extracted; fast),203.5,,-6.8,0,0,,flat-timing-1.rst
+channel-signoff-1,esinor_channel,sign-off --only timing logic layout,,,,0,0,,channel-signoff-1.rst
+ci-routed-1,esinor_channel,detailed route (clean checkout),1.4,-5.9,5.6,0,0,,ci-routed-1.rst
+ci-routed-1,esinor_swizzler,detailed route (clean checkout),15.3,0.0,6.9,0,0,,ci-routed-1.rst
+ci-routed-1,esinor_top,detailed route (clean checkout),-9.0,-1277.9,9.3,0,0,,ci-routed-1.rst
