@@ -195,7 +195,7 @@ pick the lowest-numbered starving entry rather than the oldest, and to hold olde
 too. It now picks the oldest and holds only younger accesses, which a unit run of the
 channel shows.
 
-The sign-off command's mutant check first could not judge the RTL: with no mutant on, ten
+The sign-off command's mutant check first could not judge the RTL: with no mutant on, nine
 of the eleven runs failed on its own reading of the RTL, because two writes to a part-select
 with a variable base were read as writes to slot 0 only. Both writes are now decoded by
 slot. The check then caught 24 of 30 mutants over all modules (bar 26) and 17 of 20 in
