@@ -436,7 +436,7 @@ module esinor_tb;
       $fatal(1, "BENCH FAIL watchdog");
     end
 
-  // Helpers
+  // Support tasks
 
   function automatic string text(bit condition, string when_true, string when_false);
     if (condition)
