@@ -75,7 +75,7 @@ module esinor_chan_axi_issue #(
     end
   end
 
-  esinor_chan_queue #(
+  esinor_chan_port_queue #(
     .WIDTH(AR_W),
     .DEPTH(2)
   ) u_ar_queue (
@@ -114,7 +114,7 @@ module esinor_chan_axi_issue #(
     end
   end
 
-  esinor_chan_queue #(
+  esinor_chan_port_queue #(
     .WIDTH(AW_W),
     .DEPTH(2)
   ) u_aw_queue (

@@ -1,7 +1,8 @@
 // Shifting queue whose head slot drives the outputs straight from flops
 //
-// The consumer's ready only steers the slot multiplexers and the count, so the queue can
-// face an AXI port. The producer must check count, because a push into a full queue is lost.
+// The consumer's ready only steers the slot multiplexers and the count. The producer must
+// check count, because a push into a full queue is lost. The AXI channels, whose ready comes
+// from outside the channel, use esinor_chan_port_queue instead, where the ready loads no slot.
 
 module esinor_chan_queue #(
   parameter int WIDTH = 8,

@@ -202,7 +202,7 @@ module esinor_chan_wqueue #(
   end
 
   // W skid queue
-  esinor_chan_queue #(
+  esinor_chan_port_queue #(
     .WIDTH(W_W),
     .DEPTH(3)
   ) u_w_queue (

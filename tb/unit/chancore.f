@@ -1,6 +1,7 @@
 rtl/esinor_pkg.sv
 rtl/common/esinor_ring_node.sv
 rtl/channel/esinor_chan_first.sv
+rtl/channel/esinor_chan_port_queue.sv
 rtl/channel/esinor_chan_queue.sv
 rtl/channel/esinor_chan_intake.sv
 rtl/channel/esinor_chan_window.sv

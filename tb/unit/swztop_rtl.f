@@ -27,6 +27,7 @@ rtl/channel/esinor_chan_meta_overlay.sv
 rtl/channel/esinor_chan_meta_queue.sv
 rtl/channel/esinor_chan_meta_tags.sv
 rtl/channel/esinor_chan_picker.sv
+rtl/channel/esinor_chan_port_queue.sv
 rtl/channel/esinor_chan_queue.sv
 rtl/channel/esinor_chan_regs.sv
 rtl/channel/esinor_chan_window.sv
