@@ -10,7 +10,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name block -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# A level may move the M5 straps (m5_offset) so that more of them cross a narrow macro's M4 bars.
+if {![info exists m5_offset]} {
+  set m5_offset 0.3
+}
+add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}

@@ -60,6 +60,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The same keeps the straps 2 um clear of the die's edges, where the ports stand: M6 (horizontal)
+# off the north and south edges and M5 (vertical) off the west and east edges, so that the rails
+# still cross straps everywhere. With the die 449.28 um tall, the last M6 strap came within 0.3 um
+# of the north edge and the router shorted four ring pins to it.
+set band [expr {round(2.0 * $dbu)}]
+foreach {layer edge} [list \
+  M6 [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band}]] \
+  M6 [list [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax]] \
+  M5 [list [$die xMin] [$die yMin] [expr {[$die xMin] + $band}] [$die yMax]] \
+  M5 [list [expr {[$die xMax] - $band}] [$die yMin] [$die xMax] [$die yMax]]] {
+  lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$edge]
+}
+
 pdngen
 
 foreach obstruction $obstructions {

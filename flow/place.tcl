@@ -6,6 +6,12 @@ global_placement -timing_driven -density $place_density
 
 source $flow_dir/scan_stitch.tcl
 
+# Port buffers
+# Every digital port gets a buffer of its own between it and the logic behind it, as sign-off's
+# electrical check asks; the clock ports are left to the tree builder. Without them, 8 channel
+# and 82 swizzler ports met logic directly.
+buffer_ports -inputs -outputs
+
 # Repair on placement parasitics
 # The stitched scan_en net reaches every flop, and repair_design gives it its buffer tree.
 estimate_parasitics -placement

@@ -38,6 +38,15 @@ set payload_x [expr {$width - $payload_gap - $payload_width}]
 place_macro -macro_name [get_full_name $payload_north] -location "$payload_x [expr {$height - $payload_height}]" -orientation R0
 place_macro -macro_name [get_full_name $payload_south] -location "$payload_x 0" -orientation R0
 
+# M5 straps
+# A payload macro is 8.36 um wide, so at the 5.4 um pitch of the straps only one of them may
+# cross its M4 supply bars, and the first sign-off run read 1.17% of static drop there (the
+# channel's share is 1.0%). The straps are set so that two cross each payload macro, 1.0 um and
+# 6.4 um from its west edge.
+set m5_offset [expr {fmod($payload_x + 1.0, 5.4)}]
+puts [format "M5 straps: offset %.3f um, over the payload macros at x %.3f and %.3f um" \
+  $m5_offset [expr {$payload_x + 1.0}] [expr {$payload_x + 6.4}]]
+
 # Taps and keep-outs
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
