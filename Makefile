@@ -89,7 +89,7 @@ lock:
 	signoff lock
 
 bench:
-	signoff run signoff/esinor_top.toml --only lock,design,bench,mutants
+	signoff run signoff/esinor_top.toml --only lock,design,bench,coverage,mutants
 
 early_input = $(if $(wildcard $(BUILD)/$(1)/place.def),$(BUILD)/$(1)/place.def,$(BUILD)/$(1)/synth.v)
 
