@@ -104,6 +104,15 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
+# The top's IR feed points are a committed file made from its floorplan: its run stops if they no
+# longer match the floorplan that the layout was built from.
+signoff-esinor_top: bump-sources-current
+
+bump-sources-current: $(BUILD)/esinor_top/floorplan.def
+	@python3 scripts/bump_sources.py $< > $(BUILD)/esinor_top/power.toml.new
+	@cmp -s $(BUILD)/esinor_top/power.toml.new signoff/esinor_top.power.toml || \
+	  { echo "signoff/esinor_top.power.toml does not match the top's floorplan: run make bump-sources"; exit 1; }
+
 # Once the partitions have views, the top's run reads all three corners of them.
 early-esinor_top: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).typical.lib)
 
@@ -180,5 +189,5 @@ versions:
 help:
 	@echo "make synth | floorplan | place | route | final | bench | early | check-floorplan | slack | checks | equivalence | signoff | handoff | model | ci"
 
-.PHONY: synth equivalence lock bench early signoff check-floorplan slack bump-sources handoff ci versions help force
+.PHONY: synth equivalence lock bench early signoff check-floorplan slack bump-sources bump-sources-current handoff ci versions help force
 force:
