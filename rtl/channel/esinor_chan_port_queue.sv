@@ -12,7 +12,9 @@
 
 module esinor_chan_port_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  // Low bits of every slot that take the reset, for a control output carried in the payload
+  parameter int RESET_W = 0
 ) (
   input  logic clk,
   input  logic rst_sync_n,
@@ -60,10 +62,15 @@ module esinor_chan_port_queue #(
     end
   end
 
-  // Slots: only the push and the write pointer load them.
+  // Slots: only the push and the write pointer load them. The low RESET_W bits of each slot
+  // clear on reset, so that such a bit at the head is known before the first push.
+  localparam logic [WIDTH-1:0] RESET_MASK = (WIDTH'(1) << RESET_W) - WIDTH'(1);
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < DEPTH; k++) begin
-      if (push && write_q[k]) begin
+      if (!rst_sync_n) begin
+        slot_q[k] <= slot_q[k] & ~RESET_MASK;
+      end else if (push && write_q[k]) begin
         slot_q[k] <= push_data;
       end
     end

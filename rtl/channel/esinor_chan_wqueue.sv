@@ -171,7 +171,7 @@ module esinor_chan_wqueue #(
   logic stage_last_q;
   logic [255:0] beat_data;
 
-  // The last flag is reset because the idle W queue loads it into axi_wlast.
+  // The last flag takes the reset, as the W queue's copies of it do, since axi_wlast is a control output.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       stage_valid_q <= 1'b0;
@@ -202,9 +202,11 @@ module esinor_chan_wqueue #(
   end
 
   // W skid queue
+  // wlast, the payload's bit 0, is a control output and clears on reset.
   esinor_chan_port_queue #(
     .WIDTH(W_W),
-    .DEPTH(3)
+    .DEPTH(3),
+    .RESET_W(1)
   ) u_w_queue (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
