@@ -2,6 +2,30 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# Placement regions
+# A level may keep a group of registers in a box near the pins that they drive (placement_regions:
+# name, instance pattern, box in um), where the port budget leaves them little time to get there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists placement_regions]} {
+  foreach {name pattern box} $placement_regions {
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    puts "placement region $name: $members instances in $box um"
+    if {$members == 0} {
+      error "placement region $name: no instance matches $pattern"
+    }
+  }
+}
+
 global_placement -timing_driven -density $place_density
 
 source $flow_dir/scan_stitch.tcl

@@ -16,6 +16,13 @@ set pin_sides {
   bottom {cfg_out_*}
 }
 
+# Ring output registers
+# cfg_out leaves on the south edge at the west end, and its budget leaves about 180 ps inside the
+# channel. Left to the placer, the outgoing registers spread up to 170 um from their pins and
+# the port missed setup by 32 ps, so they stay in a box under the pins, west of the south
+# metadata macro.
+set placement_regions {ring_out {u_meta.u_regs.u_node.outgoing_*} {2.2 0.0 21.6 16.2}}
+
 # Routing layers
 # M7 stays free for the top, and M8 and M9 carry power alone.
 set signal_layers M2-M6
