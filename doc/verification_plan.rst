@@ -87,9 +87,9 @@ Run                       Checks                                                
 ``+test=order``           Same-address read and write pairs across lanes, in the same and adjacent cycles, with the crossbar busy on other channels. Per-pixel order
 ``+test=hotspot``         All four plane accesses of every cycle to one channel                                                                                                                                                                  ``hotspot_quads_per_cycle``, 0.5 expected
 ``+test=tiles``           Back-to-back writes and reads to one clear tile, two tiles sharing a state word, depth and stencil planes of one tile kept apart, partial stencil coverage, compressed tiles
-``+test=misses``          Metadata miss storm with a full window, dirty evictions, merged misses on one fill
-``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions and the starvation hold
-``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and a bound on its wait
+``+test=misses``          Metadata miss storm with a full window, dirty evictions, merged misses on one fill, the least recently used victim in every set, a dirty victim whose set's other way has changes waiting in the overlay
+``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, same-tile pairs that take the last free window entries
+``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above
 ``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, and an access in the first cycle after each reset ends
 ``+test=ring``            Reads and writes of every register of every node, unmapped addresses, nodes 6 and 7, the flush command and its busy status
 ========================  =====================================================================================================================================================================================================================  ==================================================================================
@@ -182,8 +182,8 @@ Run                       Figure
 ``+test=latency``         ``latency_cycles`` 10, WVALID after 12
 ``+test=random +seed=1``  ``random_quads_per_cycle`` 0.857
 ``+test=hotspot``         ``hotspot_quads_per_cycle`` 0.512
-``+test=axi_stress``      ``closed_row_wait_cycles`` 92
-``+test=hazards``         ``bucket_wait_cycles`` 10
+``+test=axi_stress``      ``closed_row_wait_cycles`` 105 (worst of four rounds)
+``+test=hazards``         ``bucket_wait_cycles`` 258, ``bucket_write_wait_cycles`` 267
 ========================  ====================================================
 
 Of the project's own scripts, the scan shift simulation passes on the placed netlists of
@@ -205,6 +205,32 @@ that every group loads with the same value, and the reset controller's drain cou
 shortening only makes ``ring_in_ready`` rise earlier within its bound. The control
 survivor, a replay condition of the metadata lookup queue, has no port-visible effect that
 the runs found.
+
+A later draw of 30 mutants over the channel's modules alone caught 23, three short of the
+26 needed, with 20 of 20 in control logic. Yosys unrolls the loops, so a mutant inside a loop
+acts on one index, and the sign-off's mutated netlist names it. Five of the seven survivors
+are now caught when each is switched on by hand in a copy of the RTL, in Verilator with
+random initial values as the sign-off command runs them. The sign-off command's own mutant
+check has not been run again on them. With these sequences the eleven runs pass in Verilator
+and in the four-state simulator, and take 20 s together under the sign-off command.
+
+============================================================  ================================================================================================================================================
+Survivor                                                      Sequence that catches it
+============================================================  ================================================================================================================================================
+Entry 2 is old at two age ticks instead of three              ``axi_stress``: the closed-row read takes entry 2, and in four rounds 8 cycles apart in the age tick it must not leave before 65 cycles
+Forced overlay drain matches overlay word 2 of the other way  ``misses``: a dirty victim whose set's other way has three changes waiting in the overlay. The victim's write-back carries the other line's word
+Recency bit of set 0 loaded on the wrong cycles               ``misses``: the least recently used line of every set is the victim, so each of three lines per set is fetched once
+Entry 30's dependency column kept in a new row                ``hazards``: a write is picked from entry 30 on the edge where a second write to its tile is inserted, and the second write then never issues
+Starvation hold of a write in entry 15 holds writes           ``hazards``: a write parked in entry 15 waits on reads of its bucket, and its wait goes from 267 to 1,267 cycles against a bound of 340
+============================================================  ================================================================================================================================================
+
+The other two survivors have no outcome at the ports that the specification decides. One
+keeps reloading the starvation hold from the oldest starving entry while a hold is active.
+That differs only when an entry older than the held one starts to starve, or when a held
+write may not issue because the W queue is nearly full, and the specification does not say
+which entry then keeps the hold. The other resolves state 3 as expanded instead of
+compressed in the window's copy of the state, which the window only compares with clear,
+so no output changes.
 
 A hand run, ``+test=dirty_victim``, is not among the eleven and fails on the RTL: a read
 that misses with both ways of its set dirty makes 30 of 32 following hits to other sets

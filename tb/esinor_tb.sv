@@ -1034,7 +1034,9 @@ module esinor_tb;
     measuring = 0;
     $display("FIGURE clear_then_read_quads_per_cycle %0.3f", rate(measure_quads, measure_first_accept, measure_last_accept));
     set_pairs();
+    set_recency();
     victim_drain();
+    victim_neighbour();
     set_rate();
     miss_passed(0);
     finish_traffic();
@@ -1074,6 +1076,54 @@ module esinor_tb;
     end
   endtask
 
+  // Least recently used victim. After a flush, lines A and B take both ways of every set of
+  // every channel, and one of them is read again: A in even sets and B in odd sets, the other
+  // way round in the second round. A third line C then misses in every set and must evict
+  // the line that was not read again, so a last read of the line read again hits. Each of the
+  // three lines is fetched exactly once.
+  task automatic set_recency();
+    for (int round = 0; round < 2; round++) begin
+      int tag;
+      tag = 22 + 3 * round;
+      flush_metadata();
+      wait_drain();
+      for (int c = 0; c < 4; c++)
+        for (int set = 0; set < 32; set++)
+          for (int t = 0; t < 3; t++)
+            preset_line(tag + t, set, c);
+
+      foreach (fill_lines[c])
+        fill_lines[c].delete();
+      fill_watch = 1;
+      for (int phase = 0; phase < 5; phase++) begin
+        for (int set = 0; set < 32; set++)
+          for (int c = 0; c < 4; c++) begin
+            int again;
+            int line_tag;
+            again = (set + round) % 2;
+            case (phase)
+              0: line_tag = tag;
+              1: line_tag = tag + 1;
+              3: line_tag = tag + 2;
+              default: line_tag = tag + again;
+            endcase
+            push(c % 2, line_request(OP_READ, line_tag, set, phase, c));
+          end
+        wait_drain();
+      end
+      fill_watch = 0;
+
+      for (int c = 0; c < 4; c++) begin
+        if (fill_lines[c].size() != 96)
+          bench_fail($sformatf("channel %0d: %0d of 96 lines fetched in the recency round %0d", c, fill_lines[c].size(), round));
+        foreach (fill_lines[c][line])
+          if (fill_lines[c][line] != 1)
+            bench_fail($sformatf("channel %0d: line %h fetched %0d times, though it was used after the line evicted in its set",
+                                 c, {line, 6'h0}, fill_lines[c][line]));
+      end
+    end
+  endtask
+
   // Surface 1 with aligned bases and no swizzle, so that tile t lies in channel t[1:0] and
   // in metadata line t[31:8], of set t[12:8]
   task automatic configure_line_surface();
@@ -1107,10 +1157,13 @@ module esinor_tb;
   // the other way of the victim's set. Back-to-back lookups then change a state in each of
   // the first eight, which fills the overlay to its last word, touch the eighth line, and
   // keep the first way busy around a miss that evicts the victim, so the overlay cannot
-  // drain it on its own. The write-back must hold the change, which the final flush and
-  // compare of every line check.
+  // drain it on its own. The victim's change is the last of the eight, or the fourth or
+  // sixth, so that it waits in different overlay words (the three lowest words drain before
+  // the miss). The write-back must hold the change, which the final flush and compare of
+  // every line check.
   task automatic victim_drain();
     int sets [3] = '{5, 17, 29};
+    int positions [3] = '{7, 3, 5};
     flush_metadata();
     wait_drain();
     for (int c = 0; c < 4; c++)
@@ -1134,9 +1187,13 @@ module esinor_tb;
         push(0, line_request(OP_READ, tag + 2, set, 0, c));
         wait_drain();
 
-        for (int i = 0; i < 7; i++)
+        for (int i = 0; i < 7; i++) begin
+          if (i == positions[round])
+            stream.push_back(line_request(OP_CLEAR, tag + 1, set, 1, c));
           stream.push_back(line_request(OP_CLEAR, tag, (set + 1 + i) % 32, 1, c));
-        stream.push_back(line_request(OP_CLEAR, tag + 1, set, 1, c));
+        end
+        if (positions[round] == 7)
+          stream.push_back(line_request(OP_CLEAR, tag + 1, set, 1, c));
         stream.push_back(line_request(OP_READ, tag + 2, set, 2, c));
         for (int i = 0; i < 6; i++)
           stream.push_back(line_request(OP_READ, tag, (set + 1 + i) % 32, 2, c));
@@ -1147,6 +1204,38 @@ module esinor_tb;
           step(stream[i], stream[i + 1]);
         wait_drain();
       end
+  endtask
+
+  // A dirty victim whose set's other way still has changes waiting in the overlay. After a
+  // flush, lines V and N take both ways of one set, and a change to V makes it dirty and
+  // drains. Back-to-back lookups then change three words of N, which makes V the least
+  // recently used line, and a miss in the set evicts V while reads of N keep N's way busy.
+  // The write-back of V must hold V's own states, and N must keep its changes, which the
+  // final flush and compare of every line check.
+  task automatic victim_neighbour();
+    flush_metadata();
+    wait_drain();
+    for (int c = 0; c < 4; c++) begin
+      quad_req_t stream [$];
+      for (int t = 28; t < 31; t++)
+        preset_line(t, 9, c);
+      push(0, line_request(OP_READ, 28, 9, 0, c));
+      wait_drain();
+      push(0, line_request(OP_READ, 29, 9, 0, c));
+      wait_drain();
+      push(0, line_request(OP_CLEAR, 28, 9, 1, c));
+      wait_drain();
+      wait_cycles(2 * LATENCY_BOUND);
+
+      for (int word = 0; word < 3; word++)
+        stream.push_back(line_request(OP_CLEAR, 29, 9, 8 * word + 1, c));
+      stream.push_back(line_request(OP_READ, 30, 9, 0, c));
+      for (int i = 0; i < 16; i++)
+        stream.push_back(line_request(OP_READ, 29, 9, 2 + i % 6, c));
+      for (int i = 0; i < stream.size(); i++)
+        push(0, stream[i]);
+      wait_drain();
+    end
   endtask
 
   // Hits keep their full rate after a set has had lookups waiting on a fill. For each set,
@@ -1305,22 +1394,29 @@ module esinor_tb;
     clear_percent = 10;
     random_traffic(800, 2);
     wait_drain();
-    bucket_starvation();
+    bucket_starvation(0);
+    bucket_starvation(1);
+    full_window_pairs();
     finish_traffic();
   endtask
 
-  // A read waits on its in-flight bucket while younger writes to another tile of the same
-  // bucket keep the write count above zero. Past the age limit those writes are held, so
-  // the read must issue within the age limit, one memory round trip, the older entries it
-  // may wait for and the pipeline.
-  task automatic bucket_starvation();
+  // An access waits on its in-flight bucket while younger accesses of the other kind to
+  // another tile of the same bucket keep that count above zero: a read behind writes, or a
+  // write behind reads. Past the age limit those younger accesses are held, so the waiting
+  // access must issue within the age limit, one memory round trip, the older entries it may
+  // wait for and the pipeline. The waiting write is placed in window entry 15, behind reads
+  // that arready keeps in the lower entries for a few cycles, so that the hold of a write is
+  // seen from an entry in the middle of the window.
+  task automatic bucket_starvation(bit write_waits);
     plane_address_t target;
     int other_x;
     int other_y;
     int round_trip;
     int bound;
+    string kind;
     round_trip = 200;
     intake_gap_percent = 0;
+    kind = text(write_waits, "write", "read");
     target = address_of(0, PLANE_DEPTH, 0, 0);
     other_x = -1;
     other_y = -1;
@@ -1339,32 +1435,106 @@ module esinor_tb;
       return;
     end
 
-    // Both metadata lines cached and the read's tile expanded first, so only the bucket holds the read
+    // Both metadata lines cached and both tiles expanded first, so only the bucket holds the
+    // waiting access and the younger reads go to memory
     set_memory(20, 20, 0);
-    step(make_request(OP_WRITE, 0, 0, 0, 4'hf, 4'h0), make_request(OP_READ, 0, 16'(other_x), 16'(other_y), 4'hf, 4'h0));
+    step(make_request(OP_WRITE, 0, 0, 0, 4'hf, 4'h0), make_request(OP_WRITE, 0, 16'(other_x), 16'(other_y), 4'hf, 4'h0));
     wait_drain();
     set_memory(round_trip, round_trip, 0);
 
     watch_wait = -1;
     watch_overtaken = 0;
+    watch_write = write_waits;
     for (int i = 0; i < 30; i++) begin
-      push(1, make_request(OP_WRITE, 0, 16'(other_x + i % 4), 16'(other_y), 4'hf, 4'h0));
+      push(1, make_request(write_waits ? OP_READ : OP_WRITE, 0, 16'(other_x + i % 4), 16'(other_y), 4'hf, 4'h0));
       if (i == 3) begin
-        push(0, make_request(OP_READ, 0, 0, 0, 4'hf, 4'h0));
+        if (write_waits) begin
+          while (!intake_idle())
+            @(posedge clk);
+          park_reads(target.channel, 0, other_x, other_y, 15);
+        end
+        push(0, make_request(write_waits ? OP_WRITE : OP_READ, 0, 0, 0, 4'hf, 4'h0));
         watch_id = lane_queue[0][0].id;
         watch_armed = 1;
+        if (write_waits) begin
+          wait_cycles(LATENCY_BOUND);
+          ar_hold_low[target.channel] = 0;
+        end
       end
       wait_cycles(40);
     end
     wait_drain();
     watch_armed = 0;
+    watch_write = 0;
     bound = LATENCY_BOUND + 96 + round_trip + WINDOW_DEPTH;
-    bench_note($sformatf("read held by its bucket waited %0d cycles, %0d younger accesses issued first", watch_wait, watch_overtaken));
-    $display("FIGURE bucket_wait_cycles %0d", watch_wait);
+    bench_note($sformatf("%s held by its bucket waited %0d cycles, %0d younger accesses issued first", kind, watch_wait, watch_overtaken));
+    $display("FIGURE bucket_%swait_cycles %0d", text(write_waits, "write_", ""), watch_wait);
     if (watch_wait < 0)
-      bench_fail("read held by its bucket was never issued");
+      bench_fail($sformatf("%s held by its bucket was never issued", kind));
     else if (watch_wait > bound)
-      bench_fail($sformatf("read held by its bucket waited %0d cycles, the bound is %0d", watch_wait, bound));
+      bench_fail($sformatf("%s held by its bucket waited %0d cycles, the bound is %0d", kind, watch_wait, bound));
+  endtask
+
+  // Hold arready low on one channel and send it depth reads of one quad until its window
+  // holds the given number of valid entries, so that the next access takes the entry of
+  // that number
+  task automatic park_reads(int channel, int surface, int quad_x, int quad_y, int entries);
+    bit [31:0] occupancy;
+    ring_transfer_t transfer;
+    ar_hold_low[channel] = 1;
+    occupancy = 0;
+    for (int round = 0; round < 4 && occupancy != entries; round++) begin
+      for (int k = occupancy; k < entries; k++)
+        push(k % 2, make_request(OP_READ, 4'(surface), 16'(quad_x), 16'(quad_y), 4'hf, 4'h0));
+      while (!intake_idle())
+        @(posedge clk);
+      wait_cycles(LATENCY_BOUND);
+      transfer = ring_transfer(0, 3'(1 + channel), 10'h23, 0);
+      transfer.compare = {16'hffff, 32'h0};
+      ring_send_queue.push_back(transfer);
+      wait_ring();
+      occupancy = ring_last_response[31:0];
+    end
+    if (occupancy != entries)
+      bench_fail($sformatf("channel %0d: window holds %0d entries with arready low, %0d wanted", channel, occupancy, entries));
+  endtask
+
+  // Same-tile pairs whose older access takes window entry 30, behind reads that a held
+  // arready keeps in the lower entries. The younger access is a write that follows a CLEAR
+  // or a write of its tile in the next cycle, or a write two cycles later, which is inserted
+  // on the edge where the older write is picked and frees its dependency column. The younger
+  // write must issue, with arready still low or once it rises.
+  task automatic full_window_pairs();
+    configure_line_surface();
+    set_memory(20, 40, 0);
+    intake_gap_percent = 0;
+    for (int c = 0; c < 4; c++)
+      preset_line(24, 3, c);
+    for (int c = 0; c < 4; c++)
+      push(c % 2, line_request(OP_READ, 24, 3, 1, c));
+    wait_drain();
+
+    for (int kind = 0; kind < 3; kind++) begin
+      int c;
+      bit [31:0] quad;
+      c = kind;
+      quad = line_quad(24, 3, 1, c);
+      park_reads(c, 1, quad[15:0], quad[31:16], 30);
+      case (kind)
+        0: step(line_request(OP_CLEAR, 24, 3, 0, c), line_request(OP_WRITE, 24, 3, 0, c));
+        1: step(line_request(OP_WRITE, 24, 3, 0, c), line_request(OP_WRITE, 24, 3, 0, c));
+        default: begin
+          step(line_request(OP_WRITE, 24, 3, 0, c), idle_request());
+          step(idle_request(), idle_request());
+          step(line_request(OP_WRITE, 24, 3, 0, c), idle_request());
+        end
+      endcase
+      while (!intake_idle())
+        @(posedge clk);
+      wait_cycles(2 * LATENCY_BOUND);
+      ar_hold_low[c] = 0;
+      wait_drain(4000);
+    end
   endtask
 
   // Ready held low for long stretches on one channel at a time
@@ -1493,10 +1663,13 @@ module esinor_tb;
   // arready is held low for 40 cycles first, so the window fills with row hits and the
   // closed-row read has to wait for the age limit. It must issue within the age limit
   // (96 cycles after insert), the older entries it may wait for (WINDOW_DEPTH) and the
-  // pipeline (the latency bound).
+  // pipeline (the latency bound), and not before the age limit's 65 cycles, while younger
+  // row hits keep coming. The closed-row read is the third access of the stream, so it takes
+  // window entry 2, and the four rounds start 8 cycles apart in the 32-cycle age tick.
   task automatic row_hit_stream();
     descriptor_t d;
     int bound;
+    int worst;
     d = random_descriptor(2, 32);
     d.depth_base = 40'h01_0400_0000;
     d.tiling = 0;
@@ -1505,41 +1678,54 @@ module esinor_tb;
     configure_surface(2, d);
     set_memory(20, 20, 0);
     preset_window(2, 128, 68, TILE_EXPANDED);
-    step(make_request(OP_READ, 2, 0, 0, 4'hf, 4'h0), make_request(OP_READ, 2, 0, 64, 4'hf, 4'h0));
+
+    // Row 1 of bank 0 and then row 0, so that row 0 is open when the stream starts
+    push(0, make_request(OP_READ, 2, 0, 64, 4'hf, 4'h0));
+    wait_drain();
+    push(0, make_request(OP_READ, 2, 0, 0, 4'hf, 4'h0));
     wait_drain();
 
-    watch_wait = -1;
-    watch_overtaken = 0;
-    fork
-      begin
-        ar_hold_low[0] = 1;
-        wait_cycles(40);
-        ar_hold_low[0] = 0;
-      end
-    join_none
-    for (int i = 0; i < 300; i++) begin
-      quad_req_t lane0;
-      quad_req_t lane1;
-      lane0 = make_request(OP_READ, 2, 16'(16 * random_range(0, 7) + random_range(0, 3)), 16'(random_range(0, 3)), 4'hf, 4'h0);
-      lane1 = make_request(OP_READ, 2, 16'(16 * random_range(0, 7) + random_range(0, 3)), 16'(random_range(0, 3)), 4'hf, 4'h0);
-      if (i == 4) begin
-        lane0 = make_request(OP_READ, 2, 16'(16 * random_range(0, 7)), 16'd64, 4'hf, 4'h0);
-        watch_id = lane0.id;
-        watch_armed = 1;
-      end
-      step(lane0, lane1);
-    end
-    wait_drain();
-    watch_armed = 0;
     bound = LATENCY_BOUND + 96 + WINDOW_DEPTH;
-    bench_note($sformatf("closed-row read waited %0d cycles, overtaken by %0d younger row hits", watch_wait, watch_overtaken));
-    $display("FIGURE closed_row_wait_cycles %0d", watch_wait);
-    if (watch_wait < 0)
-      bench_fail("closed-row read was never issued");
-    else if (watch_overtaken == 0)
-      bench_fail("no younger row hit overtook the closed-row read, so the run did not exercise the row preference");
-    else if (watch_wait > bound)
-      bench_fail($sformatf("closed-row read waited %0d cycles, the bound is %0d", watch_wait, bound));
+    worst = 0;
+    for (int round = 0; round < 4; round++) begin
+      watch_wait = -1;
+      watch_overtaken = 0;
+      while (cycle % 32 != 8 * round)
+        @(posedge clk);
+      fork
+        begin
+          ar_hold_low[0] = 1;
+          wait_cycles(40);
+          ar_hold_low[0] = 0;
+        end
+      join_none
+      for (int i = 0; i < 150; i++) begin
+        quad_req_t lane0;
+        quad_req_t lane1;
+        lane0 = make_request(OP_READ, 2, 16'(16 * random_range(0, 7) + random_range(0, 3)), 16'(random_range(0, 3)), 4'hf, 4'h0);
+        lane1 = make_request(OP_READ, 2, 16'(16 * random_range(0, 7) + random_range(0, 3)), 16'(random_range(0, 3)), 4'hf, 4'h0);
+        if (i == 1) begin
+          lane0 = make_request(OP_READ, 2, 16'(16 * random_range(0, 7)), 16'd64, 4'hf, 4'h0);
+          watch_id = lane0.id;
+          watch_armed = 1;
+        end
+        step(lane0, lane1);
+      end
+      wait_drain();
+      watch_armed = 0;
+      bench_note($sformatf("closed-row read waited %0d cycles, overtaken by %0d younger row hits", watch_wait, watch_overtaken));
+      if (watch_wait > worst)
+        worst = watch_wait;
+      if (watch_wait < 0)
+        bench_fail("closed-row read was never issued");
+      else if (watch_overtaken == 0)
+        bench_fail("no younger row hit overtook the closed-row read, so the run did not exercise the row preference");
+      else if (watch_wait > bound)
+        bench_fail($sformatf("closed-row read waited %0d cycles, the bound is %0d", watch_wait, bound));
+      else if (watch_wait < 65)
+        bench_fail($sformatf("closed-row read left after %0d cycles, ahead of younger row hits before the age limit", watch_wait));
+    end
+    $display("FIGURE closed_row_wait_cycles %0d", worst);
   endtask
 
   // Resets

@@ -127,9 +127,10 @@ package esinor_tb_pkg;
   int fill_count = 0;
   int read_error_count = 0;
 
-  // Wait of one watched read, and how many younger accesses passed it
+  // Wait of one watched access, and how many younger accesses passed it
   bit watch_armed = 0;
   bit [15:0] watch_id = 0;
+  bit watch_write = 0;
   longint watch_wait = 0;
   int watch_overtaken = 0;
 
@@ -583,7 +584,7 @@ package esinor_tb_pkg;
       item.valid_cycle = valid_cycle;
       // AxVALID seen high at this edge was loaded at the edge before it
       latency = int'(valid_cycle - 1 - item.accept_cycle);
-      if (watch_armed && item.id == watch_id && !item.write)
+      if (watch_armed && item.id == watch_id && item.write == watch_write)
         watch_wait = latency;
       if (watch_armed && watch_wait < 0 && item.id > watch_id)
         watch_overtaken++;
