@@ -147,18 +147,23 @@ bump-sources: $(BUILD)/esinor_top/floorplan.def
 	python3 scripts/bump_sources.py $< > signoff/esinor_top.power.toml
 
 # Hand-off views
+# One folder a level: GDS, LEF, Liberty of each corner (each written in a session of its own),
+# netlist, SPEF and the SDC of both modes.
 HANDOFF := $(BUILD)/handoff
-handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef
+HANDOFF_CORNERS := slow typical fast
 
-handoff:
-	@missing=0; for file in $(foreach level,$(LEVELS),$(call handoff_files,$(level))) \
-	  $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block).slow.lib $(BUILD)/$(block)/$(block).fast.lib); do \
-	  if [ ! -f $$file ]; then echo "handoff: $$file not yet built"; missing=1; fi; done; \
-	  if [ $$missing = 1 ]; then echo "handoff: the layout has not been routed to its final stage"; exit 1; fi
-	@mkdir -p $(HANDOFF)
-	cp $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(HANDOFF)/
-	cp $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block).slow.lib $(BUILD)/$(block)/$(block).fast.lib) $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/
+handoff: $(foreach level,$(LEVELS),final-$(level) views-$(level))
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/final.def $(HANDOFF)/$$level/$$level.def; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/; \
+	  for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/$$level/$$level.$$corner.lib $(HANDOFF)/$$level/; done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls -l $(HANDOFF)/*
 
 # Continuous integration: every step runs, and the summary counts them.
 CI_STEPS := bench \

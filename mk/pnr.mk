@@ -125,7 +125,8 @@ views-$(1): $(PNR_BUILD)/$(1)/$(1).lef $(PNR_BUILD)/$(1)/$(1).slow.lib $(PNR_BUI
 .PHONY: views-$(1)
 endef
 
-$(foreach block,$(PNR_PARTITIONS),$(eval $(call pnr_abstract_rules,$(block))))
+# The top's own views are part of the hand-off to chip integration.
+$(foreach block,$(PNR_PARTITIONS) esinor_top,$(eval $(call pnr_abstract_rules,$(block))))
 
 floorplan: $(foreach level,$(PNR_LEVELS),floorplan-$(level))
 place: $(foreach level,$(PNR_LEVELS),place-$(level))
