@@ -170,5 +170,16 @@ swizzler ``dt_req*``            0, 380                -20, 380
 all other ports                 as in the tables      unchanged
 ==============================  ====================  ====================
 
-The flat timing after the rebudget has not been run yet, because both partitions and the top have to be
-laid out again under the new budgets first.
+After the rebudget, all three levels were laid out again at RTL freeze and timed flat in both modes at
+both corners, each of the four channel instances with its own parasitics (run record *Flat timing at RTL
+freeze*). Setup and hold are met at every instance:
+
+==============================  ===================  ===================
+Corner, mode ``func``           Before the rebudget  After the rebudget
+==============================  ===================  ===================
+slow, setup / hold              +13.9 / +12.5 ps     +4.9 / +24.7 ps
+fast, setup / hold              +203.5 / -6.8 ps     +195.8 / +9.8 ps
+==============================  ===================  ===================
+
+The worst hold at the fast corner is now a scan input inside the swizzler (+9.8 ps), and the swizzler's
+intake and the channels' AXI ports are no longer the worst paths.

@@ -89,9 +89,9 @@ IR analysis each payload macro (fakeregfile_128x64) counts 3 mW and each metadat
 Floorplan and pins
 ==================
 
-The outline is 1.6:1, tall. It was planned at about 256 by 410 um and is 281.7 by
-453.6 um in the floorplan at 32 window entries (design specification, section *Die*). It
-is not frozen yet. The swizzler lies on
+The outline is 1.6:1, tall. It was planned at about 256 by 410 um and is frozen with the
+RTL at 276.48 by 444.96 um (123,022.5 um\ :sup:`2`, design specification, section *Outline
+at RTL freeze*). The swizzler lies on
 the west edge, the top's logic in a strip east of it, and the four channels stack along
 the east edge with channel 0 to the north.
 

@@ -300,6 +300,13 @@ the tile image of an expansion from the quad and the surface's clear value. W be
 AW order, and an expansion holds the W channel for its eight (depth) or two (stencil)
 beats.
 
+The AR, AW and W queues that face the AXI ports are rings of slots. A push writes the slot
+at the write pointer, and the port's ready moves only the one-hot read pointer and the
+count, so a ready input drives a few flops and not the load selects of every slot (at 289
+bits and three slots, the W queue's would be 867). The head is the slot at the read pointer.
+While a queue is empty the read pointer stays on the slot last taken, so W holds its last
+beat, and the ``wlast`` bit of every W slot clears on reset.
+
 Read return and credits
 -----------------------
 
@@ -461,8 +468,8 @@ input and output each.
 Floorplan
 =========
 
-The die is a tall rectangle of 1.6:1, about 256 by 410 um in the plan and 281.7 by
-453.6 um at the chosen 32 entries (see *Die*). The data flow runs west to
+The die is a tall rectangle of 1.6:1, about 256 by 410 um in the plan and 276.48 by
+444.96 um at RTL freeze (see *Outline at RTL freeze*). The data flow runs west to
 east: intake pins on the west edge, the swizzler behind them, the top's strip with the
 crossbar, and the four channels stacked along the east edge with their AXI ports.
 
@@ -542,6 +549,24 @@ stack sets it at 32 entries (448.7 / 1.6 = 280.5 um against a row of 266.8 um). 
 is then snapped to 1.728 um and the height, 1.6 times the width, to 4.32 um. The plan's
 die of about 256 by 410 um therefore becomes 281.7 by 453.6 um (1.61:1) at 32 entries,
 and the top strip widens to 46.8 um.
+
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen, and with it the outline that the start utilizations give on the frozen
+netlists. The channel's netlist has 56,770 cells (16,673 registers), the swizzler's
+21,057 and the top's 38,520.
+
+=================  =====================  ========================  =======================
+Level              Outline                Area                      Start utilization
+=================  =====================  ========================  =======================
+Die (top)          276.480 x 444.960 um   123,022.5 um\ :sup:`2`    set by the channel stack
+Channel            208.224 x 99.360 um    20,689.1 um\ :sup:`2`     62%
+Swizzler           27.648 x 220.320 um    6,091.4 um\ :sup:`2`      68%
+=================  =====================  ========================  =======================
+
+The die is smaller than the first floorplan's 281.7 by 453.6 um because the channel's AXI
+queues became rings (see *Payload and W channel*), which took 744 cells out of each channel.
 
 The plain channels are 8 um wide, within the 10 um limit (7.9 to 8.1 um once the
 partitions sit on the 0.192 um grid of the M4 to M7 tracks). They carry the ring hop from
@@ -685,7 +710,7 @@ Pending-state overlay     8 words                                               
 In-flight table           64 buckets with a read and a write count each, at most 254 reads and 127 writes outstanding               Six bucket bits travel in ARID. Writes share AWID 0, so a queue of write buckets in AW order tells which count each B decrements. 127 writes cover a round trip of 127 cycles at one write a cycle
 Bucket hash               ``P[15:10] ^ P[21:16] ^ P[27:22] ^ P[33:28] ^ P[39:34]``, and for stencil ``P[7:6]`` into bits ``[5:4]``  Folds the whole tile address. ``P[9:8]`` is the channel and never varies, and the four stencil tiles of a 256-byte block get different buckets
 Age limit                 3 ticks of 32 cycles, so an entry is old 65 to 96 cycles after insert                                     Long enough not to disturb the row preference at the issue rate, short enough to bound a closed-row wait
-W queue                   8 jobs in AW order, then a 3-beat W skid queue                                                            The picker holds writes while the job queue is nearly full. Three beats cover the beat in flight when ``wready`` falls
+W queue                   8 jobs in AW order, then a 3-beat W ring queue                                                            The picker holds writes while the job queue is nearly full. Three beats cover the beat in flight when ``wready`` falls
 Clear-answer queue        4 answers                                                                                                 The picker holds clear-answer reads while it is nearly full
 Miss table                4 entries                                                                                                 Outstanding fills and write-backs waiting for B
 Credit FIFO               8 entries of 237 bits per channel                                                                         Four writes a cycle plus four of room (see *Stop rule*)

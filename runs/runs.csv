@@ -36,3 +36,8 @@ channel-signoff-1,esinor_channel,sign-off --only timing logic layout,,,,0,0,,cha
 ci-routed-1,esinor_channel,detailed route (clean checkout),1.4,-5.9,5.6,0,0,,ci-routed-1.rst
 ci-routed-1,esinor_swizzler,detailed route (clean checkout),15.3,0.0,6.9,0,0,,ci-routed-1.rst
 ci-routed-1,esinor_top,detailed route (clean checkout),-9.0,-1277.9,9.3,0,0,,ci-routed-1.rst
+freeze-layout-1,esinor_channel,final,13.5,0.0,10.1,0,0,13464,freeze-layout-1.rst
+freeze-layout-1,esinor_swizzler,final,4.9,0.0,9.8,0,0,4402,freeze-layout-1.rst
+freeze-layout-1,esinor_top,final,29.3,0.0,10.6,0,0,95830,freeze-layout-1.rst
+flat-timing-2,all levels flat,final (extracted; both modes and corners),4.9,0.0,9.8,0,0,,flat-timing-2.rst
+channel-signoff-2,esinor_channel,sign-off whole run,16.9,,9.9,0,0,20689,channel-signoff-2.rst
