@@ -232,6 +232,12 @@ which entry then keeps the hold. The other resolves state 3 as expanded instead 
 compressed in the window's copy of the state, which the window only compares with clear,
 so no output changes.
 
+The swizzler's own draw catches 28 of 30 and 19 of 20. Its three survivors lie in the
+register block and are not yet caught: a descriptor write whose case item for the low depth
+base is stuck, the saturation bit of the drop counter (reaching it takes 65,536 dropped
+requests), and one bit of a layout register's load condition. Each needs a ring sequence
+that reads back every descriptor field after writes in both orders.
+
 A hand run, ``+test=dirty_victim``, is not among the eleven and fails on the RTL: a read
 that misses with both ways of its set dirty makes 30 of 32 following hits to other sets
 wait for its fill, against the rule that a miss does not hold up hits. The data stay

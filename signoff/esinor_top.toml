@@ -1,5 +1,7 @@
 include = ["signoff/esinor_top.limits.toml", "signoff/esinor_top.power.toml"]
 design = "designs/esinor_top.json"
+# The top holds every level: each tool of the run gets three times its usual time-out.
+patience = 3
 
 [files]
 synth = "build/esinor_top/synth.v"
