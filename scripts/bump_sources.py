@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Write the top's IR feed points: one on the nearest M9 strap under each bump of the bump array.
+"""Write the top's IR feed points: the nearest M9 strap under each bump pad of the bump array.
 
 Each rail's bumps stand on a 50 um grid, and the two rails are offset by half a pitch in both directions,
-so that VDD and VSS bumps alternate like a checkerboard.
+so that VDD and VSS bumps alternate like a checkerboard. A bump lands on a 16 um pad, which feeds the
+strap along the pad's length, so each bump gives points every 2 um over that length.
 """
 import argparse
 import re
@@ -10,6 +11,8 @@ import sys
 from pathlib import Path
 
 PITCH_UM = 50.0
+PAD_UM = 16.0
+POINT_STEP_UM = 2.0
 RAILS = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
 
 
@@ -55,7 +58,11 @@ def main():
                 strap = min((line for line in lines if line[1] <= y <= line[2]),
                             key=lambda line: abs(line[0] - x), default=None)
                 if strap is not None:
-                    points.append(f'["{args.layer}", {strap[0]:.3f}, {y:.3f}]')
+                    steps = int(PAD_UM / POINT_STEP_UM)
+                    for step in range(steps + 1):
+                        point_y = y - PAD_UM / 2 + step * POINT_STEP_UM
+                        if strap[1] <= point_y <= strap[2]:
+                            points.append(f'["{args.layer}", {strap[0]:.3f}, {point_y:.3f}]')
                 x += PITCH_UM
             y += PITCH_UM
         print(f"sources.{net} = [")
