@@ -81,10 +81,14 @@ which carry power alone. The top's signals use M1 to M7 in its own area and only
 partitions.
 
 Power enters from the chip's bump array, with each rail's bumps 50 um apart, and the IR
-sources are the M9 straps under each bump. The static drop budget is 3% of the supply per
+sources are the M9 strap under each bump's 16 um pad, along the pad's length. The static drop budget is 3% of the supply per
 rail: 2.0% from the bumps to the partitions' M6 pins and 1.0% inside each partition. For
 IR analysis each payload macro (fakeregfile_128x64) counts 3 mW and each metadata macro
-(fakeram_256x64) 4 mW. The block's power from the workload run is not yet measured.
+(fakeram_256x64) 4 mW. On the workload run at the typical corner the block draws 250.4 mW:
+52.5 mW for each channel, 15.2 mW for the swizzler and the rest in the top's own cells
+(sign-off runs of each level, records *Whole sign-off run of the channel*, *of the
+swizzler* and *First whole sign-off run of the top*). The top's static drop is over its
+2.0% share on VSS (2.89%), which stays open.
 
 Floorplan and pins
 ==================

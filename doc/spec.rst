@@ -608,7 +608,8 @@ Power grid and IR drop
 
 A partition has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The top joins
 them with M7 straps and carries a mesh on M8 and M9. Power enters from a bump array with
-each rail's bumps 50 um apart, and the IR sources are the M9 straps under each bump.
+each rail's bumps 50 um apart. Each bump lands on a 16 um pad, and the IR sources are the
+M9 strap under each pad, along the pad's length.
 
 The static drop at a cell inside a partition is the drop of the top grid down to the
 partition's M6 pins plus the drop inside the partition. The 3% limit is therefore shared

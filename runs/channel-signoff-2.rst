@@ -25,8 +25,12 @@ of the verification plan's last section, caught 27.
 
 The one failure is bookkeeping: the record check compares a run's main figures with
 ``runs/signoff.csv``, which had no row for the channel, and the run was started without
-``--record``. Another whole run did not fit in the time left, so the figures of this run are
-not recorded and the miss stands in the pending list.
+``--record``. A second whole run with ``--record`` was started on the same layout and the
+final bench. It was stopped after 37 minutes, in the timing audit, so that the top's whole
+run could start in the time left. By then 21 checks had passed (among them bench, coverage,
+gatesim, slack, electrical, ir, power, drc, lvs, equiv and rtl) and none had failed; mutants,
+clocks, sdc, constrained, exceptions and record had not finished. The channel's figures are
+therefore not recorded, and the miss stands in the pending list.
 
 =============  =====================  ======================
 Check          First run (partial)    This run
