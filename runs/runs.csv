@@ -42,3 +42,4 @@ freeze-layout-1,esinor_top,final,29.3,0.0,10.6,0,0,95830,freeze-layout-1.rst
 flat-timing-2,all levels flat,final (extracted; both modes and corners),4.9,0.0,9.8,0,0,,flat-timing-2.rst
 channel-signoff-2,esinor_channel,sign-off whole run,16.9,,9.9,0,0,20689,channel-signoff-2.rst
 swizzler-signoff-2,esinor_swizzler,sign-off whole run (PASS),14.8,,9.2,0,0,6091,swizzler-signoff-2.rst
+top-signoff-1,esinor_top,sign-off whole run (FAIL 5 of 29),24.0,,10.3,0,0,123022,top-signoff-1.rst

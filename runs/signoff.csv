@@ -24,3 +24,29 @@ esinor_swizzler,setup_slack_ns,0.014833
 esinor_swizzler,synth_cells,21057
 esinor_swizzler,timed_endpoints,31976
 esinor_swizzler,wire_length_um,170862
+esinor_top,bench_bucket_wait_cycles,258
+esinor_top,bench_bucket_write_wait_cycles,267
+esinor_top,bench_clear_then_read_quads_per_cycle,0.96
+esinor_top,bench_closed_row_wait_cycles,105
+esinor_top,bench_expansion_quads_per_cycle,0.21
+esinor_top,bench_hotspot_quads_per_cycle,0.512
+esinor_top,bench_issue_per_cycle,1
+esinor_top,bench_latency_cycles,10
+esinor_top,bench_quads_per_cycle,2
+esinor_top,bench_random_quads_per_cycle,0.962
+esinor_top,bench_tile_one_channel_quads_per_cycle,0.515
+esinor_top,bench_tile_two_channels_quads_per_cycle,1.026
+esinor_top,bench_w_latency_cycles,12
+esinor_top,cell_area_um2,6996.3
+esinor_top,core_area_um2,123023
+esinor_top,die_area_um2,123023
+esinor_top,excepted_endpoints,552
+esinor_top,exceptions,16
+esinor_top,hold_slack_ns,0.010256
+esinor_top,max_delays_ns,5.6
+esinor_top,period_ns,0.8333
+esinor_top,power_mw,250.356
+esinor_top,setup_slack_ns,0.024002
+esinor_top,synth_cells,38515
+esinor_top,timed_endpoints,47446
+esinor_top,wire_length_um,565438

@@ -4,8 +4,8 @@ First whole sign-off run of the top
 The top of run record *Layout at RTL freeze*, with the channel and the swizzler as hardened
 blocks (their LEF, GDS and the Liberty view of each corner), went through the sign-off
 command with its figures to be recorded (``signoff run signoff/esinor_top.toml -j 10
---record``). It ran for more than an hour, most of it in the rule check of the routing and
-in DRC, and this record gives the checks that had finished when it was written.
+--record``). It took 64 minutes, most of it in the rule check of the routing and in DRC,
+and ended ``SIGNOFF FAIL``: 24 checks passed and five failed.
 
 .. code-block:: text
 
@@ -14,6 +14,9 @@ in DRC, and this record gives the checks that had finished when it was written.
    PASS  clocks       16 of 16 items passed
    PASS  power        4 of 4 items passed        250.4 mW, each channel with the 52.52 mW of its own run
    PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed        on 252 of the die's 1,260 windows
+   PASS  goals        3 of 3 items passed
+   N/A   record       26 figures were written to runs/signoff.csv, not compared
    FAIL  electrical   12 of 13 items passed
            fail port_buffers: 3932 ports meet logic with no buffer or pad between: axi0_araddr[0], ...
    FAIL  crossings    5 of 6 items passed
@@ -23,11 +26,17 @@ in DRC, and this record gives the checks that had finished when it was written.
            fail drop/VSS: 4.4734 % (at most 2), 31.3 mV at u_channel1 (168.409, 275.698)
    FAIL  routing      5 of 8 items passed
            fail rules/Lef58EolKeepOut/M4: 3272 ..., M5: 642 ..., M6: 1446 ... (top wires against partition abstracts)
+   FAIL  levels       1 of 2 items passed
+           fail esinor_channel: build/signoff/esinor_channel/report.json says FAIL
+   SIGNOFF FAIL esinor_top (not signed off): 24 passed; failed: crossings, routing, ir, electrical, levels
+
+   figures: synth_cells=38515 die_area_um2=1.2302e+05 power_mw=250.36 setup_slack_ns=0.024002
+            hold_slack_ns=0.010256 timed_endpoints=47446
 
 Placement, size, structure, grid, design, rtl, parasitics, corners, equiv, coverage, macros,
 gatesim, exceptions, constrained, sdc and lvs passed as well.
 
-Four checks failed.
+Five checks failed.
 
 - **Port buffers.** Placement buffers the 112 top ports that meet the top's own cells, but
   a port that meets only a partition pin gets none, and 3,932 are of that kind. Each such
@@ -53,4 +62,8 @@ Four checks failed.
   router reported no violations, so it does not apply these rules against a block's pins and
   obstructions. Listed as pending.
 
-Not finished when this record was written: drc, levels, goals, faults and record.
+- **Levels.** The swizzler's whole run passes this check. The channel's says FAIL, on its
+  record check alone (run record *Whole sign-off run of the channel*). Listed as pending.
+
+Setup and hold at the top are +24.0 ps and +10.3 ps by the partitions' views, in both modes
+at every corner.
