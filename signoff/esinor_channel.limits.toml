@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Partition outline at RTL freeze: 208.224 x 99.360 um
+[[goal]]
+figure = "die_area_um2"
+max = 20700

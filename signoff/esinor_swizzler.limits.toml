@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Partition outline at RTL freeze: 27.648 x 220.320 um
+[[goal]]
+figure = "die_area_um2"
+max = 6100

@@ -68,3 +68,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Die outline at RTL freeze: 276.480 x 444.960 um
+[[goal]]
+figure = "die_area_um2"
+max = 123100
