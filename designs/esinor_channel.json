@@ -46,7 +46,8 @@
       "+test=hazards",
       "+test=axi_stress",
       "+test=resets",
-      "+test=ring"
+      "+test=ring",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

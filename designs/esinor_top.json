@@ -57,7 +57,8 @@
       "+test=hazards",
       "+test=axi_stress",
       "+test=resets",
-      "+test=ring"
+      "+test=ring",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

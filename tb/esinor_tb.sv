@@ -1396,6 +1396,8 @@ module esinor_tb;
     wait_drain();
     bucket_starvation(0);
     bucket_starvation(1);
+    two_starving();
+    column_at_insert(-5, 8);
     full_window_pairs();
     finish_traffic();
   endtask
@@ -1473,6 +1475,198 @@ module esinor_tb;
       bench_fail($sformatf("%s held by its bucket was never issued", kind));
     else if (watch_wait > bound)
       bench_fail($sformatf("%s held by its bucket waited %0d cycles, the bound is %0d", kind, watch_wait, bound));
+  endtask
+
+  // First depth tile of surface 0 in a channel, either in the given bucket or (bucket < 0)
+  // in none of the buckets set in avoid, after skipping the given number of matches
+  function automatic bit [31:0] bucket_tile(int channel, int bucket, bit [63:0] avoid, int skip);
+    for (int y = 0; y < 256; y += 4)
+      for (int x = 0; x < 256; x += 4) begin
+        plane_address_t a;
+        bit [5:0] b;
+        a = address_of(0, PLANE_DEPTH, x, y);
+        b = bucket_of(PLANE_DEPTH, a.addr);
+        if (a.channel == 2'(channel) && (bucket >= 0 ? b == 6'(bucket) : !avoid[b])) begin
+          if (skip == 0)
+            return {16'(y), 16'(x)};
+          skip--;
+        end
+      end
+    return '1;
+  endfunction
+
+  function automatic bit [5:0] tile_bucket(bit [31:0] quad);
+    return bucket_of(PLANE_DEPTH, address_of(0, PLANE_DEPTH, quad[15:0], quad[31:16]).addr);
+  endfunction
+
+  function automatic expected_access find_unissued(int channel, bit [15:0] id, bit write);
+    foreach (unissued[channel][i])
+      if (unissued[channel][i].id == id && unissued[channel][i].write == write)
+        return unissued[channel][i];
+    return null;
+  endfunction
+
+  // Two accesses starve at once, in different buckets. A write parks while awready is low,
+  // and a younger read then waits on the writes of its bucket and becomes the first to
+  // starve. Reads to the write's bucket then make the older write starve as well. Writes to
+  // the read's bucket and reads to the write's bucket keep coming for 1,200 cycles, but each
+  // bucket must be drained in turn, so both accesses issue within two rounds of a memory
+  // round trip, the window and the pipeline after awready rises.
+  task automatic two_starving();
+    bit [31:0] read_tile;
+    bit [31:0] write_tile;
+    bit [31:0] read_other;
+    bit [31:0] write_other;
+    int channel;
+    int round_trip;
+    int bound;
+    longint released;
+    quad_req_t held_read;
+    quad_req_t held_write;
+    expected_access read_item;
+    expected_access write_item;
+    round_trip = 200;
+    intake_gap_percent = 0;
+
+    // Tiles: the read's and another in its bucket, the write's and another in its bucket
+    read_tile = 0;
+    channel = address_of(0, PLANE_DEPTH, 0, 0).channel;
+    read_other = bucket_tile(channel, tile_bucket(read_tile), 0, 1);
+    write_tile = bucket_tile(channel, -1, 64'(1) << tile_bucket(read_tile), 0);
+    write_other = bucket_tile(channel, tile_bucket(write_tile), 0, 1);
+    if (read_other == '1 || write_tile == '1 || write_other == '1) begin
+      bench_fail("bench: no tiles for two starving accesses");
+      return;
+    end
+
+    set_memory(20, 20, 0);
+    step(make_request(OP_WRITE, 0, read_tile[15:0], read_tile[31:16], 4'hf, 4'h0),
+         make_request(OP_WRITE, 0, read_other[15:0], read_other[31:16], 4'hf, 4'h0));
+    step(make_request(OP_WRITE, 0, write_tile[15:0], write_tile[31:16], 4'hf, 4'h0),
+         make_request(OP_WRITE, 0, write_other[15:0], write_other[31:16], 4'hf, 4'h0));
+    wait_drain();
+    set_memory(round_trip, round_trip, 0);
+
+    // Writes to the read's bucket fill the AW path, then the write and the read
+    aw_hold_low[channel] = 1;
+    for (int i = 0; i < 6; i++)
+      push(0, make_request(OP_WRITE, 0, read_other[15:0] + 16'(i % 4), read_other[31:16], 4'hf, 4'h0));
+    while (!intake_idle())
+      @(posedge clk);
+    wait_cycles(LATENCY_BOUND);
+    held_write = make_request(OP_WRITE, 0, write_tile[15:0], write_tile[31:16], 4'hf, 4'h0);
+    held_read = make_request(OP_READ, 0, read_tile[15:0], read_tile[31:16], 4'hf, 4'h0);
+    push(0, held_write);
+    push(0, held_read);
+    while (!intake_idle())
+      @(posedge clk);
+    read_item = find_unissued(channel, held_read.id, 0);
+    write_item = find_unissued(channel, held_write.id, 1);
+    if (read_item == null || write_item == null) begin
+      bench_fail("bench: starving accesses not found among the unissued ones");
+      return;
+    end
+    wait_cycles(100);
+
+    fork
+      begin
+        wait_cycles(160);
+        aw_hold_low[channel] = 0;
+        released = cycle;
+      end
+    join_none
+    for (int i = 0; i < 60; i++) begin
+      if (i % 2)
+        push(1, make_request(OP_READ, 0, write_other[15:0] + 16'(i / 2 % 4), write_other[31:16], 4'hf, 4'h0));
+      else
+        push(1, make_request(OP_WRITE, 0, read_other[15:0] + 16'(i / 2 % 4), read_other[31:16], 4'hf, 4'h0));
+      wait_cycles(20);
+    end
+    wait_drain();
+
+    bound = 2 * (round_trip + WINDOW_DEPTH + LATENCY_BOUND);
+    bench_note($sformatf("two starving accesses: read issued %0d and write %0d cycles after awready rose (bound %0d)",
+                         read_item.issue_cycle - released, write_item.issue_cycle - released, bound));
+    if (!read_item.issued || !write_item.issued)
+      bench_fail("two starving accesses: one was never issued");
+    else if (read_item.issue_cycle - released > bound || write_item.issue_cycle - released > bound)
+      bench_fail($sformatf("two starving accesses: read issued %0d and write %0d cycles after awready rose, the bound is %0d",
+                           read_item.issue_cycle - released, write_item.issue_cycle - released, bound));
+  endtask
+
+  // A new entry's dependency row must leave out an older entry that issues on the edge of
+  // the insert. Entries 0 to 19 hold reads that wait on a slow write of their bucket, and
+  // entries 20 to 29 reads that wait on an earlier one. A read in entry 30 waits on a third
+  // write, and a write to its tile follows so that it is inserted in entry 20 near the edge
+  // where the read issues. The write must issue once the read's round trip is over. The
+  // insert is stepped over a few cycles around the read's issue, because the exact edge
+  // depends on the pipeline.
+  task automatic column_at_insert(int first_offset, int offsets);
+    bit [31:0] tiles [3];
+    bit [63:0] used;
+    int channel;
+    int round_trip;
+    round_trip = 200;
+    intake_gap_percent = 0;
+    channel = address_of(0, PLANE_DEPTH, 0, 0).channel;
+    used = 0;
+    foreach (tiles[k]) begin
+      tiles[k] = bucket_tile(channel, -1, used, 0);
+      if (tiles[k] == '1) begin
+        bench_fail("bench: no three buckets for the insert test");
+        return;
+      end
+      used[tile_bucket(tiles[k])] = 1;
+    end
+    set_memory(20, 20, 0);
+    foreach (tiles[k])
+      push(k % 2, make_request(OP_WRITE, 0, tiles[k][15:0], tiles[k][31:16], 4'hf, 4'h0));
+    wait_drain();
+    set_memory(round_trip, round_trip, 0);
+
+    for (int offset = first_offset; offset < first_offset + offsets; offset++) begin
+      quad_req_t slow [3];
+      quad_req_t late;
+      expected_access gate;
+      expected_access late_item;
+      longint start;
+
+      // Tile 1 frees entries 20 to 29 first, tile 2 lets the read in entry 30 go, and tile 0
+      // keeps entries 0 to 19 until the end
+      for (int k = 0; k < 3; k++) begin
+        slow[k] = make_request(OP_WRITE, 0, tiles[(k + 1) % 3][15:0], tiles[(k + 1) % 3][31:16], 4'hf, 4'h0);
+        push(0, slow[k]);
+        while (!intake_idle())
+          @(posedge clk);
+        if (k == 1)
+          gate = find_unissued(channel, slow[1].id, 1);
+        wait_cycles(20);
+      end
+      if (gate == null) begin
+        bench_fail("bench: gate write of the insert test not found");
+        return;
+      end
+      while (!gate.issued)
+        @(posedge clk);
+      start = gate.issue_cycle;
+
+      for (int i = 0; i < 20; i++)
+        push(i % 2, make_request(OP_READ, 0, tiles[0][15:0] + 16'(i % 4), tiles[0][31:16], 4'hf, 4'h0));
+      for (int i = 20; i < 30; i++)
+        push(i % 2, make_request(OP_READ, 0, tiles[1][15:0] + 16'(i % 4), tiles[1][31:16], 4'hf, 4'h0));
+      push(0, make_request(OP_READ, 0, tiles[2][15:0], tiles[2][31:16], 4'hf, 4'h0));
+      while (cycle < start + round_trip + offset)
+        @(posedge clk);
+      late = make_request(OP_WRITE, 0, tiles[2][15:0], tiles[2][31:16], 4'hf, 4'h0);
+      push(0, late);
+      while (!intake_idle())
+        @(posedge clk);
+      late_item = find_unissued(channel, late.id, 1);
+      wait_drain(3 * round_trip + 200);
+      if (late_item != null && !late_item.issued)
+        bench_fail($sformatf("write behind a read of its tile, sent %0d cycles after the read's gate, never issued",
+                             round_trip + offset));
+    end
   endtask
 
   // Hold arready low on one channel and send it depth reads of one quad until its window
@@ -1973,6 +2167,70 @@ module esinor_tb;
     finish_traffic();
   endtask
 
+  // Descriptor table in both orders. Each field of a surface gets its own pattern, and
+  // neighbouring surfaces get complementary ones, so a write that lands in the wrong field
+  // or surface changes a value that is read back. Every write is read back at once, and the
+  // whole table again after the pass.
+  task automatic descriptor_passes();
+    for (int order = 0; order < 2; order++) begin
+      bit [31:0] patterns [7];
+      foreach (patterns[f])
+        patterns[f] = random32();
+      for (int k = 0; k < 112; k++) begin
+        int index;
+        int surface;
+        int field;
+        index = order ? 111 - k : k;
+        surface = index / 7;
+        field = index % 7;
+        ring_push(1, NODE_SWIZZLER, 10'(8 * surface + field), surface % 2 ? ~patterns[field] : patterns[field]);
+        ring_push(0, NODE_SWIZZLER, 10'(8 * surface + field), 0);
+      end
+      for (int surface = 0; surface < 16; surface++)
+        for (int field = 0; field < 7; field++)
+          ring_push(0, NODE_SWIZZLER, 10'(8 * surface + field), 0);
+      wait_ring();
+    end
+  endtask
+
+  // Reserved-op requests on both lanes at full rate, then a read of DROPPED
+  task automatic drop_requests(int count);
+    bit [31:0] value;
+    intake_gap_percent = 0;
+    for (int i = 0; i < count; i++) begin
+      push(i % 2, make_request(4'(3 + i % 13), 4'(i % 16), 16'(random_range(0, 255)), 16'(random_range(0, 255)),
+                               4'(random32()), 4'(random32())));
+      if (lane_queue[0].size() > 512)
+        wait (lane_queue[0].size() <= 256);
+    end
+    while (!intake_idle())
+      @(posedge clk);
+    wait_cycles(LATENCY_BOUND);
+    ring_read(NODE_SWIZZLER, 10'h200, value);
+    bench_note($sformatf("DROPPED reads %h after %0d more reserved-op requests", value, count));
+  endtask
+
+  // Swizzler registers: the descriptor table, then DROPPED up to its saturation and past it
+  task automatic test_registers();
+    ring_out_stall_percent = 10;
+    descriptor_passes();
+
+    ring_push(1, NODE_SWIZZLER, 10'h200, random32());
+    wait_ring();
+    drop_requests(65534);
+    drop_requests(2);
+    drop_requests(40);
+    ring_push(1, NODE_SWIZZLER, 10'h200, 0);
+    wait_ring();
+    drop_requests(3);
+
+    // The table still serves traffic after the passes
+    configure_random_surfaces(2);
+    set_memory(20, 60, 10);
+    random_traffic(200, 2);
+    finish_traffic();
+  endtask
+
   // Run
 
   initial begin
@@ -2014,6 +2272,7 @@ module esinor_tb;
       "axi_stress": test_axi_stress();
       "resets": test_resets();
       "ring": test_ring();
+      "registers": test_registers();
       "dirty_victim": test_dirty_victim();
       default: bench_fail($sformatf("unknown test %s", name));
     endcase
