@@ -9,7 +9,7 @@ import sys
 import tomllib
 
 FLUSH_TOLERANCE_UM = 0.001
-UTILIZATION_TOLERANCE = 0.02
+UTILIZATION_TOLERANCE = 0.01
 PLAIN_CHANNEL_MAX_UM = 10.0
 TAP_MASTERS = ("TAPCELL_",)
 PASS_THROUGH = {"BUF": ("A", "Y", False), "HB": ("A", "Y", False), "INV": ("A", "Y", True)}
@@ -130,6 +130,24 @@ def read_def(path):
 
 
 # Checks
+
+def check_outline(floorplan, settings, limits, failures):
+    name = "die_size" if "die_size" in settings else "outline"
+    if name not in settings:
+        raise CheckError("the flow settings have no outline or die_size")
+    width, height = (float(value) for value in words(settings[name]))
+    die = floorplan["die"]
+    drawn = (die[2] - die[0], die[3] - die[1])
+    print(f"outline {drawn[0]:.3f} x {drawn[1]:.3f} um (frozen {width:.3f} x {height:.3f} um)")
+    if abs(drawn[0] - width) > FLUSH_TOLERANCE_UM or abs(drawn[1] - height) > FLUSH_TOLERANCE_UM:
+        failures.append(f"outline {drawn[0]:.3f} x {drawn[1]:.3f} um is not the frozen {width:.3f} x {height:.3f} um")
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if not goals:
+        raise CheckError("the limits have no die_area_um2 goal")
+    for goal in goals:
+        if drawn[0] * drawn[1] > goal["max"]:
+            failures.append(f"die area {drawn[0] * drawn[1]:.1f} um2 is over the limit of {goal['max']} um2")
+
 
 def check_utilization(floorplan, sizes, target, failures):
     die = floorplan["die"]
@@ -371,6 +389,7 @@ def main():
         placed = read_def(args.placed)
 
         top_layer, supply_layer = check_routing_layers(settings, limits, failures)
+        check_outline(floorplan, settings, limits, failures)
         if "utilization" in settings:
             check_utilization(floorplan, sizes, float(settings["utilization"]), failures)
         halo = [float(value) for value in words(settings.get("macro_halo", "{0 0}"))]

@@ -5,12 +5,12 @@ source $flow_dir/scan_swap.tcl
 source $flow_dir/outline.tcl
 
 # Outline
-# The plan's channel is 190 by 94 um at 62%, and four of them stack on the east edge of the die.
-# It is at least tall enough for both metadata macros and 10 um between them.
+# The outline is frozen at 208.224 x 99.360 um. It holds both metadata macros with 10 um between
+# them, and four channels stack on the east edge of the die.
 set meta_height 42.0
-lassign [size_outline $cell_area $macro_area $utilization [expr {190.0 / 94.0}] [expr {2 * $meta_height + 10.0}]] width height
-puts [format "outline: cells %.1f um2, macros %.1f um2, utilization %.2f, core %.3f x %.3f um" \
-  $cell_area $macro_area $utilization $width $height]
+lassign $outline width height
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, start utilization %.3f" \
+  $cell_area $macro_area $width $height [expr {($cell_area + $macro_area) / ($width * $height)}]]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 set_level_layers

@@ -1,5 +1,6 @@
 # Channel partition settings
 
+set outline {208.224 99.360}
 set utilization 0.62
 set place_density 0.70
 set scan_chains {{clk scan_in scan_out}}

@@ -5,10 +5,10 @@ source $flow_dir/scan_swap.tcl
 source $flow_dir/outline.tcl
 
 # Outline
-# The plan's swizzler is a 30 by 240 um column on the west edge of the die, behind the intake pins.
-lassign [size_outline $cell_area $macro_area $utilization [expr {30.0 / 240.0}]] width height
-puts [format "outline: cells %.1f um2, macros %.1f um2, utilization %.2f, core %.3f x %.3f um" \
-  $cell_area $macro_area $utilization $width $height]
+# A column on the west edge of the die behind the intake pins, frozen at 27.648 x 220.320 um.
+lassign $outline width height
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, start utilization %.3f" \
+  $cell_area $macro_area $width $height [expr {($cell_area + $macro_area) / ($width * $height)}]]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 set_level_layers

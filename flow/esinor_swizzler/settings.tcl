@@ -1,5 +1,6 @@
 # Swizzler partition settings
 
+set outline {27.648 220.320}
 set utilization 0.68
 set place_density 0.75
 set scan_chains {{clk scan_in scan_out}}

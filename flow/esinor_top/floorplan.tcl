@@ -17,20 +17,16 @@ lassign [master_size esinor_channel] channel_width channel_height
 lassign [master_size esinor_swizzler] swizzler_width swizzler_height
 
 # Outline
-# Four channels stack on the east edge with plain channels between them, the swizzler stands on the
-# west edge, and the strip between carries the top's own logic. The die keeps 1.6:1 and grows from
-# the stack's height, or from the row's width where the strip would fall under its planned width.
+# The die is frozen at 276.480 x 444.960 um (1.61:1). Four channels stack on the east edge with
+# plain channels between them, the swizzler stands on the west edge, and the strip between carries
+# the top's own logic.
+lassign $die_size die_width die_height
 set edge_gap 4.0
 set plain_channel 8.0
-set strip_width 32.0
 set stack_height [expr {4 * $channel_height + 3 * $plain_channel}]
-set least_width [expr {$edge_gap + $swizzler_width + $strip_width + $channel_width + $edge_gap}]
-set die_width [expr {max(($stack_height + 10.0) / 1.6, $least_width)}]
-set die_width [expr {ceil($die_width / 1.728) * 1.728}]
-set die_height [expr {ceil(1.6 * $die_width / 4.32) * 4.32}]
-puts [format "outline: channel %.3f x %.3f, swizzler %.3f x %.3f, die %.3f x %.3f um (%.3f:1)" \
+puts [format "outline: channel %.3f x %.3f, swizzler %.3f x %.3f, die %.3f x %.3f um, strip %.3f um" \
   $channel_width $channel_height $swizzler_width $swizzler_height $die_width $die_height \
-  [expr {$die_height / $die_width}]]
+  [expr {$die_width - 2 * $edge_gap - $swizzler_width - $channel_width}]]
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 set_level_layers

@@ -1,5 +1,6 @@
 # Top level settings
 
+set die_size {276.480 444.960}
 set place_density 0.60
 set scan_chains {{clk scan_in[0] scan_out[0]} {ring_clk scan_in[1] scan_out[1]}}
 set first_stage_pattern {*meta_q*}
