@@ -46,6 +46,62 @@ package esinor_pkg;
 
   localparam int PLANE_REQ_W = $bits(plane_req_t);
 
+  // The varying fields of each plane, as the swizzler sends them. The plane
+  // bit, the address bits below the plane's alignment and the upper 96 data
+  // bits of a stencil access are tied when the crossbar rebuilds plane_req_t.
+  typedef struct packed {
+    logic [39:6] meta_line;
+    logic [7:0] tile_slot;
+    logic [127:0] data;
+    logic [3:0] mask;
+    logic [39:4] addr;
+    logic [3:0] surface;
+    logic [15:0] id;
+    logic [1:0] op;
+  } depth_req_t;
+
+  typedef struct packed {
+    logic [39:6] meta_line;
+    logic [7:0] tile_slot;
+    logic [31:0] data;
+    logic [3:0] mask;
+    logic [39:2] addr;
+    logic [3:0] surface;
+    logic [15:0] id;
+    logic [1:0] op;
+  } stencil_req_t;
+
+  localparam int DEPTH_REQ_W = $bits(depth_req_t);
+  localparam int STENCIL_REQ_W = $bits(stencil_req_t);
+
+  function automatic plane_req_t depth_to_plane(depth_req_t access);
+    plane_req_t request;
+    request.meta_line = access.meta_line;
+    request.tile_slot = access.tile_slot;
+    request.data = access.data;
+    request.mask = access.mask;
+    request.addr = {access.addr, 4'b0000};
+    request.surface = access.surface;
+    request.id = access.id;
+    request.op = access.op;
+    request.plane = PLANE_DEPTH;
+    return request;
+  endfunction
+
+  function automatic plane_req_t stencil_to_plane(stencil_req_t access);
+    plane_req_t request;
+    request.meta_line = access.meta_line;
+    request.tile_slot = access.tile_slot;
+    request.data = {96'd0, access.data};
+    request.mask = access.mask;
+    request.addr = {access.addr, 2'b00};
+    request.surface = access.surface;
+    request.id = access.id;
+    request.op = access.op;
+    request.plane = PLANE_STENCIL;
+    return request;
+  endfunction
+
   // Tile states in the metadata
   localparam logic [1:0] TILE_EXPANDED = 2'd0;
   localparam logic [1:0] TILE_CLEAR = 2'd1;

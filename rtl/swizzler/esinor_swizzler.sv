@@ -3,8 +3,9 @@
 // Two intake lanes each turn a quad request into a depth-plane and a
 // stencil-plane access with a physical address, a channel and a metadata
 // line. The descriptor is read at edge 1, the tile index is formed over edges
-// 2 and 3, and the plane accesses leave registered at edge 4. The whole
-// pipeline holds while the top's stop is high.
+// 2 and 3, and the plane accesses leave registered at edge 4. Only the fields
+// that vary leave the partition, and the top's crossbar ties the rest. The
+// whole pipeline holds while the top's stop is high.
 module esinor_swizzler (
   input  logic clk,
   input  logic rst_sync_n,
@@ -20,7 +21,8 @@ module esinor_swizzler (
 
   output logic [3:0] plane_valid,
   output logic [4*2-1:0] plane_channel,
-  output logic [4*esinor_pkg::PLANE_REQ_W-1:0] plane_data,
+  output logic [2*esinor_pkg::DEPTH_REQ_W-1:0] plane_depth_data,
+  output logic [2*esinor_pkg::STENCIL_REQ_W-1:0] plane_stencil_data,
 
   input  logic cfg_in_valid,
   output logic cfg_in_ready,
@@ -111,7 +113,8 @@ module esinor_swizzler (
       .bank_mask         (bank_mask),
       .plane_valid       (plane_valid[2 * lane +: 2]),
       .plane_channel     (plane_channel[4 * lane +: 4]),
-      .plane_data        (plane_data[2 * esinor_pkg::PLANE_REQ_W * lane +: 2 * esinor_pkg::PLANE_REQ_W])
+      .depth_data        (plane_depth_data[esinor_pkg::DEPTH_REQ_W * lane +: esinor_pkg::DEPTH_REQ_W]),
+      .stencil_data      (plane_stencil_data[esinor_pkg::STENCIL_REQ_W * lane +: esinor_pkg::STENCIL_REQ_W])
     );
   end
 

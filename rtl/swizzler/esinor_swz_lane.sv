@@ -19,7 +19,8 @@ module esinor_swz_lane (
 
   output logic [1:0]        plane_valid,
   output logic [1:0][1:0]   plane_channel,
-  output logic [1:0][esinor_pkg::PLANE_REQ_W-1:0] plane_data
+  output logic [esinor_pkg::DEPTH_REQ_W-1:0] depth_data,
+  output logic [esinor_pkg::STENCIL_REQ_W-1:0] stencil_data
 );
 
   import esinor_pkg::*;
@@ -161,7 +162,7 @@ module esinor_swz_lane (
     .op            (carried3_q.op),
     .plane_valid   (plane_valid[0]),
     .plane_channel (plane_channel[0]),
-    .plane_data    (plane_data[0])
+    .plane_data    (depth_data)
   );
 
   esinor_swz_plane #(.STENCIL(1'b1)) u_stencil (
@@ -181,7 +182,7 @@ module esinor_swz_lane (
     .op            (carried3_q.op),
     .plane_valid   (plane_valid[1]),
     .plane_channel (plane_channel[1]),
-    .plane_data    (plane_data[1])
+    .plane_data    (stencil_data)
   );
 
 endmodule

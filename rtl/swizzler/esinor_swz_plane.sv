@@ -20,7 +20,7 @@ module esinor_swz_plane #(
 
   output logic         plane_valid,
   output logic [1:0]   plane_channel,
-  output logic [esinor_pkg::PLANE_REQ_W-1:0] plane_data
+  output logic [(STENCIL ? esinor_pkg::STENCIL_REQ_W : esinor_pkg::DEPTH_REQ_W)-1:0] plane_data
 );
 
   import esinor_pkg::*;
@@ -34,7 +34,7 @@ module esinor_swz_plane #(
   logic [3:0]          bank;
 
   // Bits that the format fixes for this plane (alignment, unused data, the
-  // plane flag) are driven as constants and take no flop.
+  // plane flag) are tied in the crossbar and take no flop or port here.
   logic                valid_q;
   logic [39:ALIGN_W]   address_q;
   logic [31:0]         meta_sum_q;
@@ -44,7 +44,6 @@ module esinor_swz_plane #(
   logic [3:0]          surface_q;
   logic [15:0]         id_q;
   logic [1:0]          op_q;
-  plane_req_t          request;
 
   // Channel and bank swizzle
   always_comb begin
@@ -84,20 +83,39 @@ module esinor_swz_plane #(
   end
 
   // The metadata line takes the channel at byte address bits [7:6]
-  always_comb begin
-    request.meta_line = {meta_sum_q, address_q[9:8]};
-    request.tile_slot = tile_slot_q;
-    request.data = 128'(data_q);
-    request.mask = mask_q;
-    request.addr = {address_q, {ALIGN_W{1'b0}}};
-    request.surface = surface_q;
-    request.id = id_q;
-    request.op = op_q;
-    request.plane = STENCIL;
+  if (STENCIL) begin : g_stencil
+    stencil_req_t request;
+
+    always_comb begin
+      request.meta_line = {meta_sum_q, address_q[9:8]};
+      request.tile_slot = tile_slot_q;
+      request.data = data_q;
+      request.mask = mask_q;
+      request.addr = address_q;
+      request.surface = surface_q;
+      request.id = id_q;
+      request.op = op_q;
+    end
+
+    assign plane_data = request;
+  end else begin : g_depth
+    depth_req_t request;
+
+    always_comb begin
+      request.meta_line = {meta_sum_q, address_q[9:8]};
+      request.tile_slot = tile_slot_q;
+      request.data = data_q;
+      request.mask = mask_q;
+      request.addr = address_q;
+      request.surface = surface_q;
+      request.id = id_q;
+      request.op = op_q;
+    end
+
+    assign plane_data = request;
   end
 
   assign plane_valid = valid_q;
   assign plane_channel = address_q[9:8];
-  assign plane_data = request;
 
 endmodule

@@ -5,7 +5,8 @@ module esinor_crossbar (
 
   input  logic [3:0] plane_valid,
   input  logic [7:0] plane_channel,
-  input  logic [4*esinor_pkg::PLANE_REQ_W-1:0] plane_data,
+  input  logic [1:0][esinor_pkg::DEPTH_REQ_W-1:0] plane_depth_data,
+  input  logic [1:0][esinor_pkg::STENCIL_REQ_W-1:0] plane_stencil_data,
   output logic       stop,
 
   output logic [3:0] req_valid,
@@ -21,8 +22,13 @@ module esinor_crossbar (
   logic [3:0]                  room_low_next;
   logic                        stop_q;
 
+  // Full records, lane 0 depth and stencil, then lane 1
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    assign plane_access[2 * lane] = depth_to_plane(plane_depth_data[lane]);
+    assign plane_access[2 * lane + 1] = stencil_to_plane(plane_stencil_data[lane]);
+  end
+
   // Access i goes to the FIFO of its channel; the FIFO keeps index order
-  assign plane_access = plane_data;
 
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin

@@ -184,7 +184,8 @@ module esinor_top (
   logic                        stop;
   logic [3:0]                  plane_valid;
   logic [7:0]                  plane_channel;
-  logic [4*PLANE_REQ_W-1:0]    plane_data;
+  logic [2*DEPTH_REQ_W-1:0]    plane_depth_data;
+  logic [2*STENCIL_REQ_W-1:0]  plane_stencil_data;
 
   logic [3:0]                  req_valid;
   logic [3:0][PLANE_REQ_W-1:0] req_data;
@@ -230,7 +231,8 @@ module esinor_top (
     .stop                (stop),
     .plane_valid         (plane_valid),
     .plane_channel       (plane_channel),
-    .plane_data          (plane_data),
+    .plane_depth_data    (plane_depth_data),
+    .plane_stencil_data  (plane_stencil_data),
     .cfg_in_valid        (ring_valid[4]),
     .cfg_in_ready        (ring_ready[4]),
     .cfg_in_data         (ring_data[4]),
@@ -249,7 +251,8 @@ module esinor_top (
     .rst_sync_n          (top_rst_sync_n),
     .plane_valid         (plane_valid),
     .plane_channel       (plane_channel),
-    .plane_data          (plane_data),
+    .plane_depth_data    (plane_depth_data),
+    .plane_stencil_data  (plane_stencil_data),
     .stop                (stop),
     .req_valid           (req_valid),
     .req_data            (req_data),

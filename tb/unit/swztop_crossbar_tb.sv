@@ -7,7 +7,8 @@ module swztop_crossbar_tb;
   logic rst_sync_n = 1'b0;
   logic [3:0] plane_valid = '0;
   logic [7:0] plane_channel = '0;
-  logic [3:0][PLANE_REQ_W-1:0] plane_data;
+  logic [1:0][DEPTH_REQ_W-1:0] plane_depth_data;
+  logic [1:0][STENCIL_REQ_W-1:0] plane_stencil_data;
   logic stop;
   logic [3:0] req_valid;
   logic [3:0][PLANE_REQ_W-1:0] req_data;
@@ -34,7 +35,8 @@ module swztop_crossbar_tb;
     .rst_sync_n    (rst_sync_n),
     .plane_valid   (plane_valid),
     .plane_channel (plane_channel),
-    .plane_data    (plane_data),
+    .plane_depth_data   (plane_depth_data),
+    .plane_stencil_data (plane_stencil_data),
     .stop          (stop),
     .req_valid     (req_valid),
     .req_data      (req_data),
@@ -54,6 +56,21 @@ module swztop_crossbar_tb;
     return word;
   endfunction
 
+  // The record that the channel must get for access index, with the plane
+  // bit, the low address bits and the stencil's upper data bits tied
+  function automatic plane_req_t sent_record(input int index);
+    depth_req_t depth;
+    stencil_req_t stencil;
+    depth = plane_depth_data[index / 2];
+    stencil = plane_stencil_data[index / 2];
+    if (index % 2 == 0) begin
+      return {depth.meta_line, depth.tile_slot, depth.data, depth.mask, depth.addr, 4'h0,
+              depth.surface, depth.id, depth.op, 1'b0};
+    end
+    return {stencil.meta_line, stencil.tile_slot, 96'd0, stencil.data, stencil.mask, stencil.addr, 2'b00,
+            stencil.surface, stencil.id, stencil.op, 1'b1};
+  endfunction
+
   // Outputs are sampled on the falling edge, stimulus changes after the
   // rising edge, so neither side races the design's flops.
   logic stop_seen = 1'b0;
@@ -66,7 +83,7 @@ module swztop_crossbar_tb;
       if (!stop_seen) begin
         for (int index = 0; index < 4; index++) begin
           if (plane_valid[index]) begin
-            expected[plane_channel[2 * index +: 2]].push_back(plane_data[index]);
+            expected[plane_channel[2 * index +: 2]].push_back(sent_record(index));
           end
         end
         for (int index = 0; index < 4; index++) begin
@@ -78,7 +95,8 @@ module swztop_crossbar_tb;
           endcase
           plane_valid[index] <= (phase < 2) ? 1'b1 : (phase < 4) && ($urandom % 3 != 0);
           plane_channel[2 * index +: 2] <= channel;
-          plane_data[index] <= access_word(serial + index);
+          if (index % 2 == 0) plane_depth_data[index / 2] <= DEPTH_REQ_W'(access_word(serial + index));
+          else plane_stencil_data[index / 2] <= STENCIL_REQ_W'(access_word(serial + index));
         end
         serial += 4;
       end

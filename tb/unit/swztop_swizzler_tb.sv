@@ -13,7 +13,8 @@ module swztop_swizzler_tb;
   logic stop;
   logic [3:0] plane_valid;
   logic [7:0] plane_channel;
-  logic [4*PLANE_REQ_W-1:0] plane_data;
+  logic [2*DEPTH_REQ_W-1:0] plane_depth_data;
+  logic [2*STENCIL_REQ_W-1:0] plane_stencil_data;
   logic cfg_in_valid;
   logic cfg_in_ready;
   logic [47:0] cfg_in_data;
@@ -53,7 +54,8 @@ module swztop_swizzler_tb;
     .stop          (stop),
     .plane_valid   (plane_valid),
     .plane_channel (plane_channel),
-    .plane_data    (plane_data),
+    .plane_depth_data   (plane_depth_data),
+    .plane_stencil_data (plane_stencil_data),
     .cfg_in_valid  (cfg_in_valid),
     .cfg_in_ready  (cfg_in_ready),
     .cfg_in_data   (cfg_in_data),
@@ -211,6 +213,38 @@ module swztop_swizzler_tb;
     end
   end
 
+  // Whole record of access index. The fixed fields are filled in here, so the
+  // vectors' own plane bit, low address bits and upper data bits still count.
+  function automatic plane_req_t port_record(input int index);
+    depth_req_t depth;
+    stencil_req_t stencil;
+    plane_req_t record;
+    if (index % 2 == 0) begin
+      depth = depth_req_t'(plane_depth_data[DEPTH_REQ_W * (index / 2) +: DEPTH_REQ_W]);
+      record.meta_line = depth.meta_line;
+      record.tile_slot = depth.tile_slot;
+      record.data = depth.data;
+      record.mask = depth.mask;
+      record.addr = {depth.addr, 4'h0};
+      record.surface = depth.surface;
+      record.id = depth.id;
+      record.op = depth.op;
+      record.plane = 1'b0;
+    end else begin
+      stencil = stencil_req_t'(plane_stencil_data[STENCIL_REQ_W * (index / 2) +: STENCIL_REQ_W]);
+      record.meta_line = stencil.meta_line;
+      record.tile_slot = stencil.tile_slot;
+      record.data = {96'd0, stencil.data};
+      record.mask = stencil.mask;
+      record.addr = {stencil.addr, 2'b00};
+      record.surface = stencil.surface;
+      record.id = stencil.id;
+      record.op = stencil.op;
+      record.plane = 1'b1;
+    end
+    return record;
+  endfunction
+
   // Output check: an access is taken when stop is low
   always @(posedge clk) begin
     if (rst_sync_n && !stop) begin
@@ -222,7 +256,7 @@ module swztop_swizzler_tb;
           logic [511:0] v;
           plane_req_t want;
           logic [1:0] want_channel;
-          got = plane_req_t'(plane_data[PLANE_REQ_W * index +: PLANE_REQ_W]);
+          got = port_record(index);
           if (expected_planes.size() == 0) begin
             $error("unexpected plane access %0d id %h", index, got.id);
             errors++;
