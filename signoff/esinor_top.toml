@@ -116,8 +116,3 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and synthesis ties the test enable of the clock gates that it infers until then"
 
-[[crossing]]
-scheme = "static"
-from = ["u_swizzler.plane_data"]
-to = ["u_crossbar.g_queue[*].u_queue.storage"]
-reason = "the 208 plane_data bits that the swizzler ties to constants (the plane bit of each slot, address bits below the plane's alignment, the upper data bits of a stencil access) have no timing arc in the swizzler's Liberty view, so the top reads them as asynchronous; the swizzler's own run lists them as constant outputs"
