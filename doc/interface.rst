@@ -177,15 +177,17 @@ Name                                                          Dir              W
 ``stop``                                                      in               1       Stall of the whole swizzler pipeline, from a flop in the top
 ``plane_valid``                                               out              4       One bit per plane access
 ``plane_channel``                                             out              8       Target channel of access *i* in ``[2i+1:2i]``
-``plane_data``                                                out              948     Plane access *i* in ``[237i+236:237i]``
+``plane_depth_data``                                          out              464     Depth access of lane *l* in ``[232l+231:232l]``
+``plane_stencil_data``                                        out              276     Stencil access of lane *l* in ``[138l+137:138l]``
 ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_in_data[47:0]``     in, out, in              Ring into the node
 ``cfg_out_valid``, ``cfg_out_ready``, ``cfg_out_data[47:0]``  out, in, out             Ring out of the node
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``         in, in, in, out  1 each  Scan
 ============================================================  ===============  ======  ============================================================
 
-Access *i* of ``plane_valid``, ``plane_channel`` and ``plane_data`` is, in intake order:
-0 lane 0 depth, 1 lane 0 stencil, 2 lane 1 depth, 3 lane 1 stencil. While ``stop`` is
-high the outputs hold and count as not sent.
+Access *i* of ``plane_valid`` and ``plane_channel`` is, in intake order: 0 lane 0 depth,
+1 lane 0 stencil, 2 lane 1 depth, 3 lane 1 stencil. Its fields are in the depth or stencil
+word of lane *i*/2 (see *Plane access format*). While ``stop`` is high the outputs hold and
+count as not sent.
 
 Channel partition (``esinor_channel``)
 ---------------------------------------
@@ -338,9 +340,9 @@ cancel.
 Plane access format
 ===================
 
-The swizzler sends one 237-bit plane access for each accessed plane, through the top's
+Each accessed plane becomes one 237-bit plane access, which goes through the top's
 crossbar and credit FIFO to the channel. This format is internal to the block but is seen
-at the partition ports.
+at the channel's ``req_data`` port.
 
 =============  =============  ==============================================================================================================
 Bits           Field          Meaning
@@ -355,6 +357,28 @@ Bits           Field          Meaning
 ``[202:195]``  ``tile_slot``  ``t[7:0]``
 ``[236:203]``  ``meta_line``  ``M[39:6]``
 =============  =============  ==============================================================================================================
+
+The swizzler sends only the fields that vary. The plane bit, the address bits below the
+plane's alignment (``P[3:0]`` for depth, ``P[1:0]`` for stencil) and ``data[127:32]`` of a
+stencil access are fixed by the format, so they have no port on the swizzler. The crossbar
+ties them when it rebuilds the 237-bit access. Both words keep the field order of the full
+access.
+
+=============  =============  ===============  =========================
+Depth word     Stencil word   Field            Full access
+=============  =============  ===============  =========================
+``[1:0]``      ``[1:0]``      ``op``           ``[2:1]``
+``[17:2]``     ``[17:2]``     ``id``           ``[18:3]``
+``[21:18]``    ``[21:18]``    ``surface``      ``[22:19]``
+``[57:22]``    ``[59:22]``    ``addr``         ``P[39:4]``, ``P[39:2]``
+``[61:58]``    ``[63:60]``    ``mask``         ``[66:63]``
+``[189:62]``   ``[95:64]``    ``data``         ``[194:67]``, ``[98:67]``
+``[197:190]``  ``[103:96]``   ``tile_slot``    ``[202:195]``
+``[231:198]``  ``[137:104]``  ``meta_line``    ``[236:203]``
+=============  =============  ===============  =========================
+
+For example, a stencil word with ``addr`` 0x14025871 becomes a full access with ``plane``
+1 and ``P`` 0x00500961C4.
 
 Tile states
 ===========

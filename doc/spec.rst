@@ -135,7 +135,8 @@ plane linear addresses and the two metadata line sums takes one carry-save step 
 carry-propagate add from that pair. Edge 4 applies the channel and bank XOR swizzle, and
 the output register holds the four plane accesses and their channels. Fields that the
 plane access format fixes (the plane bit, the low address bits, the upper data bits of a
-stencil access) are constants and take no flop.
+stencil access) take no flop and no partition port. The crossbar ties them when it
+rebuilds each access, so the swizzler drives no constant output.
 
 The whole pipeline holds while the top's ``stop`` is high. The intake ``ready`` is
 ``stop`` inverted and registered, and is 0 in reset. A request that was accepted in the
