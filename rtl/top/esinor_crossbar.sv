@@ -29,7 +29,6 @@ module esinor_crossbar (
   end
 
   // Access i goes to the FIFO of its channel; the FIFO keeps index order
-
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
       for (int access = 0; access < 4; access++) begin
