@@ -155,4 +155,25 @@ check-clock: $(foreach level,$(LEVELS),check-clock-$(level))
 
 checks: check-reset-x check-scan check-vt flat-timing check-clock
 
-.PHONY: check-reset-x check-scan check-vt flat-timing check-clock checks
+# Cells added after synthesis, by kind
+# The routed databases are in the router's own schema, which stock OpenROAD cannot read, so the count
+# runs in the router's shell. CELL_BREAKDOWN_ROOT may name another build, which is only read.
+CELL_BREAKDOWN_ROOT ?= $(BUILD)
+CELL_BREAKDOWN_NETLIST ?= synth.v
+
+cell-breakdown:
+	@mkdir -p $(CHECKS_DIR)/cell_breakdown
+	@for level in $(LEVELS); do \
+	  for file in $(CELL_BREAKDOWN_ROOT)/$$level/final.odb $(CELL_BREAKDOWN_ROOT)/$$level/$(CELL_BREAKDOWN_NETLIST); do \
+	    [ -f $$file ] || { echo "cell-breakdown: cannot run, $$file is missing"; exit 2; }; \
+	  done; \
+	  rm -f $(CHECKS_DIR)/cell_breakdown/$$level.txt; \
+	  LEVEL=$$level BUILD_ROOT=$(CELL_BREAKDOWN_ROOT) SYNTH_NETLIST=$(CELL_BREAKDOWN_ROOT)/$$level/$(CELL_BREAKDOWN_NETLIST) \
+	    REPORT=$(CHECKS_DIR)/cell_breakdown/$$level.txt \
+	    $(call checks_timing,scripts/cell_breakdown.tcl,$(CHECKS_DIR)/cell_breakdown/$$level.log) \
+	    || { tail -n 3 $(CHECKS_DIR)/cell_breakdown/$$level.log; echo "cell-breakdown: $$level FAIL"; exit 1; }; \
+	done
+	@python3 scripts/cell_breakdown.py --reports $(CHECKS_DIR)/cell_breakdown \
+	  | tee $(CHECKS_DIR)/cell_breakdown/table.txt; exit $${PIPESTATUS[0]}
+
+.PHONY: check-reset-x check-scan check-vt flat-timing check-clock checks cell-breakdown
