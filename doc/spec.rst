@@ -686,9 +686,61 @@ channels, the swizzler (20,536 cells) and the top's own logic (38,542 cells):
 ================  =============  ===========
 
 ``WINDOW_DEPTH`` is therefore set to 32, whose total of 294,100 cells is nearest
-295,000. Placement adds buffers and the scan swap on top of these counts, and at 64
-entries the channel would also exceed its area in the floorplan by far. The rest of this
-document gives sizes at 32 entries.
+295,000. At 64 entries the channel would also exceed its area in the floorplan by far. The
+rest of this document gives sizes at 32 entries.
+
+Cells as routed
+---------------
+
+The 295,000 of the plan counted synthesized cells, and the layout adds its own. The final
+databases of the layout at RTL freeze (run record *Layout at RTL freeze*) hold 340,938
+cells without fill, taps and decap, 16% over the plan. ``make cell-breakdown`` sorts them by
+the step that added them. A cell counts as synthesized when the synthesized netlist has its
+name, and the other kinds follow the names that the layout steps give. The macros count as
+synthesized cells (four in each channel), and the partition instances of the top do not.
+
+==============================================  =======  ========  ======  =================
+Cells                                           Channel  Swizzler  Top     Chip (4 channels)
+==============================================  =======  ========  ======  =================
+Synthesized                                     56,770   21,057    38,515  286,652
+Removed after synthesis                         -1,062   -176      -261    -4,685
+Scan enable tree (scan_en buffers)              776      290       422     3,816
+Port buffers (input, output)                    1,203    1,309     112     6,233
+Setup repair (rebuffer, remap)                  5,661    1,013     4,242   27,899
+Slew and length repair (load_slew, max_length)  41       7         871     1,042
+Hold buffers (hold)                             3,221    3,203     385     16,472
+Clock tree (clkbuf)                             472      408       488     2,784
+Tie cells split per load                        170      39        6       725
+Routed                                          67,252   27,150    44,780  340,938
+==============================================  =======  ========  ======  =================
+
+The synthesized total is 286,652. The 286,657 of the run record also counts the five
+partition instances of the top's netlist. Cells are removed when setup repair remaps a gate
+or when scan stitching drops the tie cells of ``scan_out`` and of the clock gates' test
+enables. No lockup latch or scan multiplexer is added, because every chain stays in one
+clock domain and the scan swap keeps each flop's name. Of the synthesized cells that stay,
+72,786 are flops that only took their scan twin and 75,338 were resized or moved to
+another Vt.
+
+Setup repair and hold buffers make up three quarters of what the layout adds. The hold
+buffers follow from two causes that can be told apart by where their chains start and end:
+
+==========================================  =======  ========  ===  =================
+Hold buffers                                Channel  Swizzler  Top  Chip (4 channels)
+==========================================  =======  ========  ===  =================
+Chain from an input port                    1,640    1,870     63   8,493
+Chain ending on a scan input (SI)           1,103    736       215  5,363
+==========================================  =======  ========  ===  =================
+
+Most port chains sit behind the ports whose hold budget is -20 ps: 1,315 in each
+channel behind ``axi_*`` inputs (1,180 of them on ``axi_rdata``) and 1,834 in the swizzler
+behind ``dt_req*``. A channel's ``req_data`` (0 ps) has 279. The scan-input chains repair
+the shift paths, which the flow times with ``scan_en`` free. How many port chains a 0 ps
+hold budget would need was not measured.
+
+The planned size is therefore about 341,000 routed cells at ``WINDOW_DEPTH`` 32, the bottom
+of its range, from about 287,000 synthesized cells. The plan's 295,000 can only be reached
+by the layout adding fewer cells, mainly fewer hold and repair buffers.
 
 Main sizes and margins
 ----------------------
