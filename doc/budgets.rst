@@ -127,52 +127,74 @@ decode, because 500 ps at the input overstated what a registered neighbour needs
 Rebudget
 --------
 
-The rebudget rests on the first flat timing of the whole hierarchy: every level at its final stage, the
-four channel instances and the swizzler linked into the top, each with its own extracted parasitics, timed
-under the top's functional constraints at each corner in a session of its own. The table gives the worst
-slack through each port group, over all instances of the partition, on the first complete layout. The
-project's flat-timing check (``make flat-timing``) repeats this timing per instance and mode. Paths through the channel's SRAMs rest on their
-typical-only views, so their figures are estimates.
+The rebudget rests on the first flat timing of the whole hierarchy (run record *First flat timing of
+the whole hierarchy*): every level at its final stage, the four channel instances and the swizzler
+linked into the top, each with its own extracted parasitics, timed under the top's functional
+constraints at each corner in a session of its own. For each port group we took the worst slack of the
+paths through it, over all instances of the partition. The setup side of a budget (the ``-max`` delay)
+is decided by the setup slack at the slow corner, and the hold side (the ``-min`` delay) by the hold
+slack at the fast corner. The other corner gave every group at least 11 ps more. Paths through
+the channel's SRAMs rest on their typical-only views, so their figures are estimates.
 
-==============================  ==========  =========  ==========  =========
-Ports                           Slow setup  Slow hold  Fast setup  Fast hold
-==============================  ==========  =========  ==========  =========
-channel ``req_*``               117.8       174.7      444.1       76.3
-channel ``rst_sync_n``          100.1       193.9      421.1       89.5
-channel ``credit_return``       85.7        181.7      358.8       88.4
-channel ``axi_*``               48.7        12.5       203.5       1.3
-channel ``rsp_*``               171.8       32.9       281.0       8.3
-channel ``cfg_in_*``            248.1       111.3      526.3       50.0
-channel ``cfg_out_*``           226.0       111.3      503.4       50.0
-swizzler ``dt_req*``            135.2       12.9       290.4       -6.8
-swizzler ``stop``               91.0        180.6      362.4       95.5
-swizzler ``plane_*``            43.6        84.5       377.4       35.7
-swizzler ``cfg_in_*``           226.0       214.0      503.4       120.3
-swizzler ``cfg_out_*``          208.6       90.6       491.9       44.4
-==============================  ==========  =========  ==========  =========
+A budget is written as (hold side, setup side) in ps, which are the ``-min`` and ``-max`` delays of the
+SDC. The budgets are the same in both modes, except the scan ports, which take 4,000 ps on the setup
+side in mode ``shift``. ``scan_en`` is held by case analysis and ``test_mode`` is read by no logic, so
+neither has a budget, and ``clk`` is the clock.
 
-Over the whole design the slow corner gave +13.9 ps of setup and +12.5 ps of hold slack, and the fast
-corner +203.5 ps of setup and -6.8 ps of hold. Every port group keeps positive setup slack at both corners,
-so the setup budgets stand as first set.
+Channel:
 
-The hold miss lies on the intake, from the top's west-edge ports into the swizzler's skid registers. The
-top's budget counts from its own mean clock arrival, and the swizzler's registers are clocked later, by
-the depth of the swizzler's own tree, so a path that meets the 0 ps hold budget at the partition misses
-it at the top. The AXI and read-return ports of the channel have the same structure and kept only 1.3 ps.
-The rebudget therefore gives the hold side of these ports (the ``-min`` delays) -20 ps, which makes each
-partition repair hold for the later clock.
+=====================================================  ====  ========  ==========  ==========  =========
+Ports                                                  Dir.  Before    After       Slow setup  Fast hold
+=====================================================  ====  ========  ==========  ==========  =========
+``req_valid``                                          in    (0, 300)  (0, 300)    199.1       85.4
+``req_data``                                           in    (0, 300)  (0, 300)    117.8       76.3
+``rst_sync_n``                                         in    (0, 150)  (0, 150)    100.1       89.5
+``channel_index``                                      in    (0, 150)  (0, 150)    untimed     untimed
+``credit_return``                                      out   (0, 550)  (0, 550)    85.7        88.4
+``axi_*`` inputs and outputs                           both  (0, 470)  (-20, 470)  48.7        1.3
+``rsp_*``                                              out   (0, 470)  (-20, 470)  171.8       8.3
+``cfg_in_valid``, ``cfg_in_data``, ``cfg_out_ready``   in    (0, 320)  (0, 320)    248.1       50.0
+``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``  out   (0, 650)  (0, 650)    226.0       50.0
+``scan_in``                                            in    (0, 330)  (0, 330)    163.5       63.6
+``scan_out``                                           out   (0, 330)  (0, 330)    82.4        156.7
+=====================================================  ====  ========  ==========  ==========  =========
 
-==============================  ====================  ====================
-Ports                           Before (min, max)     After (min, max)
-==============================  ====================  ====================
-channel ``axi_*``, ``rsp_*``    0, 470                -20, 470
-swizzler ``dt_req*``            0, 380                -20, 380
-all other ports                 as in the tables      unchanged
-==============================  ====================  ====================
+Swizzler:
+
+=====================================================  ====  ========  ==========  ==========  =========
+Ports                                                  Dir.  Before    After       Slow setup  Fast hold
+=====================================================  ====  ========  ==========  ==========  =========
+``dt_req0_*``, ``dt_req1_*`` (valid, data)             in    (0, 380)  (-20, 380)  135.2       -6.8
+``dt_req0_ready``, ``dt_req1_ready``                   out   (0, 380)  (-20, 380)  135.2       -6.8
+``stop``                                               in    (0, 150)  (0, 150)    91.0        95.5
+``rst_sync_n``                                         in    (0, 150)  (0, 150)    143.3       109.3
+``plane_*``                                            out   (0, 550)  (0, 550)    43.6        35.7
+``cfg_in_valid``, ``cfg_in_data``, ``cfg_out_ready``   in    (0, 320)  (0, 320)    226.0       120.3
+``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``  out   (0, 650)  (0, 650)    208.6       44.4
+``scan_in``                                            in    (0, 330)  (0, 330)    375.1       51.4
+``scan_out``                                           out   (0, 330)  (0, 330)    184.5       209.9
+=====================================================  ====  ========  ==========  ==========  =========
+
+The flat run grouped ports by name, not by direction. Both intake rows therefore show the figures of
+its ``dt_req*`` group, and the ring rows those of its ``cfg_in_*`` and ``cfg_out_*`` groups, each of
+which also holds one ready of the other direction (``cfg_in_ready``, ``cfg_out_ready``). Over the
+whole design the slow corner gave +13.9 ps of setup and +12.5 ps of hold slack, and the fast corner
++203.5 ps of setup and -6.8 ps of hold.
+
+Every group kept positive setup slack at both corners, so no setup side moved. The hold miss lies on
+the intake, from the top's west-edge ports into the swizzler's skid registers. The top's budget counts
+from its own mean clock arrival, and the swizzler's registers are clocked later, by the depth of the
+swizzler's own tree, so a path that meets the 0 ps hold budget at the partition misses it at the top.
+The AXI and read-return ports of the channel have the same structure and kept only 1.3 and 8.3 ps.
+These three groups are the only ones under 10 ps of hold slack, and the next lowest had 35.7 ps
+(``plane_*``). Their hold side moved to -20 ps, which makes each partition repair hold for the later
+clock. A 20 ps hold margin inside the channel had closed the ``axi_*`` case in an earlier layout, but
+it took the channel from 1,662 to 6,084 hold buffers, so the budget was moved instead.
 
 After the rebudget, all three levels were laid out again at RTL freeze and timed flat in both modes at
 both corners, each of the four channel instances with its own parasitics (run record *Flat timing at RTL
-freeze*). Setup and hold are met at every instance:
+freeze*). That run reports the worst slack by instance rather than by port group, so the groups' own
+slack after the move was not measured. Setup and hold are met at every instance:
 
 ==============================  ===================  ===================
 Corner, mode ``func``           Before the rebudget  After the rebudget
@@ -182,4 +204,6 @@ fast, setup / hold              +203.5 / -6.8 ps     +195.8 / +9.8 ps
 ==============================  ===================  ===================
 
 The worst hold at the fast corner is now a scan input inside the swizzler (+9.8 ps), and the swizzler's
-intake and the channels' AXI ports are no longer the worst paths.
+intake and the channels' AXI ports are no longer the worst paths. The layout at RTL freeze spends 1,315
+hold buffers in each channel behind the ``axi_*`` inputs and 1,834 in the swizzler behind ``dt_req*``
+(design specification, *Cells as routed*).
