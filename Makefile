@@ -148,7 +148,7 @@ bump-sources: $(BUILD)/esinor_top/floorplan.def
 
 # Hand-off views
 # One folder a level: GDS, LEF, Liberty of each corner (each written in a session of its own),
-# netlist, SPEF and the SDC of both modes.
+# netlist, SPEF and the SDC of both modes, and the port budget record beside them.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 
@@ -163,6 +163,7 @@ handoff: $(foreach level,$(LEVELS),final-$(level) views-$(level))
 	  for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/$$level/$$level.$$corner.lib $(HANDOFF)/$$level/; done; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
 	done
+	@cp doc/budgets.rst $(HANDOFF)/
 	@ls -l $(HANDOFF)/*
 
 # Continuous integration: every step runs, and the summary counts them.
