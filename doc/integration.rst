@@ -2,119 +2,214 @@
 Esinor-DSA integration notes
 ===============================
 
-Esinor-DSA is handed to chip integration as one hardened block, ``esinor_top``, built from
-a top level and two kinds of hardened partition (one swizzler, four channels). It sits in a
-raster backend between the depth-test unit, which abuts its west edge, and the memory
-fabric, which reaches its four AXI4 masters on the east edge. Its ports and behaviour are
-given in the interface specification, and its design in the design specification.
+Esinor-DSA is handed to chip integration as one hardened block, ``esinor_top``, built from a
+top level and two kinds of hardened partition (one swizzler, four channels). It sits in a
+raster backend between the depth-test unit, which abuts its west edge, and the memory fabric,
+which reaches its four AXI4 masters on the east edge. Its ports and behaviour are given in the
+interface specification and its design in the design specification. The views that come with
+it, and what was checked on each, are listed in *Hand-off views*.
 
-Hand-off views
-==============
+Outline and placement
+=====================
 
-``make handoff`` builds the views from a clean checkout and the installed tools. None of
-them has been produced yet, because no level has been routed.
+The block is a rectangle of 276.480 by 444.960 um (123,022.5 um\ :sup:`2`, 1.61:1), frozen with
+the RTL. Coordinates below are in um from its lower left corner, north up.
 
-===================  ================================  ==============================  =========================================
-View                 Levels                            Corners or modes                State
-===================  ================================  ==============================  =========================================
-GDS                  Top, merged with both partitions                                  Not yet produced
-LEF abstract         Swizzler, channel, top                                            Not yet produced
-Liberty timing view  Swizzler, channel, top            SS (0.63 V, 100 C) and FF       Not yet produced
-Netlist              Every level, final                                                Not yet produced
-SPEF                 Every level                       SS with max RC, FF with min RC  Not yet produced
-SDC                  Every level                       ``func``, ``shift``             Written before layout, not yet final
-Port budget record   Channel, swizzler                 ``func``                        First budgets only, rebudget not yet done
-===================  ================================  ==============================  =========================================
+==============  ===================  ========================  ==============================
+Instance        Cell                 Lower left corner         Size
+==============  ===================  ========================  ==============================
+``u_channel0``  ``esinor_channel``   (64.320, 333.696)         208.224 x 99.360
+``u_channel1``  ``esinor_channel``   (64.320, 226.368)         208.224 x 99.360
+``u_channel2``  ``esinor_channel``   (64.320, 119.040)         208.224 x 99.360
+``u_channel3``  ``esinor_channel``   (64.320, 11.712)          208.224 x 99.360
+``u_swizzler``  ``esinor_swizzler``  (4.032, 112.320)          27.648 x 220.320
+==============  ===================  ========================  ==============================
 
-Each timing view is written in a session with one corner loaded, from an SDC without the
-driving-cell lines, and the fast view keeps its own clock-to-output. Figures that rest on the
-SRAM macros' typical-only views are estimates.
+The top's own cells fill the 32.6 um strip between the swizzler and the channels and the space
+north and south of the swizzler. The plain channels between the channels are 8 um wide. Rows
+stop 4 um short of every partition, so the gaps at the west and east die edges hold wires only.
 
-Constraints
-===========
+The block uses every metal layer it is drawn in. Signals run on M1 to M7 (the partitions on M1
+to M6, the top on M7 over them), and M8 and M9 carry the supply mesh over the whole outline.
+Chip-level wiring must therefore not cross the block on any layer up to M9, and no cell of the
+chip may be placed inside the outline.
 
-Each level has one constraint set per mode, ``func`` and ``shift``, in ps and fF. One set
-for the channel signs off all four instances. Its port budgets come from the worst of the
-four instance contexts, as the design specification explains in section *Channel
-constraint set*. They are rebudgeted once from flat timing with extracted parasitics
-across both levels, and the port budget record (*Port budgets*) lists each port's budget
-before and after.
+Pins and budgets
+================
 
-The top's port budgets are the specification's and are not to be changed at integration.
+Every signal pin lies on the die edge. Those wired straight to a partition pin (intake, AXI and
+``rsp``) take that pin's layer and height, so their wire crosses the edge gap in a straight line.
+The others were placed by the pin placer on the north and south edges.
 
-=============================  ======================
-Ports                          Input and output delay
-=============================  ======================
-``dt_req*``                    330 ps
-``axi*``, ``rsp*``             420 ps
-``ring_in_*``, ``ring_out_*``  4 ns, on ``ring_clk``
-=============================  ======================
+=====  ======================================  ======  =======================================
+Edge   Ports                                   Layers  Span along the edge
+=====  ======================================  ======  =======================================
+West   ``dt_req0_*``, ``dt_req1_*``            M4, M6  y = 116.3 to 328.0, facing the swizzler
+East   ``axi0_*``, ``rsp0_*``                  M4, M6  y = 335.2 to 426.0, facing channel 0
+East   ``axi1_*``, ``rsp1_*``                  M4, M6  y = 227.9 to 318.6, facing channel 1
+East   ``axi2_*``, ``rsp2_*``                  M4, M6  y = 120.6 to 211.3, facing channel 2
+East   ``axi3_*``, ``rsp3_*``                  M4, M6  y = 13.3 to 104.0, facing channel 3
+North  ``ring_out_*``                          M5, M7  x = 7.3 to 28.6
+North  ``clk``, ``rst_n``, ``ring_rst_n``      M5, M7  x = 39.1, 45.9 and 45.8
+North  ``ring_clk``, ``ring_in_*``             M5, M7  x = 64.5, and 65.3 to 100.5
+South  ``scan_en``, ``test_mode``, ``scan_*``  M5, M7  x = 2.0 to 64.5
+=====  ======================================  ======  =======================================
 
-Every timing exception in the sets carries its reason. The ring crossing and the reset
-synchronizers are bounded with a maximum delay and have no hold check. There is no
-blanket false path.
+The budgets at the die edge are the specification's and must not be changed at integration. Each
+is an input or output delay counted from the mean clock arrival at the block's registers, in mode
+``func`` unless noted. The block's constraints assume a BUFx2 (RVT) driving every input and a
+4 fF load on every output.
 
-Clocks and resets
-=================
+========================================  ============  ===========  ====
+Ports                                     Clock         Max (setup)  Min
+========================================  ============  ===========  ====
+``dt_req*``                               ``clk``       330 ps       0 ps
+``axi*``, ``rsp*``                        ``clk``       420 ps       0 ps
+``ring_in_*``, ``ring_out_*``             ``ring_clk``  4 ns         0 ps
+``scan_in``, ``scan_out``, ``test_mode``  ``clk``       100 ps       0 ps
+Same, mode ``shift``                      ``clk``       3 ns         0 ps
+========================================  ============  ===========  ====
 
-==============  ============================================================================
-Signal          Provide
-==============  ============================================================================
-``clk``         1.2 GHz in functional mode, 100 MHz in scan shift
-``ring_clk``    100 MHz, asynchronous to ``clk``
-``rst_n``       Asynchronous, active low, at least 30 ns. Also ARESETn of the four AXI ports
-``ring_rst_n``  Asynchronous, active low, at least 30 ns
-Power-up        ``rst_n`` and ``ring_rst_n`` low together for at least 80 ns
-``scan_en``     1 in scan shift, 0 otherwise
-``test_mode``   1 during scan test, 0 in functional mode
-==============  ============================================================================
+Chain 1 of ``scan_in`` and ``scan_out`` is timed on ``ring_clk``, the others on ``clk``. The
+resets have no budget. A maximum delay of 800 ps from ``rst_n`` and ``ring_rst_n`` to the first
+stage of their synchronizers keeps the reset wire within one core cycle, and they have no hold
+check.
 
-The fabric should be reset by the same ``rst_n``. The block's AXI outputs fall up to five
-``clk`` cycles after ``rst_n`` falls, so the fabric must ignore them while ARESETn is low.
+Clocks
+======
+
+==============  ==================  ==================  ============================================
+Clock           Mode ``func``       Mode ``shift``      Source
+==============  ==================  ==================  ============================================
+``clk``         833.3 ps, 1.2 GHz   10 ns, 100 MHz      Core clock of the raster backend
+``ring_clk``    10 ns, 100 MHz      10 ns, 100 MHz      Clock of the chip's register ring
+==============  ==================  ==================  ============================================
+
+The two clocks are asynchronous and meet only in the ring crossing and the reset synchronizers,
+which the constraints bound with a maximum delay and no hold check. The block builds its own
+clock trees. The top's tree runs from the ``clk`` pin down the strip to the partitions' clock
+pins and the top's flops, and each partition has its own tree behind its pin. The insertion
+delay of these trees is part of the arcs of the block's timing views, so the chip's tree must
+be balanced against the views and not against the pin. Setup uncertainty is 25 ps and hold
+uncertainty 8 ps, with 5% on-chip variation early and late.
+
+Resets
+======
+
+``rst_n`` resets the core domain and is also ARESETn of the four AXI ports, so the fabric resets
+with the block. ``ring_rst_n`` resets the ring domain. Both are asynchronous and active low.
+
+=======================  =================================================
+Reset                    Minimum low time
+=======================  =================================================
+``rst_n`` alone          30 ns (3 ``ring_clk`` periods, 36 ``clk`` cycles)
+``ring_rst_n`` alone     30 ns
+Power-up, both together  80 ns (8 ``ring_clk`` periods)
+=======================  =================================================
+
+Both clocks must run while a reset is low, because each reset is synchronized into both clock
+domains. At power-up we expect the following sequence:
+
+1. Start ``clk`` and ``ring_clk``, with ``rst_n`` and ``ring_rst_n`` low.
+2. Hold both low together for at least 80 ns, then release them in any order.
+3. Wait for ``dt_req0_ready`` and ``dt_req1_ready``, which rise within six ``clk`` cycles of
+   ``rst_n`` rising, and for ``ring_in_ready``, which rises within eight ``ring_clk`` cycles of
+   the later reset rising.
+4. Program the block over the ring (see below), then send requests.
+
+After power-up either reset may be asserted alone, at any time and for at least 30 ns. A
+``rst_n`` alone clears the window, the FIFOs, the metadata cache (dirty lines are lost) and every
+register, so the block must be programmed again. A ``ring_rst_n`` alone drops the packets in the
+ring and keeps the registers. The block's AXI ``valid`` outputs fall up to five ``clk`` cycles
+after ``rst_n`` falls, so the fabric must ignore them while ARESETn is low.
+
+Programming over the register ring
+==================================
+
+The block is programmed with 48-bit packets on ``ring_in``, and every packet comes back on
+``ring_out`` as a response, in the order it went in. Bits ``[44:42]`` name the node (0 top, 1
+to 4 channels 0 to 3, 5 swizzler), bits ``[41:32]`` the register, bit 45 a write and bits
+``[31:0]`` the data. The interface specification, section *Register ring*, gives the format and
+every register. Before the first request the driver must:
+
+1. Write each surface's descriptor in the swizzler (node 5): surface *s* uses addresses ``8s``
+   to ``8s+6``, which hold the depth and stencil plane bases (DEPTH_BASE_LO, STENCIL_BASE_LO,
+   BASE_HI), the pitch and tiling (LAYOUT) and the bank and channel swizzle masks (SWIZZLE).
+2. Write each surface's metadata bases in the same descriptor: DEPTH_META_LO and
+   STENCIL_META_LO at ``8s+2`` and ``8s+3``, with their upper eight bits in BASE_HI. Each plane
+   has its own metadata region, and every tile of the surface must hold a valid state there
+   before the first request, because the block never initializes tile states.
+3. Write the clear values of each surface in every channel (nodes 1 to 4): DEPTH_CLEAR at
+   ``0x00 + s`` and STENCIL_CLEAR at ``0x10 + s``.
+
+A write takes effect before its response leaves the node, so the driver can wait for the
+response before it sends requests that use the surface. A descriptor or clear value may change only while
+no request to that surface is in the block.
+
+Before a metadata region is reused or read by another agent, the driver flushes the metadata
+caches: with the block idle, it writes 1 to bit 0 of META_CONTROL (address 0x20) in each of the
+four channels, then reads META_CONTROL until bit 0 (busy) reads 0 in every channel. Busy falls
+once every dirty line has been written back and has its B response, and every line is then
+invalid. The block is idle when CREDITS (node 0, address 0x000) reads 32 for each of the four
+channels.
 
 Power
 =====
 
-The block has one supply pair, VDD and VSS. The partitions route on M1 to M6 with their
-supply pins on M6. The top joins them with M7 straps and carries the mesh on M8 and M9,
-which carry power alone. The top's signals use M1 to M7 in its own area and only M7 over the
-partitions.
+The block has one supply pair, VDD and VSS. Each partition has M1 and M2 rails, M5 and M6 straps
+and its supply pins on M6. The top joins them with M7 straps and carries a mesh of 1.6 um straps
+at a 16 um pitch on M8 and M9. Power enters from the chip's bump array, with each rail's bumps
+50 um apart and the two rails offset by half a pitch in both directions: VDD bumps at
+(25 + 50i, 25 + 50j) and VSS bumps at (50 + 50i, 50 + 50j) in block coordinates, 54 VDD and 40
+VSS bumps over the outline. Each bump lands on a 16 um pad over an M9 strap of its rail, and the
+IR analysis feeds that strap along the pad's length.
 
-Power enters from the chip's bump array, with each rail's bumps 50 um apart, and the IR
-sources are the M9 strap under each bump's 16 um pad, along the pad's length. The static drop budget is 3% of the supply per
-rail: 2.0% from the bumps to the partitions' M6 pins and 1.0% inside each partition. For
-IR analysis each payload macro (fakeregfile_128x64) counts 3 mW and each metadata macro
-(fakeram_256x64) 4 mW. On the workload run at the typical corner the block draws 250.4 mW:
-52.5 mW for each channel, 15.2 mW for the swizzler and the rest in the top's own cells
-(sign-off runs of each level, records *Whole sign-off run of the channel*, *of the
-swizzler* and *First whole sign-off run of the top*). The top's static drop is over its
-2.0% share on VSS (2.89%), which stays open.
+The specification allows a static drop of 3% of the supply per rail. It is shared out as 2.0% for
+the top, from the bumps to the partitions' M6 pins, and 1.0% inside each partition, because the
+two drops add. For the analysis each payload macro (fakeregfile_128x64) counts 3 mW and each
+metadata macro (fakeram_256x64) 4 mW. On the workload run at the typical corner the block draws
+250.4 mW, of which 52.5 mW in each channel and 15.2 mW in the swizzler (sign-off runs of each
+level, run records *Whole sign-off run of the channel*, *of the swizzler* and *First whole
+sign-off run of the top*).
 
-Floorplan and pins
-==================
+=========  ======  ============================  ==================================================
+Level      Share   Static drop                   Run
+=========  ======  ============================  ==================================================
+Channel    1.0%    0.790%                        *Whole sign-off run of the channel*
+Swizzler   1.0%    0.495%                        *Whole sign-off run of the swizzler*
+Top        2.0%    VDD within 2.0%, VSS 2.89%    *First whole sign-off run of the top*, rerun of
+                                                 the ir check with feed points along each pad
+=========  ======  ============================  ==================================================
 
-The outline is 1.6:1, tall. It was planned at about 256 by 410 um and is frozen with the
-RTL at 276.48 by 444.96 um (123,022.5 um\ :sup:`2`, design specification, section *Outline
-at RTL freeze*). The swizzler lies on
-the west edge, the top's logic in a strip east of it, and the four channels stack along
-the east edge with channel 0 to the north.
+The top's VSS drop is over its share and stays open. The bump pattern is an assumption of this
+analysis, so a chip bump plan with fewer bumps over the block, or without bumps over its M9
+straps, raises the drop.
 
-=====  ===========================================================================================
-Edge   Pins
-=====  ===========================================================================================
-West   ``dt_req0_*``, ``dt_req1_*``
-East   ``axi0_*`` to ``axi3_*`` from north to south, each channel's ``rspC_*`` beside its AXI port
-North  ``ring_in_*``, ``ring_out_*``, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
-South  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-=====  ===========================================================================================
+What the integrator provides
+============================
+
+- ``clk`` and ``ring_clk`` at the rates above, and the resets with the minimum lengths and the
+  power-up sequence above. The fabric is reset by the same ``rst_n``.
+- Drivers and loads within the constraints' assumptions, and interface timing within the budgets
+  at the die edge.
+- Bumps over the block in the pattern above, on the block's M9 straps.
+- AXI4 defaults in the fabric for AxLOCK, AxCACHE, AxPROT, AxQOS and AxREGION, which are not
+  ports of the block.
+- ``scan_en`` and ``test_mode`` held at 0 in functional mode.
+- The layouts of the SRAM macros (fakeram_256x64 and fakeregfile_128x64), which the block's GDS
+  holds as empty cells.
+- A driver that follows the programming rules above and under *Software rules*.
+
+The integrator must not change the top's budgets or the partitions' constraint sets, place cells
+or route inside the outline, or flatten the block, since its sign-off holds only for the views
+as built.
 
 Scan
 ====
 
-The block has seven chains, kept inside one level and one clock domain. The scan flop has
-only an inverted output, and data inverts at each flop of a chain. The chain order is
-written out with the layout for the pattern tools. The chain lengths follow from the
-stitching, which has not run yet.
+The block has seven chains, kept inside one level and one clock domain. The scan flop has only
+an inverted output, so data inverts at each flop of a chain. The layout writes the chain order of
+each level for the pattern tools, but the hand-off folder does not yet carry it.
 
 ======  ========================  ============
 Chain   Flops                     Shift clock
@@ -130,30 +225,27 @@ Software rules
 
 The block relies on the driver for the following.
 
-- Every tile of a surface has a valid state in its metadata regions before the first
-  request to that surface. The block never initializes tile states.
-- A descriptor or a clear value changes only while no request to that surface is in the
-  block.
-- Before a metadata page is reused, the driver waits for the block to be idle, starts a
-  flush in every channel (META_CONTROL) and waits until every channel reads not busy.
+- Every tile of a surface has a valid state in its metadata regions before the first request to
+  that surface. The block never initializes tile states.
+- A descriptor or a clear value changes only while no request to that surface is in the block.
+- Before a metadata page is reused, the driver waits for the block to be idle, starts a flush in
+  every channel (META_CONTROL) and waits until every channel reads not busy.
 - After a ring reset, every packet that was in the ring is lost and must be sent again.
 
 Known limits
 ============
 
-- The block is not signed off. No level has been routed, and none of the views above
-  exists.
+- The block is not signed off. The swizzler has a SIGNOFF PASS, the channel's whole run failed
+  only its record check, and the top's whole run failed five checks (run record *First whole
+  sign-off run of the top*).
 - A metadata fill whose response is not OKAY is installed as returned and not reported.
-- A 64-byte metadata line holds the states of 256 tile slots, but only the slots of tiles
-  that map to its channel are used, about a quarter of them. The cache reaches about 4,096
-  tiles per channel.
-- The block's AXI ``valid`` outputs fall up to five cycles after ARESETn.
-- Lookups waiting on one metadata fill resolve one every two cycles after the fill is
-  installed, and a lookup waits behind the queued lookups of its set even when they are
-  for another line.
-- The in-flight table hashes tiles into 64 buckets, so a read can wait for the B of a
-  write to another tile in the same bucket, for at most the age limit and the drain of
-  that bucket.
-- The window holds 32 entries (``WINDOW_DEPTH``), the least of its accepted range, so that
-  the block stays near its planned cell count. The payload macros have 128 rows, of which
-  32 are used.
+- A 64-byte metadata line holds the states of 256 tile slots, but only the slots of tiles that
+  map to its channel are used, about a quarter of them. The cache reaches about 4,096 tiles per
+  channel.
+- Lookups waiting on one metadata fill resolve one every two cycles after the fill is installed,
+  and a lookup waits behind the queued lookups of its set even when they are for another line.
+- The in-flight table hashes tiles into 64 buckets, so a read can wait for the B of a write to
+  another tile in the same bucket, for at most the age limit and the drain of that bucket.
+- The window holds 32 entries (``WINDOW_DEPTH``), the least of its accepted range, so that the
+  block stays near its planned cell count. The payload macros have 128 rows, of which 32 are
+  used.

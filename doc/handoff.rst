@@ -1,0 +1,98 @@
+===============
+Hand-off views
+===============
+
+``make handoff`` builds every level to its final stage and writes its views, then copies them
+into one folder a level, ``build/handoff/LEVEL/``, with the port budget record beside them. The
+levels are the top (``esinor_top``), the swizzler and the channel. The same views serve all four
+channel instances, because the channel is hardened once under one constraint set.
+
+Views
+=====
+
+======================  =======================================  ==================================================================
+View                    Files                                    How it is made
+======================  =======================================  ==================================================================
+Layout                  ``LEVEL.gds``, ``LEVEL.def``             The final DEF merged with the cells' layouts. The top's GDS also
+                                                                 holds both partitions' GDS. The SRAM macros are empty cells
+LEF abstract            ``LEVEL.lef``                            From the routed database. Real shapes within 1 um of the edge,
+                                                                 every layer closed further in
+Liberty timing view     ``LEVEL.slow.lib``, ``LEVEL.fast.lib``,  One session a corner with that corner's libraries alone, on the
+                        ``LEVEL.typical.lib``                    routed database with its own extraction and propagated clocks
+Netlist                 ``LEVEL.v``                              Final stage, with the scan chains stitched
+Parasitics              ``LEVEL.spef``                           Final stage. ASAP7 has one extraction rule set, so one file
+                                                                 serves every corner
+Constraints             ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``  The committed constraint set of each mode
+Port budget record      ``budgets.rst``                          The partitions' budgets before and after the rebudget
+======================  =======================================  ==================================================================
+
+The slow and fast views are the ones the top reads. The typical view serves only the power and
+typical-corner checks of the top's sign-off. The partitions' constraints leave out the driving
+cell at their inputs when a timing view is written, because it would otherwise be counted into
+every arc of the view. The top's constraints have no such switch, so the top's own views are
+written with a BUFx2 driving each input, which counts into their input arcs.
+
+What was checked on each view
+=============================
+
+The checks below were all run on the layout at RTL freeze (run record *Layout at RTL freeze*).
+
+====================  ====================================================================  ======================================================
+View                  Check and result                                                       Run
+====================  ====================================================================  ======================================================
+GDS                   DRC and LVS of the sign-off passed at every level. The top's DRC       *Whole sign-off run of the channel*, *of the swizzler*,
+                      judged 252 of the die's 1,260 windows. The SRAM cells are empty,       *First whole sign-off run of the top*
+                      so their insides were not checked
+Partition LEF         The top was routed against it with no router violations. The          *First whole sign-off run of the top*
+                      sign-off's rule check found 5,360 end-of-line keep-out markers
+                      between top wires and the abstracts at the partition pins (open)
+Top LEF               Not read by any check
+Partition Liberty     The top's sign-off timed the top by these views at every corner       *First whole sign-off run of the top*
+                      (+24.0 ps setup, +10.3 ps hold) and compared them with flat timing
+                      as in the table below
+Top Liberty           Not read by any check
+Netlists              Equivalence with the RTL and gate-level simulation passed in each     Whole sign-off runs of each level
+                      whole sign-off run
+SPEF                  Read by flat timing with ``read_spef -path`` for every instance.      *Flat timing at RTL freeze*
+                      Every loaded net was annotated
+SDC                   Read by the sign-off at every level, whose sdc, constrained and       Whole sign-off runs of each level
+                      exceptions checks passed. Flat timing reads the top's
+Budget record         Written from the SDC and the sign-off configuration of the same       None
+                      commit. No check compares them
+====================  ====================================================================  ======================================================
+
+The top's sign-off times the partitions by their views alone, so it cannot see paths inside a
+partition. Flat timing links every level's final netlist with each instance's own SPEF under the
+top's constraints. The two runs compare as follows, in mode ``func``:
+
+==================  ================================  ==============================  ==========
+Worst slack         By the partitions' views          Flat                            Difference
+==================  ================================  ==============================  ==========
+Setup, slow corner  +24.0 ps                          +4.9 ps, inside ``u_swizzler``  19.1 ps
+Hold, fast corner   +10.3 ps                          +9.8 ps, inside ``u_swizzler``  0.5 ps
+==================  ================================  ==============================  ==========
+
+The views' figures are from *First whole sign-off run of the top* and the flat figures from *Flat
+timing at RTL freeze*. Both flat worst paths lie inside the swizzler, which the views do not
+contain. At endpoints of the top itself the flat run gave +51.4 ps of setup and +10.6 ps of hold.
+No run compared the views' arcs with the flat paths port by port, and the sign-off does not judge
+a partition's Liberty against its own layout.
+
+Estimates
+=========
+
+The SRAM macros have typical views only, which every corner reads, with a 10% derate in the
+constraints. Every figure that rests on them is an estimate: the slack of paths into and out of
+the macros in the channel's own runs, in flat timing and in the channel's views, and the power
+and static drop, which count the macros at the specification's fixed 3 mW and 4 mW.
+
+Not checked
+===========
+
+- The top's own LEF and Liberty views, which no check reads, and the driving cell with which its
+  Liberty views are written.
+- The inside of the SRAM cells in the GDS.
+- The views against a chip-level context. The budgets at the die edge are the specification's,
+  not measured against the depth-test unit or the fabric.
+- The chain order for the pattern tools, which the layout writes but the hand-off folder does
+  not carry.
