@@ -39,7 +39,9 @@ Pins and budgets
 
 Every signal pin lies on the die edge. Those wired straight to a partition pin (intake, AXI and
 ``rsp``) take that pin's layer and height, so their wire crosses the edge gap in a straight line.
-The others were placed by the pin placer on the north and south edges.
+The others were placed by the pin placer on the north and south edges. The 112 ports that meet
+the top's own cells have a buffer of their own behind the pin. The other 3,932 are wired straight
+to a partition pin, behind which the partition has its own port buffer.
 
 =====  ======================================  ======  =======================================
 Edge   Ports                                   Layers  Span along the edge
