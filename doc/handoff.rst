@@ -26,7 +26,9 @@ Constraints             ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``  The committed c
 Port budget record      ``budgets.rst``                          The partitions' budgets before and after the rebudget
 ======================  =======================================  ==================================================================
 
-The slow and fast views are the ones the top reads. The typical view serves only the power and
+Note that the top's LEF gives its supply pins only as the shapes within 1 um of the edge, on M1,
+M2, M6 and M8, and holds its M9 straps, on which the bumps land, as obstruction. The slow and fast
+views are the ones the top reads. The typical view serves only the power and
 typical-corner checks of the top's sign-off. The partitions' constraints leave out the driving
 cell at their inputs when a timing view is written, because it would otherwise be counted into
 every arc of the view. The top's constraints have no such switch, so the top's own views are
