@@ -715,15 +715,14 @@ Routed                                          67,252   27,150    44,780  340,9
 ==============================================  =======  ========  ======  =================
 
 The synthesized total is 286,652. The 286,657 of the run record also counts the five
-partition instances of the top's netlist. Cells are removed when setup repair remaps a gate
-or when scan stitching drops the tie cells of ``scan_out`` and of the clock gates' test
-enables. No lockup latch or scan multiplexer is added, because every chain stays in one
+partition instances of the top's netlist. The removed cells are gates, inverters and buffers
+that repair remapped or took out (400 inverters and 140 buffers of a channel's 1,062). No lockup latch or scan multiplexer is added, because every chain stays in one
 clock domain and the scan swap keeps each flop's name. Of the synthesized cells that stay,
 72,786 are flops that only took their scan twin and 75,338 were resized or moved to
 another Vt.
 
-Setup repair and hold buffers make up three quarters of what the layout adds. The hold
-buffers follow from two causes that can be told apart by where their chains start and end:
+Setup repair and hold buffers make up three quarters of what the layout adds. Two groups of
+hold buffers stand out by where their chains start and end:
 
 ==========================================  =======  ========  ===  =================
 Hold buffers                                Channel  Swizzler  Top  Chip (4 channels)
