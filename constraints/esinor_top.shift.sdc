@@ -17,7 +17,10 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without input drivers: the flow sets ::timing_view to leave them out.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets from the mean clock arrival at the registers

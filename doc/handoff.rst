@@ -29,10 +29,9 @@ Port budget record      ``budgets.rst``                          The partitions'
 Note that the top's LEF gives its supply pins only as the shapes within 1 um of the edge, on M1,
 M2, M6 and M8, and holds its M9 straps, on which the bumps land, as obstruction. The slow and fast
 views are the ones the top reads. The typical view serves only the power and
-typical-corner checks of the top's sign-off. The partitions' constraints leave out the driving
+typical-corner checks of the top's sign-off. Every level's constraints leave out the driving
 cell at their inputs when a timing view is written, because it would otherwise be counted into
-every arc of the view. The top's constraints have no such switch, so the top's own views are
-written with a BUFx2 driving each input, which counts into their input arcs.
+every arc of the view.
 
 What was checked on each view
 =============================
@@ -91,8 +90,7 @@ and static drop, which count the macros at the specification's fixed 3 mW and 4 
 Not checked
 ===========
 
-- The top's own LEF and Liberty views, which no check reads, and the driving cell with which its
-  Liberty views are written.
+- The top's own LEF and Liberty views, which no check reads.
 - The inside of the SRAM cells in the GDS.
 - The views against a chip-level context. The budgets at the die edge are the specification's,
   not measured against the depth-test unit or the fabric.
