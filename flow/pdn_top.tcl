@@ -10,11 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-
-# M5 offset
-# One pair of M5 straps falls in each edge gap (x 3.13 and 273.13 um), 0.25 um or more from the
-# partition obstruction, where it serves the edge rows with the M6 stubs between the pins.
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.13
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.416 -pitch 10.88 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 4.0
@@ -42,15 +38,14 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -uni
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Wiring gaps
-# The M5 and M6 straps serve only the top's rows, which stop one halo short of every partition on the
-# strip's side. Over the ring of that width round each partition, which takes in the edge gaps and the
-# plain channels, the straps would cover the partition pins and their way out, so temporary routing
-# obstructions keep them out while the grid is built.
+# The M5 and M6 straps serve only the top's rows, which stop one halo short of every partition. Over the
+# ring of that width round each partition, which takes in the edge gaps and the plain channels, the
+# straps would cover the partition pins and their way out, so temporary routing obstructions keep them
+# out while the grid is built.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set obstructions {}
-set stub_clearance [expr {round(0.4 * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -60,15 +55,6 @@ foreach inst [$block getInsts] {
   set halo_y [expr {round([lindex $macro_halo 1] * $dbu)}]
   set ring [list [expr {max([$die xMin], [$box xMin] - $halo_x)}] [expr {max([$die yMin], [$box yMin] - $halo_y)}] \
     [expr {min([$die xMax], [$box xMax] + $halo_x)}] [expr {min([$die yMax], [$box yMax] + $halo_y)}]]
-
-  # On the side that faces a die edge the ring stops 0.4 um beyond the partition, so that the M5
-  # straps and M6 stubs of the edge rows fit in the gap.
-  if {[$box xMin] - [$die xMin] < 2 * $halo_x} {
-    lset ring 0 [expr {[$box xMin] - $stub_clearance}]
-  }
-  if {[$die xMax] - [$box xMax] < 2 * $halo_x} {
-    lset ring 2 [expr {[$box xMax] + $stub_clearance}]
-  }
   foreach layer {M5 M6} {
     lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$ring]
   }
@@ -76,13 +62,10 @@ foreach inst [$block getInsts] {
 
 # The same keeps the straps 2 um clear of the die's edges, where the ports stand: M6 (horizontal)
 # off the north and south edges and M5 (vertical) off the west and east edges, so that the rails
-# still cross straps everywhere. With the die 449.28 um tall, the last M6 strap came within 0.3 um of
-# the north edge and the router shorted four ring pins to it. The M6 stubs of the edge rows stop
-# 0.4 um short of the west and east edges.
+# still cross straps everywhere. With the die 449.28 um tall, the last M6 strap came within 0.3 um
+# of the north edge and the router shorted four ring pins to it.
 set band [expr {round(2.0 * $dbu)}]
 foreach {layer edge} [list \
-  M6 [list [$die xMin] [$die yMin] [expr {[$die xMin] + $stub_clearance}] [$die yMax]] \
-  M6 [list [expr {[$die xMax] - $stub_clearance}] [$die yMin] [$die xMax] [$die yMax]] \
   M6 [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band}]] \
   M6 [list [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax]] \
   M5 [list [$die xMin] [$die yMin] [expr {[$die xMin] + $band}] [$die yMax]] \

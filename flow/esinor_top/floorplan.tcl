@@ -47,72 +47,19 @@ set swizzler [get_full_name [get_cells -filter "ref_name == esinor_swizzler"]]
 place_macro -macro_name $swizzler -location "[snap $edge_gap 0.192] $swizzler_y" -orientation R0
 
 # Taps and keep-outs
-# Rows stop one edge gap short of every partition, which also clears the plain channels.
+# Rows stop one edge gap short of every partition, which also clears the plain channels and the
+# wiring gaps at the west and east die edges of all rows.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
-
-# Edge rows
-# The port buffers stand in rows of their own in the edge gaps beside the swizzler and beside the
-# channel stack, 0.5 um clear of the partitions, with a tap at both ends of each row. A row is added
-# only where no row of the core already reaches the die edge.
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [$site getWidth]
-set row_height [$site getHeight]
-set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
-set clearance [expr {round(0.5 * $dbu)}]
-set halo_y [expr {round([lindex $macro_halo 1] * $dbu)}]
-set channel_boxes [lmap cell [get_cells -filter "ref_name == esinor_channel"] {[$block findInst [get_full_name $cell]] getBBox}]
-set swizzler_box [[$block findInst $swizzler] getBBox]
-set stack_bottom [tcl::mathfunc::min {*}[lmap box $channel_boxes {$box yMin}]]
-set stack_top [tcl::mathfunc::max {*}[lmap box $channel_boxes {$box yMax}]]
-set west_end [expr {([$swizzler_box xMin] - $clearance) / $site_width * $site_width}]
-set east_start [expr {([[lindex $channel_boxes 0] xMax] + $clearance + $site_width - 1) / $site_width * $site_width}]
-set die [$block getDieArea]
-set edge_gaps [list \
-  [list 0 [expr {[$swizzler_box yMin] - $halo_y}] $west_end [expr {[$swizzler_box yMax] + $halo_y}]] \
-  [list $east_start [expr {$stack_bottom - $halo_y}] [$die xMax] [expr {$stack_top + $halo_y}]]]
-
-proc row_covers {block y x1 x2} {
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] == $y && [$box xMin] < $x2 && [$box xMax] > $x1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set edge_rows 0
-foreach gap $edge_gaps {
-  lassign $gap x1 y1 x2 y2
-  set sites [expr {($x2 - $x1) / $site_width}]
-  for {set y [expr {($y1 + $row_height - 1) / $row_height * $row_height}]} {$y + $row_height <= $y2} {incr y $row_height} {
-    if {[row_covers $block $y $x1 $x2]} {
-      continue
-    }
-    set orient [expr {($y / $row_height) % 2 == 0 ? "R0" : "MX"}]
-    odb::dbRow_create $block EDGE_ROW_$edge_rows $site $x1 $y $orient HORIZONTAL $sites $site_width
-    foreach x [list $x1 [expr {$x1 + ($sites * $site_width) - [$tap_master getWidth]}]] {
-      set tap [odb::dbInst_create $block $tap_master EDGE_TAP_${edge_rows}_$x]
-      $tap setOrient $orient
-      $tap setLocation $x $y
-      $tap setPlacementStatus FIRM
-    }
-    incr edge_rows
-  }
-}
-puts "edge rows: $edge_rows rows in the edge gaps"
-if {$edge_rows == 0} {
-  error "edge rows: no row was added"
-}
 
 source $flow_dir/pdn_top.tcl
 
 # Pins
-# A port wired to a partition pin takes that pin's height and layer on the facing die edge, so that its
-# port buffer in the edge rows sits between the two: intake on the west edge, each channel's AXI and rsp
+# A port wired straight to a partition pin takes that pin's height and layer on the facing die edge, so
+# its wire crosses the edge gap in a straight line: intake on the west edge, each channel's AXI and rsp
 # ports on the east edge beside that channel. Ring ports, clocks and resets go on the north edge and scan
-# on the south, where the pin placer puts them.
+# on the south, where the pin placer puts them. The straight wires are kept from repair, since the gaps
+# hold no rows and a buffer would pull its wire into the strip.
 proc facing_partition_pin {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   if {$net eq "NULL"} {
@@ -140,6 +87,7 @@ foreach side {left right} {
     }
     lassign $pin layer x1 y1 x2 y2
     place_pin -pin_name $port -layer $layer -location "$edge_x [expr {($y1 + $y2) / 2.0 / $dbu}]" -force_to_die_boundary
+    [[$block findBTerm $port] getNet] setDoNotTouch 1
     incr aligned
   }
 }
