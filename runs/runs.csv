@@ -43,3 +43,4 @@ flat-timing-2,all levels flat,final (extracted; both modes and corners),4.9,0.0,
 channel-signoff-2,esinor_channel,sign-off whole run,16.9,,9.9,0,0,20689,channel-signoff-2.rst
 swizzler-signoff-2,esinor_swizzler,sign-off whole run (PASS),14.8,,9.2,0,0,6091,swizzler-signoff-2.rst
 top-signoff-1,esinor_top,sign-off whole run (FAIL 5 of 29),24.0,,10.3,0,0,123022,top-signoff-1.rst
+top-edge-rows-1,esinor_top,detailed route (edge-row port buffers; taken out),-28.5,,,0,374,,top-edge-rows-1.rst
