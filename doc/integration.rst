@@ -80,10 +80,23 @@ supply pins on M6. The top joins them with M7 straps and carries the mesh on M8 
 which carry power alone. The top's signals use M1 to M7 in its own area and only M7 over the
 partitions.
 
-Power enters from the chip's bump array, with each rail's bumps 50 um apart, and the IR
-sources are the M9 strap under each bump's 16 um pad, along the pad's length. The static drop budget is 3% of the supply per
-rail: 2.0% from the bumps to the partitions' M6 pins and 1.0% inside each partition. For
-IR analysis each payload macro (fakeregfile_128x64) counts 3 mW and each metadata macro
+Power enters from the chip's bump array. Each rail's bumps stand on a 50 um square grid, both
+rails share the columns, and each VSS row lies halfway between two VDD rows. Every 16 um pad
+is at least 2 um inside the die. Positions are pad centres from the block's origin, in um:
+
+======  ===========================  ===========================  =====
+Rail    Columns (x)                  Rows (y)                     Bumps
+======  ===========================  ===========================  =====
+VDD     13.24 + 50k, k = 0 to 5      22.48 + 50j, j = 0 to 8      54
+VSS     13.24 + 50k, k = 0 to 5      47.48 + 50j, j = 0 to 7      48
+======  ===========================  ===========================  =====
+
+A pad joins every M9 strap of its rail that lies wholly under it (two at the 8 um pitch), and
+the IR sources are points every 2 um along those straps under the pad, taken from the top's
+floorplan.
+
+The static drop budget is 3% of the supply per rail, with 2.0% from the bumps to the
+partitions' M6 pins and 1.0% inside each partition. For IR analysis each payload macro (fakeregfile_128x64) counts 3 mW and each metadata macro
 (fakeram_256x64) 4 mW. On the workload run at the typical corner the block draws 250.4 mW:
 52.5 mW for each channel, 15.2 mW for the swizzler and the rest in the top's own cells
 (sign-off runs of each level, records *Whole sign-off run of the channel*, *of the

@@ -607,9 +607,26 @@ Power grid and IR drop
 ======================
 
 A partition has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The top joins
-them with M7 straps and carries a mesh on M8 and M9. Power enters from a bump array with
-each rail's bumps 50 um apart. Each bump lands on a 16 um pad, and the IR sources are the
-M9 strap under each pad, along the pad's length.
+them with M7 straps and carries a mesh on M8 and M9, which takes the supply from the bump
+array. Each rail's bumps stand on a 50 um grid and land on 16 um pads (integration notes,
+section *Power*).
+
+=====  ==========  ========  ==============  ====================================================
+Layer  Direction   Width     Pitch per rail  Joined to
+=====  ==========  ========  ==============  ====================================================
+M7     vertical    0.544 um  10.88 um        every partition M6 pin strap that it crosses, and M8
+M8     horizontal  2.0 um    8 um            M7 and M9 at every crossing
+M9     vertical    2.0 um    8 um            M8, and the bump pads above it
+=====  ==========  ========  ==============  ====================================================
+
+The kit gives M8 and M9 the sheet resistance of M7 (about 0.4 ohm a square), so they are
+not the low-resistance layers that their names suggest. At 250 mW each VSS bump carries
+about 7.4 mA (357 mA over 48 bumps), and that current has to spread from the straps under
+its pad. With 1.6 um straps at a 16 um pitch a pad met one strap of its rail, and all of a
+bump's current left through one M8 crossing. We therefore use the widest strap that M8
+allows, 2.0 um, at an 8 um pitch, so that every pad lands on two straps of its rail and
+every strap meets an M8 strap of its rail every 8 um. M8 and M9 stay power only, so their
+density costs no routing.
 
 The static drop at a cell inside a partition is the drop of the top grid down to the
 partition's M6 pins plus the drop inside the partition. The 3% limit is therefore shared
