@@ -159,31 +159,42 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS. Each partition has M1 and M2 rails, M5 and M6 straps
-and its supply pins on M6. The top joins them with M7 straps and carries a mesh of 1.6 um straps
-at a 16 um pitch on M8 and M9. Power enters from the chip's bump array, with each rail's bumps
-50 um apart and the two rails offset by half a pitch in both directions: VDD bumps at
-(25 + 50i, 25 + 50j) and VSS bumps at (50 + 50i, 50 + 50j) in block coordinates, 54 VDD and 40
-VSS bumps over the outline. Each bump lands on a 16 um pad over an M9 strap of its rail, and the
-IR analysis feeds that strap along the pad's length.
+and its supply pins on M6. The top joins them with M7 straps and carries a mesh of 2.0 um straps
+at an 8 um pitch on M8 and M9.
+
+Power enters from the chip's bump array. Each rail's bumps stand on a 50 um square grid, both
+rails share the columns, and each VSS row lies halfway between two VDD rows. Every 16 um pad
+is at least 2 um inside the die. Positions are pad centres from the block's origin, in um:
+
+======  ===========================  ===========================  =====
+Rail    Columns (x)                  Rows (y)                     Bumps
+======  ===========================  ===========================  =====
+VDD     13.24 + 50k, k = 0 to 5      22.48 + 50j, j = 0 to 8      54
+VSS     13.24 + 50k, k = 0 to 5      47.48 + 50j, j = 0 to 7      48
+======  ===========================  ===========================  =====
+
+A pad joins every M9 strap of its rail that lies wholly under it (two at the 8 um pitch), and
+the IR sources are points every 2 um along those straps under the pad, taken from the top's
+floorplan.
 
 The specification allows a static drop of 3% of the supply per rail. It is shared out as 2.0% for
 the top, from the bumps to the partitions' M6 pins, and 1.0% inside each partition, because the
 two drops add. For the analysis each payload macro (fakeregfile_128x64) counts 3 mW and each
 metadata macro (fakeram_256x64) 4 mW. On the workload run at the typical corner the block draws
-250.4 mW, of which 52.5 mW in each channel and 15.2 mW in the swizzler (sign-off runs of each
-level, run records *Whole sign-off run of the channel*, *of the swizzler* and *First whole
-sign-off run of the top*).
+250.6 mW, of which 52.5 mW in each channel and 15.2 mW in the swizzler (sign-off runs of each
+level, run records *Whole sign-off run of the channel*, *of the swizzler* and *Top static drop
+with the wider mesh*).
 
 =========  ======  ============================  ==================================================
 Level      Share   Static drop                   Run
 =========  ======  ============================  ==================================================
 Channel    1.0%    0.790%                        *Whole sign-off run of the channel*
 Swizzler   1.0%    0.495%                        *Whole sign-off run of the swizzler*
-Top        2.0%    VDD within 2.0%, VSS 2.89%    *First whole sign-off run of the top*, rerun of
-                                                 the ir check with feed points along each pad
+Top        2.0%    VDD 1.59%, VSS 1.27%          *Top static drop with the wider mesh* (ir check
+                                                 alone, not yet in a whole run)
 =========  ======  ============================  ==================================================
 
-The top's VSS drop is over its share and stays open. The bump pattern is an assumption of this
+The bump pattern is an assumption of this
 analysis, so a chip bump plan with fewer bumps over the block, or without bumps over its M9
 straps, raises the drop.
 
