@@ -45,3 +45,5 @@ swizzler-signoff-2,esinor_swizzler,sign-off whole run (PASS),14.8,,9.2,0,0,6091,
 top-signoff-1,esinor_top,sign-off whole run (FAIL 5 of 29),24.0,,10.3,0,0,123022,top-signoff-1.rst
 top-edge-rows-1,esinor_top,detailed route (edge-row port buffers; taken out),-28.5,,,0,374,,top-edge-rows-1.rst
 top-ir-2,esinor_top,final (ir check alone; wider M8/M9 mesh),20.6,0.0,10.3,0,0,123022,top-ir-2.rst
+layout-2,esinor_top,final (constant plane bits off the swizzler; pin metal in the abstracts; wider M8/M9 mesh),6.4,0.0,11.8,0,0,123022,top-ir-2.rst
+layout-2,esinor_swizzler,final (constant plane bits off its ports),17.2,0.0,10.5,0,0,6091,top-ir-2.rst
