@@ -98,7 +98,7 @@ early-$(1):
 	signoff run signoff/$(1).toml --early $$(call early_input,$(1))
 
 signoff-$(1): $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
-	signoff run signoff/$(1).toml
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS)
 .PHONY: early-$(1) signoff-$(1)
 endef
 
@@ -117,6 +117,9 @@ bump-sources-current: $(BUILD)/esinor_top/floorplan.def
 early-esinor_top: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).typical.lib)
 
 early: $(foreach level,$(LEVELS),early-$(level))
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs (to be committed); CI can't record.
+SIGNOFF_FLAGS ?=
 
 # Partitions first: the top's levels check needs their passing runs. Every step runs, and the summary counts them.
 SIGNOFF_STEPS := signoff-esinor_channel signoff-esinor_swizzler signoff-esinor_top checks
