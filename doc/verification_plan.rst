@@ -78,21 +78,22 @@ Runs
 The testbench runs once for each entry below. All runs together take under 40 seconds in
 the simulator, because gate-level simulation and mutants repeat them many times.
 
-========================  =====================================================================================================================================================================================================================  ==================================================================================
-Run                       Checks                                                                                                                                                                                                                 Figure
-========================  =====================================================================================================================================================================================================================  ==================================================================================
-``+test=workload``        Every cycle, four plane accesses to four different channels, on expanded tiles that hit in the metadata cache, with a memory round trip of 100 cycles or more. Gives the activity for power                            ``quads_per_cycle`` at least 2.0, ``issue_per_cycle`` (least channel) at least 1.0
-``+test=latency``         Empty window, metadata hit, no contention. Accept to AxVALID at the port, and WVALID                                                                                                                                   ``latency_cycles`` at most 12
-``+test=random +seed=1``  Random spread traffic, random memory latency and ready stalls                                                                                                                                                          ``random_quads_per_cycle``, reported
+========================  ====================================================================================================================================================================================================================================================================================================================================  ==================================================================================
+Run                       Checks                                                                                                                                                                                                                                                                                                                                Figure
+========================  ====================================================================================================================================================================================================================================================================================================================================  ==================================================================================
+``+test=workload``        Every cycle, four plane accesses to four different channels, on expanded tiles that hit in the metadata cache, with a memory round trip of 100 cycles or more. Gives the activity for power                                                                                                                                           ``quads_per_cycle`` at least 2.0, ``issue_per_cycle`` (least channel) at least 1.0
+``+test=latency``         Empty window, metadata hit, no contention. Accept to AxVALID at the port, and WVALID                                                                                                                                                                                                                                                  ``latency_cycles`` at most 12
+``+test=random +seed=1``  Random spread traffic, random memory latency and ready stalls                                                                                                                                                                                                                                                                         ``random_quads_per_cycle``, reported
 ``+test=order``           Same-address read and write pairs across lanes, in the same and adjacent cycles, with the crossbar busy on other channels. Per-pixel order
-``+test=hotspot``         All four plane accesses of every cycle to one channel                                                                                                                                                                  ``hotspot_quads_per_cycle``, 0.5 expected
+``+test=hotspot``         All four plane accesses of every cycle to one channel                                                                                                                                                                                                                                                                                 ``hotspot_quads_per_cycle``, 0.5 expected
 ``+test=tiles``           Back-to-back writes and reads to one clear tile, two tiles sharing a state word, depth and stencil planes of one tile kept apart, partial stencil coverage, compressed tiles
 ``+test=misses``          Metadata miss storm with a full window, dirty evictions, merged misses on one fill, the least recently used victim in every set, a dirty victim whose set's other way has changes waiting in the overlay
-``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, same-tile pairs that take the last free window entries
+``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, two accesses starving at once in different buckets, same-tile pairs that take the last free window entries, a write inserted on the edge where the older read of its tile issues
 ``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above
 ``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, and an access in the first cycle after each reset ends
 ``+test=ring``            Reads and writes of every register of every node, unmapped addresses, nodes 6 and 7, the flush command and its busy status
-========================  =====================================================================================================================================================================================================================  ==================================================================================
+``+test=registers``       Every descriptor field written in both orders, each write read back at once and the whole table after each pass, then DROPPED driven past its saturation at 0xFFFF by 65,579 reserved-op requests, and cleared
+========================  ====================================================================================================================================================================================================================================================================================================================================  ==================================================================================
 
 The three goals of the specification are the figures ``bench_quads_per_cycle``,
 ``bench_issue_per_cycle`` and ``bench_latency_cycles`` that the sign-off command takes from
