@@ -69,18 +69,29 @@ tile of the same plane when either of them writes. Two reads may pass each other
 Levels and partitions
 =====================
 
-========  ===================  ================================  =======================  =======
-Level     Module               Instances                         Planned cells            Ceiling
-========  ===================  ================================  =======================  =======
-Top       ``esinor_top``       1                                 30,000 of its own logic  60,000
-Swizzler  ``esinor_swizzler``  ``u_swizzler``                    45,000                   90,000
-Channel   ``esinor_channel``   ``u_channel0`` to ``u_channel3``  55,000 each              110,000
-========  ===================  ================================  =======================  =======
+========  ===================  ================================  =================  =============  ========
+Level     Module               Instances                         Synthesized cells  Routed cells   Ceiling
+========  ===================  ================================  =================  =============  ========
+Top       ``esinor_top``       1                                 38,515             44,780         60,000
+Swizzler  ``esinor_swizzler``  ``u_swizzler``                    21,057             27,150         90,000
+Channel   ``esinor_channel``   ``u_channel0`` to ``u_channel3``  56,770 each        67,252 each    110,000
+Block                          with four channels                286,652            340,938
+========  ===================  ================================  =================  =============  ========
+
+The cell counts are those of the layout at RTL freeze (run record *Layout at RTL freeze*),
+as ``make cell-breakdown`` sorts them in *Cells as routed*. The top's counts are its own
+logic without the five partition instances, and the routed counts leave out fill, tap and
+decap cells. The ceiling is the ``cells`` figure of each level's locked limits. The plan
+had estimated 30,000 cells of top logic, 45,000 for the swizzler and 55,000 for each
+channel at 64 entries, and *Sizing* explains where the build departs from it. The
+swizzler's constant plane bits left its ports after that layout, and its cells have not
+been counted again since.
 
 Both partitions are hardened once and instantiated with no parameter override. A channel
 learns its index from the tied input ``channel_index``. The window depth is the package
-constant ``WINDOW_DEPTH``, set to 32 (see *Sizing*). Every level has its own constraints, sign-off
-configuration and design description.
+constant ``WINDOW_DEPTH``, set to 32 (see *Sizing*), which the channel takes as the default
+of its own parameter. Every level has its own constraints, sign-off configuration and
+design description.
 
 Data flow and pipeline
 ======================
