@@ -543,36 +543,55 @@ descriptor table (16 x 179 = 2,864), the descriptor and address stages (2,400), 
 output register (956) and the ring node and counter (about 200). The swizzler came out at
 less than half of its planned cells, and the channel at 64 entries 70% over its plan.
 
-The outline is snapped to the row and track grids. The width is rounded to the nearer
-0.432 um line, and of the two 4.32 um height steps around the exact height the one nearer
-the planned aspect is taken, so the start utilization lands within a few tenths of its
-target either way. The placed channel starts at 62.0% (202.2 x 103.7 um on the netlist of
-58,836 cells) and the swizzler at 67.9% (27.6 x 220.3 um on 21,057 cells).
+Until the outlines were frozen, each was snapped to the row and track grids. The width
+was rounded to the nearer 0.432 um line, and of the two 4.32 um height steps around the
+exact height the one nearer the planned aspect was taken, so the start utilization landed
+within a few tenths of its target either way. The first placed channel started at 62.0%
+(202.2 x 103.7 um on the netlist of 58,836 cells) and the swizzler at 67.9% (27.6 x
+220.3 um on 21,057 cells).
 
 Die
 ---
 
 The height follows from the channel stack: four channels and three plain channels of
-8 um, plus 5 um at the north and south edges. The width is the height divided by 1.6,
-unless the row across the die is wider: 4 um at the west edge, the swizzler, at least
-32 um of top strip, a channel and 4 um at the east edge for the AXI and ``rsp`` wires.
-The row sets the width in the plan (260.8 um against 414.2 / 1.6 = 258.9 um), and the
-stack sets it at 32 entries (448.7 / 1.6 = 280.5 um against a row of 266.8 um). The width
-is then snapped to 1.728 um and the height, 1.6 times the width, to 4.32 um. The plan's
-die of about 256 by 410 um therefore becomes 281.7 by 453.6 um (1.61:1) at 32 entries,
-and the top strip widens to 46.8 um.
+8 um, plus at least 5 um at the north and south edges. The width is that height divided
+by 1.6, unless the row across the die is wider: 4 um at the west edge, the swizzler, at
+least 32 um of top strip, a channel and 4 um at the east edge for the AXI and ``rsp``
+wires. The width is then rounded up to the 1.728 um grid, and the height, 1.6 times the
+width, up to the 4.32 um grid of rows.
+
+In the plan the row set the width (260.8 um against 414.2 / 1.6 = 258.9 um). With the
+outlines at RTL freeze the row sets it again:
+
+=================================================  ======================================================
+Item                                               Size
+=================================================  ======================================================
+Channel stack                                      4 x 99.360 + 3 x 8 = 421.440 um
+Width that the stack needs                         (421.440 + 10) / 1.6 = 269.650 um
+Row across the die                                 4 + 27.648 + 32 + 208.224 + 4 = 275.872 um
+Die width, rounded up to 1.728 um                  160 x 1.728 = 276.480 um
+Die height, 1.6 x 276.480 rounded up to 4.32 um    103 x 4.320 = 444.960 um (1.61:1)
+Top strip                                          276.480 - 4 - 27.648 - 208.224 - 4 = 32.608 um
+North and south of the stack                       (444.960 - 421.440) / 2 = 11.760 um each
+=================================================  ======================================================
+
+The top's floorplan prints the strip width from the outlines of the partitions' abstracts.
+The stack sits at mid-height, and the partition origins are snapped to the 0.192 um grid
+of the M4 to M7 tracks.
 
 Outline at RTL freeze
 ---------------------
 
 The RTL is frozen, and with it the outline that the start utilizations give on the frozen
 netlists. The channel's netlist has 56,770 cells (16,673 registers), the swizzler's
-21,057 and the top's 38,520.
+21,057 and the top's 38,520 (five of them the partition instances). The outlines are now
+fixed numbers in each level's layout settings rather than sized from each synthesis, and
+the floorplan check fails where a drawn outline differs from them.
 
 =================  =====================  ========================  =======================
 Level              Outline                Area                      Start utilization
 =================  =====================  ========================  =======================
-Die (top)          276.480 x 444.960 um   123,022.5 um\ :sup:`2`    set by the channel stack
+Die (top)          276.480 x 444.960 um   123,022.5 um\ :sup:`2`    set by the row (see *Die*)
 Channel            208.224 x 99.360 um    20,689.1 um\ :sup:`2`     62%
 Swizzler           27.648 x 220.320 um    6,091.4 um\ :sup:`2`      68%
 =================  =====================  ========================  =======================
@@ -586,9 +605,10 @@ one channel's ``cfg_out`` (south edge) to the next one's ``cfg_in`` (north edge)
 top's M7 power straps.
 
 The top's own logic fills the strip east of the swizzler over the full height, and the
-space north and south of the swizzler. That is about 39,000 um\ :sup:`2` at 32 entries.
-The first synthesis of the top gave 38,542 cells and 9,157 registers, 6,312 um\ :sup:`2`
-with scan flops, so its cells use about a sixth of that area. The credit FIFOs
+space north and south of the swizzler. At RTL freeze that is about 20,700 um\ :sup:`2`
+(32.608 by 444.960 um of strip and 27.648 by 224.640 um beside the swizzler). The first
+synthesis of the top gave 38,542 cells and 9,157 registers, 6,312 um\ :sup:`2` with scan
+flops, so its cells use about a third of that area. The credit FIFOs
 (4 x 8 x 237 = 7,584 flops) are most of its registers. The strip is wider than its cells
 need because it also carries the four 237-bit buses from the crossbar at mid-height to the
 edge registers beside each channel.
