@@ -78,22 +78,22 @@ Runs
 The testbench runs once for each entry below. All runs together take under 40 seconds in
 the simulator, because gate-level simulation and mutants repeat them many times.
 
-========================  ====================================================================================================================================================================================================================================================================================================================================  ==================================================================================
-Run                       Checks                                                                                                                                                                                                                                                                                                                                Figure
-========================  ====================================================================================================================================================================================================================================================================================================================================  ==================================================================================
-``+test=workload``        Every cycle, four plane accesses to four different channels, on expanded tiles that hit in the metadata cache, with a memory round trip of 100 cycles or more. Gives the activity for power                                                                                                                                           ``quads_per_cycle`` at least 2.0, ``issue_per_cycle`` (least channel) at least 1.0
-``+test=latency``         Empty window, metadata hit, no contention. Accept to AxVALID at the port, and WVALID                                                                                                                                                                                                                                                  ``latency_cycles`` at most 12
-``+test=random +seed=1``  Random spread traffic, random memory latency and ready stalls                                                                                                                                                                                                                                                                         ``random_quads_per_cycle``, reported
+========================  ======================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
+Run                       Checks                                                                                                                                                                                                                                                                                                                                                                                                  Figure
+========================  ======================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
+``+test=workload``        Every cycle, four plane accesses to four different channels, on expanded tiles that hit in the metadata cache, with a memory round trip of 100 cycles or more. Gives the activity for power                                                                                                                                                                                                             ``quads_per_cycle`` at least 2.0, ``issue_per_cycle`` (least channel) at least 1.0
+``+test=latency``         Empty window, metadata hit, no contention. Accept to AxVALID at the port, and WVALID                                                                                                                                                                                                                                                                                                                    ``latency_cycles`` and ``w_latency_cycles`` at most 12
+``+test=random +seed=1``  Random spread traffic, random memory latency and ready stalls                                                                                                                                                                                                                                                                                                                                           ``random_quads_per_cycle``, reported
 ``+test=order``           Same-address read and write pairs across lanes, in the same and adjacent cycles, with the crossbar busy on other channels. Per-pixel order
-``+test=hotspot``         All four plane accesses of every cycle to one channel                                                                                                                                                                                                                                                                                 ``hotspot_quads_per_cycle``, 0.5 expected
-``+test=tiles``           Back-to-back writes and reads to one clear tile, two tiles sharing a state word, depth and stencil planes of one tile kept apart, partial stencil coverage, compressed tiles
-``+test=misses``          Metadata miss storm with a full window, dirty evictions, merged misses on one fill, the least recently used victim in every set, a dirty victim whose set's other way has changes waiting in the overlay
-``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, two accesses starving at once in different buckets, same-tile pairs that take the last free window entries, a write inserted on the edge where the older read of its tile issues
-``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above
+``+test=hotspot``         All four plane accesses of every cycle to one channel, then a stream inside one tile with its planes on two channels and on one channel, and depth writes that all expand clear tiles of one channel                                                                                                                                                                                                    ``hotspot_quads_per_cycle`` and ``tile_one_channel_quads_per_cycle`` at least 0.5, ``tile_two_channels_quads_per_cycle`` at least 1.0, ``expansion_quads_per_cycle`` at least 0.125
+``+test=tiles``           Back-to-back writes and reads to one clear tile, two tiles sharing a state word, depth and stencil planes of one tile kept apart, partial stencil coverage, compressed and reserved states, changes to one state word with idle cycles between them and to every word of a line back to back
+``+test=misses``          Merged misses on one fill, a metadata miss storm with a full window and dirty evictions, a fast clear of 64 cached tiles read back at full intake rate, two lines in every set after a flush, the least recently used victim in every set, dirty victims whose own or whose set's other way's changes wait in the overlay, hits at full rate after lookups waited on a fill, and hits that pass a miss  ``clear_then_read_quads_per_cycle``, reported
+``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, two accesses starving at once in different buckets, same-tile pairs that take the last free window entries, a write inserted on the edge where the older read of its tile issues                                                                    ``bucket_wait_cycles`` and ``bucket_write_wait_cycles``, each within its bound
+``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above, closed-row reads that leave in insert order                                                                                                                                                               ``closed_row_wait_cycles``, at least 65 and within its bound
 ``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, and an access in the first cycle after each reset ends
-``+test=ring``            Reads and writes of every register of every node, unmapped addresses, nodes 6 and 7, the flush command and its busy status
-``+test=registers``       Every descriptor field written in both orders, each write read back at once and the whole table after each pass, then DROPPED driven past its saturation at 0xFFFF by 65,579 reserved-op requests, and cleared
-========================  ====================================================================================================================================================================================================================================================================================================================================  ==================================================================================
+``+test=ring``            Reads and writes of every register of every node, unmapped addresses, nodes 6 and 7, the model's 320 address vectors through all 16 surfaces, traffic with write errors and reserved ops, the flush command and its busy status, and the counters cleared by a write
+``+test=registers``       Every descriptor field written in both orders, each write read back at once and the whole table after each pass, then DROPPED driven to 0xFFFF and past it by 65,576 reserved-op requests, cleared, and counted again from zero, and random traffic on the table afterwards
+========================  ======================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
 
 The three goals of the specification are the figures ``bench_quads_per_cycle``,
 ``bench_issue_per_cycle`` and ``bench_latency_cycles`` that the sign-off command takes from
@@ -125,7 +125,7 @@ Script                          Checks
 Scan shift simulation           A pattern shifted through every chain comes out intact, taking the inverting scan flops into account
 Four-state simulation           No control output is unknown after reset
 Flat timing                     Setup and hold across the whole hierarchy at both corners, every channel instance under the one channel constraint set
-Floorplan check                 Start utilization, keep-outs, pin sides, macro orientation and flush placement, routing layers, plain channel widths, stitched chains
+Floorplan check                 The frozen outline and the die-area limit, start utilization, keep-outs, pin sides, macro orientation and flush placement, routing layers, plain channel widths, stitched chains
 Vt mix                          SLVT at most 32% of cells
 Clock skew and insertion delay  At the port registers of every level
 ==============================  =====================================================================================================================================
@@ -153,7 +153,9 @@ The following are not checked, and the reason is given for each.
   ``+test=resets`` run and the crossing's unit test exercise. The crossings check of the
   sign-off command judges structure only.
 - Scan capture and test coverage. Only shifting through the chains is simulated.
-- The rates of expansion traffic and of metadata misses, which no run measures.
+- The rate of traffic that misses in the metadata cache, which no run measures, and the
+  expansion rate when the expanding writes reach more than one channel. The
+  ``+test=hotspot`` run measures expansions on one channel only.
 - Two hand-made faults of the reset controller survive its unit test: a handshake that
   does not wait for the acknowledge to fall, and a ring side that clears on its own reset
   alone. In a simulation without delays the direct reset synchronizers make each side see
