@@ -127,9 +127,9 @@ because the risky paths of the design sit on this route:
   cannot issue every cycle.
 - The payload read (218 ps clock-to-output at SS, plus the 10% derate) feeds the W register
   two cycles after the pick, and the W data then crosses the channel's edge to the top's
-  port. The payload macros stand near the channel's east edge and the W register is the
-  channel's output flop. The crossing is therefore only the 4 um from the W pins to the die
-  edge, within the AXI port budget.
+  port. The payload macros stand near the channel's east edge, and the W data leaves the
+  channel from the slots of the W queue through a one-hot selection of three. The crossing
+  is therefore only the 4 um from the W pins to the die edge, within the AXI port budget.
 
 Swizzler
 ========
@@ -282,7 +282,7 @@ row, because grant, row select, broadcast and compare do not fit one cycle toget
 A stale row-hit bit costs only a less good choice for one cycle.
 
 Picked writes queue their payload rows in AW order for the W channel. The picker holds
-writes while the W queue is nearly full. Metadata fills and write-backs take the AR and AW
+writes while the W queue is full. Metadata fills and write-backs take the AR and AW
 channels ahead of picked accesses.
 
 In-flight table
@@ -324,7 +324,7 @@ Read return and credits
 
 R beats form ``rsp`` directly from RID and RDATA, and reads need no table. Clear answers
 (reads of clear tiles) wait in a short queue and use the ``rsp`` port in cycles without R
-data. The picker holds clear-answer reads while that queue is nearly full. ``bready`` and
+data. The picker holds clear-answer reads while that queue is full. ``bready`` and
 ``rready`` stay high, and the memory side does not wait on the channel.
 
 ``credit_return`` counts the entries released in a cycle: a read (or clear answer) at its
@@ -388,7 +388,8 @@ while the other still runs, and a reset of either domain, however short, passes 
 both sides. The ring side answers the request only once its own reset has ended, so the
 core side stays idle while ``ring_rst_n`` is held.
 
-After the handshake the core side stays idle for another 31 ``clk`` cycles. While idle it
+The core side also stays idle for at least 31 ``clk`` cycles after it sees the reset end,
+and leaves idle only once both the handshake and those cycles are over. While idle it
 takes and drops every packet that comes back from the partitions. Every node forwards a
 packet within four cycles when the next hop is ready, so the five partition nodes empty
 well inside those 31 cycles, and no response to a request from before the reset leaves
@@ -802,7 +803,7 @@ Window entry              81 bits in flops                                      
 Window flops              81 x 32 = 2,592                                                                                           One entry per credit
 Dependency matrix         *W* x *W* = 1,024                                                                                         One row per entry, one bit per older entry
 Age matrix                *W* (*W* - 1) / 2 = 496                                                                                   One bit per pair of entries
-Metadata tags             64 x 29 = 1,856                                                                                           Tag ``M[39:13]`` 27, valid, dirty, for 2 ways of 32 sets
+Metadata tags             64 x 30 + 32 = 1,952                                                                                      Tag ``M[39:13]`` 27, valid, dirty and reserved (a way held for its fill or write-back) for 2 ways of 32 sets, and one recency bit a set
 Channel registers in all  16,563 in the first synthesis, clock gates included                                                       The above plus the pipeline, in-flight table, AXI, W, ``rsp``, metadata and register flops
 Payload memory            2 x 128x64 = 128 rows of 128 bits                                                                         One row per entry. 32 rows are used, and *W* could grow to 128 without another macro. One write and one read a cycle
 Metadata memory           2 ways x 256 x 64 bits                                                                                    32 lines of 8 words per way, 32 tile states a word, 16,384 tile states
@@ -811,12 +812,12 @@ Pending-state overlay     8 words                                               
 In-flight table           64 buckets with a read and a write count each, at most 254 reads and 127 writes outstanding               Six bucket bits travel in ARID. Writes share AWID 0, so a queue of write buckets in AW order tells which count each B decrements. 127 writes cover a round trip of 127 cycles at one write a cycle
 Bucket hash               ``P[15:10] ^ P[21:16] ^ P[27:22] ^ P[33:28] ^ P[39:34]``, and for stencil ``P[7:6]`` into bits ``[5:4]``  Folds the whole tile address. ``P[9:8]`` is the channel and never varies, and the four stencil tiles of a 256-byte block get different buckets
 Age limit                 3 ticks of 32 cycles, so an entry is old 65 to 96 cycles after insert                                     Long enough not to disturb the row preference at the issue rate, short enough to bound a closed-row wait
-W queue                   8 jobs in AW order, then a 3-beat W ring queue                                                            The picker holds writes while the job queue is nearly full. Three beats cover the beat in flight when ``wready`` falls
-Clear-answer queue        4 answers                                                                                                 The picker holds clear-answer reads while it is nearly full
+W queue                   8 jobs in AW order, then a 3-beat W ring queue                                                            The picker holds writes while the job queue is full. Three beats cover the beat in flight when ``wready`` falls
+Clear-answer queue        4 answers                                                                                                 The picker holds clear-answer reads while it is full
 Miss table                4 entries                                                                                                 Outstanding fills and write-backs waiting for B
 Credit FIFO               8 entries of 237 bits per channel                                                                         Four writes a cycle plus four of room (see *Stop rule*)
 Stop threshold            more than 4 accesses after a cycle's writes                                                               One cycle of four writes can follow the check
-Ring crossing             4 entries each way                                                                                        Gray pointers of two bits
+Ring crossing             4 entries each way                                                                                        Gray pointers of three bits, two of address and one of wrap
 Credit counter            6 bits, read as 8                                                                                         Counts 0 to ``WINDOW_DEPTH``
 ========================  ========================================================================================================  ==================================================================================================================================================================================================
 
