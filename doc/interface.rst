@@ -160,8 +160,10 @@ Partition ports
 
 The partitions are hardened once each and placed five times. Neither takes a parameter
 override, and a channel learns its index from the tied input ``channel_index``. Every
-partition output is driven from a flop. ``rst_sync_n`` is the top's synchronized core
-reset, active low and synchronous.
+partition output comes straight from a flop, except ``cfg_in_ready``, which is a flop
+inverted, and the channel's AR, AW and W payloads, which a one-hot read pointer selects
+from the slots of their queues. ``rst_sync_n`` is the top's synchronized core reset,
+active low and synchronous.
 
 Swizzler partition (``esinor_swizzler``)
 -----------------------------------------
@@ -551,8 +553,9 @@ Every other packet passes unchanged: responses, and requests for nodes 6 and 7, 
 leave with ``response`` still 0. A write to a read-only register changes nothing and is
 answered with ``error`` 0 and ``data`` as written.
 
-Every node holds at most one packet, each direction of the clock-domain crossing holds up
-to four, and all of them forward packets in the order they got them. So responses leave
+Every node holds at most two packets, one in its input stage and one in its output stage.
+Each direction of the clock-domain crossing holds up to four, and all of them forward
+packets in the order they got them. So responses leave
 ``ring_out`` in the order in which their requests entered ``ring_in``. Several packets may
 be in the ring at once. A register write takes effect when its node performs it, before
 the response leaves the node. The ring has no flow control other than valid/ready, and
@@ -606,7 +609,8 @@ in the same cycle as the clearing write is added after the clear. CREDITS reads
 
 A flush writes back every dirty metadata line of the channel and invalidates every line.
 META_CONTROL reads busy from the write that starts it until every write-back has its B
-response and no lookup is pending. A start while busy is ignored. The cache is empty when
+response and the channel is idle: no lookup pending, no window entry, no access waiting
+to issue or for its response, and no clear answer waiting for the ``rsp`` port. A start while busy is ignored. The cache is empty when
 busy falls only if the channel received no request during the flush, so software starts a
 flush when the block is idle.
 
@@ -728,7 +732,7 @@ a short queue inside the channel. The port never stalls.
 Register ring
 -------------
 
-See *Register ring* above: one packet per node, responses in request order. A
+See *Register ring* above: responses leave in request order. A
 descriptor write takes effect for requests that reach the descriptor read after the write
 has passed the swizzler node.
 
