@@ -473,9 +473,9 @@ RTL of every level and tied off until stitching.
 
 A channel's chain is its longest. The first synthesis gave a channel 25,490 registers at
 64 entries, 2,967 of them clock gates, so its chain holds about 22,500 flops and one scan
-load takes about 225 us at 100 MHz. At the chosen 32 entries the chain is at most 16,600
-flops long and a load takes at most 166 us.
-The chains are kept one per partition because the partition ports are fixed at one scan
+load takes about 225 us at 100 MHz. At the chosen 32 entries the frozen netlist has
+16,673 registers, clock gates included, so the chain is at most 16,673 flops long and a
+load takes at most 167 us. The chains are kept one per partition because the partition ports are fixed at one scan
 input and output each.
 
 Floorplan
