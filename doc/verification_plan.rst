@@ -175,19 +175,23 @@ protocol model runs of ``make model`` pass (``messages_two_ways``, 1,051,728 sta
 The testbench runs in Verilator. On the first complete RTL every run failed on one check
 only, the bound on ``ring_in_ready`` after a reset: the interface specification then gave
 five ``ring_clk`` cycles, and the block takes seven. The bound was derived again from the
-reset controller and is now eight cycles. In the latest bench run, on the RTL with the
-fixes below, all eleven runs pass with these figures:
+reset controller and is now eight cycles. The latest bench run is the sign-off command's
+bench check of the top (``signoff run signoff/esinor_top.toml --only design,bench``) on
+the RTL and bench of commit 82ebbf2. All twelve runs pass, in 24.7 s of simulation
+together, with these figures:
 
-========================  ====================================================
+========================  ====================================================================================================
 Run                       Figure
-========================  ====================================================
+========================  ====================================================================================================
 ``+test=workload``        ``quads_per_cycle`` 2.000, ``issue_per_cycle`` 1.000
-``+test=latency``         ``latency_cycles`` 10, WVALID after 12
-``+test=random +seed=1``  ``random_quads_per_cycle`` 0.857
-``+test=hotspot``         ``hotspot_quads_per_cycle`` 0.512
-``+test=axi_stress``      ``closed_row_wait_cycles`` 105 (worst of four rounds)
+``+test=latency``         ``latency_cycles`` 10, ``w_latency_cycles`` 12
+``+test=random +seed=1``  ``random_quads_per_cycle`` 0.962
+``+test=hotspot``         ``hotspot_quads_per_cycle`` 0.512, ``tile_two_channels_quads_per_cycle`` 1.026,
+                          ``tile_one_channel_quads_per_cycle`` 0.515, ``expansion_quads_per_cycle`` 0.210
+``+test=misses``          ``clear_then_read_quads_per_cycle`` 0.960
 ``+test=hazards``         ``bucket_wait_cycles`` 258, ``bucket_write_wait_cycles`` 267
-========================  ====================================================
+``+test=axi_stress``      ``closed_row_wait_cycles`` 105 (worst of four rounds)
+========================  ====================================================================================================
 
 Of the project's own scripts, the scan shift simulation passes on the placed netlists of
 the swizzler, the channel and the whole top (seven chains), and the Vt-mix script reads
@@ -197,6 +201,10 @@ That flop now takes the reset, and the check passes. The starvation hold was als
 pick the lowest-numbered starving entry rather than the oldest, and to hold older accesses
 too. It now picks the oldest and holds only younger accesses, which a unit run of the
 channel shows.
+
+Line and branch coverage pass at each partition with no exclusion: 100% of lines and 98.9%
+of branches for the channel and 99.1% and 98.8% for the swizzler, in their whole sign-off
+runs.
 
 The sign-off command's mutant check first could not judge the RTL: with no mutant on, nine
 of the eleven runs failed on its own reading of the RTL, because two writes to a part-select
@@ -213,9 +221,12 @@ A later draw of 30 mutants over the channel's modules alone caught 23, three sho
 26 needed, with 20 of 20 in control logic. Yosys unrolls the loops, so a mutant inside a loop
 acts on one index, and the sign-off's mutated netlist names it. Five of the seven survivors
 are now caught when each is switched on by hand in a copy of the RTL, in Verilator with
-random initial values as the sign-off command runs them. The sign-off command's own mutant
-check has not been run again on them. With these sequences the eleven runs pass in Verilator
-and in the four-state simulator, and take 20 s together under the sign-off command.
+random initial values as the sign-off command runs them. The channel's whole sign-off run
+at RTL freeze (run record *Whole sign-off run of the channel*) then caught 27 of 30 and 20
+of 20 with these sequences. The ``+test=hazards`` run has since gained two more sequences
+(two accesses starving at once in different buckets, and a write inserted on the edge
+where the older read of its tile issues), and no recorded run of the channel's mutant check
+includes them yet.
 
 ============================================================  ================================================================================================================================================
 Survivor                                                      Sequence that catches it
@@ -235,18 +246,23 @@ which entry then keeps the hold. The other resolves state 3 as expanded instead 
 compressed in the window's copy of the state, which the window only compares with clear,
 so no output changes.
 
-The swizzler's own draw catches 28 of 30 and 19 of 20. Its three survivors lie in the
-register block and are not yet caught: a descriptor write whose case item for the low depth
-base is stuck, the saturation bit of the drop counter (reaching it takes 65,536 dropped
-requests), and one bit of a layout register's load condition. Each needs a ring sequence
-that reads back every descriptor field after writes in both orders.
+The swizzler's own draw caught 28 of 30 and 19 of 20 in its whole sign-off run (run record
+*Whole sign-off run of the swizzler*). Its three survivors lie in the register block: a
+descriptor write whose case item for the low depth base is stuck, the saturation bit of the
+drop counter (reaching it takes 65,536 dropped requests), and one bit of a layout
+register's load condition. The ``+test=registers`` run was written for them, and the
+swizzler's mutant check on the RTL and bench of commit 82ebbf2 (``signoff run
+signoff/esinor_swizzler.toml --only mutants``) caught 30 of 30 and 20 of 20. All three
+former survivors were in its draw, and the ``+test=registers`` run caught each of them.
 
-A hand run, ``+test=dirty_victim``, is not among the eleven and fails on the RTL: a read
+A hand run, ``+test=dirty_victim``, is not among the twelve and fails on the RTL: a read
 that misses with both ways of its set dirty makes 30 of 32 following hits to other sets
 wait for its fill, against the rule that a miss does not hold up hits. The data stay
 right. It is a listed miss.
 
-Flat timing ran once on a complete layout: setup met at both corners, and hold missed by
-6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in the
-budget record. The clock checks pass at the partitions; at the top they wait for its
-typical view in the same run.
+The first flat timing run on a complete layout met setup at both corners and missed hold
+by 6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in
+the budget record. Flat timing of the layout at RTL freeze (run record *Flat timing at RTL
+freeze*) then passed in both modes at both corners, with +4.9 ps of setup and +9.8 ps of
+hold at worst. The clock checks of the sign-off command pass at every level, the top's in
+its first whole run (run record *First whole sign-off run of the top*).
