@@ -518,8 +518,8 @@ the surface's clear value.
 While ``rsp_valid`` is 0, ``rsp_id``, ``rsp_plane``, ``rsp_status`` and ``rsp_data`` hold the
 values of the last return. Likewise, while ``wvalid`` is 0, ``wdata``, ``wstrb`` and
 ``wlast`` hold the values of the last beat. Before the first return or beat after a reset
-they are not defined, since data flops take no reset. The AR and AW payloads are not
-defined while their valid is 0.
+they are not defined, since data flops take no reset, except ``wlast``, which the reset
+clears. The AR and AW payloads are not defined while their valid is 0.
 
 Register ring
 =============
