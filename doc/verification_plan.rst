@@ -225,8 +225,9 @@ random initial values as the sign-off command runs them. The channel's whole sig
 at RTL freeze (run record *Whole sign-off run of the channel*) then caught 27 of 30 and 20
 of 20 with these sequences. The ``+test=hazards`` run has since gained two more sequences
 (two accesses starving at once in different buckets, and a write inserted on the edge
-where the older read of its tile issues), and no recorded run of the channel's mutant check
-includes them yet.
+where the older read of its tile issues). With them the channel's mutant check on the RTL
+and bench of commit 82ebbf2 (``signoff run signoff/esinor_channel.toml --only mutants``)
+caught 29 of 30 and 20 of 20.
 
 ============================================================  ================================================================================================================================================
 Survivor                                                      Sequence that catches it
@@ -238,13 +239,14 @@ Entry 30's dependency column kept in a new row                ``hazards``: a wri
 Starvation hold of a write in entry 15 holds writes           ``hazards``: a write parked in entry 15 waits on reads of its bucket, and its wait goes from 267 to 1,267 cycles against a bound of 340
 ============================================================  ================================================================================================================================================
 
-The other two survivors have no outcome at the ports that the specification decides. One
-keeps reloading the starvation hold from the oldest starving entry while a hold is active.
-That differs only when an entry older than the held one starts to starve, or when a held
-write may not issue because the W queue is nearly full, and the specification does not say
-which entry then keeps the hold. The other resolves state 3 as expanded instead of
-compressed in the window's copy of the state, which the window only compares with clear,
-so no output changes.
+Two survivors of that draw were taken to have no outcome at the ports that the
+specification decides. One keeps reloading the starvation hold from the oldest starving
+entry while a hold is active, which differs only when an entry older than the held one
+starts to starve, or when a held write may not issue because the W queue is full. The
+``+test=hazards`` run now catches it in the check on commit 82ebbf2. The other resolves
+state 3 as expanded instead of compressed in the window's copy of the state, which the
+window only compares with clear, so no output changes. It is the one survivor of that
+check.
 
 The swizzler's own draw caught 28 of 30 and 19 of 20 in its whole sign-off run (run record
 *Whole sign-off run of the swizzler*). Its three survivors lie in the register block: a
