@@ -237,16 +237,43 @@ Forced overlay drain matches overlay word 2 of the other way  ``misses``: a dirt
 Recency bit of set 0 loaded on the wrong cycles               ``misses``: the least recently used line of every set is the victim, so each of three lines per set is fetched once
 Entry 30's dependency column kept in a new row                ``hazards``: a write is picked from entry 30 on the edge where a second write to its tile is inserted, and the second write then never issues
 Starvation hold of a write in entry 15 holds writes           ``hazards``: a write parked in entry 15 waits on reads of its bucket, and its wait goes from 267 to 1,267 cycles against a bound of 340
+Reserved state 3 resolved as expanded                         None. No port can see it (below)
 ============================================================  ================================================================================================================================================
 
 Two survivors of that draw were taken to have no outcome at the ports that the
 specification decides. One keeps reloading the starvation hold from the oldest starving
 entry while a hold is active, which differs only when an entry older than the held one
 starts to starve, or when a held write may not issue because the W queue is full. The
-``+test=hazards`` run now catches it in the check on commit 82ebbf2. The other resolves
-state 3 as expanded instead of compressed in the window's copy of the state, which the
-window only compares with clear, so no output changes. It is the one survivor of that
-check.
+``+test=hazards`` run now catches it in the check on commit 82ebbf2.
+
+The other is the one survivor of that check, and no port can see it. It resolves the
+reserved state 3 as expanded instead of compressed in the register that carries the
+resolved state from the metadata cache to the window (``u_meta.resolve_state_q``). In the
+op and state table of the interface specification, a compressed or reserved tile differs
+from an expanded one only when a WRITE reaches it. The tile then becomes expanded, which
+dirties its metadata line and shows in the line's write-back, while a WRITE to an expanded
+tile changes nothing. A READ is an AXI read with status MEMORY in both states, a CLEAR
+clears both, and no ``rsp`` field or register reports a tile's state. The metadata cache
+decides the new state, and whether it changed, from the stored two-bit code before 3 is
+mapped to compressed, so the mutant cannot reach that decision. The mapped state goes only
+to the window, which stores it in the entry and compares it with clear alone, to choose
+between a memory access and a ``rsp`` answer or an expansion. Compressed and expanded both
+compare unequal.
+
+State 3 is common in the runs, because metadata that no sequence presets starts with random
+codes, and the ``+test=tiles`` run resolves it in all four channels. The mutant meets every
+check of its compressed and reserved sequence. The reads go to memory and return status
+MEMORY, the WRITE is a quad write, and after the flush each metadata line holds expanded
+for the written tile and 3 for every reserved tile left alone. We switched the mutant on
+by hand in a scratch copy of the RTL, outside the repository, to confirm this.
+The channel's bench check on that copy (``signoff run signoff/esinor_channel.toml --only
+bench``) passed all twelve runs with the same figures as without the mutant. A full trace
+of the ``+test=tiles`` run with and without it differed in 21 of 5,914 traced nets, all of
+them the resolved state and the window's per-entry copies of it in the four channels.
+Every port of the top and of each channel was the same in every cycle. The sign-off
+command's proof of the mutant did not finish within its time limit, so it stays a
+survivor. The channel's mutant check on commit eafede3, whose RTL and bench are those of
+82ebbf2, again caught 29 of 30 and 20 of 20, with this survivor alone.
 
 The swizzler's own draw caught 28 of 30 and 19 of 20 in its whole sign-off run (run record
 *Whole sign-off run of the swizzler*). Its three survivors lie in the register block: a
