@@ -2,8 +2,9 @@
 // tag compare, the macro read of its way and the resolve stage, or waits in a
 // queue in insert order, together with every later lookup of the same set.
 // Tile-state changes go into the overlay, which the resolve stage searches, so
-// a lookup right behind another one sees its change. The overlay drains into
-// the macros in cycles that lookups leave free.
+// a lookup right behind another one sees its change. The overlay drains, and
+// the miss table reads victims and installs fills, in cycles that lookups
+// leave free.
 module esinor_chan_meta #(
   parameter int WINDOW_DEPTH = esinor_pkg::WINDOW_DEPTH,
   localparam int ENTRY_W = $clog2(WINDOW_DEPTH)
@@ -175,17 +176,40 @@ module esinor_chan_meta #(
     end
   end
 
-  // The head that follows a pop takes the tag stage before a new lookup, and
-  // so does a head after an event that may unblock it. A head that arrives
-  // in an empty queue has just been tried as a new lookup, so it waits for a
-  // cycle without a new lookup or for an event of its kind.
+  // The head replays after a pop, or after an event that may unblock it,
+  // but a new lookup of a set with nothing queued goes first. A head that
+  // replayed ahead of it and failed again would leave the new lookup queued
+  // behind a miss. The head takes the tag stage anyway after yielding for
+  // HEAD_WAIT_LIMIT cycles in a row, so a steady stream of new lookups cannot
+  // hold it up for ever. A head that arrives in an empty queue has just been
+  // tried as a new lookup, so it waits for a cycle without a new lookup or for
+  // an event of its kind.
+  localparam int HEAD_WAIT_LIMIT = 63;
+
   logic head_blocked_q;
   logic head_idle_only_q;
+  logic head_ready;
+  logic incoming_queued;
+  logic head_first;
+  logic [5:0] head_wait_q;
   logic replay;
   record_t candidate;
   logic candidate_valid;
 
-  assign replay = head_valid & ~block & ~head_blocked_q & ~(head_idle_only_q & lookup_valid);
+  assign incoming_queued = set_queued[incoming.set];
+  assign head_first = head_wait_q == 6'(HEAD_WAIT_LIMIT);
+  assign head_ready = head_valid & ~block & ~head_blocked_q & ~(head_idle_only_q & lookup_valid);
+  assign replay = head_ready & (~lookup_valid | incoming_queued | head_first);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      head_wait_q <= '0;
+    end else if (head_ready & ~replay) begin
+      head_wait_q <= head_wait_q + 1'b1;
+    end else begin
+      head_wait_q <= '0;
+    end
+  end
   assign candidate = replay ? head : incoming;
   assign candidate_valid = replay | lookup_valid;
 
@@ -323,6 +347,7 @@ module esinor_chan_meta #(
   logic [63:0] claim_data;
   logic [127:0] macro_read_data;
   logic miss_freed;
+  logic miss_work_last;
 
   esinor_chan_meta_miss #(
     .ENTRIES(MISS_ENTRIES)
@@ -344,6 +369,7 @@ module esinor_chan_meta #(
     .search_set(candidate.set),
     .search_pending(fill_pending),
     .claim_valid(claim_valid),
+    .claim_grant(claim_grant),
     .claim_way(claim_way),
     .claim_drain(claim_drain),
     .claim_write(claim_write),
@@ -359,6 +385,7 @@ module esinor_chan_meta #(
     .release_valid(release_valid),
     .release_set(release_set),
     .release_way(release_way),
+    .work_last(miss_work_last),
     .freed(miss_freed),
     .meta_ar_valid(meta_ar_valid),
     .meta_ar_ready(meta_ar_ready),
@@ -380,19 +407,43 @@ module esinor_chan_meta #(
 
   assign force_valid = claim_valid & claim_drain;
 
-  // Macro ports. Miss-table work and an overlay that is nearly full take a
-  // way before lookups do, and a lookup that finds its way taken waits.
+  // Macro ports. A lookup that resolves takes its way ahead of miss-table
+  // work. Otherwise a hit that finds its way busy with a write-back read or an
+  // install would wait in the queue behind the very miss that caused the work.
+  // An overlay that is nearly full, and miss-table work that has been refused
+  // the way for CLAIM_WAIT_LIMIT cycles in a row, still go before lookups.
+  localparam int CLAIM_WAIT_LIMIT = 63;
+
   logic [1:0] claimed;
+  logic [1:0] claim_first;
   logic [1:0] urgent;
   logic [1:0] port_taken;
+  logic [1:0] lookup_port;
+  logic claim_grant;
+  logic claim_forced;
+  logic [5:0] claim_wait_q;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       claimed[w] = claim_valid & (claim_way == 1'(w));
+      claim_first[w] = claimed[w] & claim_forced;
     end
     urgent[0] = ~overlay_room & drain_ready[0] & ~claimed[0];
     urgent[1] = ~overlay_room & drain_ready[1] & ~claimed[1] & ~urgent[0];
-    port_taken = claimed | urgent;
+    port_taken = claim_first | urgent;
+  end
+
+  assign claim_forced = claim_wait_q == 6'(CLAIM_WAIT_LIMIT);
+  assign claim_grant = |(claimed & ~lookup_port);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      claim_wait_q <= '0;
+    end else if (~claim_valid | claim_grant) begin
+      claim_wait_q <= '0;
+    end else begin
+      claim_wait_q <= claim_wait_q + 1'b1;
+    end
   end
 
   logic [1:0] ram_enable;
@@ -407,7 +458,9 @@ module esinor_chan_meta #(
       ram_address[w] = {candidate.set, candidate.tile[7:5]};
       ram_write_data[w] = drain_data[64*w +: 64];
       drain_grant[w] = 1'b0;
-      if (claimed[w] & claim_drain) begin
+      if (lookup_port[w]) begin
+        ram_enable[w] = 1'b1;
+      end else if (claimed[w] & claim_drain) begin
         ram_enable[w] = drain_ready[w];
         ram_write[w] = 1'b1;
         ram_address[w] = drain_row[8*w +: 8];
@@ -422,8 +475,6 @@ module esinor_chan_meta #(
         ram_write[w] = 1'b1;
         ram_address[w] = drain_row[8*w +: 8];
         drain_grant[w] = 1'b1;
-      end else if (candidate_valid & hit[w]) begin
-        ram_enable[w] = 1'b1;
       end else if (drain_ready[w]) begin
         ram_enable[w] = 1'b1;
         ram_write[w] = 1'b1;
@@ -453,9 +504,16 @@ module esinor_chan_meta #(
 
   assign candidate_hit = |hit;
   assign hit_way = hit[1];
-  assign set_free = replay | ~set_queued[candidate.set];
+  assign set_free = replay | ~incoming_queued;
   assign may_proceed = candidate_valid & ~block & set_free;
   assign issue = may_proceed & candidate_hit & ~port_taken[hit_way] & ((candidate.op == ACC_READ) | overlay_room);
+
+  // Per way, so the port select does not wait for the way mux of the hit
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      lookup_port[w] = may_proceed & hit[w] & ~port_taken[w] & ((candidate.op == ACC_READ) | overlay_room);
+    end
+  end
 
   // Recency follows a hit one cycle late. A miss in the set on the next
   // cycle may then pick the way just hit, which is safe because the
@@ -532,8 +590,10 @@ module esinor_chan_meta #(
   logic flush_release;
 
   assign flush_release = (flush_q == FLUSH_WAIT) & miss_idle;
-  assign miss_event = install_valid | release_valid | miss_freed | alloc_pending_q | flush_release;
-  assign hit_event = |drain_grant | (port_taken != port_taken_q) | flush_release;
+  // The events are taken before the way is granted, which keeps the tag
+  // compare off this path. An early event costs at most one more replay.
+  assign miss_event = miss_work_last | miss_freed | alloc_pending_q | flush_release;
+  assign hit_event = |drain_ready | (port_taken != port_taken_q) | flush_release;
   assign head_event = |head_hit ? hit_event : miss_event;
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 // An entry is taken for every missing line and for every dirty line that the
 // flush writes out. A dirty victim is first drained from the overlay, read out
 // of its macro into the entry's line buffer and sent as a two-beat INCR burst.
+// Macro work steps only in cycles when claim_grant shows that it has the way.
 // The fill then goes out as a WRAP burst once no write-back of the same line
 // waits for its B, lands in the same buffer and is written into the reserved way.
 module esinor_chan_meta_miss #(
@@ -30,6 +31,7 @@ module esinor_chan_meta_miss #(
 
   // macro work
   output logic claim_valid,
+  input  logic claim_grant,
   output logic claim_way,
   output logic claim_drain,
   output logic claim_write,
@@ -47,6 +49,7 @@ module esinor_chan_meta_miss #(
   output logic release_valid,
   output logic [4:0] release_set,
   output logic release_way,
+  output logic work_last,
   output logic freed,
 
   // AXI side, through the channel core
@@ -182,13 +185,16 @@ module esinor_chan_meta_miss #(
   assign claim_data = buffer_q[work_entry_q][64*work_word_q +: 64];
   assign force_key = {way_q[work_entry_q], set_q[work_entry_q]};
 
-  assign install_valid = work_active_q & (work_phase == PHASE_INSTALL) & (work_word_q == 3'd7);
+  assign install_valid = work_active_q & claim_grant & (work_phase == PHASE_INSTALL) & (work_word_q == 3'd7);
   assign install_set = set_q[work_entry_q];
   assign install_way = way_q[work_entry_q];
   assign install_tag = tag_q[work_entry_q];
 
-  assign release_valid = work_active_q & (work_phase == PHASE_READ) & (work_word_q == 3'd7) & ~fill_q[work_entry_q];
+  assign release_valid = work_active_q & claim_grant & (work_phase == PHASE_READ) & (work_word_q == 3'd7) & ~fill_q[work_entry_q];
   assign release_set = set_q[work_entry_q];
+
+  // Last word of a read or an install, whether or not the way is granted
+  assign work_last = work_active_q & ((work_phase == PHASE_READ) | (work_phase == PHASE_INSTALL)) & (work_word_q == 3'd7);
   assign release_way = way_q[work_entry_q];
 
   always_ff @(posedge clk) begin
@@ -196,10 +202,10 @@ module esinor_chan_meta_miss #(
       work_active_q <= 1'b0;
       capture_valid_q <= 1'b0;
     end else begin
-      capture_valid_q <= work_active_q & (work_phase == PHASE_READ);
+      capture_valid_q <= work_active_q & claim_grant & (work_phase == PHASE_READ);
       if (work_start) begin
         work_active_q <= 1'b1;
-      end else if (work_active_q) begin
+      end else if (work_active_q & claim_grant) begin
         if ((work_phase == PHASE_READ | work_phase == PHASE_INSTALL) & (work_word_q == 3'd7)) begin
           work_active_q <= 1'b0;
         end
@@ -211,7 +217,7 @@ module esinor_chan_meta_miss #(
     if (work_start) begin
       work_entry_q <= work_next;
       work_word_q <= '0;
-    end else if (work_active_q & (work_phase != PHASE_DRAIN)) begin
+    end else if (work_active_q & claim_grant & (work_phase != PHASE_DRAIN)) begin
       work_word_q <= work_word_q + 1'b1;
     end
     capture_entry_q <= work_entry_q;
@@ -450,10 +456,10 @@ module esinor_chan_meta_miss #(
           if ((phase_q[e] == PHASE_DRAIN) & ~force_pending) begin
             phase_q[e] <= PHASE_READ;
           end
-          if ((phase_q[e] == PHASE_READ) & (work_word_q == 3'd7)) begin
+          if ((phase_q[e] == PHASE_READ) & claim_grant & (work_word_q == 3'd7)) begin
             phase_q[e] <= PHASE_ADDRESS;
           end
-          if ((phase_q[e] == PHASE_INSTALL) & (work_word_q == 3'd7)) begin
+          if ((phase_q[e] == PHASE_INSTALL) & claim_grant & (work_word_q == 3'd7)) begin
             phase_q[e] <= PHASE_DONE;
           end
         end
