@@ -43,6 +43,7 @@
       "+test=hotspot",
       "+test=tiles",
       "+test=misses",
+      "+test=dirty_victim",
       "+test=hazards",
       "+test=axi_stress",
       "+test=resets",

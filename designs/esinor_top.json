@@ -54,6 +54,7 @@
       "+test=hotspot",
       "+test=tiles",
       "+test=misses",
+      "+test=dirty_victim",
       "+test=hazards",
       "+test=axi_stress",
       "+test=resets",

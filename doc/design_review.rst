@@ -168,9 +168,8 @@ the protocol models.
        the macro and stores the old state, and the overlay later drains the stale word into
        the line that was filled into the same rows.
      - serious
-     - The victim line's overlay words drain into the macro before its write-back, with
-       priority over lookups, and no state change for the line is accepted until it is
-       replaced.
+     - The victim line's overlay words drain into the macro before its write-back, and no
+       state change for the line is accepted until it is replaced.
      - ``+test=misses`` (dirty evictions), ``make model``
    * - S6
      - Software cannot flush dirty metadata. A retired surface leaves a dirty line in a

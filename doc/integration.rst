@@ -151,6 +151,10 @@ Known limits
 - Lookups waiting on one metadata fill resolve one every two cycles after the fill is
   installed, and a lookup waits behind the queued lookups of its set even when they are
   for another line.
+- A metadata write-back read or fill install waits while lookups keep its way busy, for
+  up to 63 cycles. In the one cycle it then takes the way, a hit to that way is queued and
+  can wait for an unrelated fill. The same holds for a queue head that has given way to new
+  lookups for 63 cycles.
 - The in-flight table hashes tiles into 64 buckets, so a read can wait for the B of a
   write to another tile in the same bucket, for at most the age limit and the drain of
   that bucket.

@@ -236,6 +236,18 @@ its head replays, at most every second cycle, so lookups waiting on one fill res
 every two cycles after the install. The miss table allocates at most one entry every two
 cycles.
 
+A new lookup of a set with nothing queued takes the tag compare ahead of the queue head.
+If the head went first and failed again, the new lookup would be queued behind it, and a
+hit would then wait for an unrelated fill. The head goes first anyway once it has given
+way for 63 cycles in a row, so a steady stream of new lookups cannot hold it for ever.
+
+The miss table's macro work (a victim's overlay drain, its write-back read and a fill
+install) uses a way only in cycles when no resolving lookup reads it. For example, a read
+that misses in set 20 and evicts a dirty line of way 0 does not stop later hits to way 0
+in sets 0 to 7. They resolve at one a cycle while the write-back read waits. Miss-table
+work that has been refused its way for 63 cycles in a row takes it ahead of lookups for
+one cycle, so a fill is delayed but never starved.
+
 A lookup that misses waits in the window, unresolved, while the miss table fetches the
 line. The miss table has four entries, one for each outstanding fill and for each
 write-back that waits for its B. A miss on a line with a fill already outstanding merges
@@ -246,9 +258,12 @@ that miss wait; hits carry on, and the window keeps taking credited accesses.
 
 The victim is an invalid way if the set has one, else the least recently used way (one
 bit per set). Whether it is dirty is read one cycle after the miss, once any lookup of its
-line ahead of the miss has marked its change (see *Protocol models*). A dirty line chosen as a victim has its overlay words drained into the macro first, with
-priority over lookups, and no new state change for that line is accepted until it is
-replaced. Its write-back then reads the macro. The flush command of the register node
+line ahead of the miss has marked its change (see *Protocol models*). A dirty line chosen
+as a victim has its overlay words drained into the macro before its write-back reads the
+line. No new state change for that line is accepted until it is replaced, because its tag
+is invalid from the allocation on and the missing lookup keeps its set queued. A lookup of
+the victim line itself therefore waits in the queue behind the miss and never reads the
+line while it is being written back. Its write-back then reads the macro. The flush command of the register node
 writes back every dirty line and invalidates the cache (interface specification,
 *Registers*).
 
@@ -769,9 +784,10 @@ back.
 Where this specification left a choice open, the pipeline model fixed it as follows. The
 model's macro port serves a lookup read first, then a fill install, the victim's overlay
 words, the victim's write-back read, and last an overlay drain, which may wait in idle
-cycles unless the overlay is short of room. The RTL orders the port differently: the miss
-table's work (a victim's drain, its write-back read, a fill install) comes first, then an
-overlay drain when fewer than two words are free, then the lookup read, and last an idle
-drain. The model was not rerun with the RTL's order. The overlay is searched in the resolve cycle, which
+cycles unless the overlay is short of room. The RTL serves miss-table work that has waited
+63 cycles first, then an overlay drain when fewer than two words are free, then the lookup
+read, then the miss table's work (a victim's drain, its write-back read, a fill install),
+and last an idle drain. The model has one set, so a lookup never meets miss-table work of
+another set there, and it was not rerun for this order. The overlay is searched in the resolve cycle, which
 is the bypass for the lookup right behind a change. Only the head of the wait queue
 replays, at most every other cycle.

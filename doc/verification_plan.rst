@@ -88,6 +88,7 @@ Run                       Checks                                                
 ``+test=hotspot``         All four plane accesses of every cycle to one channel                                                                                                                                                                  ``hotspot_quads_per_cycle``, 0.5 expected
 ``+test=tiles``           Back-to-back writes and reads to one clear tile, two tiles sharing a state word, depth and stencil planes of one tile kept apart, partial stencil coverage, compressed tiles
 ``+test=misses``          Metadata miss storm with a full window, dirty evictions, merged misses on one fill, the least recently used victim in every set, a dirty victim whose set's other way has changes waiting in the overlay
+``+test=dirty_victim``    A read that misses and evicts a dirty line of way 0, followed at full rate by 32 hits to way 0 in other sets, with the fill held 200 cycles. Every hit issues ahead of the missing read
 ``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, same-tile pairs that take the last free window entries
 ``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above
 ``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, and an access in the first cycle after each reset ends
@@ -238,10 +239,13 @@ base is stuck, the saturation bit of the drop counter (reaching it takes 65,536 
 requests), and one bit of a layout register's load condition. Each needs a ring sequence
 that reads back every descriptor field after writes in both orders.
 
-A hand run, ``+test=dirty_victim``, is not among the eleven and fails on the RTL: a read
-that misses with both ways of its set dirty makes 30 of 32 following hits to other sets
-wait for its fill, against the rule that a miss does not hold up hits. The data stay
-right. It is a listed miss.
+The ``+test=dirty_victim`` run first failed on every channel: a read that missed with both
+ways of its set dirty made 30 of 32 following hits to other sets wait for its fill. The
+hits lost their way to the victim's write-back read and were queued behind the miss, and
+a queue head replaying ahead of a new lookup queued that lookup behind it as well. With
+lookups now served before miss-table work and a new lookup of an unqueued set taking the
+tag compare before the head, all 32 hits issue ahead of the missing read, and the run is
+among the sign-off runs.
 
 Flat timing ran once on a complete layout: setup met at both corners, and hold missed by
 6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in the

@@ -1325,8 +1325,7 @@ module esinor_tb;
     end
   endtask
 
-  // Hits behind a miss that evicts a dirty line: not among the runs of the sign-off, because
-  // the design holds such hits until the fill returns (listed as an open miss)
+  // Hits behind a miss that evicts a dirty line
   task automatic test_dirty_victim();
     configure_line_surface();
     set_memory(20, 40, 0);
