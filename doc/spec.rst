@@ -135,7 +135,8 @@ plane linear addresses and the two metadata line sums takes one carry-save step 
 carry-propagate add from that pair. Edge 4 applies the channel and bank XOR swizzle, and
 the output register holds the four plane accesses and their channels. Fields that the
 plane access format fixes (the plane bit, the low address bits, the upper data bits of a
-stencil access) are constants and take no flop.
+stencil access) take no flop and no partition port. The crossbar ties them when it
+rebuilds each access, so the swizzler drives no constant output.
 
 The whole pipeline holds while the top's ``stop`` is high. The intake ``ready`` is
 ``stop`` inverted and registered, and is 0 in reset. A request that was accepted in the
@@ -622,9 +623,26 @@ Power grid and IR drop
 ======================
 
 A partition has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The top joins
-them with M7 straps and carries a mesh on M8 and M9. Power enters from a bump array with
-each rail's bumps 50 um apart. Each bump lands on a 16 um pad, and the IR sources are the
-M9 strap under each pad, along the pad's length.
+them with M7 straps and carries a mesh on M8 and M9, which takes the supply from the bump
+array. Each rail's bumps stand on a 50 um grid and land on 16 um pads (integration notes,
+section *Power*).
+
+=====  ==========  ========  ==============  ====================================================
+Layer  Direction   Width     Pitch per rail  Joined to
+=====  ==========  ========  ==============  ====================================================
+M7     vertical    0.544 um  10.88 um        every partition M6 pin strap that it crosses, and M8
+M8     horizontal  2.0 um    8 um            M7 and M9 at every crossing
+M9     vertical    2.0 um    8 um            M8, and the bump pads above it
+=====  ==========  ========  ==============  ====================================================
+
+The kit gives M8 and M9 the sheet resistance of M7 (about 0.4 ohm a square), so they are
+not the low-resistance layers that their names suggest. At 250 mW each VSS bump carries
+about 7.4 mA (357 mA over 48 bumps), and that current has to spread from the straps under
+its pad. With 1.6 um straps at a 16 um pitch a pad met one strap of its rail, and all of a
+bump's current left through one M8 crossing. We therefore use the widest strap that M8
+allows, 2.0 um, at an 8 um pitch, so that every pad lands on two straps of its rail and
+every strap meets an M8 strap of its rail every 8 um. M8 and M9 stay power only, so their
+density costs no routing.
 
 The static drop at a cell inside a partition is the drop of the top grid down to the
 partition's M6 pins plus the drop inside the partition. The 3% limit is therefore shared
@@ -701,9 +719,60 @@ channels, the swizzler (20,536 cells) and the top's own logic (38,542 cells):
 ================  =============  ===========
 
 ``WINDOW_DEPTH`` is therefore set to 32, whose total of 294,100 cells is nearest
-295,000. Placement adds buffers and the scan swap on top of these counts, and at 64
-entries the channel would also exceed its area in the floorplan by far. The rest of this
-document gives sizes at 32 entries.
+295,000. At 64 entries the channel would also exceed its area in the floorplan by far. The
+rest of this document gives sizes at 32 entries.
+
+Cells as routed
+---------------
+
+The 295,000 of the plan counted synthesized cells, and the layout adds its own. The final
+databases of the layout at RTL freeze (run record *Layout at RTL freeze*) hold 340,938
+cells without fill, taps and decap, 16% over the plan. ``make cell-breakdown`` sorts them by
+the step that added them. A cell counts as synthesized when the synthesized netlist has its
+name, and the other kinds follow the names that the layout steps give. The macros count as
+synthesized cells (four in each channel), and the partition instances of the top do not.
+
+==============================================  =======  ========  ======  =================
+Cells                                           Channel  Swizzler  Top     Chip (4 channels)
+==============================================  =======  ========  ======  =================
+Synthesized                                     56,770   21,057    38,515  286,652
+Removed after synthesis                         -1,062   -176      -261    -4,685
+Scan enable tree (scan_en buffers)              776      290       422     3,816
+Port buffers (input, output)                    1,203    1,309     112     6,233
+Setup repair (rebuffer, remap)                  5,661    1,013     4,242   27,899
+Slew and length repair (load_slew, max_length)  41       7         871     1,042
+Hold buffers (hold)                             3,221    3,203     385     16,472
+Clock tree (clkbuf)                             472      408       488     2,784
+Tie cells split per load                        170      39        6       725
+Routed                                          67,252   27,150    44,780  340,938
+==============================================  =======  ========  ======  =================
+
+The synthesized total is 286,652. The 286,657 of the run record also counts the five
+partition instances of the top's netlist. The removed cells are gates, inverters and buffers
+that repair remapped or took out (400 inverters and 140 buffers of a channel's 1,062). No lockup latch or scan multiplexer is added, because every chain stays in one
+clock domain and the scan swap keeps each flop's name. Of the synthesized cells that stay,
+72,786 are flops that only took their scan twin and 75,338 were resized or moved to
+another Vt.
+
+Setup repair and hold buffers make up three quarters of what the layout adds. Two groups of
+hold buffers stand out by where their chains start and end:
+
+==========================================  =======  ========  ===  =================
+Hold buffers                                Channel  Swizzler  Top  Chip (4 channels)
+==========================================  =======  ========  ===  =================
+Chain from an input port                    1,640    1,870     63   8,493
+Chain ending on a scan input (SI)           1,103    736       215  5,363
+==========================================  =======  ========  ===  =================
+
+Most port chains sit behind the ports whose hold budget is -20 ps: 1,315 in each
+channel behind ``axi_*`` inputs (1,180 of them on ``axi_rdata``) and 1,834 in the swizzler
+behind ``dt_req*``. A channel's ``req_data`` (0 ps) has 279. The scan-input chains repair
+the shift paths, which the flow times with ``scan_en`` free. How many port chains a 0 ps
+hold budget would need was not measured.
+
+The planned size is therefore about 341,000 routed cells at ``WINDOW_DEPTH`` 32, the bottom
+of its range, from about 287,000 synthesized cells. The plan's 295,000 can only be reached
+by the layout adding fewer cells, mainly fewer hold and repair buffers.
 
 Main sizes and margins
 ----------------------
