@@ -450,37 +450,45 @@ module esinor_chan_meta #(
   logic [1:0] ram_write;
   logic [7:0] ram_address [2];
   logic [63:0] ram_write_data [2];
+  logic [1:0] work_enable;
+  logic [1:0] work_write;
+  logic [1:0] work_drain;
+  logic [7:0] work_address [2];
+
+  // Miss-table and overlay work on each way is chosen first, and a lookup
+  // that gets the way overrides it in a last select, so the tag compare
+  // reaches only that select. The write data ignores lookups altogether,
+  // because a lookup never writes.
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      work_enable[w] = 1'b0;
+      work_write[w] = 1'b0;
+      work_drain[w] = 1'b0;
+      work_address[w] = drain_row[8*w +: 8];
+      ram_write_data[w] = drain_data[64*w +: 64];
+      if (claimed[w] & claim_drain) begin
+        work_enable[w] = drain_ready[w];
+        work_write[w] = 1'b1;
+        work_drain[w] = drain_ready[w];
+      end else if (claimed[w]) begin
+        work_enable[w] = 1'b1;
+        work_write[w] = claim_write;
+        work_address[w] = claim_row;
+        ram_write_data[w] = claim_data;
+      end else if (drain_ready[w]) begin
+        work_enable[w] = 1'b1;
+        work_write[w] = 1'b1;
+        work_drain[w] = 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      ram_enable[w] = 1'b0;
-      ram_write[w] = 1'b0;
-      ram_address[w] = {candidate.set, candidate.tile[7:5]};
-      ram_write_data[w] = drain_data[64*w +: 64];
-      drain_grant[w] = 1'b0;
-      if (lookup_port[w]) begin
-        ram_enable[w] = 1'b1;
-      end else if (claimed[w] & claim_drain) begin
-        ram_enable[w] = drain_ready[w];
-        ram_write[w] = 1'b1;
-        ram_address[w] = drain_row[8*w +: 8];
-        drain_grant[w] = drain_ready[w];
-      end else if (claimed[w]) begin
-        ram_enable[w] = 1'b1;
-        ram_write[w] = claim_write;
-        ram_address[w] = claim_row;
-        ram_write_data[w] = claim_data;
-      end else if (urgent[w]) begin
-        ram_enable[w] = 1'b1;
-        ram_write[w] = 1'b1;
-        ram_address[w] = drain_row[8*w +: 8];
-        drain_grant[w] = 1'b1;
-      end else if (drain_ready[w]) begin
-        ram_enable[w] = 1'b1;
-        ram_write[w] = 1'b1;
-        ram_address[w] = drain_row[8*w +: 8];
-        drain_grant[w] = 1'b1;
-      end
+      ram_enable[w] = lookup_port[w] | work_enable[w];
+      ram_write[w] = ~lookup_port[w] & work_write[w];
+      ram_address[w] = lookup_port[w] ? {candidate.set, candidate.tile[7:5]} : work_address[w];
+      drain_grant[w] = ~lookup_port[w] & work_drain[w];
     end
   end
 
