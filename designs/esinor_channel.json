@@ -43,7 +43,6 @@
       "+test=hotspot",
       "+test=tiles",
       "+test=misses",
-      "+test=dirty_victim",
       "+test=hazards",
       "+test=axi_stress",
       "+test=resets",

@@ -87,8 +87,7 @@ Run                       Checks                                                
 ``+test=order``           Same-address read and write pairs across lanes, in the same and adjacent cycles, with the crossbar busy on other channels. Per-pixel order
 ``+test=hotspot``         All four plane accesses of every cycle to one channel                                                                                                                                                                                                                                                                                 ``hotspot_quads_per_cycle``, 0.5 expected
 ``+test=tiles``           Back-to-back writes and reads to one clear tile, two tiles sharing a state word, depth and stencil planes of one tile kept apart, partial stencil coverage, compressed tiles
-``+test=misses``          Metadata miss storm with a full window, dirty evictions, merged misses on one fill, the least recently used victim in every set, a dirty victim whose set's other way has changes waiting in the overlay
-``+test=dirty_victim``    A read that misses and evicts a dirty line of way 0, followed at full rate by 32 hits to way 0 in other sets, with the fill held 200 cycles. Every hit issues ahead of the missing read
+``+test=misses``          Metadata miss storm with a full window, dirty evictions, merged misses on one fill, the least recently used victim in every set, a dirty victim whose set's other way has changes waiting in the overlay, 32 hits to other sets that pass a read missing with a clean and then a dirty victim
 ``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, two accesses starving at once in different buckets, same-tile pairs that take the last free window entries, a write inserted on the edge where the older read of its tile issues
 ``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above
 ``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, and an access in the first cycle after each reset ends
@@ -240,13 +239,15 @@ base is stuck, the saturation bit of the drop counter (reaching it takes 65,536 
 requests), and one bit of a layout register's load condition. Each needs a ring sequence
 that reads back every descriptor field after writes in both orders.
 
-The ``+test=dirty_victim`` run first failed on every channel: a read that missed with both
-ways of its set dirty made 30 of 32 following hits to other sets wait for its fill. The
-hits lost their way to the victim's write-back read and were queued behind the miss, and
-a queue head replaying ahead of a new lookup queued that lookup behind it as well. With
-lookups now served before miss-table work and a new lookup of an unqueued set taking the
-tag compare before the head, all 32 hits issue ahead of the missing read, and the run is
-among the sign-off runs.
+The dirty-victim sequence first failed on every channel as a hand run
+(``+test=dirty_victim``): a read that missed with both ways of its set dirty made 30 of 32
+following hits to other sets wait for its fill. The hits lost their way to the victim's
+write-back read and were queued behind the miss, and a queue head replaying ahead of a new
+lookup queued that lookup behind it as well. With lookups now served before miss-table
+work and a new lookup of an unqueued set taking the tag compare before the head, all 32
+hits issue ahead of the missing read, at full rate and with the fill held 200 cycles. The
+sequence now ends the ``+test=misses`` run, because the sign-off command takes twelve runs
+at most. On the RTL before the fix, that run fails with 30 waiting hits on each channel.
 
 Flat timing ran once on a complete layout: setup met at both corners, and hold missed by
 6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in the

@@ -1039,6 +1039,7 @@ module esinor_tb;
     victim_neighbour();
     set_rate();
     miss_passed(0);
+    miss_passed(1);
     finish_traffic();
   endtask
 
@@ -1325,7 +1326,7 @@ module esinor_tb;
     end
   endtask
 
-  // Hits behind a miss that evicts a dirty line
+  // Hits behind a miss that evicts a dirty line, alone. The misses run ends with the same sequence.
   task automatic test_dirty_victim();
     configure_line_surface();
     set_memory(20, 40, 0);
