@@ -69,18 +69,29 @@ tile of the same plane when either of them writes. Two reads may pass each other
 Levels and partitions
 =====================
 
-========  ===================  ================================  =======================  =======
-Level     Module               Instances                         Planned cells            Ceiling
-========  ===================  ================================  =======================  =======
-Top       ``esinor_top``       1                                 30,000 of its own logic  60,000
-Swizzler  ``esinor_swizzler``  ``u_swizzler``                    45,000                   90,000
-Channel   ``esinor_channel``   ``u_channel0`` to ``u_channel3``  55,000 each              110,000
-========  ===================  ================================  =======================  =======
+========  ===================  ================================  =================  =============  ========
+Level     Module               Instances                         Synthesized cells  Routed cells   Ceiling
+========  ===================  ================================  =================  =============  ========
+Top       ``esinor_top``       1                                 38,515             44,780         60,000
+Swizzler  ``esinor_swizzler``  ``u_swizzler``                    21,057             27,150         90,000
+Channel   ``esinor_channel``   ``u_channel0`` to ``u_channel3``  56,770 each        67,252 each    110,000
+Block                          with four channels                286,652            340,938
+========  ===================  ================================  =================  =============  ========
+
+The cell counts are those of the layout at RTL freeze (run record *Layout at RTL freeze*),
+as ``make cell-breakdown`` sorts them in *Cells as routed*. The top's counts are its own
+logic without the five partition instances, and the routed counts leave out fill, tap and
+decap cells. The ceiling is the ``cells`` figure of each level's locked limits. The plan
+had estimated 30,000 cells of top logic, 45,000 for the swizzler and 55,000 for each
+channel at 64 entries, and *Sizing* explains where the build departs from it. The
+swizzler's constant plane bits left its ports after that layout, and its cells have not
+been counted again since.
 
 Both partitions are hardened once and instantiated with no parameter override. A channel
 learns its index from the tied input ``channel_index``. The window depth is the package
-constant ``WINDOW_DEPTH``, set to 32 (see *Sizing*). Every level has its own constraints, sign-off
-configuration and design description.
+constant ``WINDOW_DEPTH``, set to 32 (see *Sizing*), which the channel takes as the default
+of its own parameter. Every level has its own constraints, sign-off configuration and
+design description.
 
 Data flow and pipeline
 ======================
@@ -116,9 +127,9 @@ because the risky paths of the design sit on this route:
   cannot issue every cycle.
 - The payload read (218 ps clock-to-output at SS, plus the 10% derate) feeds the W register
   two cycles after the pick, and the W data then crosses the channel's edge to the top's
-  port. The payload macros stand near the channel's east edge and the W register is the
-  channel's output flop. The crossing is therefore only the 4 um from the W pins to the die
-  edge, within the AXI port budget.
+  port. The payload macros stand near the channel's east edge, and the W data leaves the
+  channel from the slots of the W queue through a one-hot selection of three. The crossing
+  is therefore only the 4 um from the W pins to the die edge, within the AXI port budget.
 
 Swizzler
 ========
@@ -286,7 +297,7 @@ row, because grant, row select, broadcast and compare do not fit one cycle toget
 A stale row-hit bit costs only a less good choice for one cycle.
 
 Picked writes queue their payload rows in AW order for the W channel. The picker holds
-writes while the W queue is nearly full. Metadata fills and write-backs take the AR and AW
+writes while the W queue is full. Metadata fills and write-backs take the AR and AW
 channels ahead of picked accesses.
 
 In-flight table
@@ -328,7 +339,7 @@ Read return and credits
 
 R beats form ``rsp`` directly from RID and RDATA, and reads need no table. Clear answers
 (reads of clear tiles) wait in a short queue and use the ``rsp`` port in cycles without R
-data. The picker holds clear-answer reads while that queue is nearly full. ``bready`` and
+data. The picker holds clear-answer reads while that queue is full. ``bready`` and
 ``rready`` stay high, and the memory side does not wait on the channel.
 
 ``credit_return`` counts the entries released in a cycle: a read (or clear answer) at its
@@ -392,7 +403,8 @@ while the other still runs, and a reset of either domain, however short, passes 
 both sides. The ring side answers the request only once its own reset has ended, so the
 core side stays idle while ``ring_rst_n`` is held.
 
-After the handshake the core side stays idle for another 31 ``clk`` cycles. While idle it
+The core side also stays idle for at least 31 ``clk`` cycles after it sees the reset end,
+and leaves idle only once both the handshake and those cycles are over. While idle it
 takes and drops every packet that comes back from the partitions. Every node forwards a
 packet within four cycles when the next hop is ready, so the five partition nodes empty
 well inside those 31 cycles, and no response to a request from before the reset leaves
@@ -476,9 +488,9 @@ RTL of every level and tied off until stitching.
 
 A channel's chain is its longest. The first synthesis gave a channel 25,490 registers at
 64 entries, 2,967 of them clock gates, so its chain holds about 22,500 flops and one scan
-load takes about 225 us at 100 MHz. At the chosen 32 entries the chain is at most 16,600
-flops long and a load takes at most 166 us.
-The chains are kept one per partition because the partition ports are fixed at one scan
+load takes about 225 us at 100 MHz. At the chosen 32 entries the frozen netlist has
+16,673 registers, clock gates included, so the chain is at most 16,673 flops long and a
+load takes at most 167 us. The chains are kept one per partition because the partition ports are fixed at one scan
 input and output each.
 
 Floorplan
@@ -547,36 +559,55 @@ descriptor table (16 x 179 = 2,864), the descriptor and address stages (2,400), 
 output register (956) and the ring node and counter (about 200). The swizzler came out at
 less than half of its planned cells, and the channel at 64 entries 70% over its plan.
 
-The outline is snapped to the row and track grids. The width is rounded to the nearer
-0.432 um line, and of the two 4.32 um height steps around the exact height the one nearer
-the planned aspect is taken, so the start utilization lands within a few tenths of its
-target either way. The placed channel starts at 62.0% (202.2 x 103.7 um on the netlist of
-58,836 cells) and the swizzler at 67.9% (27.6 x 220.3 um on 21,057 cells).
+Until the outlines were frozen, each was snapped to the row and track grids. The width
+was rounded to the nearer 0.432 um line, and of the two 4.32 um height steps around the
+exact height the one nearer the planned aspect was taken, so the start utilization landed
+within a few tenths of its target either way. The first placed channel started at 62.0%
+(202.2 x 103.7 um on the netlist of 58,836 cells) and the swizzler at 67.9% (27.6 x
+220.3 um on 21,057 cells).
 
 Die
 ---
 
 The height follows from the channel stack: four channels and three plain channels of
-8 um, plus 5 um at the north and south edges. The width is the height divided by 1.6,
-unless the row across the die is wider: 4 um at the west edge, the swizzler, at least
-32 um of top strip, a channel and 4 um at the east edge for the AXI and ``rsp`` wires.
-The row sets the width in the plan (260.8 um against 414.2 / 1.6 = 258.9 um), and the
-stack sets it at 32 entries (448.7 / 1.6 = 280.5 um against a row of 266.8 um). The width
-is then snapped to 1.728 um and the height, 1.6 times the width, to 4.32 um. The plan's
-die of about 256 by 410 um therefore becomes 281.7 by 453.6 um (1.61:1) at 32 entries,
-and the top strip widens to 46.8 um.
+8 um, plus at least 5 um at the north and south edges. The width is that height divided
+by 1.6, unless the row across the die is wider: 4 um at the west edge, the swizzler, at
+least 32 um of top strip, a channel and 4 um at the east edge for the AXI and ``rsp``
+wires. The width is then rounded up to the 1.728 um grid, and the height, 1.6 times the
+width, up to the 4.32 um grid of rows.
+
+In the plan the row set the width (260.8 um against 414.2 / 1.6 = 258.9 um). With the
+outlines at RTL freeze the row sets it again:
+
+=================================================  ======================================================
+Item                                               Size
+=================================================  ======================================================
+Channel stack                                      4 x 99.360 + 3 x 8 = 421.440 um
+Width that the stack needs                         (421.440 + 10) / 1.6 = 269.650 um
+Row across the die                                 4 + 27.648 + 32 + 208.224 + 4 = 275.872 um
+Die width, rounded up to 1.728 um                  160 x 1.728 = 276.480 um
+Die height, 1.6 x 276.480 rounded up to 4.32 um    103 x 4.320 = 444.960 um (1.61:1)
+Top strip                                          276.480 - 4 - 27.648 - 208.224 - 4 = 32.608 um
+North and south of the stack                       (444.960 - 421.440) / 2 = 11.760 um each
+=================================================  ======================================================
+
+The top's floorplan prints the strip width from the outlines of the partitions' abstracts.
+The stack sits at mid-height, and the partition origins are snapped to the 0.192 um grid
+of the M4 to M7 tracks.
 
 Outline at RTL freeze
 ---------------------
 
 The RTL is frozen, and with it the outline that the start utilizations give on the frozen
 netlists. The channel's netlist has 56,770 cells (16,673 registers), the swizzler's
-21,057 and the top's 38,520.
+21,057 and the top's 38,520 (five of them the partition instances). The outlines are now
+fixed numbers in each level's layout settings rather than sized from each synthesis, and
+the floorplan check fails where a drawn outline differs from them.
 
 =================  =====================  ========================  =======================
 Level              Outline                Area                      Start utilization
 =================  =====================  ========================  =======================
-Die (top)          276.480 x 444.960 um   123,022.5 um\ :sup:`2`    set by the channel stack
+Die (top)          276.480 x 444.960 um   123,022.5 um\ :sup:`2`    set by the row (see *Die*)
 Channel            208.224 x 99.360 um    20,689.1 um\ :sup:`2`     62%
 Swizzler           27.648 x 220.320 um    6,091.4 um\ :sup:`2`      68%
 =================  =====================  ========================  =======================
@@ -590,9 +621,10 @@ one channel's ``cfg_out`` (south edge) to the next one's ``cfg_in`` (north edge)
 top's M7 power straps.
 
 The top's own logic fills the strip east of the swizzler over the full height, and the
-space north and south of the swizzler. That is about 39,000 um\ :sup:`2` at 32 entries.
-The first synthesis of the top gave 38,542 cells and 9,157 registers, 6,312 um\ :sup:`2`
-with scan flops, so its cells use about a sixth of that area. The credit FIFOs
+space north and south of the swizzler. At RTL freeze that is about 20,700 um\ :sup:`2`
+(32.608 by 444.960 um of strip and 27.648 by 224.640 um beside the swizzler). The first
+synthesis of the top gave 38,542 cells and 9,157 registers, 6,312 um\ :sup:`2` with scan
+flops, so its cells use about a third of that area. The credit FIFOs
 (4 x 8 x 237 = 7,584 flops) are most of its registers. The strip is wider than its cells
 need because it also carries the four 237-bit buses from the crossbar at mid-height to the
 edge registers beside each channel.
@@ -786,7 +818,7 @@ Window entry              81 bits in flops                                      
 Window flops              81 x 32 = 2,592                                                                                           One entry per credit
 Dependency matrix         *W* x *W* = 1,024                                                                                         One row per entry, one bit per older entry
 Age matrix                *W* (*W* - 1) / 2 = 496                                                                                   One bit per pair of entries
-Metadata tags             64 x 29 = 1,856                                                                                           Tag ``M[39:13]`` 27, valid, dirty, for 2 ways of 32 sets
+Metadata tags             64 x 30 + 32 = 1,952                                                                                      Tag ``M[39:13]`` 27, valid, dirty and reserved (a way held for its fill or write-back) for 2 ways of 32 sets, and one recency bit a set
 Channel registers in all  16,563 in the first synthesis, clock gates included                                                       The above plus the pipeline, in-flight table, AXI, W, ``rsp``, metadata and register flops
 Payload memory            2 x 128x64 = 128 rows of 128 bits                                                                         One row per entry. 32 rows are used, and *W* could grow to 128 without another macro. One write and one read a cycle
 Metadata memory           2 ways x 256 x 64 bits                                                                                    32 lines of 8 words per way, 32 tile states a word, 16,384 tile states
@@ -795,12 +827,12 @@ Pending-state overlay     8 words                                               
 In-flight table           64 buckets with a read and a write count each, at most 254 reads and 127 writes outstanding               Six bucket bits travel in ARID. Writes share AWID 0, so a queue of write buckets in AW order tells which count each B decrements. 127 writes cover a round trip of 127 cycles at one write a cycle
 Bucket hash               ``P[15:10] ^ P[21:16] ^ P[27:22] ^ P[33:28] ^ P[39:34]``, and for stencil ``P[7:6]`` into bits ``[5:4]``  Folds the whole tile address. ``P[9:8]`` is the channel and never varies, and the four stencil tiles of a 256-byte block get different buckets
 Age limit                 3 ticks of 32 cycles, so an entry is old 65 to 96 cycles after insert                                     Long enough not to disturb the row preference at the issue rate, short enough to bound a closed-row wait
-W queue                   8 jobs in AW order, then a 3-beat W ring queue                                                            The picker holds writes while the job queue is nearly full. Three beats cover the beat in flight when ``wready`` falls
-Clear-answer queue        4 answers                                                                                                 The picker holds clear-answer reads while it is nearly full
+W queue                   8 jobs in AW order, then a 3-beat W ring queue                                                            The picker holds writes while the job queue is full. Three beats cover the beat in flight when ``wready`` falls
+Clear-answer queue        4 answers                                                                                                 The picker holds clear-answer reads while it is full
 Miss table                4 entries                                                                                                 Outstanding fills and write-backs waiting for B
 Credit FIFO               8 entries of 237 bits per channel                                                                         Four writes a cycle plus four of room (see *Stop rule*)
 Stop threshold            more than 4 accesses after a cycle's writes                                                               One cycle of four writes can follow the check
-Ring crossing             4 entries each way                                                                                        Gray pointers of two bits
+Ring crossing             4 entries each way                                                                                        Gray pointers of three bits, two of address and one of wrap
 Credit counter            6 bits, read as 8                                                                                         Counts 0 to ``WINDOW_DEPTH``
 ========================  ========================================================================================================  ==================================================================================================================================================================================================
 

@@ -78,22 +78,22 @@ Runs
 The testbench runs once for each entry below. All runs together take under 40 seconds in
 the simulator, because gate-level simulation and mutants repeat them many times.
 
-========================  ====================================================================================================================================================================================================================================================================================================================================  ==================================================================================
-Run                       Checks                                                                                                                                                                                                                                                                                                                                Figure
-========================  ====================================================================================================================================================================================================================================================================================================================================  ==================================================================================
-``+test=workload``        Every cycle, four plane accesses to four different channels, on expanded tiles that hit in the metadata cache, with a memory round trip of 100 cycles or more. Gives the activity for power                                                                                                                                           ``quads_per_cycle`` at least 2.0, ``issue_per_cycle`` (least channel) at least 1.0
-``+test=latency``         Empty window, metadata hit, no contention. Accept to AxVALID at the port, and WVALID                                                                                                                                                                                                                                                  ``latency_cycles`` at most 12
-``+test=random +seed=1``  Random spread traffic, random memory latency and ready stalls                                                                                                                                                                                                                                                                         ``random_quads_per_cycle``, reported
+========================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
+Run                       Checks                                                                                                                                                                                                                                                                                                                                                                                                                                            Figure
+========================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
+``+test=workload``        Every cycle, four plane accesses to four different channels, on expanded tiles that hit in the metadata cache, with a memory round trip of 100 cycles or more. Gives the activity for power                                                                                                                                                                                                                                                       ``quads_per_cycle`` at least 2.0, ``issue_per_cycle`` (least channel) at least 1.0
+``+test=latency``         Empty window, metadata hit, no contention. Accept to AxVALID at the port, and WVALID                                                                                                                                                                                                                                                                                                                                                              ``latency_cycles`` and ``w_latency_cycles`` at most 12
+``+test=random +seed=1``  Random spread traffic, random memory latency and ready stalls                                                                                                                                                                                                                                                                                                                                                                                     ``random_quads_per_cycle``, reported
 ``+test=order``           Same-address read and write pairs across lanes, in the same and adjacent cycles, with the crossbar busy on other channels. Per-pixel order
-``+test=hotspot``         All four plane accesses of every cycle to one channel                                                                                                                                                                                                                                                                                 ``hotspot_quads_per_cycle``, 0.5 expected
-``+test=tiles``           Back-to-back writes and reads to one clear tile, two tiles sharing a state word, depth and stencil planes of one tile kept apart, partial stencil coverage, compressed tiles
-``+test=misses``          Metadata miss storm with a full window, dirty evictions, merged misses on one fill, the least recently used victim in every set, a dirty victim whose set's other way has changes waiting in the overlay, 32 hits to other sets that pass a read missing with a clean and then a dirty victim
-``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, two accesses starving at once in different buckets, same-tile pairs that take the last free window entries, a write inserted on the edge where the older read of its tile issues
-``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above
+``+test=hotspot``         All four plane accesses of every cycle to one channel, then a stream inside one tile with its planes on two channels and on one channel, and depth writes that all expand clear tiles of one channel                                                                                                                                                                                                                                              ``hotspot_quads_per_cycle`` and ``tile_one_channel_quads_per_cycle`` at least 0.5, ``tile_two_channels_quads_per_cycle`` at least 1.0, ``expansion_quads_per_cycle`` at least 0.125
+``+test=tiles``           Back-to-back writes and reads to one clear tile, two tiles sharing a state word, depth and stencil planes of one tile kept apart, partial stencil coverage, compressed and reserved states, changes to one state word with idle cycles between them and to every word of a line back to back
+``+test=misses``          Merged misses on one fill, a metadata miss storm with a full window and dirty evictions, a fast clear of 64 cached tiles read back at full intake rate, two lines in every set after a flush, the least recently used victim in every set, dirty victims whose own or whose set's other way's changes wait in the overlay, hits at full rate after lookups waited on a fill, and hits that pass a miss with a clean and then with a dirty victim  ``clear_then_read_quads_per_cycle``, reported
+``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, two accesses starving at once in different buckets, same-tile pairs that take the last free window entries, a write inserted on the edge where the older read of its tile issues                                                                                                              ``bucket_wait_cycles`` and ``bucket_write_wait_cycles``, each within its bound
+``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above, closed-row reads that leave in insert order                                                                                                                                                                                                         ``closed_row_wait_cycles``, at least 65 and within its bound
 ``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, and an access in the first cycle after each reset ends
-``+test=ring``            Reads and writes of every register of every node, unmapped addresses, nodes 6 and 7, the flush command and its busy status
-``+test=registers``       Every descriptor field written in both orders, each write read back at once and the whole table after each pass, then DROPPED driven past its saturation at 0xFFFF by 65,579 reserved-op requests, and cleared
-========================  ====================================================================================================================================================================================================================================================================================================================================  ==================================================================================
+``+test=ring``            Reads and writes of every register of every node, unmapped addresses, nodes 6 and 7, the model's 320 address vectors through all 16 surfaces, traffic with write errors and reserved ops, the flush command and its busy status, and the counters cleared by a write
+``+test=registers``       Every descriptor field written in both orders, each write read back at once and the whole table after each pass, then DROPPED driven to 0xFFFF and past it by 65,576 reserved-op requests, cleared, and counted again from zero, and random traffic on the table afterwards
+========================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
 
 The three goals of the specification are the figures ``bench_quads_per_cycle``,
 ``bench_issue_per_cycle`` and ``bench_latency_cycles`` that the sign-off command takes from
@@ -125,7 +125,7 @@ Script                          Checks
 Scan shift simulation           A pattern shifted through every chain comes out intact, taking the inverting scan flops into account
 Four-state simulation           No control output is unknown after reset
 Flat timing                     Setup and hold across the whole hierarchy at both corners, every channel instance under the one channel constraint set
-Floorplan check                 Start utilization, keep-outs, pin sides, macro orientation and flush placement, routing layers, plain channel widths, stitched chains
+Floorplan check                 The frozen outline and the die-area limit, start utilization, keep-outs, pin sides, macro orientation and flush placement, routing layers, plain channel widths, stitched chains
 Vt mix                          SLVT at most 32% of cells
 Clock skew and insertion delay  At the port registers of every level
 ==============================  =====================================================================================================================================
@@ -153,7 +153,9 @@ The following are not checked, and the reason is given for each.
   ``+test=resets`` run and the crossing's unit test exercise. The crossings check of the
   sign-off command judges structure only.
 - Scan capture and test coverage. Only shifting through the chains is simulated.
-- The rates of expansion traffic and of metadata misses, which no run measures.
+- The rate of traffic that misses in the metadata cache, which no run measures, and the
+  expansion rate when the expanding writes reach more than one channel. The
+  ``+test=hotspot`` run measures expansions on one channel only.
 - Two hand-made faults of the reset controller survive its unit test: a handshake that
   does not wait for the acknowledge to fall, and a ring side that clears on its own reset
   alone. In a simulation without delays the direct reset synchronizers make each side see
@@ -173,19 +175,23 @@ protocol model runs of ``make model`` pass (``messages_two_ways``, 1,051,728 sta
 The testbench runs in Verilator. On the first complete RTL every run failed on one check
 only, the bound on ``ring_in_ready`` after a reset: the interface specification then gave
 five ``ring_clk`` cycles, and the block takes seven. The bound was derived again from the
-reset controller and is now eight cycles. In the latest bench run, on the RTL with the
-fixes below, all eleven runs pass with these figures:
+reset controller and is now eight cycles. The latest bench run is the sign-off command's
+bench check of the top (``signoff run signoff/esinor_top.toml --only design,bench``) on
+the RTL and bench of commit 82ebbf2. All twelve runs pass, in 24.7 s of simulation
+together, with these figures:
 
-========================  ====================================================
+========================  ====================================================================================================
 Run                       Figure
-========================  ====================================================
+========================  ====================================================================================================
 ``+test=workload``        ``quads_per_cycle`` 2.000, ``issue_per_cycle`` 1.000
-``+test=latency``         ``latency_cycles`` 10, WVALID after 12
-``+test=random +seed=1``  ``random_quads_per_cycle`` 0.857
-``+test=hotspot``         ``hotspot_quads_per_cycle`` 0.512
-``+test=axi_stress``      ``closed_row_wait_cycles`` 105 (worst of four rounds)
+``+test=latency``         ``latency_cycles`` 10, ``w_latency_cycles`` 12
+``+test=random +seed=1``  ``random_quads_per_cycle`` 0.962
+``+test=hotspot``         ``hotspot_quads_per_cycle`` 0.512, ``tile_two_channels_quads_per_cycle`` 1.026,
+                          ``tile_one_channel_quads_per_cycle`` 0.515, ``expansion_quads_per_cycle`` 0.210
+``+test=misses``          ``clear_then_read_quads_per_cycle`` 0.960
 ``+test=hazards``         ``bucket_wait_cycles`` 258, ``bucket_write_wait_cycles`` 267
-========================  ====================================================
+``+test=axi_stress``      ``closed_row_wait_cycles`` 105 (worst of four rounds)
+========================  ====================================================================================================
 
 Of the project's own scripts, the scan shift simulation passes on the placed netlists of
 the swizzler, the channel and the whole top (seven chains), and the Vt-mix script reads
@@ -195,6 +201,10 @@ That flop now takes the reset, and the check passes. The starvation hold was als
 pick the lowest-numbered starving entry rather than the oldest, and to hold older accesses
 too. It now picks the oldest and holds only younger accesses, which a unit run of the
 channel shows.
+
+Line and branch coverage pass at each partition with no exclusion: 100% of lines and 98.9%
+of branches for the channel and 99.1% and 98.8% for the swizzler, in their whole sign-off
+runs.
 
 The sign-off command's mutant check first could not judge the RTL: with no mutant on, nine
 of the eleven runs failed on its own reading of the RTL, because two writes to a part-select
@@ -211,9 +221,13 @@ A later draw of 30 mutants over the channel's modules alone caught 23, three sho
 26 needed, with 20 of 20 in control logic. Yosys unrolls the loops, so a mutant inside a loop
 acts on one index, and the sign-off's mutated netlist names it. Five of the seven survivors
 are now caught when each is switched on by hand in a copy of the RTL, in Verilator with
-random initial values as the sign-off command runs them. The sign-off command's own mutant
-check has not been run again on them. With these sequences the eleven runs pass in Verilator
-and in the four-state simulator, and take 20 s together under the sign-off command.
+random initial values as the sign-off command runs them. The channel's whole sign-off run
+at RTL freeze (run record *Whole sign-off run of the channel*) then caught 27 of 30 and 20
+of 20 with these sequences. The ``+test=hazards`` run has since gained two more sequences
+(two accesses starving at once in different buckets, and a write inserted on the edge
+where the older read of its tile issues). With them the channel's mutant check on the RTL
+and bench of commit 82ebbf2 (``signoff run signoff/esinor_channel.toml --only mutants``)
+caught 29 of 30 and 20 of 20.
 
 ============================================================  ================================================================================================================================================
 Survivor                                                      Sequence that catches it
@@ -225,19 +239,23 @@ Entry 30's dependency column kept in a new row                ``hazards``: a wri
 Starvation hold of a write in entry 15 holds writes           ``hazards``: a write parked in entry 15 waits on reads of its bucket, and its wait goes from 267 to 1,267 cycles against a bound of 340
 ============================================================  ================================================================================================================================================
 
-The other two survivors have no outcome at the ports that the specification decides. One
-keeps reloading the starvation hold from the oldest starving entry while a hold is active.
-That differs only when an entry older than the held one starts to starve, or when a held
-write may not issue because the W queue is nearly full, and the specification does not say
-which entry then keeps the hold. The other resolves state 3 as expanded instead of
-compressed in the window's copy of the state, which the window only compares with clear,
-so no output changes.
+Two survivors of that draw were taken to have no outcome at the ports that the
+specification decides. One keeps reloading the starvation hold from the oldest starving
+entry while a hold is active, which differs only when an entry older than the held one
+starts to starve, or when a held write may not issue because the W queue is full. The
+``+test=hazards`` run now catches it in the check on commit 82ebbf2. The other resolves
+state 3 as expanded instead of compressed in the window's copy of the state, which the
+window only compares with clear, so no output changes. It is the one survivor of that
+check.
 
-The swizzler's own draw catches 28 of 30 and 19 of 20. Its three survivors lie in the
-register block and are not yet caught: a descriptor write whose case item for the low depth
-base is stuck, the saturation bit of the drop counter (reaching it takes 65,536 dropped
-requests), and one bit of a layout register's load condition. Each needs a ring sequence
-that reads back every descriptor field after writes in both orders.
+The swizzler's own draw caught 28 of 30 and 19 of 20 in its whole sign-off run (run record
+*Whole sign-off run of the swizzler*). Its three survivors lie in the register block: a
+descriptor write whose case item for the low depth base is stuck, the saturation bit of the
+drop counter (reaching it takes 65,536 dropped requests), and one bit of a layout
+register's load condition. The ``+test=registers`` run was written for them, and the
+swizzler's mutant check on the RTL and bench of commit 82ebbf2 (``signoff run
+signoff/esinor_swizzler.toml --only mutants``) caught 30 of 30 and 20 of 20. All three
+former survivors were in its draw, and the ``+test=registers`` run caught each of them.
 
 The dirty-victim sequence first failed on every channel as a hand run
 (``+test=dirty_victim``): a read that missed with both ways of its set dirty made 30 of 32
@@ -249,7 +267,9 @@ hits issue ahead of the missing read, at full rate and with the fill held 200 cy
 sequence now ends the ``+test=misses`` run, because the sign-off command takes twelve runs
 at most. On the RTL before the fix, that run fails with 30 waiting hits on each channel.
 
-Flat timing ran once on a complete layout: setup met at both corners, and hold missed by
-6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in the
-budget record. The clock checks pass at the partitions; at the top they wait for its
-typical view in the same run.
+The first flat timing run on a complete layout met setup at both corners and missed hold
+by 6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in
+the budget record. Flat timing of the layout at RTL freeze (run record *Flat timing at RTL
+freeze*) then passed in both modes at both corners, with +4.9 ps of setup and +9.8 ps of
+hold at worst. The clock checks of the sign-off command pass at every level, the top's in
+its first whole run (run record *First whole sign-off run of the top*).
