@@ -1,14 +1,14 @@
 name,figure,value
-esinor_swizzler,bench_bucket_wait_cycles,258
+esinor_swizzler,bench_bucket_wait_cycles,298
 esinor_swizzler,bench_bucket_write_wait_cycles,267
 esinor_swizzler,bench_clear_then_read_quads_per_cycle,0.96
 esinor_swizzler,bench_closed_row_wait_cycles,105
-esinor_swizzler,bench_expansion_quads_per_cycle,0.21
+esinor_swizzler,bench_expansion_quads_per_cycle,0.235
 esinor_swizzler,bench_hotspot_quads_per_cycle,0.512
 esinor_swizzler,bench_issue_per_cycle,1
 esinor_swizzler,bench_latency_cycles,10
 esinor_swizzler,bench_quads_per_cycle,2
-esinor_swizzler,bench_random_quads_per_cycle,0.962
+esinor_swizzler,bench_random_quads_per_cycle,1.089
 esinor_swizzler,bench_tile_one_channel_quads_per_cycle,0.515
 esinor_swizzler,bench_tile_two_channels_quads_per_cycle,1.026
 esinor_swizzler,bench_w_latency_cycles,12
@@ -24,16 +24,16 @@ esinor_swizzler,setup_slack_ns,0.014833
 esinor_swizzler,synth_cells,21057
 esinor_swizzler,timed_endpoints,31976
 esinor_swizzler,wire_length_um,170862
-esinor_top,bench_bucket_wait_cycles,258
+esinor_top,bench_bucket_wait_cycles,298
 esinor_top,bench_bucket_write_wait_cycles,267
 esinor_top,bench_clear_then_read_quads_per_cycle,0.96
 esinor_top,bench_closed_row_wait_cycles,105
-esinor_top,bench_expansion_quads_per_cycle,0.21
+esinor_top,bench_expansion_quads_per_cycle,0.235
 esinor_top,bench_hotspot_quads_per_cycle,0.512
 esinor_top,bench_issue_per_cycle,1
 esinor_top,bench_latency_cycles,10
 esinor_top,bench_quads_per_cycle,2
-esinor_top,bench_random_quads_per_cycle,0.962
+esinor_top,bench_random_quads_per_cycle,1.089
 esinor_top,bench_tile_one_channel_quads_per_cycle,0.515
 esinor_top,bench_tile_two_channels_quads_per_cycle,1.026
 esinor_top,bench_w_latency_cycles,12
