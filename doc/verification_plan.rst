@@ -267,6 +267,29 @@ hits issue ahead of the missing read, at full rate and with the fill held 200 cy
 sequence now ends the ``+test=misses`` run, because the sign-off command takes twelve runs
 at most. On the RTL before the fix, that run fails with 30 waiting hits on each channel.
 
+The fix moves three bench figures: ``random_quads_per_cycle`` rises from 0.962 to 1.089,
+``expansion_quads_per_cycle`` from 0.210 to 0.235 and ``bucket_wait_cycles`` from 258 to
+298, and the runs that report them pass (run record *Dirty-victim fix through the channel's
+layout*). It also weakens the misses run. The channel's mutant check on the fixed RTL
+(``signoff run signoff/esinor_channel.toml --only coverage,mutants``) still passes, with 26
+of 30 and 19 of 20, but it has four survivors that the same check on commit 82ebbf2 did
+not have:
+
+- the forced overlay drain compares the wrong bit of a key (overlay word of the other way),
+- the queue head that arrives in an empty queue no longer waits for an idle cycle,
+- the miss table's same-victim compare loses bit 2 of the set,
+- a lookup's way grant asks for overlay room for reads instead of writes.
+
+The misses run caught the first three before the fix, and its sequences were timed for the
+old port order. For the forced drain the likely reason, from reading the sequence, is that
+it keeps a way busy with lookups so that the victim's drain must take it, and lookups now
+go first, so the overlay drains every word on its own once the lookups stop. Neither this
+nor the other two were traced in simulation.
+The fourth is new logic of the fix. By our reading it shows only when a read hits the way
+that an urgent drain leaves free while the overlay is full, and the macro then returns the
+word of its previous read. Each needs a sequence written for the new port order. They are
+listed misses, and no sequence has been written for them yet.
+
 The first flat timing run on a complete layout met setup at both corners and missed hold
 by 6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in
 the budget record. Flat timing of the layout at RTL freeze (run record *Flat timing at RTL

@@ -47,3 +47,7 @@ top-edge-rows-1,esinor_top,detailed route (edge-row port buffers; taken out),-28
 top-ir-2,esinor_top,final (ir check alone; wider M8/M9 mesh),20.6,0.0,10.3,0,0,123022,top-ir-2.rst
 layout-2,esinor_top,final (constant plane bits off the swizzler; pin metal in the abstracts; wider M8/M9 mesh),6.4,0.0,11.8,0,0,123022,top-ir-2.rst
 layout-2,esinor_swizzler,final (constant plane bits off its ports),17.2,0.0,10.5,0,0,6091,top-ir-2.rst
+channel-victim-1,esinor_channel,final (RTL of 82ebbf2; same DEF as freeze-layout-1),13.5,0.0,10.1,0,0,13464,channel-victim-1.rst
+channel-victim-1,esinor_channel,final (dirty-victim fix as first written),0.8,0.0,8.7,0,0,13537,channel-victim-1.rst
+channel-victim-1,esinor_channel,final (dirty-victim fix with the macro selects),15.6,0.0,10.0,0,0,13609,channel-victim-1.rst
+channel-victim-1,esinor_channel,sign-off --only slack electrical (fix with the macro selects),15.4,,9.6,,,,channel-victim-1.rst
