@@ -111,11 +111,12 @@ On the RTL of 82ebbf2 the draw catches 29 of 30 and 20 of 20. The survivors are 
 the verification plan, section *Status*, and have no test yet.
 
 Equivalence of the final netlist with the RTL passes (``make equivalence-esinor_channel``,
-31 s).
+31 s), and every run passes on the synthesized and final netlists from three random starts
+and from all ones (``--only gatesim``, 24 of 24 items, 1,123 s).
 
 Not checked
 -----------
 
-Gate-level simulation and the sign-off command's layout, power, DRC and LVS checks were not
-run on this layout, nor was flat timing across the top. The channel's timing views and the
-top were not rebuilt around the new channel, and the four mutant survivors have no test.
+The sign-off command's layout, power, DRC and LVS checks were not run on this layout, nor
+was flat timing across the top. The channel's timing views and the top were not rebuilt
+around the new channel, and the four mutant survivors have no test.
