@@ -36,10 +36,10 @@ set_input_delay {*}$core -min 0 $control
 set intake_in [get_ports {dt_req0_valid dt_req0_data* dt_req1_valid dt_req1_data*}]
 set intake_out [get_ports {dt_req0_ready dt_req1_ready}]
 set_input_delay {*}$core -max 380 $intake_in
-# The hold side allows 20 ps for the partition's clock arriving after the top's (Port budgets, Rebudget).
-set_input_delay {*}$core -min -20 $intake_in
+# The hold side allows 15 ps for the partition's clock arriving after the top's (Port budgets, Rebudget).
+set_input_delay {*}$core -min -15 $intake_in
 set_output_delay {*}$core -max 380 $intake_out
-set_output_delay {*}$core -min -20 $intake_out
+set_output_delay {*}$core -min -15 $intake_out
 
 # Plane requests to the crossbar, east edge
 set_output_delay {*}$core -max 550 [get_ports plane_*]

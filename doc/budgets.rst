@@ -207,3 +207,40 @@ The worst hold at the fast corner is now a scan input inside the swizzler (+9.8 
 intake and the channels' AXI ports are no longer the worst paths. The layout at RTL freeze spends 1,315
 hold buffers in each channel behind the ``axi_*`` inputs and 1,834 in the swizzler behind ``dt_req*``
 (design specification, *Cells as routed*).
+
+Second rebudget
+---------------
+
+The first move gave the three groups far more hold margin than the flat miss asked for. The intake
+had missed by 6.8 ps and the AXI ports had kept 1.3 ps, yet both moved by 20 ps, and the partitions
+paid for it in hold buffers (7,094 of them behind these ports). We moved the hold side back to what
+flat timing needs plus a few ps, since hold inside a block reads a few ps worse in flat timing than
+alone:
+
+=====================================  ====  ==========  ==========
+Ports                                  Dir.  Before      After
+=====================================  ====  ==========  ==========
+Channel ``axi_*``                      both  (-20, 470)  (-8, 470)
+Channel ``rsp_*``                      out   (-20, 470)  (-8, 470)
+Swizzler ``dt_req0_*``, ``dt_req1_*``  both  (-20, 380)  (-15, 380)
+=====================================  ====  ==========  ==========
+
+The swizzler's intake was first tried at -12 ps, which left it +3.3 ps of flat hold at the fast
+corner. At -15 ps it keeps +6.6 ps. All other budgets, and every setup side, are unchanged.
+
+With the new budgets all three levels were laid out again, with a setup repair on the extracted
+parasitics after detailed routing (the top had lost 15 ps between global routing and extraction,
+and ended at -7.4 ps without it), and timed flat in both modes at both corners:
+
+==============================  ===================  ===================
+Corner, mode ``func``           -20 ps budgets       New budgets
+==============================  ===================  ===================
+slow, setup / hold              +7.3 / +24.7 ps      +9.0 / +23.9 ps
+fast, setup / hold              +194.3 / +10.1 ps    +191.2 / +6.6 ps
+==============================  ===================  ===================
+
+The worst fast-corner hold is again on the swizzler's intake (``intake_data_q`` inputs). The hold
+buffers behind input ports fell from 1,640 to 1,316 in each channel and from 1,870 to 1,619 in the
+swizzler, and the routed block from 340,938 to 336,034 cells. Most of the channel's port chains stay
+on ``axi_rdata`` (929), because its capture registers are clocked later than the mean arrival that
+the budget counts from, and the 8 ps hold uncertainty comes on top of the budget.

@@ -51,9 +51,10 @@ write_db $build_dir/grt.odb
 # Detailed route
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64
 
-# Hold repair on extracted parasitics
-# The repair buffers are placed and routed incrementally. The timer sees the extraction once it is read
-# back as SPEF.
+# Timing repair on extracted parasitics
+# Setup can lose 10 to 15 ps from global-route estimates to extraction, so the routed database is
+# repaired once more for setup and then for hold. The new and resized cells are placed and routed
+# incrementally. The timer sees the extraction once it is read back as SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route.spef
 read_spef $build_dir/route.spef
@@ -61,6 +62,7 @@ read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
