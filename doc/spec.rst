@@ -252,6 +252,13 @@ A new lookup of a set with nothing queued takes the tag compare ahead of the que
 If the head went first and failed again, the new lookup would be queued behind it, and a
 hit would then wait for an unrelated fill. The head goes first anyway once it has given
 way for 63 cycles in a row, so a steady stream of new lookups cannot hold it for ever.
+A head that has just entered an empty queue was tried as a new lookup the cycle before.
+It neither replays nor counts toward the 63 cycles until a cycle brings no new lookup, or
+until an event that can change its outcome: for a lookup that missed, an allocation, the
+last word of a victim read or of an install, or a freed miss-table entry, and for a hit,
+a pending overlay word or a change in the ways taken ahead of lookups. A read that misses
+with a clean victim, while the miss table has no other work, therefore lets every hit
+pass until its fill is installed, however long the stream of hits.
 
 The miss table's macro work (a victim's overlay drain, its write-back read and a fill
 install) uses a way only in cycles when no resolving lookup reads it. For example, a read
