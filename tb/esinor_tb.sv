@@ -1038,8 +1038,8 @@ module esinor_tb;
     victim_drain();
     victim_neighbour();
     set_rate();
-    miss_passed(0);
-    miss_passed(1);
+    miss_passed(0, 96);
+    miss_passed(1, 32);
     finish_traffic();
   endtask
 
@@ -1282,12 +1282,14 @@ module esinor_tb;
     end
   endtask
 
-  // Hits pass a miss. On each channel a read that misses is followed at full rate by 32
-  // reads that hit lines of other sets, while the fill takes 200 extra cycles. Every hit
-  // must issue ahead of the missing read, within its count and the latency bound. When
-  // dirty is set, both ways of the missing line's set hold a changed state first, so the
-  // miss writes back a victim before its fill.
-  task automatic miss_passed(bit dirty);
+  // Hits pass a miss. On each channel a read that misses is followed at full rate by reads
+  // that hit lines of other sets, while the fill takes 200 extra cycles. Every hit must
+  // issue ahead of the missing read, within its count and the latency bound. When dirty is
+  // set, both ways of the missing line's set hold a changed state first, so the miss
+  // writes back a victim before its fill. A clean miss has no miss-table event before its
+  // fill returns, so its queue head does not count toward the 63 cycles of giving way, and
+  // the clean case sends 96 hits, which must all pass it too.
+  task automatic miss_passed(bit dirty, int hits);
     flush_metadata();
     wait_drain();
     for (int c = 0; c < 4; c++) begin
@@ -1310,19 +1312,19 @@ module esinor_tb;
       read_extra_latency = 200;
       cold = line_request(OP_READ, 18, 20, 0, c);
       push(0, cold);
-      for (int i = 0; i < 32; i++)
+      for (int i = 0; i < hits; i++)
         push((i + 1) % 2, line_request(OP_READ, 17, i % 8, 1 + i / 8, c));
       wait_drain();
       read_extra_latency = 0;
       issue_watch = 0;
 
-      if (issue_ids[c].size() != 33)
-        bench_fail($sformatf("channel %0d: %0d of 33 reads issued around a miss", c, issue_ids[c].size()));
-      else if (issue_ids[c][32] != cold.id)
-        bench_fail($sformatf("channel %0d: %0d hits waited behind a read that missed%s", c,
-                             32 - issue_ids[c].find_first_index(id) with (id == cold.id)[0], text(dirty, " with a dirty victim", "")));
-      else if (issue_cycles[c][31] - issue_cycles[c][0] + 1 > 32 + LATENCY_BOUND)
-        bench_fail($sformatf("channel %0d: 32 hits took %0d cycles to issue while a miss waited", c, issue_cycles[c][31] - issue_cycles[c][0] + 1));
+      if (issue_ids[c].size() != hits + 1)
+        bench_fail($sformatf("channel %0d: %0d of %0d reads issued around a miss", c, issue_ids[c].size(), hits + 1));
+      else if (issue_ids[c][hits] != cold.id)
+        bench_fail($sformatf("channel %0d: %0d of %0d hits waited behind a read that missed%s", c,
+                             hits - issue_ids[c].find_first_index(id) with (id == cold.id)[0], hits, text(dirty, " with a dirty victim", "")));
+      else if (issue_cycles[c][hits - 1] - issue_cycles[c][0] + 1 > hits + LATENCY_BOUND)
+        bench_fail($sformatf("channel %0d: %0d hits took %0d cycles to issue while a miss waited", c, hits, issue_cycles[c][hits - 1] - issue_cycles[c][0] + 1));
     end
   endtask
 
@@ -1330,7 +1332,7 @@ module esinor_tb;
   task automatic test_dirty_victim();
     configure_line_surface();
     set_memory(20, 40, 0);
-    miss_passed(1);
+    miss_passed(1, 32);
     finish_traffic();
   endtask
 
