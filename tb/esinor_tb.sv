@@ -1038,6 +1038,7 @@ module esinor_tb;
     victim_drain();
     victim_neighbour();
     set_rate();
+    victim_refetch();
     miss_passed(0, 96);
     miss_passed(1, 32);
     finish_traffic();
@@ -1237,6 +1238,34 @@ module esinor_tb;
         push(0, stream[i]);
       wait_drain();
     end
+  endtask
+
+  // A victim read again while its write-back waits for B. After a flush, lines V and N take
+  // both ways of set 20 (bit 2 of the set is one), V is changed and then left least recently
+  // used, and a read of M evicts it into the first miss-table entry. A read of V right
+  // behind M misses once M is installed, and its fill must wait for the B of V's
+  // write-back, which the memory holds back for 300 cycles. The read must see V's change.
+  task automatic victim_refetch();
+    flush_metadata();
+    wait_drain();
+    write_extra_latency = 300;
+    for (int c = 0; c < 4; c++) begin
+      for (int tag = 32; tag < 35; tag++)
+        preset_line(tag, 20, c);
+      push(0, line_request(OP_READ, 32, 20, 0, c));
+      wait_drain();
+      push(0, line_request(OP_READ, 33, 20, 0, c));
+      wait_drain();
+      push(0, line_request(OP_CLEAR, 32, 20, 1, c));
+      push(0, line_request(OP_READ, 33, 20, 2, c));
+      wait_drain();
+      wait_cycles(2 * LATENCY_BOUND);
+
+      push(0, line_request(OP_READ, 34, 20, 0, c));
+      push(0, line_request(OP_READ, 32, 20, 1, c));
+      wait_drain();
+    end
+    write_extra_latency = 0;
   endtask
 
   // Hits keep their full rate after a set has had lookups waiting on a fill. For each set,
