@@ -1039,6 +1039,7 @@ module esinor_tb;
     victim_neighbour();
     set_rate();
     victim_refetch();
+    neighbour_words();
     miss_passed(0, 96);
     miss_passed(1, 32);
     finish_traffic();
@@ -1266,6 +1267,46 @@ module esinor_tb;
       wait_drain();
     end
     write_extra_latency = 0;
+  endtask
+
+  // Changes to the other way of a victim's set. After a flush, lines V and N take ways 0
+  // and 1 of set 9, and V is changed and drained. Lines of sets 10 to 13 take both ways as
+  // well. Five back-to-back changes to words 0 to 4 of N then fill the first five overlay
+  // words, and a read of M misses and evicts V. Reads that hit way 1 in sets 10 to 13 keep
+  // that way busy, so N's words are still in the overlay while V's are drained. Reads of
+  // N itself would wait behind M, because they are in its set. V's write-back must carry
+  // V's own words, N must keep every change (reads of the changed tiles follow), and the
+  // final flush compares both lines.
+  task automatic neighbour_words();
+    flush_metadata();
+    wait_drain();
+    for (int c = 0; c < 4; c++) begin
+      quad_req_t stream [$];
+      for (int tag = 35; tag < 38; tag++)
+        preset_line(tag, 9, c);
+      for (int set = 10; set < 14; set++)
+        for (int tag = 35; tag < 37; tag++)
+          preset_line(tag, set, c);
+      for (int tag = 35; tag < 37; tag++) begin
+        for (int set = 9; set < 14; set++)
+          push(set % 2, line_request(OP_READ, tag, set, 0, c));
+        wait_drain();
+      end
+      push(0, line_request(OP_CLEAR, 35, 9, 1, c));
+      wait_drain();
+      wait_cycles(2 * LATENCY_BOUND);
+
+      for (int word = 0; word < 5; word++)
+        stream.push_back(line_request(OP_CLEAR, 36, 9, 8 * word + 1, c));
+      stream.push_back(line_request(OP_READ, 37, 9, 0, c));
+      for (int i = 0; i < 16; i++)
+        stream.push_back(line_request(OP_READ, 36, 10 + i % 4, 42 + i / 4, c));
+      for (int word = 0; word < 5; word++)
+        stream.push_back(line_request(OP_READ, 36, 9, 8 * word + 1, c));
+      for (int i = 0; i < stream.size(); i++)
+        push(i % 2, stream[i]);
+      wait_drain();
+    end
   endtask
 
   // Hits keep their full rate after a set has had lookups waiting on a fill. For each set,
