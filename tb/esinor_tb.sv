@@ -1040,6 +1040,7 @@ module esinor_tb;
     set_rate();
     victim_refetch();
     neighbour_words();
+    read_beside_drain();
     miss_passed(0, 96);
     miss_passed(1, 32);
     finish_traffic();
@@ -1305,6 +1306,43 @@ module esinor_tb;
         stream.push_back(line_request(OP_READ, 36, 9, 8 * word + 1, c));
       for (int i = 0; i < stream.size(); i++)
         push(i % 2, stream[i]);
+      wait_drain();
+    end
+  endtask
+
+  // Reads on the way that an urgent drain leaves free. After a flush, lines A0 to A7 take
+  // way 0 of sets 0 to 7 and line B way 1 of set 8, and tiles in word 1 of B are cleared and
+  // drained. Eight back-to-back changes to the A lines fill the overlay, so it drains way 0
+  // ahead of lookups, and reads that alternate between the cleared tiles of B's word 1 and
+  // the expanded tiles at the same places in word 2 go on meanwhile. Each read must return
+  // its own tile's state.
+  task automatic read_beside_drain();
+    flush_metadata();
+    wait_drain();
+    for (int c = 0; c < 4; c++) begin
+      quad_req_t stream [$];
+      for (int set = 0; set < 9; set++)
+        preset_line(38, set, c);
+      preset_line(39, 8, c);
+      for (int set = 0; set < 9; set++)
+        push(set % 2, line_request(OP_READ, 38, set, 0, c));
+      wait_drain();
+      push(0, line_request(OP_READ, 39, 8, 0, c));
+      wait_drain();
+      for (int j = 0; j < 4; j++)
+        push(j % 2, line_request(OP_CLEAR, 39, 8, 8 + j, c));
+      wait_drain();
+      wait_cycles(2 * LATENCY_BOUND);
+
+      for (int set = 0; set < 8; set++)
+        stream.push_back(line_request(OP_CLEAR, 38, set, 1, c));
+      for (int round = 0; round < 2; round++)
+        for (int j = 0; j < 4; j++) begin
+          stream.push_back(line_request(OP_READ, 39, 8, 8 + j, c));
+          stream.push_back(line_request(OP_READ, 39, 8, 16 + j, c));
+        end
+      for (int i = 0; i < stream.size(); i += 2)
+        step(stream[i], stream[i + 1]);
       wait_drain();
     end
   endtask
