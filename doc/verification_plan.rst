@@ -78,22 +78,22 @@ Runs
 The testbench runs once for each entry below. All runs together take under 40 seconds in
 the simulator, because gate-level simulation and mutants repeat them many times.
 
-========================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
-Run                       Checks                                                                                                                                                                                                                                                                                                                                                                                                                                            Figure
-========================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
-``+test=workload``        Every cycle, four plane accesses to four different channels, on expanded tiles that hit in the metadata cache, with a memory round trip of 100 cycles or more. Gives the activity for power                                                                                                                                                                                                                                                       ``quads_per_cycle`` at least 2.0, ``issue_per_cycle`` (least channel) at least 1.0
-``+test=latency``         Empty window, metadata hit, no contention. Accept to AxVALID at the port, and WVALID                                                                                                                                                                                                                                                                                                                                                              ``latency_cycles`` and ``w_latency_cycles`` at most 12
-``+test=random +seed=1``  Random spread traffic, random memory latency and ready stalls                                                                                                                                                                                                                                                                                                                                                                                     ``random_quads_per_cycle``, reported
+========================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
+Run                       Checks                                                                                                                                                                                                                                                                                                                                                                                                                                                                                                                    Figure
+========================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
+``+test=workload``        Every cycle, four plane accesses to four different channels, on expanded tiles that hit in the metadata cache, with a memory round trip of 100 cycles or more. Gives the activity for power                                                                                                                                                                                                                                                                                                                               ``quads_per_cycle`` at least 2.0, ``issue_per_cycle`` (least channel) at least 1.0
+``+test=latency``         Empty window, metadata hit, no contention. Accept to AxVALID at the port, and WVALID                                                                                                                                                                                                                                                                                                                                                                                                                                      ``latency_cycles`` and ``w_latency_cycles`` at most 12
+``+test=random +seed=1``  Random spread traffic, random memory latency and ready stalls                                                                                                                                                                                                                                                                                                                                                                                                                                                             ``random_quads_per_cycle``, reported
 ``+test=order``           Same-address read and write pairs across lanes, in the same and adjacent cycles, with the crossbar busy on other channels. Per-pixel order
-``+test=hotspot``         All four plane accesses of every cycle to one channel, then a stream inside one tile with its planes on two channels and on one channel, and depth writes that all expand clear tiles of one channel                                                                                                                                                                                                                                              ``hotspot_quads_per_cycle`` and ``tile_one_channel_quads_per_cycle`` at least 0.5, ``tile_two_channels_quads_per_cycle`` at least 1.0, ``expansion_quads_per_cycle`` at least 0.125
+``+test=hotspot``         All four plane accesses of every cycle to one channel, then a stream inside one tile with its planes on two channels and on one channel, and depth writes that all expand clear tiles of one channel                                                                                                                                                                                                                                                                                                                      ``hotspot_quads_per_cycle`` and ``tile_one_channel_quads_per_cycle`` at least 0.5, ``tile_two_channels_quads_per_cycle`` at least 1.0, ``expansion_quads_per_cycle`` at least 0.125
 ``+test=tiles``           Back-to-back writes and reads to one clear tile, two tiles sharing a state word, depth and stencil planes of one tile kept apart, partial stencil coverage, compressed and reserved states, changes to one state word with idle cycles between them and to every word of a line back to back
-``+test=misses``          Merged misses on one fill, a metadata miss storm with a full window and dirty evictions, a fast clear of 64 cached tiles read back at full intake rate, two lines in every set after a flush, the least recently used victim in every set, dirty victims whose own or whose set's other way's changes wait in the overlay, hits at full rate after lookups waited on a fill, and hits that pass a miss with a clean and then with a dirty victim  ``clear_then_read_quads_per_cycle``, reported
-``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, two accesses starving at once in different buckets, same-tile pairs that take the last free window entries, a write inserted on the edge where the older read of its tile issues                                                                                                              ``bucket_wait_cycles`` and ``bucket_write_wait_cycles``, each within its bound
-``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above, closed-row reads that leave in insert order                                                                                                                                                                                                         ``closed_row_wait_cycles``, at least 65 and within its bound
+``+test=misses``          Merged misses on one fill, a metadata miss storm with a full window and dirty evictions, a fast clear of 64 cached tiles read back at full intake rate, two lines in every set after a flush, the least recently used victim in every set, dirty victims whose own or whose set's other way's changes wait in the overlay, a victim read again before the B of its write-back, reads beside an urgent drain, hits at full rate after lookups waited on a fill, and hits that pass a miss with a clean and a dirty victim  ``clear_then_read_quads_per_cycle``, reported
+``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, two accesses starving at once in different buckets, same-tile pairs that take the last free window entries, a write inserted on the edge where the older read of its tile issues                                                                                                                                                                                      ``bucket_wait_cycles`` and ``bucket_write_wait_cycles``, each within its bound
+``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above, closed-row reads that leave in insert order                                                                                                                                                                                                                                                                                 ``closed_row_wait_cycles``, at least 65 and within its bound
 ``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, and an access in the first cycle after each reset ends
 ``+test=ring``            Reads and writes of every register of every node, unmapped addresses, nodes 6 and 7, the model's 320 address vectors through all 16 surfaces, traffic with write errors and reserved ops, the flush command and its busy status, and the counters cleared by a write
 ``+test=registers``       Every descriptor field written in both orders, each write read back at once and the whole table after each pass, then DROPPED driven to 0xFFFF and past it by 65,576 reserved-op requests, cleared, and counted again from zero, and random traffic on the table afterwards
-========================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
+========================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
 
 The three goals of the specification are the figures ``bench_quads_per_cycle``,
 ``bench_issue_per_cycle`` and ``bench_latency_cycles`` that the sign-off command takes from
@@ -270,25 +270,40 @@ at most. On the RTL before the fix, that run fails with 30 waiting hits on each 
 The fix moves three bench figures: ``random_quads_per_cycle`` rises from 0.962 to 1.089,
 ``expansion_quads_per_cycle`` from 0.210 to 0.235 and ``bucket_wait_cycles`` from 258 to
 298, and the runs that report them pass (run record *Dirty-victim fix through the channel's
-layout*). It also weakens the misses run. The channel's mutant check on the fixed RTL
-(``signoff run signoff/esinor_channel.toml --only coverage,mutants``) still passes, with 26
-of 30 and 19 of 20, but it has four survivors that the same check on commit 82ebbf2 did
-not have:
+layout*). It also weakened the misses run. The channel's mutant check on the fixed RTL
+(``signoff run signoff/esinor_channel.toml --only coverage,mutants``) still passed, with 26
+of 30 and 19 of 20, but it had four survivors that the same check on commit 82ebbf2 did
+not have. The misses run had caught three of them with sequences timed for the old port
+order, and the fourth is new logic of the fix. Each now has a sequence of its own in the
+misses run, written for the new port order:
 
-- the forced overlay drain compares the wrong bit of a key (overlay word of the other way),
-- the queue head that arrives in an empty queue no longer waits for an idle cycle,
-- the miss table's same-victim compare loses bit 2 of the set,
-- a lookup's way grant asks for overlay room for reads instead of writes.
+================================================================  ==========================================================================================================================================================================================
+Survivor                                                          Sequence that catches it
+================================================================  ==========================================================================================================================================================================================
+Forced overlay drain matches overlay word 2 of the other way      Five changes to line N fill overlay words 0 to 4, a miss evicts V from the other way of N's set, and hits to way 1 in other sets keep N's words in the overlay. V's write-back carries N's word, and N loses its change
+Queue head entering an empty queue waits for no idle cycle        96 hits to other sets follow a read that misses with a clean victim. The head takes the tag compare ahead of a hit after 63 cycles, and 4 of the 96 hits wait for the fill on every channel
+Same-victim compare of miss-table entry 0 loses bit 2 of the set  A dirty line of set 20 is evicted into entry 0 and read again right behind the miss, with B held back 300 cycles. Its fill goes out before the B of its write-back
+Way 1 grant asks for overlay room for reads instead of writes     Eight changes to way 0 lines fill the overlay, while reads alternate between a cleared word and an expanded word of a way 1 line. A read beside the urgent drain of way 0 skips its macro read and takes the state of the word read before
+================================================================  ==========================================================================================================================================================================================
 
-The misses run caught the first three before the fix, and its sequences were timed for the
-old port order. For the forced drain the likely reason, from reading the sequence, is that
-it keeps a way busy with lookups so that the victim's drain must take it, and lookups now
-go first, so the overlay drains every word on its own once the lookups stop. Neither this
-nor the other two were traced in simulation.
-The fourth is new logic of the fix. By our reading it shows only when a read hits the way
-that an urgent drain leaves free while the overlay is full, and the macro then returns the
-word of its previous read. Each needs a sequence written for the new port order. They are
-listed misses, and no sequence has been written for them yet.
+The old sequence for the forced drain kept N's words in the overlay with reads of N. Those
+reads are in the missing line's set, so they now wait behind the miss in the lookup queue,
+and N's words drain in the cycles they leave idle. In a trace of the new sequence four of
+N's five words are still in the overlay when V's drain starts, and two when reads of N
+take the place of the hits to other sets. The rule that the queue head follows after
+entering an empty queue was stated only in the RTL. It is now written into the design
+specification (*Metadata cache and tile state*), and the 96 hits are checked against it.
+
+Each sequence was first seen to fail in a scratch copy of the RTL with its mutant
+switched on by hand at the loop index that the mutated netlist names (overlay word 2,
+miss-table entry 0, way 1), and to pass without it. The channel's mutant check on the RTL
+and bench of commit 709f529 (``signoff run signoff/esinor_channel.toml --only mutants``)
+then caught 29 of 30 and 20 of 20, with all four in the misses run. Its one survivor is the
+reserved state resolved as expanded in the window's copy of the state, described above.
+The top's bench check on the same commit (``signoff run signoff/esinor_top.toml --only
+bench``) passes all twelve runs with unchanged figures. The misses run now simulates 58 us
+instead of 50 us, and the twelve runs took 28.0 s together in the mutant check's own runs
+without a mutant.
 
 The first flat timing run on a complete layout met setup at both corners and missed hold
 by 6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in
