@@ -1038,8 +1038,11 @@ module esinor_tb;
     victim_drain();
     victim_neighbour();
     set_rate();
-    miss_passed(0);
-    miss_passed(1);
+    victim_refetch();
+    neighbour_words();
+    read_beside_drain();
+    miss_passed(0, 96);
+    miss_passed(1, 32);
     finish_traffic();
   endtask
 
@@ -1239,6 +1242,111 @@ module esinor_tb;
     end
   endtask
 
+  // A victim read again while its write-back waits for B. After a flush, lines V and N take
+  // both ways of set 20 (bit 2 of the set is one), V is changed and then left least recently
+  // used, and a read of M evicts it into the first miss-table entry. A read of V right
+  // behind M misses once M is installed, and its fill must wait for the B of V's
+  // write-back, which the memory holds back for 300 cycles. The read must see V's change.
+  task automatic victim_refetch();
+    flush_metadata();
+    wait_drain();
+    write_extra_latency = 300;
+    for (int c = 0; c < 4; c++) begin
+      for (int tag = 32; tag < 35; tag++)
+        preset_line(tag, 20, c);
+      push(0, line_request(OP_READ, 32, 20, 0, c));
+      wait_drain();
+      push(0, line_request(OP_READ, 33, 20, 0, c));
+      wait_drain();
+      push(0, line_request(OP_CLEAR, 32, 20, 1, c));
+      push(0, line_request(OP_READ, 33, 20, 2, c));
+      wait_drain();
+      wait_cycles(2 * LATENCY_BOUND);
+
+      push(0, line_request(OP_READ, 34, 20, 0, c));
+      push(0, line_request(OP_READ, 32, 20, 1, c));
+      wait_drain();
+    end
+    write_extra_latency = 0;
+  endtask
+
+  // Changes to the other way of a victim's set. After a flush, lines V and N take ways 0
+  // and 1 of set 9, and V is changed and drained. Lines of sets 10 to 13 take both ways as
+  // well. Five back-to-back changes to words 0 to 4 of N then fill the first five overlay
+  // words, and a read of M misses and evicts V. Reads that hit way 1 in sets 10 to 13 keep
+  // that way busy, so N's words are still in the overlay while V's are drained. Reads of
+  // N itself would wait behind M, because they are in its set. V's write-back must carry
+  // V's own words, N must keep every change (reads of the changed tiles follow), and the
+  // final flush compares both lines.
+  task automatic neighbour_words();
+    flush_metadata();
+    wait_drain();
+    for (int c = 0; c < 4; c++) begin
+      quad_req_t stream [$];
+      for (int tag = 35; tag < 38; tag++)
+        preset_line(tag, 9, c);
+      for (int set = 10; set < 14; set++)
+        for (int tag = 35; tag < 37; tag++)
+          preset_line(tag, set, c);
+      for (int tag = 35; tag < 37; tag++) begin
+        for (int set = 9; set < 14; set++)
+          push(set % 2, line_request(OP_READ, tag, set, 0, c));
+        wait_drain();
+      end
+      push(0, line_request(OP_CLEAR, 35, 9, 1, c));
+      wait_drain();
+      wait_cycles(2 * LATENCY_BOUND);
+
+      for (int word = 0; word < 5; word++)
+        stream.push_back(line_request(OP_CLEAR, 36, 9, 8 * word + 1, c));
+      stream.push_back(line_request(OP_READ, 37, 9, 0, c));
+      for (int i = 0; i < 16; i++)
+        stream.push_back(line_request(OP_READ, 36, 10 + i % 4, 42 + i / 4, c));
+      for (int word = 0; word < 5; word++)
+        stream.push_back(line_request(OP_READ, 36, 9, 8 * word + 1, c));
+      for (int i = 0; i < stream.size(); i++)
+        push(i % 2, stream[i]);
+      wait_drain();
+    end
+  endtask
+
+  // Reads on the way that an urgent drain leaves free. After a flush, lines A0 to A7 take
+  // way 0 of sets 0 to 7 and line B way 1 of set 8, and tiles in word 1 of B are cleared and
+  // drained. Eight back-to-back changes to the A lines fill the overlay, so it drains way 0
+  // ahead of lookups, and reads that alternate between the cleared tiles of B's word 1 and
+  // the expanded tiles at the same places in word 2 go on meanwhile. Each read must return
+  // its own tile's state.
+  task automatic read_beside_drain();
+    flush_metadata();
+    wait_drain();
+    for (int c = 0; c < 4; c++) begin
+      quad_req_t stream [$];
+      for (int set = 0; set < 9; set++)
+        preset_line(38, set, c);
+      preset_line(39, 8, c);
+      for (int set = 0; set < 9; set++)
+        push(set % 2, line_request(OP_READ, 38, set, 0, c));
+      wait_drain();
+      push(0, line_request(OP_READ, 39, 8, 0, c));
+      wait_drain();
+      for (int j = 0; j < 4; j++)
+        push(j % 2, line_request(OP_CLEAR, 39, 8, 8 + j, c));
+      wait_drain();
+      wait_cycles(2 * LATENCY_BOUND);
+
+      for (int set = 0; set < 8; set++)
+        stream.push_back(line_request(OP_CLEAR, 38, set, 1, c));
+      for (int round = 0; round < 2; round++)
+        for (int j = 0; j < 4; j++) begin
+          stream.push_back(line_request(OP_READ, 39, 8, 8 + j, c));
+          stream.push_back(line_request(OP_READ, 39, 8, 16 + j, c));
+        end
+      for (int i = 0; i < stream.size(); i += 2)
+        step(stream[i], stream[i + 1]);
+      wait_drain();
+    end
+  endtask
+
   // Hits keep their full rate after a set has had lookups waiting on a fill. For each set,
   // a long read stream on one cold line per channel first makes later lookups queue behind
   // the fill while the queue drains, and then a burst of hits on the same lines must issue
@@ -1282,12 +1390,14 @@ module esinor_tb;
     end
   endtask
 
-  // Hits pass a miss. On each channel a read that misses is followed at full rate by 32
-  // reads that hit lines of other sets, while the fill takes 200 extra cycles. Every hit
-  // must issue ahead of the missing read, within its count and the latency bound. When
-  // dirty is set, both ways of the missing line's set hold a changed state first, so the
-  // miss writes back a victim before its fill.
-  task automatic miss_passed(bit dirty);
+  // Hits pass a miss. On each channel a read that misses is followed at full rate by reads
+  // that hit lines of other sets, while the fill takes 200 extra cycles. Every hit must
+  // issue ahead of the missing read, within its count and the latency bound. When dirty is
+  // set, both ways of the missing line's set hold a changed state first, so the miss
+  // writes back a victim before its fill. A clean miss has no miss-table event before its
+  // fill returns, so its queue head does not count toward the 63 cycles of giving way, and
+  // the clean case sends 96 hits, which must all pass it too.
+  task automatic miss_passed(bit dirty, int hits);
     flush_metadata();
     wait_drain();
     for (int c = 0; c < 4; c++) begin
@@ -1310,19 +1420,19 @@ module esinor_tb;
       read_extra_latency = 200;
       cold = line_request(OP_READ, 18, 20, 0, c);
       push(0, cold);
-      for (int i = 0; i < 32; i++)
+      for (int i = 0; i < hits; i++)
         push((i + 1) % 2, line_request(OP_READ, 17, i % 8, 1 + i / 8, c));
       wait_drain();
       read_extra_latency = 0;
       issue_watch = 0;
 
-      if (issue_ids[c].size() != 33)
-        bench_fail($sformatf("channel %0d: %0d of 33 reads issued around a miss", c, issue_ids[c].size()));
-      else if (issue_ids[c][32] != cold.id)
-        bench_fail($sformatf("channel %0d: %0d hits waited behind a read that missed%s", c,
-                             32 - issue_ids[c].find_first_index(id) with (id == cold.id)[0], text(dirty, " with a dirty victim", "")));
-      else if (issue_cycles[c][31] - issue_cycles[c][0] + 1 > 32 + LATENCY_BOUND)
-        bench_fail($sformatf("channel %0d: 32 hits took %0d cycles to issue while a miss waited", c, issue_cycles[c][31] - issue_cycles[c][0] + 1));
+      if (issue_ids[c].size() != hits + 1)
+        bench_fail($sformatf("channel %0d: %0d of %0d reads issued around a miss", c, issue_ids[c].size(), hits + 1));
+      else if (issue_ids[c][hits] != cold.id)
+        bench_fail($sformatf("channel %0d: %0d of %0d hits waited behind a read that missed%s", c,
+                             hits - issue_ids[c].find_first_index(id) with (id == cold.id)[0], hits, text(dirty, " with a dirty victim", "")));
+      else if (issue_cycles[c][hits - 1] - issue_cycles[c][0] + 1 > hits + LATENCY_BOUND)
+        bench_fail($sformatf("channel %0d: %0d hits took %0d cycles to issue while a miss waited", c, hits, issue_cycles[c][hits - 1] - issue_cycles[c][0] + 1));
     end
   endtask
 
@@ -1330,7 +1440,7 @@ module esinor_tb;
   task automatic test_dirty_victim();
     configure_line_surface();
     set_memory(20, 40, 0);
-    miss_passed(1);
+    miss_passed(1, 32);
     finish_traffic();
   endtask
 
