@@ -40,14 +40,17 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -uni
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Wiring gaps
-# The M5 and M6 straps serve only the top's rows, which stop one halo short of every partition. Over the
-# ring of that width round each partition, which takes in the edge gaps and the plain channels, the
-# straps would cover the partition pins and their way out, so temporary routing obstructions keep them
-# out while the grid is built.
+# The M5 and M6 straps serve the top's rows, which stop one halo short of every partition on the
+# strip's side. Over the ring of that width round each partition, which takes in the plain channels,
+# the straps would cover the partition pins and their way out, so temporary routing obstructions keep
+# them out while the grid is built. Towards a die edge the ring ends 0.4 um beyond the partition, so
+# that the edge rows there get the M5 strap pair next to the die edge (x 0.3 and 275.7 um) and M6
+# stubs from it to the M7 straps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set obstructions {}
+set stub_clearance [expr {round(0.4 * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -57,21 +60,31 @@ foreach inst [$block getInsts] {
   set halo_y [expr {round([lindex $macro_halo 1] * $dbu)}]
   set ring [list [expr {max([$die xMin], [$box xMin] - $halo_x)}] [expr {max([$die yMin], [$box yMin] - $halo_y)}] \
     [expr {min([$die xMax], [$box xMax] + $halo_x)}] [expr {min([$die yMax], [$box yMax] + $halo_y)}]]
+  if {[$box xMin] - [$die xMin] < 2 * $halo_x} {
+    lset ring 0 [expr {[$box xMin] - $stub_clearance}]
+  }
+  if {[$die xMax] - [$box xMax] < 2 * $halo_x} {
+    lset ring 2 [expr {[$box xMax] + $stub_clearance}]
+  }
   foreach layer {M5 M6} {
     lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$ring]
   }
 }
 
-# The same keeps the straps 2 um clear of the die's edges, where the ports stand: M6 (horizontal)
-# off the north and south edges and M5 (vertical) off the west and east edges, so that the rails
-# still cross straps everywhere. With the die 449.28 um tall, the last M6 strap came within 0.3 um
-# of the north edge and the router shorted four ring pins to it.
+# The same keeps the straps clear of the die's edges, where the ports stand. M6 (horizontal) stays
+# 2 um off the north and south edges: with the die 449.28 um tall, the last M6 strap came within
+# 0.3 um of the north edge and the router shorted four ring pins to it. The M6 stubs stop 0.4 um and
+# the M5 straps 0.25 um short of the west and east edges, which leaves the edge rows' strap pairs
+# between the port buffers and the ports.
 set band [expr {round(2.0 * $dbu)}]
+set strap_clearance [expr {round(0.25 * $dbu)}]
 foreach {layer edge} [list \
+  M6 [list [$die xMin] [$die yMin] [expr {[$die xMin] + $stub_clearance}] [$die yMax]] \
+  M6 [list [expr {[$die xMax] - $stub_clearance}] [$die yMin] [$die xMax] [$die yMax]] \
   M6 [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band}]] \
   M6 [list [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax]] \
-  M5 [list [$die xMin] [$die yMin] [expr {[$die xMin] + $band}] [$die yMax]] \
-  M5 [list [expr {[$die xMax] - $band}] [$die yMin] [$die xMax] [$die yMax]]] {
+  M5 [list [$die xMin] [$die yMin] [expr {[$die xMin] + $strap_clearance}] [$die yMax]] \
+  M5 [list [expr {[$die xMax] - $strap_clearance}] [$die yMin] [$die xMax] [$die yMax]]] {
   lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$edge]
 }
 

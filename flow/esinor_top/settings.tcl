@@ -12,7 +12,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Floorplan
-# Rows stop 4 um short of every partition, which leaves the plain channels and the edge gaps free.
+# Rows stop 4 um short of every partition, which leaves the plain channels free. The edge gaps get
+# rows of their own for the port buffers in the floorplan.
 set macro_halo {4.0 4.0}
 set pin_sides {
   left {dt_req*}
