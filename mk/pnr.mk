@@ -26,7 +26,11 @@ pnr_place_inputs = $(PNR_BUILD)/$(1)/floorplan.odb $(PNR_SDC_DIR)/$(1).func.sdc 
   flow/place.tcl flow/scan_stitch.tcl \
   $(if $(filter esinor_top,$(1)),$(pnr_partition_views))
 pnr_cts_inputs = $(PNR_BUILD)/$(1)/place.odb $(PNR_SDC_DIR)/$(1).func.sdc $(call pnr_flow_common,$(1)) flow/cts.tcl
-pnr_route_inputs = $(PNR_BUILD)/$(1)/cts.odb $(PNR_SDC_DIR)/$(1).func.sdc $(call pnr_flow_common,$(1)) flow/route.tcl
+# The top routes from its clock-pin step, which follows the tree.
+pnr_route_from = $(PNR_BUILD)/$(1)/$(if $(filter esinor_top,$(1)),clock_pins,cts).odb
+pnr_route_inputs = $(call pnr_route_from,$(1)) $(PNR_SDC_DIR)/$(1).func.sdc $(call pnr_flow_common,$(1)) flow/route.tcl
+pnr_clock_pins_inputs = $(PNR_BUILD)/esinor_top/cts.odb $(PNR_SDC_DIR)/esinor_top.func.sdc \
+  $(call pnr_flow_common,esinor_top) flow/esinor_top/clock_pins.tcl
 pnr_final_inputs = $(PNR_BUILD)/$(1)/route.odb $(PNR_SDC_DIR)/$(1).func.sdc $(call pnr_flow_common,$(1)) flow/final.tcl
 pnr_abstract_inputs = $(PNR_BUILD)/$(1)/route.odb $(PNR_SDC_DIR)/$(1).func.sdc $(call pnr_flow_common,$(1)) \
   flow/abstract.tcl
@@ -63,14 +67,14 @@ $(PNR_BUILD)/$(1)/place.odb: $(PNR_BUILD)/$(1)/place.inputs
 $(PNR_BUILD)/$(1)/cts.inputs: pnr-force $(PNR_BUILD)/$(1)/place.odb
 	$$(call pnr_stamp,$(1),$(call pnr_cts_inputs,$(1)))
 
-$(PNR_BUILD)/$(1)/route.inputs: pnr-force $(PNR_BUILD)/$(1)/cts.odb
+$(PNR_BUILD)/$(1)/route.inputs: pnr-force $(call pnr_route_from,$(1))
 	$$(call pnr_stamp,$(1),$(call pnr_route_inputs,$(1)))
 
 $(PNR_BUILD)/$(1)/cts.odb: $(PNR_BUILD)/$(1)/cts.inputs
 	$$(call pnr_run,$(1),cts,flow/cts.tcl,DB_IN=$(PNR_BUILD)/$(1)/place.odb)
 
 $(PNR_BUILD)/$(1)/route.odb: $(PNR_BUILD)/$(1)/route.inputs
-	$$(call pnr_run,$(1),route,flow/route.tcl,DB_IN=$(PNR_BUILD)/$(1)/cts.odb CLOCK_TREE_BUILT=1)
+	$$(call pnr_run,$(1),route,flow/route.tcl,DB_IN=$(call pnr_route_from,$(1)) CLOCK_TREE_BUILT=1)
 
 $(PNR_BUILD)/$(1)/final.inputs: pnr-force $(PNR_BUILD)/$(1)/route.odb
 	$$(call pnr_stamp,$(1),$(call pnr_final_inputs,$(1)))
@@ -100,6 +104,13 @@ final-$(1): $(PNR_BUILD)/$(1)/final.def $(PNR_BUILD)/$(1)/final.gds
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level_rules,$(level))))
+
+# Clock pins of the top's partitions, after the tree
+$(PNR_BUILD)/esinor_top/clock_pins.inputs: pnr-force $(PNR_BUILD)/esinor_top/cts.odb
+	$(call pnr_stamp,esinor_top,$(pnr_clock_pins_inputs))
+
+$(PNR_BUILD)/esinor_top/clock_pins.odb: $(PNR_BUILD)/esinor_top/clock_pins.inputs
+	$(call pnr_run,esinor_top,clock_pins,flow/esinor_top/clock_pins.tcl,DB_IN=$(PNR_BUILD)/esinor_top/cts.odb CLOCK_TREE_BUILT=1)
 
 # Partition views for the top
 # One timing view per corner, each written in a session of its own.
