@@ -21,9 +21,8 @@ parasitics, and the top has a buffer at every port and one ahead of each channel
 Setup and hold are met at every instance in both modes and at both corners. The worst hold is
 now an AXI read-data input of a channel (+9.4 ps), which passes its new port buffer and is
 captured behind the delayed channel clock pin. The swizzler's intake keeps +10.1 ps at its
-worst scan input and more on its data inputs. The top's own paths gained the most, because the
-crossbar no longer shares its rows with anything at the edges and the extracted route was
-repaired once more.
+worst scan input and more on its data inputs. The top's own worst setup path rose from +7.3 to +41.8
+ps. Which of the changes gave most of that was not measured.
 
 ==========================  =============================  ==================
 Worst slack                 *Flat timing on the current    This run
