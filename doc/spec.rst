@@ -72,20 +72,18 @@ Levels and partitions
 ========  ===================  ================================  =================  =============  ========
 Level     Module               Instances                         Synthesized cells  Routed cells   Ceiling
 ========  ===================  ================================  =================  =============  ========
-Top       ``esinor_top``       1                                 38,515             44,780         60,000
-Swizzler  ``esinor_swizzler``  ``u_swizzler``                    21,057             27,150         90,000
-Channel   ``esinor_channel``   ``u_channel0`` to ``u_channel3``  56,770 each        67,252 each    110,000
-Block                          with four channels                286,652            340,938
+Top       ``esinor_top``       1                                 36,768             46,745         60,000
+Swizzler  ``esinor_swizzler``  ``u_swizzler``                    20,814             26,328         90,000
+Channel   ``esinor_channel``   ``u_channel0`` to ``u_channel3``  57,647 each        68,724 each    110,000
+Block                          with four channels                288,170            347,969
 ========  ===================  ================================  =================  =============  ========
 
-The cell counts are those of the layout at RTL freeze (run record *Layout at RTL freeze*),
-as ``make cell-breakdown`` sorts them in *Cells as routed*. The top's counts are its own
-logic without the five partition instances, and the routed counts leave out fill, tap and
-decap cells. The ceiling is the ``cells`` figure of each level's locked limits. The plan
-had estimated 30,000 cells of top logic, 45,000 for the swizzler and 55,000 for each
-channel at 64 entries, and *Sizing* explains where the build departs from it. The
-swizzler's constant plane bits left its ports after that layout, and its cells have not
-been counted again since.
+The cell counts are those of the release layout (commit 0d703f4), as ``make
+cell-breakdown`` sorts them in *Cells as routed*. The top's counts are its own logic without
+the five partition instances, and the routed counts leave out fill, tap and decap cells. The
+ceiling is the ``cells`` figure of each level's locked limits. The plan had estimated 30,000
+cells of top logic, 45,000 for the swizzler and 55,000 for each channel at 64 entries, and
+*Sizing* explains where the build departs from it.
 
 Both partitions are hardened once and instantiated with no parameter override. A channel
 learns its index from the tied input ``channel_index``. The window depth is the package
@@ -765,52 +763,52 @@ Cells as routed
 ---------------
 
 The 295,000 of the plan counted synthesized cells, and the layout adds its own. The final
-databases of the layout at RTL freeze (run record *Layout at RTL freeze*) hold 340,938
-cells without fill, taps and decap, 16% over the plan. ``make cell-breakdown`` sorts them by
-the step that added them. A cell counts as synthesized when the synthesized netlist has its
-name, and the other kinds follow the names that the layout steps give. The macros count as
-synthesized cells (four in each channel), and the partition instances of the top do not.
+databases of the release layout (commit 0d703f4) hold 347,969 cells without fill, taps and
+decap, 18% over the plan. ``make cell-breakdown`` sorts them by the step that added them. A
+cell counts as synthesized when the synthesized netlist has its name, and the other kinds
+follow the names that the layout steps give. The macros count as synthesized cells (four in
+each channel), and the partition instances of the top do not.
 
 ==============================================  =======  ========  ======  =================
 Cells                                           Channel  Swizzler  Top     Chip (4 channels)
 ==============================================  =======  ========  ======  =================
-Synthesized                                     56,770   21,057    38,515  286,652
-Removed after synthesis                         -1,062   -176      -261    -4,685
-Scan enable tree (scan_en buffers)              776      290       422     3,816
-Port buffers (input, output)                    1,203    1,309     112     6,233
-Setup repair (rebuffer, remap)                  5,661    1,013     4,242   27,899
-Slew and length repair (load_slew, max_length)  41       7         871     1,042
-Hold buffers (hold)                             3,221    3,203     385     16,472
-Clock tree (clkbuf)                             472      408       488     2,784
-Tie cells split per load                        170      39        6       725
-Routed                                          67,252   27,150    44,780  340,938
+Synthesized                                     57,647   20,814    36,768  288,170
+Removed after synthesis                         -2,622   -326      -293    -11,107
+Scan enable tree (scan_en buffers)              604      290       276     2,982
+Port buffers (input, output)                    1,211    1,309     4,044   10,197
+Setup repair (rebuffer, remap)                  7,967    1,093     4,314   37,275
+Slew and length repair (load_slew, max_length)  30       3         781     904
+Hold buffers (hold)                             3,127    2,725     431     15,664
+Clock tree (clkbuf)                             590      409       418     3,187
+Tie cells split per load                        170      11        6       697
+Routed                                          68,724   26,328    46,745  347,969
 ==============================================  =======  ========  ======  =================
 
-The synthesized total is 286,652. The 286,657 of the run record also counts the five
-partition instances of the top's netlist. The removed cells are gates, inverters and buffers
-that repair remapped or took out (400 inverters and 140 buffers of a channel's 1,062). No lockup latch or scan multiplexer is added, because every chain stays in one
-clock domain and the scan swap keeps each flop's name. Of the synthesized cells that stay,
-72,786 are flops that only took their scan twin and 75,338 were resized or moved to
-another Vt.
+The removed cells are gates, inverters and buffers that repair remapped or took out. No
+lockup latch or scan multiplexer is added, because every chain stays in one clock domain and
+the scan swap keeps each flop's name. Of the synthesized cells that stay, 72,792 are flops
+that only took their scan twin and 76,034 were resized or moved to another Vt. The top's
+port buffers are one for each of its ports, including the 3,932 that face a partition pin
+and stand in the edge gaps.
 
-Setup repair and hold buffers make up three quarters of what the layout adds. Two groups of
-hold buffers stand out by where their chains start and end:
+Setup repair and hold buffers make up most of what the layout adds. The hold buffers are
+sorted by where their chains start and end:
 
 ==========================================  =======  ========  ===  =================
 Hold buffers                                Channel  Swizzler  Top  Chip (4 channels)
 ==========================================  =======  ========  ===  =================
-Chain from an input port                    1,640    1,870     63   8,493
-Chain ending on a scan input (SI)           1,103    736       215  5,363
+Chain from an input port                    1,436    1,619     79   7,442
+Chain ending on a scan input (SI)           1,449    593       314  6,703
 ==========================================  =======  ========  ===  =================
 
-Most port chains sit behind the ports whose hold budget is -20 ps: 1,315 in each
-channel behind ``axi_*`` inputs (1,180 of them on ``axi_rdata``) and 1,834 in the swizzler
-behind ``dt_req*``. A channel's ``req_data`` (0 ps) has 279. The scan-input chains repair
-the shift paths, which the flow times with ``scan_en`` free. How many port chains a 0 ps
-hold budget would need was not measured.
+The port chains sit mostly behind ``axi_rdata`` (803 in each channel), the channel's
+``req_data`` (525) and the swizzler's ``dt_req*`` (1,596). With the hold budgets of these
+ports at -20 ps, the layout at RTL freeze had 1,640 and 1,870 port chains. The second
+rebudget in *Port budgets* moved them to -8 ps and -15 ps, which flat timing still meets.
+The scan-input chains repair the shift paths, which the flow times with ``scan_en`` free.
 
-The planned size is therefore about 341,000 routed cells at ``WINDOW_DEPTH`` 32, the bottom
-of its range, from about 287,000 synthesized cells. The plan's 295,000 can only be reached
+The planned size is therefore about 348,000 routed cells at ``WINDOW_DEPTH`` 32, the bottom
+of its range, from about 288,000 synthesized cells. The plan's 295,000 can only be reached
 by the layout adding fewer cells, mainly fewer hold and repair buffers.
 
 Main sizes and margins
