@@ -228,7 +228,7 @@ Swizzler ``dt_req0_*``, ``dt_req1_*``  both  (-20, 380)  (-15, 380)
 The swizzler's intake was first tried at -12 ps, which left it +3.3 ps of flat hold at the fast
 corner. At -15 ps it keeps +6.6 ps. All other budgets, and every setup side, are unchanged.
 
-With the new budgets all three levels were laid out again, with a setup repair on the extracted
+With the new budgets all three levels were laid out again on the RTL before the dirty-victim fix, with a setup repair on the extracted
 parasitics after detailed routing (the top had lost 15 ps between global routing and extraction,
 and ended at -7.4 ps without it), and timed flat in both modes at both corners:
 
@@ -244,3 +244,8 @@ buffers behind input ports fell from 1,640 to 1,316 in each channel and from 1,8
 swizzler, and the routed block from 340,938 to 336,034 cells. Most of the channel's port chains stay
 on ``axi_rdata`` (929), because its capture registers are clocked later than the mean arrival that
 the budget counts from, and the 8 ps hold uncertainty comes on top of the budget.
+
+The release layout adds the dirty-victim fix in the channel and a buffer at every top port, with one
+ahead of each channel's clock pin. Timed flat, it meets at +14.2 ps setup and +9.4 ps hold (run record
+*Flat timing of the release layout*), and a channel has 1,436 hold chains behind its input ports, 803
+of them on ``axi_rdata`` (design specification, *Cells as routed*).
