@@ -44,8 +44,8 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 # strip's side. Over the ring of that width round each partition, which takes in the plain channels,
 # the straps would cover the partition pins and their way out, so temporary routing obstructions keep
 # them out while the grid is built. Towards a die edge the ring ends 0.4 um beyond the partition, so
-# that the edge rows there get the M5 strap pair next to the die edge (x 0.3 and 275.7 um) and M6
-# stubs from it to the M7 straps.
+# that the edge rows there get M5 straps near the die edge (x = 0.43 and 1.68 um west, 275.64 and
+# 275.83 um east) and M6 stubs from them to the M7 straps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
