@@ -116,6 +116,26 @@ at the AXI and read-return ports and 4 ns at the ring ports, against ``ring_clk`
 ``test_mode`` carry no data in functional mode, so there they get a token 100 ps. In shift mode they take
 3 ns.
 
+Every top port has a buffer of its own at the top level. For the ports that face a partition pin it is
+an SLVT BUFx3 in the edge gap, in line with the port's track. Measured at SS on the routed top with the
+flow's extraction (run top-port-buffers-2), the buffer costs each group less than the 20 ps allowed
+above, because the port pin or the partition's output drives a lighter load behind it:
+
+========================  ============  ========
+Ports                     Buffer delay  Net cost
+========================  ============  ========
+AXI inputs                18.4 ps       15.2 ps
+AXI outputs               22.3 ps       13.1 ps
+``rsp`` outputs           25.5 ps       12.2 ps
+Intake inputs             18.9 ps       14.3 ps
+Intake ``ready`` outputs  21.9 ps       8.9 ps
+========================  ============  ========
+
+The AXI inputs into the channels have the least room, because the channels' registers are clocked
+earlier than the top's and the budget counts from the top's mean. The top therefore delays each
+channel's clock pin by one buffer (about 15 ps) behind its tree, which the channels' outputs and credits
+can spare.
+
 Changes before the rebudget
 ---------------------------
 

@@ -27,7 +27,9 @@ Instance        Cell                 Lower left corner         Size
 
 The top's own cells fill the 32.6 um strip between the swizzler and the channels and the space
 north and south of the swizzler. The plain channels between the channels are 8 um wide. Rows
-stop 4 um short of every partition, so the gaps at the west and east die edges hold wires only.
+stop 4 um short of every partition on the strip's side. The 4 um gaps between the partitions and
+the west and east die edges hold rows of their own, 0.5 um clear of the partitions, which carry
+only the port buffers and their taps.
 
 The block uses every metal layer it is drawn in. Signals run on M1 to M7 (the partitions on M1
 to M6, the top on M7 over them), and M8 and M9 carry the supply mesh over the whole outline.
@@ -37,11 +39,12 @@ chip may be placed inside the outline.
 Pins and budgets
 ================
 
-Every signal pin lies on the die edge. Those wired straight to a partition pin (intake, AXI and
-``rsp``) take that pin's layer and height, so their wire crosses the edge gap in a straight line.
-The others were placed by the pin placer on the north and south edges. The 112 ports that meet
-the top's own cells have a buffer of their own behind the pin. The other 3,932 are wired straight
-to a partition pin, behind which the partition has its own port buffer.
+Every signal pin lies on the die edge. Those that face a partition pin (intake, AXI and ``rsp``)
+take that pin's layer and height. The others were placed by the pin placer on the north and south
+edges. Every digital port has a buffer of its own at the top level. The 3,932 facing ports have it
+in the edge gap, in the row nearest the port's track, with its input towards the port, so both of
+its wires run straight along that track. The other 112 ports meet the top's own cells, and their
+buffers stand in the top's rows near their pins.
 
 =====  ======================================  ======  =======================================
 Edge   Ports                                   Layers  Span along the edge
@@ -51,9 +54,9 @@ East   ``axi0_*``, ``rsp0_*``                  M4, M6  y = 335.2 to 426.0, facin
 East   ``axi1_*``, ``rsp1_*``                  M4, M6  y = 227.9 to 318.6, facing channel 1
 East   ``axi2_*``, ``rsp2_*``                  M4, M6  y = 120.6 to 211.3, facing channel 2
 East   ``axi3_*``, ``rsp3_*``                  M4, M6  y = 13.3 to 104.0, facing channel 3
-North  ``ring_out_*``                          M5, M7  x = 7.3 to 28.6
-North  ``clk``, ``rst_n``, ``ring_rst_n``      M5, M7  x = 39.1, 45.9 and 45.8
-North  ``ring_clk``, ``ring_in_*``             M5, M7  x = 64.5, and 65.3 to 100.5
+North  ``ring_out_*``                          M5, M7  x = 7.6 to 30.0
+North  ``clk``, ``rst_n``, ``ring_rst_n``      M5, M7  x = 39.7, 52.7 and 54.2
+North  ``ring_clk``, ``ring_in_*``             M5, M7  x = 68.2, and 70.2 to 101.4
 South  ``scan_en``, ``test_mode``, ``scan_*``  M5, M7  x = 2.0 to 64.5
 =====  ======================================  ======  =======================================
 

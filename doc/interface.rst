@@ -210,8 +210,8 @@ Name                                                          Dir              W
 
 The top never sends ``req_valid`` without a credit, and the channel never refuses it. The
 top starts with ``WINDOW_DEPTH`` credits for each channel, spends one per access sent and
-gets back ``credit_return`` each cycle. The channel's ``axi_*`` and ``rsp_*`` ports are
-wired straight to the top's ports of the same channel, with no logic between.
+gets back ``credit_return`` each cycle. The channel's ``axi_*`` and ``rsp_*`` ports reach the
+top's ports of the same channel through one buffer each, with no other logic between.
 
 Intake request
 ==============

@@ -47,3 +47,7 @@ top-edge-rows-1,esinor_top,detailed route (edge-row port buffers; taken out),-28
 top-ir-2,esinor_top,final (ir check alone; wider M8/M9 mesh),20.6,0.0,10.3,0,0,123022,top-ir-2.rst
 layout-2,esinor_top,final (constant plane bits off the swizzler; pin metal in the abstracts; wider M8/M9 mesh),6.4,0.0,11.8,0,0,123022,top-ir-2.rst
 layout-2,esinor_swizzler,final (constant plane bits off its ports),17.2,0.0,10.5,0,0,6091,top-ir-2.rst
+top-port-buffers-2a,esinor_top,detailed route (first attempt on main; stopped),,,,0,357,,top-port-buffers-2.rst
+top-port-buffers-2c,esinor_top,route (buffers in line; strap pair beside the strip),-19.3,,10.9,0,456,,top-port-buffers-2.rst
+top-port-buffers-2h,esinor_top,final (port buffers in the floorplan; strap pair at the die edge),0.8,0.0,10.8,0,0,123022,top-port-buffers-2.rst
+top-port-buffers-2,esinor_top,final (2h with the channel clock pins delayed after the tree),11.8,0.0,10.9,0,0,123022,top-port-buffers-2.rst
