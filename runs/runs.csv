@@ -51,3 +51,7 @@ channel-victim-1,esinor_channel,final (RTL of 82ebbf2; same DEF as freeze-layout
 channel-victim-1,esinor_channel,final (dirty-victim fix as first written),0.8,0.0,8.7,0,0,13537,channel-victim-1.rst
 channel-victim-1,esinor_channel,final (dirty-victim fix with the macro selects),15.6,0.0,10.0,0,0,13609,channel-victim-1.rst
 channel-victim-1,esinor_channel,sign-off --only slack electrical (fix with the macro selects),15.4,,9.6,,,,channel-victim-1.rst
+top-port-buffers-2a,esinor_top,detailed route (first attempt on main; stopped),,,,0,357,,top-port-buffers-2.rst
+top-port-buffers-2c,esinor_top,route (buffers in line; strap pair beside the strip),-19.3,,10.9,0,456,,top-port-buffers-2.rst
+top-port-buffers-2h,esinor_top,final (port buffers in the floorplan; strap pair at the die edge),0.8,0.0,10.8,0,0,123022,top-port-buffers-2.rst
+top-port-buffers-2,esinor_top,final (2h with the channel clock pins delayed after the tree),11.8,0.0,10.9,0,0,123022,top-port-buffers-2.rst
