@@ -68,6 +68,20 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64
 
+# Slew repair on the routed repair
+# A hold buffer from the step above can drive a long wire to a macro pin, whose slew shows only once
+# that wire is routed and extracted (a channel's payload SRAM inputs reached 356 ps against 320).
+# The routed database is extracted again, and whatever repair_design changes is routed incrementally.
+# Sign-off's extraction read that slew 4% above ours, so the repair keeps a 10% slew margin.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+global_route -start_incremental
+repair_design -slew_margin 10
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64
+
 foreach obstruction $pin_obstructions {
   odb::dbObstruction_destroy $obstruction
 }

@@ -114,20 +114,20 @@ Runs
 Each run is the top's layout from the floorplan (or from the placement of the run before) through the
 final stage, on the partitions of the main build. Runs 2a to 2e stopped at detailed routing.
 
-===  ============================================================  ==========  ================
-Run  Change                                                        Violations  Setup / hold
-===  ============================================================  ==========  ================
-2a   first attempt (commit 7750307) on main                        357         not reached
-2b   2a with M2 also kept off the strip                            463         -8.0 / +10.0 ps
-2c   2b with each buffer placed in line with its track by script   456         -19.3 / +10.9 ps
-2d   2a with M4 and M6 windows on each pin's track in the strip    over 50,000 stopped
-2e   2a with each port net held to its pin's layer                 about 1,060 not reached
-2f   2c with the strap pairs at the die-edge end of each gap       0           -22.2 / +10.8 ps
-2g   2f with the buffers and their nets kept from repair           0           -6.5 / +11.0 ps
-2h   buffers inserted in the floorplan step, route script of main  0           +0.8 / +10.8 ps
-2i   2h with a buffer ahead of each channel clock pin before CTS   0           -2.9 / +6.6 ps
-2    2h with that buffer after the tree (the committed flow)       0           +11.8 / +10.9 ps
-===  ============================================================  ==========  ================
+===  ============================================================  ===========  ================
+Run  Change                                                        Violations   Setup / hold
+===  ============================================================  ===========  ================
+2a   first attempt (commit 7750307) on main                        357          not reached
+2b   2a with M2 also kept off the strip                            463          -8.0 / +10.0 ps
+2c   2b with each buffer placed in line with its track by script   456          -19.3 / +10.9 ps
+2d   2a with M4 and M6 windows on each pin's track in the strip    over 50,000  stopped
+2e   2a with each port net held to its pin's layer                 about 1,060  not reached
+2f   2c with the strap pairs at the die-edge end of each gap       0            -22.2 / +10.8 ps
+2g   2f with the buffers and their nets kept from repair           0            -6.5 / +11.0 ps
+2h   buffers inserted in the floorplan step, route script of main  0            +0.8 / +10.8 ps
+2i   2h with a buffer ahead of each channel clock pin before CTS   0            -2.9 / +6.6 ps
+2    2h with that buffer after the tree (the committed flow)       0            +11.8 / +10.9 ps
+===  ============================================================  ===========  ================
 
 Figures
 -------
@@ -136,9 +136,9 @@ Main is the top of the current main build, rebuilt in this build folder from the
 The global-route figures are those after the repair that follows the first global route. The gcell
 edges over the adjusted capacity lie in the strip and all have free tracks.
 
-======================================  ============  =================
+======================================  ============  ====================
 Figure                                  main          port buffers
-======================================  ============  =================
+======================================  ============  ====================
 Top ports with a buffer at the top      112           4,044
 Top cells without fill, taps, decap     43,067        46,706
 Placed setup WNS                        +16.5 ps      +23.6 ps
@@ -155,7 +155,7 @@ AXI outputs, setup                      +89.5 ps      +63.7 ps
 Intake inputs, setup                    +96.6 ps      +89.0 ps
 Channel credits to the top, setup       +35.9 ps      +27.3 ps
 Port groups, worst hold                 +17.1 ps      +20.8 ps
-======================================  ============  =================
+======================================  ============  ====================
 
 The final stage reports:
 
