@@ -46,12 +46,12 @@ output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "axi_*"
-input_ns = [-0.020, 0.470]
-output_ns = [-0.020, 0.470]
+input_ns = [-0.008, 0.470]
+output_ns = [-0.008, 0.470]
 
 [[timing.port]]
 name = "rsp_*"
-output_ns = [-0.020, 0.470]
+output_ns = [-0.008, 0.470]
 
 [[timing.port]]
 name = "cfg_*"

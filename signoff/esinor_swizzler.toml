@@ -39,8 +39,8 @@ input_ns = [0.0, 0.150]
 
 [[timing.port]]
 name = "dt_*"
-input_ns = [-0.020, 0.380]
-output_ns = [-0.020, 0.380]
+input_ns = [-0.015, 0.380]
+output_ns = [-0.015, 0.380]
 
 [[timing.port]]
 name = "plane_*"
