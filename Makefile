@@ -108,6 +108,9 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 # longer match the floorplan that the layout was built from.
 signoff-esinor_top: bump-sources-current
 
+# The top's run reads all three corners of the partitions' views, the typical one for power.
+signoff-esinor_top: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).typical.lib)
+
 bump-sources-current: $(BUILD)/esinor_top/floorplan.def
 	@python3 scripts/bump_sources.py $< > $(BUILD)/esinor_top/power.toml.new
 	@cmp -s $(BUILD)/esinor_top/power.toml.new signoff/esinor_top.power.toml || \
