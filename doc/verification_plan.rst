@@ -332,6 +332,23 @@ bench``) passes all twelve runs with unchanged figures. The misses run now simul
 instead of 50 us, and the twelve runs took 28.0 s together in the mutant check's own runs
 without a mutant.
 
+The whole sign-off runs of the release layout (run record *Release sign-off runs*) repeat
+these results: the channel's own draw catches 29 of 30 and 20 of 20, and the swizzler's 30 of
+30 and 20 of 20. The top draws its mutants from every level, and its check passes with three
+survivors that have no test yet:
+
+======================================  ===================================================================
+Line                                    Mutant
+======================================  ===================================================================
+``esinor_chan_window.sv``, line 288     bit 0 of a constant inverted in the bucket index of ``last_match``
+``esinor_chan_meta_overlay.sv``, 81     bit 7 of ``key_q[i]`` stuck at 0 in the forced-drain compare
+``esinor_reset_ctrl.sv``, line 95       bit 4 of the drain count's decrement stuck at 0
+======================================  ===================================================================
+
+The sign-off could not try them for equivalence, because its proof ran out of memory on the
+whole design. Why the bench misses each of them has not been traced. They are listed as
+open items in the README.
+
 The first flat timing run on a complete layout met setup at both corners and missed hold
 by 6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in
 the budget record. Flat timing of the layout at RTL freeze (run record *Flat timing at RTL
