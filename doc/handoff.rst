@@ -36,48 +36,50 @@ every arc of the view.
 What was checked on each view
 =============================
 
-The checks below were all run on the layout at RTL freeze (run record *Layout at RTL freeze*).
+The checks below were all run on the release layout (commit a1eb8e2), in the whole sign-off run
+of each level (run record *Release sign-off runs*) unless the table names another run.
 
 ====================  ====================================================================  ======================================================
 View                  Check and result                                                       Run
 ====================  ====================================================================  ======================================================
-GDS                   DRC and LVS of the sign-off passed at every level. The top's DRC       *Whole sign-off run of the channel*, *of the swizzler*,
-                      judged 252 of the die's 1,260 windows. The SRAM cells are empty,       *First whole sign-off run of the top*
-                      so their insides were not checked
-Partition LEF         The top was routed against it with no router violations. The          *First whole sign-off run of the top*
-                      sign-off's rule check found 5,360 end-of-line keep-out markers
-                      between top wires and the abstracts at the partition pins (open)
+GDS                   LVS passed at every level, and DRC at the channel and the swizzler.   *Release sign-off runs*
+                      The top's DRC failed on 59 via-spacing markers at the partitions'
+                      west and south edges (open). The SRAM cells are empty, so their
+                      insides were not checked
+Partition LEF         The top was routed against it with no router violations, and the      *Release sign-off runs*
+                      sign-off's routing check of the top read it: no rule markers
 Top LEF               Not read by any check
-Partition Liberty     The top's sign-off timed the top by these views at every corner       *First whole sign-off run of the top*
-                      (+24.0 ps setup, +10.3 ps hold) and compared them with flat timing
+Partition Liberty     The top's sign-off timed the top by these views at every corner       *Release sign-off runs*
+                      (+29.2 ps setup, +9.9 ps hold) and compared them with flat timing
                       as in the table below
 Top Liberty           Not read by any check
-Netlists              Equivalence with the RTL and gate-level simulation passed in each     Whole sign-off runs of each level
-                      whole sign-off run
-SPEF                  Read by flat timing with ``read_spef -path`` for every instance.      *Flat timing at RTL freeze*
+Netlists              Equivalence with the RTL and gate-level simulation passed in each     *Release sign-off runs*
+                      level's whole run
+SPEF                  Read by flat timing with ``read_spef -path`` for every instance.      *Flat timing of the release layout*
                       Every loaded net was annotated
-SDC                   Read by the sign-off at every level, whose sdc, constrained and       Whole sign-off runs of each level
+SDC                   Read by the sign-off at every level, whose sdc, constrained and       *Release sign-off runs*
                       exceptions checks passed. Flat timing reads the top's
 Budget record         Written from the SDC and the sign-off configuration of the same       None
-                      commit. No check compares them
+                      commit. The sign-off's sdc check compares each partition's
+                      constraints with the budgets of its configuration
 ====================  ====================================================================  ======================================================
 
 The top's sign-off times the partitions by their views alone, so it cannot see paths inside a
 partition. Flat timing links every level's final netlist with each instance's own SPEF under the
 top's constraints. The two runs compare as follows, in mode ``func``:
 
-==================  ================================  ==============================  ==========
-Worst slack         By the partitions' views          Flat                            Difference
-==================  ================================  ==============================  ==========
-Setup, slow corner  +24.0 ps                          +4.9 ps, inside ``u_swizzler``  19.1 ps
-Hold, fast corner   +10.3 ps                          +9.8 ps, inside ``u_swizzler``  0.5 ps
-==================  ================================  ==============================  ==========
+==================  ========================  ================================  ==========
+Worst slack         By the partitions' views  Flat                              Difference
+==================  ========================  ================================  ==========
+Setup, slow corner  +29.2 ps                  +14.2 ps, inside ``u_swizzler``   15.0 ps
+Hold, fast corner   +9.9 ps                   +9.4 ps, inside ``u_channel3``    0.5 ps
+==================  ========================  ================================  ==========
 
-The views' figures are from *First whole sign-off run of the top* and the flat figures from *Flat
-timing at RTL freeze*. Both flat worst paths lie inside the swizzler, which the views do not
-contain. At endpoints of the top itself the flat run gave +51.4 ps of setup and +10.6 ps of hold.
-No run compared the views' arcs with the flat paths port by port, and the sign-off does not judge
-a partition's Liberty against its own layout.
+The views' figures are from *Release sign-off runs* and the flat figures from *Flat timing of the
+release layout*. Both flat worst paths lie inside a partition, which the views do not contain.
+At endpoints of the top itself the flat run gave +41.8 ps of setup and +11.1 ps of hold. No run
+compared the views' arcs with the flat paths port by port, and the sign-off does not judge a
+partition's Liberty against its own layout.
 
 Estimates
 =========

@@ -1,4 +1,29 @@
 name,figure,value
+esinor_channel,bench_bucket_wait_cycles,298
+esinor_channel,bench_bucket_write_wait_cycles,267
+esinor_channel,bench_clear_then_read_quads_per_cycle,0.96
+esinor_channel,bench_closed_row_wait_cycles,105
+esinor_channel,bench_expansion_quads_per_cycle,0.235
+esinor_channel,bench_hotspot_quads_per_cycle,0.512
+esinor_channel,bench_issue_per_cycle,1
+esinor_channel,bench_latency_cycles,10
+esinor_channel,bench_quads_per_cycle,2
+esinor_channel,bench_random_quads_per_cycle,1.089
+esinor_channel,bench_tile_one_channel_quads_per_cycle,0.515
+esinor_channel,bench_tile_two_channels_quads_per_cycle,1.026
+esinor_channel,bench_w_latency_cycles,12
+esinor_channel,cell_area_um2,12111.8
+esinor_channel,core_area_um2,20689.1
+esinor_channel,die_area_um2,20689.1
+esinor_channel,excepted_endpoints,0
+esinor_channel,exceptions,2
+esinor_channel,hold_slack_ns,0.009841
+esinor_channel,period_ns,0.8333
+esinor_channel,power_mw,53.8703
+esinor_channel,setup_slack_ns,0.021071
+esinor_channel,synth_cells,57643
+esinor_channel,timed_endpoints,73562
+esinor_channel,wire_length_um,581090
 esinor_swizzler,bench_bucket_wait_cycles,298
 esinor_swizzler,bench_bucket_write_wait_cycles,267
 esinor_swizzler,bench_clear_then_read_quads_per_cycle,0.96
@@ -12,18 +37,18 @@ esinor_swizzler,bench_random_quads_per_cycle,1.089
 esinor_swizzler,bench_tile_one_channel_quads_per_cycle,0.515
 esinor_swizzler,bench_tile_two_channels_quads_per_cycle,1.026
 esinor_swizzler,bench_w_latency_cycles,12
-esinor_swizzler,cell_area_um2,4734.55
+esinor_swizzler,cell_area_um2,4680.27
 esinor_swizzler,core_area_um2,6091.41
 esinor_swizzler,die_area_um2,6091.41
 esinor_swizzler,excepted_endpoints,0
 esinor_swizzler,exceptions,2
-esinor_swizzler,hold_slack_ns,0.00917
+esinor_swizzler,hold_slack_ns,0.006997
 esinor_swizzler,period_ns,0.8333
-esinor_swizzler,power_mw,15.184
-esinor_swizzler,setup_slack_ns,0.014833
-esinor_swizzler,synth_cells,21057
+esinor_swizzler,power_mw,15.0516
+esinor_swizzler,setup_slack_ns,0.019617
+esinor_swizzler,synth_cells,20814
 esinor_swizzler,timed_endpoints,31976
-esinor_swizzler,wire_length_um,170862
+esinor_swizzler,wire_length_um,167241
 esinor_top,bench_bucket_wait_cycles,298
 esinor_top,bench_bucket_write_wait_cycles,267
 esinor_top,bench_clear_then_read_quads_per_cycle,0.96
@@ -37,16 +62,16 @@ esinor_top,bench_random_quads_per_cycle,1.089
 esinor_top,bench_tile_one_channel_quads_per_cycle,0.515
 esinor_top,bench_tile_two_channels_quads_per_cycle,1.026
 esinor_top,bench_w_latency_cycles,12
-esinor_top,cell_area_um2,6996.3
+esinor_top,cell_area_um2,7064.64
 esinor_top,core_area_um2,123023
 esinor_top,die_area_um2,123023
 esinor_top,excepted_endpoints,552
 esinor_top,exceptions,16
-esinor_top,hold_slack_ns,0.010256
+esinor_top,hold_slack_ns,0.009899
 esinor_top,max_delays_ns,5.6
 esinor_top,period_ns,0.8333
-esinor_top,power_mw,250.356
-esinor_top,setup_slack_ns,0.024002
-esinor_top,synth_cells,38515
+esinor_top,power_mw,255.427
+esinor_top,setup_slack_ns,0.029193
+esinor_top,synth_cells,36768
 esinor_top,timed_endpoints,47446
-esinor_top,wire_length_um,565438
+esinor_top,wire_length_um,496116
