@@ -80,7 +80,9 @@ Mutants, all / control     27 of 30 / 20 of 20  three survivors, no test yet
 Not run or not judged
 ---------------------
 
-- The ``--release`` runs, except where the README's table names one.
+- The ``--release`` runs of the channel and the top. The swizzler's, on commit a7f7f1c with
+  its own output folder, ends in ``SIGNOFF PASS esinor_swizzler: 28 passed``, its record
+  check comparing the figures of the run above.
 - A whole run of the top with the strips along every partition edge, the fix for the DRC
   markers, which was written after this run.
 - The DRC of each level judges a sample of windows (42 of 210 in the channel, 36 of 69 in the
