@@ -5,9 +5,13 @@ set_propagated_clock [all_clocks]
 
 # Partition edges
 # The top's vias onto partition pins inside the partition's edge shorted its supply straps there,
-# and those just outside crowded the pins. So M3 and M5 are kept off a strip from 0.5 um outside to
-# 1 um inside the east edge of each partition, where the AXI, rsp and plane pins are, and each pin
-# there is reached straight along its own track. The strips are removed once the wires are down.
+# and broke the cut spacing against the partition's own vias, which the abstract does not show
+# (V4 and V5 in the top's whole run). So the layers that cross an edge's pin layer are kept off a
+# strip from 0.5 um outside to 1 um inside every partition edge: M3 and M5 at the east and west
+# edges, whose pins are on M4 and M6, and M4 and M6 at the north and south edges, whose pins are
+# on M5. Each pin is then reached straight along its own track. The north and south strips stop
+# 1 um short of the corners, where the side pins' tracks run. The strips are removed once the
+# wires are down.
 set block [ord::get_db_block]
 set strip [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
 set pin_strips {}
@@ -15,13 +19,18 @@ if {$level eq "esinor_top"} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend pin_strips [list [expr {[$box xMax] - 2 * $strip}] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      lappend pin_strips [list {M3 M5} [expr {$x2 - 2 * $strip}] $y1 [expr {$x2 + $strip}] $y2]
+      lappend pin_strips [list {M3 M5} [expr {$x1 - $strip}] $y1 [expr {$x1 + 2 * $strip}] $y2]
+      lappend pin_strips [list {M4 M6} [expr {$x1 + 2 * $strip}] [expr {$y1 - $strip}] [expr {$x2 - 2 * $strip}] [expr {$y1 + 2 * $strip}]]
+      lappend pin_strips [list {M4 M6} [expr {$x1 + 2 * $strip}] [expr {$y2 - 2 * $strip}] [expr {$x2 - 2 * $strip}] [expr {$y2 + $strip}]]
     }
   }
 }
 set pin_obstructions {}
-foreach box $pin_strips {
-  foreach layer {M3 M5} {
+foreach strip_box $pin_strips {
+  set box [lrange $strip_box 1 end]
+  foreach layer [lindex $strip_box 0] {
     lappend pin_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box]
   }
 }
