@@ -36,21 +36,19 @@ every arc of the view.
 What was checked on each view
 =============================
 
-The checks below were all run on the release layout (commit a1eb8e2), in the whole sign-off run
+The checks below were all run on the release layout (commits a1eb8e2 for the partitions and 96a6717 for the top), in the whole sign-off run
 of each level (run record *Release sign-off runs*) unless the table names another run.
 
 ====================  ====================================================================  ======================================================
 View                  Check and result                                                       Run
 ====================  ====================================================================  ======================================================
-GDS                   LVS passed at every level, and DRC at the channel and the swizzler.   *Release sign-off runs*
-                      The top's DRC failed on 59 via-spacing markers at the partitions'
-                      west and south edges (open). The SRAM cells are empty, so their
-                      insides were not checked
+GDS                   DRC and LVS of the sign-off passed at every level. The SRAM cells     *Release sign-off runs*
+                      are empty, so their insides were not checked
 Partition LEF         The top was routed against it with no router violations, and the      *Release sign-off runs*
                       sign-off's routing check of the top read it: no rule markers
 Top LEF               Not read by any check
 Partition Liberty     The top's sign-off timed the top by these views at every corner       *Release sign-off runs*
-                      (+29.2 ps setup, +9.9 ps hold) and compared them with flat timing
+                      (+22.7 ps setup, +4.1 ps hold) and compared them with flat timing
                       as in the table below
 Top Liberty           Not read by any check
 Netlists              Equivalence with the RTL and gate-level simulation passed in each     *Release sign-off runs*
@@ -71,12 +69,13 @@ top's constraints. The two runs compare as follows, in mode ``func``:
 ==================  ========================  ================================  ==========
 Worst slack         By the partitions' views  Flat                              Difference
 ==================  ========================  ================================  ==========
-Setup, slow corner  +29.2 ps                  +14.2 ps, inside ``u_swizzler``   15.0 ps
-Hold, fast corner   +9.9 ps                   +9.4 ps, inside ``u_channel3``    0.5 ps
+Setup, slow corner  +22.7 ps                  +14.2 ps, inside ``u_swizzler``   8.5 ps
+Hold, fast corner   +4.1 ps                   +9.4 ps, inside ``u_channel3``    -5.3 ps
 ==================  ========================  ================================  ==========
 
 The views' figures are from *Release sign-off runs* and the flat figures from *Flat timing of the
-release layout*. Both flat worst paths lie inside a partition, which the views do not contain.
+release layout*, which ran before the top's route stage kept the crossing layers off every
+partition edge, so the top's own figures differ between the two layouts. Both flat worst paths lie inside a partition, which the views do not contain.
 At endpoints of the top itself the flat run gave +41.8 ps of setup and +11.1 ps of hold. No run
 compared the views' arcs with the flat paths port by port, and the sign-off does not judge a
 partition's Liberty against its own layout.

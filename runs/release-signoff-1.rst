@@ -77,13 +77,38 @@ Power, workload, TT        255.4 mW             each partition counted with its 
 Mutants, all / control     27 of 30 / 20 of 20  three survivors, no test yet
 =========================  ===================  ======================================
 
+Top with strips at every partition edge
+----------------------------------------
+
+The route stage now keeps M3 and M5 off a strip along the west edges as well as the east ones,
+and M4 and M6 off the north and south edges, whose pins are on M5. The partitions' route DEFs
+came out byte for byte the same, and the top routed with no router violation at +22.1 ps setup
+and +4.2 ps hold. Its whole run, in the same checkout on commit 96a6717:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 2393 s
+   PASS  drc          3 of 3 items passed, 2735 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS esinor_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========================  ==================  ==================
+Figure                     First top run       With the strips
+=========================  ==================  ==================
+DRC markers (V4, V5)       3, 56               0, 0
+Setup / hold slack         +29.2 / +9.9 ps     +22.7 / +4.1 ps
+Static drop, VDD / VSS     1.40% / 1.30%       1.45% / 1.30%
+Power, workload, TT        255.4 mW            255.5 mW
+=========================  ==================  ==================
+
+The hold slack at the top fell by 5.8 ps and stays positive. Which path moved was not traced. Flat timing was not run again on this layout.
+
 Not run or not judged
 ---------------------
 
 - The ``--release`` runs of the channel and the top. The swizzler's, on commit a7f7f1c with
   its own output folder, ends in ``SIGNOFF PASS esinor_swizzler: 28 passed``, its record
   check comparing the figures of the run above.
-- A whole run of the top with the strips along every partition edge, the fix for the DRC
-  markers, which was written after this run.
 - The DRC of each level judges a sample of windows (42 of 210 in the channel, 36 of 69 in the
   swizzler, 252 of 1,260 in the top), as the sign-off command does by default.

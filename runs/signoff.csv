@@ -62,16 +62,16 @@ esinor_top,bench_random_quads_per_cycle,1.089
 esinor_top,bench_tile_one_channel_quads_per_cycle,0.515
 esinor_top,bench_tile_two_channels_quads_per_cycle,1.026
 esinor_top,bench_w_latency_cycles,12
-esinor_top,cell_area_um2,7064.64
+esinor_top,cell_area_um2,7068.25
 esinor_top,core_area_um2,123023
 esinor_top,die_area_um2,123023
 esinor_top,excepted_endpoints,552
 esinor_top,exceptions,16
-esinor_top,hold_slack_ns,0.009899
+esinor_top,hold_slack_ns,0.004137
 esinor_top,max_delays_ns,5.6
 esinor_top,period_ns,0.8333
-esinor_top,power_mw,255.427
-esinor_top,setup_slack_ns,0.029193
+esinor_top,power_mw,255.511
+esinor_top,setup_slack_ns,0.022734
 esinor_top,synth_cells,36768
 esinor_top,timed_endpoints,47446
-esinor_top,wire_length_um,496116
+esinor_top,wire_length_um,497673
