@@ -53,7 +53,7 @@ Partition Liberty     The top's sign-off timed the top by these views at every c
 Top Liberty           Not read by any check
 Netlists              Equivalence with the RTL and gate-level simulation passed in each     *Release sign-off runs*
                       level's whole run
-SPEF                  Read by flat timing with ``read_spef -path`` for every instance.      *Flat timing of the release layout*
+SPEF                  Read by flat timing with ``read_spef -path`` for every instance.      *Release sign-off runs*
                       Every loaded net was annotated
 SDC                   Read by the sign-off at every level, whose sdc, constrained and       *Release sign-off runs*
                       exceptions checks passed. Flat timing reads the top's
@@ -70,13 +70,12 @@ top's constraints. The two runs compare as follows, in mode ``func``:
 Worst slack         By the partitions' views  Flat                              Difference
 ==================  ========================  ================================  ==========
 Setup, slow corner  +22.7 ps                  +14.2 ps, inside ``u_swizzler``   8.5 ps
-Hold, fast corner   +4.1 ps                   +9.4 ps, inside ``u_channel3``    -5.3 ps
+Hold, fast corner   +4.1 ps                   +2.8 ps, inside ``u_channel3``    1.3 ps
 ==================  ========================  ================================  ==========
 
-The views' figures are from *Release sign-off runs* and the flat figures from *Flat timing of the
-release layout*, which ran before the top's route stage kept the crossing layers off every
-partition edge, so the top's own figures differ between the two layouts. Both flat worst paths lie inside a partition, which the views do not contain.
-At endpoints of the top itself the flat run gave +41.8 ps of setup and +11.1 ps of hold. No run
+The views' figures are from *Release sign-off runs* and the flat figures from ``make checks`` in
+the same checkout, on the same layout. Both flat worst paths lie inside a partition, which the views do not contain.
+At endpoints of the top itself the flat run gave +31.9 ps of setup and +11.0 ps of hold. No run
 compared the views' arcs with the flat paths port by port, and the sign-off does not judge a
 partition's Liberty against its own layout.
 

@@ -102,7 +102,17 @@ Static drop, VDD / VSS     1.40% / 1.30%       1.45% / 1.30%
 Power, workload, TT        255.4 mW            255.5 mW
 =========================  ==================  ==================
 
-The hold slack at the top fell by 5.8 ps and stays positive. Which path moved was not traced. Flat timing was not run again on this layout.
+The hold slack at the top fell by 5.8 ps and stays positive. Which path moved was not traced.
+
+Project checks
+--------------
+
+``make checks`` in the same checkout, on the final layout of every level, passes: reset from X,
+scan shift at every level, the Vt mix, flat timing and the clock trees. Flat timing meets at
+every instance in both modes at both corners, with +14.2 ps of setup (inside ``u_swizzler``)
+and +2.8 ps of hold (``u_channel3/u_resp.rdata_q[49]``, an AXI read-data input behind its port
+buffer and the delayed channel clock pin). The flat hold margin is 6.6 ps less than on the
+layout before the strips.
 
 Not run or not judged
 ---------------------
