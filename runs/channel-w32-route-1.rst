@@ -36,19 +36,19 @@ once more on the routed design, placing and routing its buffers incrementally.
 Figures
 -------
 
-=====================================  =================  =================
-figure                                 channel-w32-route-1 channel-w32-final-2
-=====================================  =================  =================
-placed WNS / TNS (ps)                  -34.0 / -1747.5    +17.5 / 0
-tree latency (ps)                      248.8 to 264.9     244.2 to 257.3
-setup WNS after the tree (ps)          +2.7               +5.3
-setup WNS at global route (ps)         +15.2              -4.3
-setup WNS, extracted (ps)              not run            +12.4
-hold WNS, extracted (ps)               not run            +10.5
-global route overflow                  0                  0
-router violations                      0                  0
-cell area after the tree (um²)         13624              13644
-=====================================  =================  =================
+==============================  ===================  ===================
+figure                          channel-w32-route-1  channel-w32-final-2
+==============================  ===================  ===================
+placed WNS / TNS (ps)           -34.0 / -1747.5      +17.5 / 0
+tree latency (ps)               248.8 to 264.9       244.2 to 257.3
+setup WNS after the tree (ps)   +2.7                 +5.3
+setup WNS at global route (ps)  +15.2                -4.3
+setup WNS, extracted (ps)       not run              +12.4
+hold WNS, extracted (ps)        not run              +10.5
+global route overflow           0                    0
+router violations               0                    0
+cell area after the tree (um²)  13624                13644
+==============================  ===================  ===================
 
 The extracted figures come from the flow's own extraction with the platform's rules, both corners loaded
 in one session. Sign-off timing, which reads each corner in a session of its own, has not been run on

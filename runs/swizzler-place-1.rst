@@ -18,13 +18,13 @@ clock-to-output delay and a short wire. The 500 ps budget left under 300 ps for 
 mux. The ring budgets were derived again from that context (320 ps in, 650 ps out, in the budget record),
 and the same netlist then placed with positive slack.
 
-=================  ===============  ===============
-figure             swizzler-place-1 swizzler-place-2
-=================  ===============  ===============
-WNS (ps)           -110.2           +8.0
-TNS (ps)           -6262.0          0.0
-cell area (um²)    4395             4385
-=================  ===============  ===============
+===============  ================  ================
+figure           swizzler-place-1  swizzler-place-2
+===============  ================  ================
+WNS (ps)         -110.2            +8.0
+TNS (ps)         -6262.0           0.0
+cell area (um²)  4395              4385
+===============  ================  ================
 
 The second path group of the first run, a 40-bit plane base add built by synthesis as a ripple of full
 adders (``g_lane[0].u_lane.u_tile_index.tile_index_q`` to ``u_depth.request_q``, -90 ps), also met after the

@@ -32,16 +32,16 @@ the edge and close the inside. The next run (top-route-3) ended with 34 markers 
 channels' east pins, 5 M6 shorts, one M6 spacing, one M3 short), and extraction refused the shorts, so the
 route stage stopped there. This is open.
 
-==============================  ==========  ==========  ==========
-figure                          top-route-1 top-route-2 top-route-3
-==============================  ==========  ==========  ==========
-placed WNS (ps)                 -0.5        -70.8       -70.8
-setup WNS after the tree (ps)   -33.7       -95.0       -106.9
-hold WNS after the tree (ps)    -37.4       -6.2        -0.5
-setup WNS at global route (ps)  failed      -90.1       -102.8
-global route                    overflow    passed      passed
-router markers                  not run     913         34
-==============================  ==========  ==========  ==========
+==============================  ===========  ===========  ===========
+figure                          top-route-1  top-route-2  top-route-3
+==============================  ===========  ===========  ===========
+placed WNS (ps)                 -0.5         -70.8        -70.8
+setup WNS after the tree (ps)   -33.7        -95.0        -106.9
+hold WNS after the tree (ps)    -37.4        -6.2         -0.5
+setup WNS at global route (ps)  failed       -90.1        -102.8
+global route                    overflow     passed       passed
+router markers                  not run      913          34
+==============================  ===========  ===========  ===========
 
 Timing is open as well. Two causes stand out in the paths after the tree:
 
