@@ -1163,51 +1163,57 @@ module esinor_tb;
   // keep the first way busy around a miss that evicts the victim, so the overlay cannot
   // drain it on its own. The victim's change is the last of the eight, or the fourth or
   // sixth, so that it waits in different overlay words (the three lowest words drain before
-  // the miss). The write-back must hold the change, which the final flush and compare of
-  // every line check.
+  // the miss). The last word holds it in set 5 and again in set 21, which differs from set 5
+  // in the top bit of the set alone. The write-back must hold the change, which the final
+  // flush and compare of every line check.
   task automatic victim_drain();
     int sets [3] = '{5, 17, 29};
     int positions [3] = '{7, 3, 5};
     flush_metadata();
     wait_drain();
     for (int c = 0; c < 4; c++)
-      for (int round = 0; round < 3; round++) begin
-        int set;
-        int tag;
-        quad_req_t stream [$];
-        set = sets[round];
-        tag = 2 + 4 * round;
-        for (int i = 0; i < 7; i++)
-          preset_line(tag, (set + 1 + i) % 32, c);
-        for (int t = 1; t < 4; t++)
-          preset_line(tag + t, set, c);
+      for (int round = 0; round < 3; round++)
+        victim_drain_round(c, sets[round], 2 + 4 * round, positions[round]);
 
-        // Lines in place
-        for (int i = 0; i < 7; i++)
-          push(i % 2, line_request(OP_READ, tag, (set + 1 + i) % 32, 0, c));
-        wait_drain();
-        push(0, line_request(OP_READ, tag + 1, set, 0, c));
-        wait_drain();
-        push(0, line_request(OP_READ, tag + 2, set, 0, c));
-        wait_drain();
+    // Last overlay word in set 21, from empty sets as for set 5
+    flush_metadata();
+    wait_drain();
+    for (int c = 0; c < 4; c++)
+      victim_drain_round(c, 21, 40, 7);
+  endtask
 
-        for (int i = 0; i < 7; i++) begin
-          if (i == positions[round])
-            stream.push_back(line_request(OP_CLEAR, tag + 1, set, 1, c));
-          stream.push_back(line_request(OP_CLEAR, tag, (set + 1 + i) % 32, 1, c));
-        end
-        if (positions[round] == 7)
-          stream.push_back(line_request(OP_CLEAR, tag + 1, set, 1, c));
-        stream.push_back(line_request(OP_READ, tag + 2, set, 2, c));
-        for (int i = 0; i < 6; i++)
-          stream.push_back(line_request(OP_READ, tag, (set + 1 + i) % 32, 2, c));
-        stream.push_back(line_request(OP_READ, tag + 3, set, 0, c));
-        for (int i = 0; i < 24; i++)
-          stream.push_back(line_request(OP_READ, tag, (set + 1 + i % 7) % 32, 3 + i / 7, c));
-        for (int i = 0; i < stream.size(); i += 2)
-          step(stream[i], stream[i + 1]);
-        wait_drain();
-      end
+  task automatic victim_drain_round(int channel, int set, int tag, int position);
+    quad_req_t stream [$];
+    for (int i = 0; i < 7; i++)
+      preset_line(tag, (set + 1 + i) % 32, channel);
+    for (int t = 1; t < 4; t++)
+      preset_line(tag + t, set, channel);
+
+    // Lines in place
+    for (int i = 0; i < 7; i++)
+      push(i % 2, line_request(OP_READ, tag, (set + 1 + i) % 32, 0, channel));
+    wait_drain();
+    push(0, line_request(OP_READ, tag + 1, set, 0, channel));
+    wait_drain();
+    push(0, line_request(OP_READ, tag + 2, set, 0, channel));
+    wait_drain();
+
+    for (int i = 0; i < 7; i++) begin
+      if (i == position)
+        stream.push_back(line_request(OP_CLEAR, tag + 1, set, 1, channel));
+      stream.push_back(line_request(OP_CLEAR, tag, (set + 1 + i) % 32, 1, channel));
+    end
+    if (position == 7)
+      stream.push_back(line_request(OP_CLEAR, tag + 1, set, 1, channel));
+    stream.push_back(line_request(OP_READ, tag + 2, set, 2, channel));
+    for (int i = 0; i < 6; i++)
+      stream.push_back(line_request(OP_READ, tag, (set + 1 + i) % 32, 2, channel));
+    stream.push_back(line_request(OP_READ, tag + 3, set, 0, channel));
+    for (int i = 0; i < 24; i++)
+      stream.push_back(line_request(OP_READ, tag, (set + 1 + i % 7) % 32, 3 + i / 7, channel));
+    for (int i = 0; i < stream.size(); i += 2)
+      step(stream[i], stream[i + 1]);
+    wait_drain();
   endtask
 
   // A dirty victim whose set's other way still has changes waiting in the overlay. After a
