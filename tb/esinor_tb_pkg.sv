@@ -191,6 +191,7 @@ package esinor_tb_pkg;
   ring_transfer_t ring_in_flight [$];
   ring_transfer_t ring_stale [$];
   longint ring_stale_until = 0;
+  bit ring_stale_pending = 0;
   bit [47:0] ring_last_response = 0;
   int ring_responses = 0;
   int ring_out_stall_percent = 0;
@@ -1009,6 +1010,7 @@ package esinor_tb_pkg;
       while (ring_in_flight.size() > 0)
         ring_stale.push_back(ring_in_flight.pop_front());
       ring_stale_until = ring_cycle + 4;
+      ring_stale_pending = 1;
     endfunction
 
     static function automatic void program_surface(int surface, descriptor_t d);

@@ -42,8 +42,10 @@ module esinor_tb_ring (
         ring_in_valid <= 0;
       end
 
-      // Packets from before a reset are lost once it reaches the ports
-      if (ring_stale.size() > 0 && ring_cycle >= ring_stale_until) begin
+      // Packets from before a reset are lost once it reaches the ports, and so are packets
+      // accepted after it fell, even when none was in flight at the fall
+      if (ring_stale_pending && ring_cycle >= ring_stale_until) begin
+        ring_stale_pending = 0;
         ring_stale.delete();
         ring_in_flight.delete();
       end
