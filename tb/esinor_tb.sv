@@ -14,6 +14,7 @@ module esinor_tb;
   localparam int RING_RESET_QUIET_CYCLES = 4;
   localparam int INTAKE_READY_CYCLES = 6;
   localparam int RING_READY_CYCLES = 8;
+  localparam int CORE_IDLE_MIN_CYCLES = 31;
 
   localparam longint WATCHDOG_CYCLES = 90000;
 
@@ -427,6 +428,42 @@ module esinor_tb;
       if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0)
         bench_fail($sformatf("ring_in_ready %b ring_out_valid %b while a reset is asserted", ring_in_ready, ring_out_valid));
   end
+
+  // Ring ports closed for the core side's minimum idle time
+
+  // The core side of the crossing sees the later reset end through its synchronizer, at
+  // least one clk period after the input rises, then stays idle for CORE_IDLE_MIN_CYCLES.
+  // The ring side follows on its third ring_clk edge, at least two periods later. The rise
+  // of ring_in_ready is sampled at the falling edge of ring_clk, half a period after it.
+  realtime resets_end_ns;
+  bit ring_ready_pending = 0;
+  bit ring_ready_closed = 0;
+
+  always @(posedge rst_n or posedge ring_rst_n)
+    if (rst_n && ring_rst_n) begin
+      resets_end_ns = $realtime;
+      ring_ready_pending = 1;
+      ring_ready_closed = 0;
+    end
+
+  always @(negedge rst_n or negedge ring_rst_n)
+    ring_ready_pending = 0;
+
+  always @(negedge ring_clk)
+    if (started && ring_ready_pending) begin
+      if (ring_in_ready === 1'b0)
+        ring_ready_closed = 1;
+      else if (ring_in_ready === 1'b1 && ring_ready_closed) begin
+        real closed_ns;
+        real minimum_ns;
+        ring_ready_pending = 0;
+        closed_ns = $realtime - ring_period_ns / 2.0 - resets_end_ns;
+        minimum_ns = (CORE_IDLE_MIN_CYCLES + 1) * period_ns + 2.0 * ring_period_ns;
+        if (closed_ns < minimum_ns)
+          bench_fail($sformatf("ring_in_ready rose %0.2f ns after the resets ended, before the core side's minimum idle time allows (%0.2f ns)",
+                               closed_ns, minimum_ns));
+      end
+    end
 
   // Watchdog
 
@@ -2115,6 +2152,22 @@ module esinor_tb;
       repeat (offset)
         @(posedge ring_clk);
       assert_reset(core, ring, core ? CORE_RESET_MIN_NS : RING_RESET_MIN_NS);
+      wait_drain();
+      ring_read(NODE_TOP, 10'h0, value);
+      queue_ring_checks(4);
+      wait_ring();
+    end
+
+    // Core reset alone at the power-up length, so the crossing's handshake ends inside it
+    // and the core side's minimum idle time alone decides when the ring ports open
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_drain();
+      @(posedge ring_clk);
+      #(phase * ring_period_ns / 4.0 + period_ns * phase / 3.0);
+      queue_ring_checks(6);
+      wait_cycles(random_range(20, 60));
+      bench_note($sformatf("reset: core reset longer than the handshake, phase %0d", phase));
+      assert_reset(1, 0, POWER_UP_RESET_NS);
       wait_drain();
       ring_read(NODE_TOP, 10'h0, value);
       queue_ring_checks(4);
