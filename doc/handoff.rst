@@ -7,6 +7,11 @@ into one folder a level, ``build/handoff/LEVEL/``, with the port budget record b
 levels are the top (``esinor_top``), the swizzler and the channel. The same views serve all four
 channel instances, because the channel is hardened once under one constraint set.
 
+From a clean checkout of commit 068df87 with an empty build folder, ``make handoff`` took 8
+minutes 20 seconds on 15 cores and ended without error. Its synthesis netlists and routed and
+final DEFs of every level were byte-identical to those of the release build, and its folders
+held every view in the table below.
+
 Views
 =====
 

@@ -90,7 +90,7 @@ Run                       Checks                                                
 ``+test=misses``          Merged misses on one fill, a metadata miss storm with a full window and dirty evictions, a fast clear of 64 cached tiles read back at full intake rate, two lines in every set after a flush, the least recently used victim in every set, dirty victims whose own or whose set's other way's changes wait in the overlay, a victim read again before the B of its write-back, reads beside an urgent drain, hits at full rate after lookups waited on a fill, and hits that pass a miss with a clean and a dirty victim  ``clear_then_read_quads_per_cycle``, reported
 ``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, two accesses starving at once in different buckets, same-tile pairs that take the last free window entries, a write inserted on the edge where the older read of its tile issues                                                                                                                                                                                      ``bucket_wait_cycles`` and ``bucket_write_wait_cycles``, each within its bound
 ``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above, closed-row reads that leave in insert order                                                                                                                                                                                                                                                                                 ``closed_row_wait_cycles``, at least 65 and within its bound
-``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, and an access in the first cycle after each reset ends
+``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, a core reset alone at four phases of ``ring_clk``, and an access in the first cycle after each reset ends. Ring ports closed for the minimum idle time after the later reset ends
 ``+test=ring``            Reads and writes of every register of every node, unmapped addresses, nodes 6 and 7, the model's 320 address vectors through all 16 surfaces, traffic with write errors and reserved ops, the flush command and its busy status, and the counters cleared by a write
 ``+test=registers``       Every descriptor field written in both orders, each write read back at once and the whole table after each pass, then DROPPED driven to 0xFFFF and past it by 65,576 reserved-op requests, cleared, and counted again from zero, and random traffic on the table afterwards
 ========================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
@@ -221,7 +221,8 @@ A later draw of 30 mutants over the channel's modules alone caught 23, three sho
 26 needed, with 20 of 20 in control logic. Yosys unrolls the loops, so a mutant inside a loop
 acts on one index, and the sign-off's mutated netlist names it. Five of the seven survivors
 are now caught when each is switched on by hand in a copy of the RTL, in Verilator with
-random initial values as the sign-off command runs them. The channel's whole sign-off run
+random initial values. The sign-off command's own mutant runs start every register at all
+zeros or all ones. The channel's whole sign-off run
 at RTL freeze (run record *Whole sign-off run of the channel*) then caught 27 of 30 and 20
 of 20 with these sequences. The ``+test=hazards`` run has since gained two more sequences
 (two accesses starving at once in different buckets, and a write inserted on the edge
@@ -334,20 +335,62 @@ without a mutant.
 
 The whole sign-off runs of the release layout (run record *Release sign-off runs*) repeat
 these results: the channel's own draw catches 29 of 30 and 20 of 20, and the swizzler's 30 of
-30 and 20 of 20. The top draws its mutants from every level, and its check passes with three
-survivors that have no test yet:
+30 and 20 of 20. The top draws its mutants from every level, and its check there passed at 27
+of 30 and 20 of 20. Its three survivors were traced afterwards:
 
-======================================  ===================================================================
-Line                                    Mutant
-======================================  ===================================================================
-``esinor_chan_window.sv``, line 288     bit 0 of a constant inverted in the bucket index of ``last_match``
-``esinor_chan_meta_overlay.sv``, 81     bit 7 of ``key_q[i]`` stuck at 0 in the forced-drain compare
-``esinor_reset_ctrl.sv``, line 95       bit 4 of the drain count's decrement stuck at 0
-======================================  ===================================================================
+==========================================================  ==================================================================================================================================================
+Survivor                                                    Sequence that catches it
+==========================================================  ==================================================================================================================================================
+Forced drain of overlay word 7 in channel 2 loses bit 7     ``misses``: a dirty victim in set 21 whose change waits in the last overlay word, on every channel. Its write-back must carry the cleared tile
+Drain count of the ring crossing decrements 30 to 14        ``resets``: core resets alone at four phases of ``ring_clk``, and a monitor on the earliest rise of ``ring_in_ready`` after the later reset ends
+Entry 9 of channel 0 compares with the last-pick copy 0     None. No port can see it (below)
+==========================================================  ==================================================================================================================================================
 
-The sign-off could not try them for equivalence, because its proof ran out of memory on the
-whole design. Why the bench misses each of them has not been traced. They are listed as
-open items in the README.
+The overlay key holds the way, the set and the word, so its bit 7 is the top bit of the set.
+The misses run held a victim's change in the last overlay word only in set 5, so the compare
+of that bit was never made with the bit high on any channel. A fourth round of the victim
+drain, after a flush, now repeats the set 5 case in set 21 on every channel. With the bit
+stuck at 0 in channel 2, the victim's change stays in the overlay and its write-back lacks
+the cleared tile (metadata line 0x3_5005_3580 in the run's final compare).
+
+The drain count keeps the core side of the ring crossing idle for 31 cycles after a reset
+(design specification, *Resets*), and the mutant shortens that to 15. After a ring reset
+the handshake lasts longer than either count, so only a core reset that ends last shows the
+difference, and then only in time. Every node was in reset, so no response from before the
+reset is left to leave late, and the interface specification bounds the rise of
+``ring_in_ready`` from above alone. The resets run now times that rise against the
+specification's lower bound, which is 32 ``clk`` periods for the synchronizer and the 31
+idle cycles, plus two ``ring_clk`` periods for the ring side (46.67 ns). It adds four core
+resets alone at the power-up length, at four phases of ``ring_clk``, so that the handshake
+ends inside the reset and the count alone decides. The design's earliest rise in the run is
+50.15 ns, and the mutant's rises at 37 to 45 ns fail it nine times. Writing this check also
+showed a weakness of the bench's ring model: it dropped packets accepted just after a reset
+only if an older packet was still in flight when the reset fell, and otherwise expected
+responses that the specification says are lost. The original RTL passed only because its
+timing kept that case away. The model now drops them after every reset.
+
+The third survivor cannot be seen at any port. The window keeps four copies of the
+last-pick bucket (``group_bucket_q``), one for each group of eight entries, and every copy
+loads ``pick_bucket`` at every clock edge with no reset and no enable. The mutant makes entry
+9 of channel 0 compare its bucket with the copy of group 0 instead of group 1, so it can act
+only before the first clock edge, while the copies hold their power-up values. The sign-off's
+mutant runs start every register at all zeros or all ones, where the copies are equal. The
+top's twelve runs of the sign-off's mutated netlist gave the same trace at every port with
+and without the mutant, from all zeros, all ones and a random start, and the same trace
+comparison did see a caught mutant. From a random start the mutant after its first edge is
+the unchanged design from another start state, and the channel reset that follows removes
+that start as it removes any other. The equivalence checker, run by hand on the window
+alone, proved the mutated window equal to the original from any start state followed by one
+cycle of ``rst_sync_n`` low, and the same job found the difference in a window with bit 0 of
+entry 9's bucket compare inverted. These runs are not part of the project's checks. The
+survivor stays, because the sign-off's own proof runs out of memory on the whole top.
+
+Each new sequence was seen to fail on the sign-off's mutated netlist with its mutant on,
+and to pass with it off. The top's mutant check on each branch (``signoff run
+signoff/esinor_top.toml --only mutants``) caught 28 of 30 and 20 of 20 with either sequence
+alone, and every bench run at each level passes with unchanged figures. The misses run now
+simulates 60 us and the resets run 11 us. The whole sign-off runs of commit 5c159b1 (run
+record *Second release sign-off runs*) give the result with both.
 
 The first flat timing run on a complete layout met setup at both corners and missed hold
 by 6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in
