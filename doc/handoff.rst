@@ -41,8 +41,11 @@ every arc of the view.
 What was checked on each view
 =============================
 
-The checks below were all run on the release layout (commits a1eb8e2 for the partitions and 96a6717 for the top), in the whole sign-off run
-of each level (run record *Release sign-off runs*) unless the table names another run.
+The checks below were all run on the release layout (commits a1eb8e2 for the partitions and
+96a6717 for the top), in the whole sign-off run of each level (run record *Release sign-off
+runs*) unless the table names another run. The release runs of commit 5c159b1 (run record
+*Second release sign-off runs*) rebuilt that layout byte for byte from a clean checkout and
+repeated every check with the same results.
 
 ====================  ====================================================================  ======================================================
 View                  Check and result                                                       Run

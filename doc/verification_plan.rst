@@ -389,8 +389,15 @@ Each new sequence was seen to fail on the sign-off's mutated netlist with its mu
 and to pass with it off. The top's mutant check on each branch (``signoff run
 signoff/esinor_top.toml --only mutants``) caught 28 of 30 and 20 of 20 with either sequence
 alone, and every bench run at each level passes with unchanged figures. The misses run now
-simulates 60 us and the resets run 11 us. The whole sign-off runs of commit 5c159b1 (run
-record *Second release sign-off runs*) give the result with both.
+simulates 60 us and the resets run 11 us. The release runs of commit 5c159b1 (run record
+*Second release sign-off runs*) caught 29 of 30 and 20 of 20 in the top's draw, with the
+window's bucket compare as its one survivor. The swizzler's draw caught 30 of 30 and 20 of 20.
+The channel's draw caught 28 of 30 and 20 of 20. Its second survivor sticks bit 1 of the
+resolved state at 0 where the window stores it, which turns compressed into expanded in the
+window's copy. The argument above for the reserved state holds for it too, since the window
+compares that copy with clear alone. The sign-off's proof showed it equivalent in the first
+release run, in 22.3 s of CPU time against a limit of 30 s, and did not finish within the limit
+in this one.
 
 The first flat timing run on a complete layout met setup at both corners and missed hold
 by 6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in
