@@ -265,7 +265,10 @@ swizzler, and the routed block from 340,938 to 336,034 cells. Most of the channe
 on ``axi_rdata`` (929), because its capture registers are clocked later than the mean arrival that
 the budget counts from, and the 8 ps hold uncertainty comes on top of the budget.
 
-The release layout adds the dirty-victim fix in the channel and a buffer at every top port, with one
-ahead of each channel's clock pin. Timed flat, it meets at +14.2 ps setup and +9.4 ps hold (run record
-*Flat timing of the release layout*), and a channel has 1,436 hold chains behind its input ports, 803
-of them on ``axi_rdata`` (design specification, *Cells as routed*).
+The layout of commit 0d703f4 adds the dirty-victim fix in the channel and a buffer at every top
+port, with one ahead of each channel's clock pin. Timed flat, it met at +14.2 ps setup and +9.4 ps
+hold (run record *Flat timing of the release layout*). The layout of release 1.0, which the release
+sign-off built from commit 5c159b1, meets at +14.2 ps setup and only +2.8 ps hold, at
+``u_resp.rdata_q[49]`` of ``u_channel3`` (run record *Second release sign-off runs*). A channel of
+that layout has 1,436 hold chains behind its input ports, 803 of them on ``axi_rdata`` (design
+specification, *Cells as routed*).

@@ -736,6 +736,52 @@ port's budget before and after. The result to show is flat setup and hold passin
 corners for every instance under that one set. The swizzler's set is made the same way
 from its single context.
 
+Hold margins of the layout
+--------------------------
+
+Hold is repaired three times in each level's layout: after the clock tree on placement
+estimates, at global route on its estimates, and after detailed routing on our own
+extraction. The 8 ps hold uncertainty of the constraints stands in all three, and a margin
+on top of it must only cover what the next reading of the same layout can find worse. We
+measured that on the channel of release 1.0 (commit 14fe5f8), with the same netlist read
+three ways at the fast corner (``flow/endpoint_slack.tcl``), over the 13,222 endpoints whose
+extracted hold slack is under 30 ps:
+
+==================================  ==========  ==========  ======
+Estimate less extraction            Worst       1% of ends  Median
+==================================  ==========  ==========  ======
+Placement (after the tree)          -7.8 ps     -3.1 ps     -0.3 ps
+Global route                        -9.7 ps     -4.1 ps     -0.2 ps
+==================================  ==========  ==========  ======
+
+Flat timing of the whole chip (``flow/flat_timing.tcl`` with ``ENDPOINTS``) read every
+internal endpoint of all four channel instances within 0.05 ps of the channel alone, since
+the instance's whole tree moves with its clock pin. Only endpoints fed from the channel's
+ports differ, by up to -12.2 ps on ``axi_rdata`` in ``u_channel3``, where the top's context
+delivers the data earlier than the channel's budget. Those paths are the top's to hold, and
+the top's own repair holds them against the channel's fast view. The top alone read its
+worst hold 1.3 ps above flat timing (4.1 against 2.8 ps, run record *Second release
+sign-off runs*). Our extraction read the channel's worst hold 0.1 ps above the sign-off's
+(9.9 against 9.8 ps).
+
+Every error of an estimate is therefore caught by the next repair, and only the last one
+needs a margin. The margins are:
+
+=======================  =============  ==============  ==========
+Repair                   Channel        Swizzler        Top
+=======================  =============  ==============  ==========
+After the tree           -0.1 ps        -0.1 ps         -0.1 ps
+At global route          -0.1 ps        -0.1 ps         -0.1 ps
+On the extraction        1 ps           1 ps            3 ps
+=======================  =============  ==============  ==========
+
+A margin just under zero repairs the ends that fail and pads none that pass. With a margin
+of zero or more, the repair also pads ends that meet hold narrowly, as an allowance for
+coupling, which no limit asks for. The 1 ps on the partitions' extraction covers the
+difference to the sign-off's extraction, and the top's 3 ps covers the 1.3 ps between the
+top alone and flat timing as well. Release 1.0 used 10, 10 and 5 ps at every level, and
+its channel added 1,876, 1,002 and 213 hold buffers in the three repairs.
+
 Sizing
 ======
 

@@ -8,6 +8,16 @@ set lef_dir $platform_dir/lef
 set flow_dir [file dirname [file normalize [info script]]]
 
 set_thread_count 4
+
+# Settings that a level may change
+# Hold margins of the three repairs, in ps: after the tree and at global route on estimated wires,
+# and on the extraction after detailed routing. A margin just under 0 leaves out the repair's own
+# padding of ends that meet hold narrowly.
+set hold_margins {10 10 5}
+# Chains ordered again by clock-tree leaf after the tree (flow/scan_restitch.tcl)
+set scan_restitch 0
+# The kit's hold delay cells allowed in hold repair alone
+set hold_delay_cells 0
 source $flow_dir/$level/settings.tcl
 
 # Technology and cells
@@ -91,6 +101,19 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
 # Cells that the flow never adds
 # DFFHQx4 has no scan twin, and the x1p and xp cells crowd the pins of M1.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL*}
+
+# Hold repair at one stage's margin
+# The kit's hold delay cells (HB*xp67) fall under the xp bar above. Where a level allows them, they
+# are free for hold repair alone, and barred again before any other step.
+proc repair_hold {margin} {
+  if {$::hold_delay_cells} {
+    unset_dont_use {HB*_ASAP7*}
+  }
+  repair_timing -hold -hold_margin $margin
+  if {$::hold_delay_cells} {
+    set_dont_use {HB*_ASAP7*}
+  }
+}
 
 # Wire parasitics
 # Clock wires are estimated as M5, on which the tree is mostly routed, rather than at the platform's

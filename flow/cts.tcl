@@ -10,16 +10,22 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -max_skew 25
 set_propagated_clock [all_clocks]
 
+# Scan chains by leaf of the tree
+if {$scan_restitch} {
+  source $flow_dir/scan_restitch.tcl
+} else {
+  file copy -force $build_dir/scan_chains_placed.txt $build_dir/scan_chains.txt
+}
+
 # Constraints again, now that port budgets can follow the tree
 set ::env(CLOCK_TREE_BUILT) 1
 estimate_parasitics -placement
 read_constraints
 
 # Repair
-# The hold margin covers what flat timing of the whole chip finds worse than the block alone.
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_hold [lindex $hold_margins 0]
 detailed_placement
 check_placement
 

@@ -115,6 +115,24 @@ foreach pin $endpoints {
   }
 }
 
+# Endpoint slack of every instance, where ENDPOINTS names a file (for comparing with each level alone)
+if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
+  set dump [open $::env(ENDPOINTS) w]
+  puts $dump "# endpoint setup_ps hold_ps, flat, mode $mode, corner $corner"
+  foreach pin $endpoints {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || abs($hold) > 1e20} {
+      continue
+    }
+    if {$setup eq "" || abs($setup) > 1e20} {
+      set setup nan
+    }
+    puts $dump "[get_full_name $pin] $setup $hold"
+  }
+  close $dump
+}
+
 # Report
 set out [open $report_file w]
 puts $out "# Flat timing of esinor_top, mode $mode, corner $corner: endpoint slack in ps by instance"

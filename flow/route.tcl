@@ -45,7 +45,7 @@ estimate_parasitics -global_routing
 read_constraints
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_hold [lindex $hold_margins 1]
 detailed_placement
 global_route -congestion_report_file $build_dir/congestion.rpt
 
@@ -72,7 +72,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_hold [lindex $hold_margins 2]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64

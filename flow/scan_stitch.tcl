@@ -133,7 +133,7 @@ dict for {root flops} $domain_flops {
 puts "scan stitch: [dict size $first_stages] synchronizer first stages"
 
 set scan_en_net [port_net scan_en]
-set report [open $build_dir/scan_chains.txt w]
+set report [open $build_dir/scan_chains_placed.txt w]
 puts $report "# chain clock scan_in scan_out length, then the flops from scan_in to scan_out; every flop inverts (QN)"
 
 foreach chain $scan_chains {

@@ -25,7 +25,8 @@ pnr_floorplan_inputs = $(PNR_BUILD)/$(1)/synth.v $(PNR_SDC_DIR)/$(1).func.sdc $(
 pnr_place_inputs = $(PNR_BUILD)/$(1)/floorplan.odb $(PNR_SDC_DIR)/$(1).func.sdc $(call pnr_flow_common,$(1)) \
   flow/place.tcl flow/scan_stitch.tcl \
   $(if $(filter esinor_top,$(1)),$(pnr_partition_views))
-pnr_cts_inputs = $(PNR_BUILD)/$(1)/place.odb $(PNR_SDC_DIR)/$(1).func.sdc $(call pnr_flow_common,$(1)) flow/cts.tcl
+pnr_cts_inputs = $(PNR_BUILD)/$(1)/place.odb $(PNR_BUILD)/$(1)/scan_chains_placed.txt $(PNR_SDC_DIR)/$(1).func.sdc \
+  $(call pnr_flow_common,$(1)) flow/cts.tcl flow/scan_restitch.tcl
 # The top routes from its clock-pin step, which follows the tree.
 pnr_route_from = $(PNR_BUILD)/$(1)/$(if $(filter esinor_top,$(1)),clock_pins,cts).odb
 pnr_route_inputs = $(call pnr_route_from,$(1)) $(PNR_SDC_DIR)/$(1).func.sdc $(call pnr_flow_common,$(1)) flow/route.tcl
@@ -169,6 +170,6 @@ routed-images: $(foreach level,$(PNR_LEVELS),doc/images/$(level)_routed.png)
 # Floorplan and scan targets
 check-floorplan-%: $(PNR_BUILD)/%/place.odb
 	python3 scripts/check_floorplan.py --level $* --floorplan $(PNR_BUILD)/$*/floorplan.def \
-	  --def $(PNR_BUILD)/$*/place.def --chains $(PNR_BUILD)/$*/scan_chains.txt \
+	  --def $(PNR_BUILD)/$*/place.def --chains $(PNR_BUILD)/$*/scan_chains_placed.txt \
 	  --settings flow/$*/settings.tcl --limits signoff/$*.limits.toml \
 	  $(foreach lef,$(PNR_CELL_LEFS) $(wildcard $(PNR_MACRO_LEFS)),--lef $(lef))

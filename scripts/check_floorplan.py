@@ -274,7 +274,7 @@ def trace_source(design, net, inversions=0):
             return None, inversions
         component, pin = drivers[0]
         master = design["components"][component]["master"]
-        kind = next((kind for kind in PASS_THROUGH if master.startswith(kind + "x")), None)
+        kind = next((kind for kind in PASS_THROUGH if re.match(kind + r"\d*x", master)), None)
         if kind is None or pin != PASS_THROUGH[kind][1]:
             return (component, pin), inversions
         inversions += PASS_THROUGH[kind][2]

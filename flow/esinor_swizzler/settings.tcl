@@ -20,3 +20,11 @@ set pin_sides {
 set signal_layers M2-M6
 set clock_layers M4-M6
 set supply_pin_layer M6
+
+# Hold repair
+# Margins after the tree, at global route and on the extraction, as the specification derives them
+# (Hold margins of the layout). Chains are ordered by leaf of the tree, and the kit's hold delay
+# cells serve hold repair, because they take fewer cells for the same delay and route clean here.
+set hold_margins {-0.1 -0.1 1}
+set scan_restitch 1
+set hold_delay_cells 1

@@ -21,3 +21,11 @@ set pin_sides {
   top {ring_in_* ring_out_* clk rst_n ring_clk ring_rst_n}
   bottom {scan_en test_mode scan_in* scan_out*}
 }
+
+# Hold repair
+# Margins after the tree, at global route and on the extraction, as the specification derives them
+# (Hold margins of the layout). Chains are ordered by leaf of the tree, and the kit's hold delay
+# cells serve hold repair, because they take fewer cells for the same delay and route clean here.
+set hold_margins {-0.1 -0.1 3}
+set scan_restitch 1
+set hold_delay_cells 1
