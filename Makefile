@@ -31,6 +31,12 @@ esinor_channel_BLACKBOXES :=
 esinor_swizzler_BLACKBOXES :=
 esinor_top_BLACKBOXES := $(PARTITIONS)
 
+# The top's synthesis times the paths at the partitions by their slow views, so that enables
+# behind a partition's outputs can get clock gates.
+esinor_channel_SYNTH_LIBS :=
+esinor_swizzler_SYNTH_LIBS :=
+esinor_top_SYNTH_LIBS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).slow.lib)
+
 esinor_channel_RESETS := rst_sync_n
 esinor_swizzler_RESETS := rst_sync_n
 esinor_top_RESETS :=
@@ -47,14 +53,14 @@ endef
 
 # Synthesis
 define synth_rules
-$(BUILD)/$(1)/synth.inputs: force
-	$$(call content_stamp,$$($(1)_RTL) constraints/$(1).func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SS_LIBS) $(MACRO_LIBS) $(SYNTH_EFFORT) $(SYNTH_GATING) $$($(1)_BLACKBOXES))
+$(BUILD)/$(1)/synth.inputs: force $$($(1)_SYNTH_LIBS)
+	$$(call content_stamp,$$($(1)_RTL) constraints/$(1).func.sdc $(SYNTH_SCRIPT) tools/tools.mk $$($(1)_SYNTH_LIBS),$(SS_LIBS) $(MACRO_LIBS) $(SYNTH_EFFORT) $(SYNTH_GATING) $$($(1)_BLACKBOXES))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	@echo "synthesis: $(1)"
 	@rm -rf $(BUILD)/$(1)/synth
 	@mkdir -p $(BUILD)/$(1)/synth
-	@$$(call synth_env,$(1),$(BUILD)/$(1)/synth,constraints/$(1).func.sdc,$$($(1)_RTL),$$($(1)_BLACKBOXES),$$($(1)_RESETS)) \
+	@$$(call synth_env,$(1),$(BUILD)/$(1)/synth,constraints/$(1).func.sdc,$$($(1)_RTL),$$($(1)_BLACKBOXES),$$($(1)_RESETS),$$($(1)_SYNTH_LIBS)) \
 	  SYNTH_NETLIST=$$@ $(SYNTH_RUN) $(BUILD)/$(1)/synth/run.json $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/synth/synth.log; echo "synthesis: $(1) failed, log in $(BUILD)/$(1)/synth/synth.log"; exit 1; }
 	@grep -o 'FLOW-04[0-2]\] .*' $(BUILD)/$(1)/synth/synth.log | sed 's/^/  /'
