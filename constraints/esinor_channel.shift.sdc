@@ -45,8 +45,9 @@ set_output_delay {*}$core -min 0 [get_ports credit_return*]
 set memory_in [get_ports -filter "direction == input" axi_*]
 set memory_out [concat [get_ports -filter "direction == output" axi_*] [get_ports rsp_*]]
 set_input_delay {*}$core -max 470 $memory_in
-# The hold side allows 8 ps for the partition's clock arriving after the top's (Port budgets, Rebudget).
-set_input_delay {*}$core -min -8 $memory_in
+# The hold side allows 16 ps on inputs and 8 ps on outputs for the partition's clock arriving after the
+# top's (Port budgets, Third rebudget).
+set_input_delay {*}$core -min -16 $memory_in
 set_output_delay {*}$core -max 470 $memory_out
 set_output_delay {*}$core -min -8 $memory_out
 

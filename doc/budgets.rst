@@ -272,3 +272,27 @@ sign-off built from commit 5c159b1, meets at +14.2 ps setup and only +2.8 ps hol
 ``u_resp.rdata_q[49]`` of ``u_channel3`` (run record *Second release sign-off runs*). A channel of
 that layout has 1,436 hold chains behind its input ports, 803 of them on ``axi_rdata`` (design
 specification, *Cells as routed*).
+
+Third rebudget
+--------------
+
+Release 1.1 synthesizes the top with the partitions' timing views, so the crossbar's queues and the
+credit FIFO rows get clock gates. The top's registers are then clocked about 16 ps earlier against
+the channels' clock pins than in release 1.0. Laid out that way, with the channel's AXI inputs at
+-8 ps, the top alone missed hold by 1.2 ps at ``u_channel3/axi_rdata[182]`` at the fast corner, and
+its hold repair could not mend the eight paths from the AXI ports into the channels, although they
+keep 99 ps of setup or more.
+
+=====================================  ====  ==========  ==========
+Ports                                  Dir.  Before      After
+=====================================  ====  ==========  ==========
+Channel ``axi_*``                      in    (-8, 470)   (-16, 470)
+=====================================  ====  ==========  ==========
+
+The channel then pads its AXI data inputs a little more (78 more cells a channel), and the top's
+miss moved to ``axi_rvalid`` and ``axi_arready`` (-1.3 ps), whose paths inside the channel meet the
+new budget without padding. The buffer ahead of each channel's clock pin, which release 1.0 put in
+for the setup of these inputs, is therefore left out in 1.1. That gives the inputs about 12 ps of
+hold (+9.7 ps at the worst), their setup keeps 16 ps or more, and the channels' outputs to the top keep 38 ps of hold or
+more. The top alone then meets at +16.6 ps setup and +9.6 ps hold, and flat timing decides the
+result (run record *Area recovery*).

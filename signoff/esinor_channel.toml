@@ -46,7 +46,7 @@ output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "axi_*"
-input_ns = [-0.008, 0.470]
+input_ns = [-0.016, 0.470]
 output_ns = [-0.008, 0.470]
 
 [[timing.port]]

@@ -29,3 +29,10 @@ set pin_sides {
 set hold_margins {-0.1 -0.1 3}
 set scan_restitch 1
 set hold_delay_cells 1
+
+# Channel clock pins
+# With the crossbar's clock gates, the top's registers are clocked about 16 ps earlier against the
+# channels' clock pins, and the AXI inputs into the channels missed hold by 1.3 ps, which the repair
+# could not mend. The buffer ahead of each channel's clock pin is left out: that gives these inputs
+# about 12 ps of hold, their setup keeps 16 ps, and the channels' outputs to the top keep 38 ps or more.
+set channel_clock_delay 0
