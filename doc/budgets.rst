@@ -270,8 +270,8 @@ port, with one ahead of each channel's clock pin. Timed flat, it met at +14.2 ps
 hold (run record *Flat timing of the release layout*). The layout of release 1.0, which the release
 sign-off built from commit 5c159b1, meets at +14.2 ps setup and only +2.8 ps hold, at
 ``u_resp.rdata_q[49]`` of ``u_channel3`` (run record *Second release sign-off runs*). A channel of
-that layout has 1,436 hold chains behind its input ports, 803 of them on ``axi_rdata`` (design
-specification, *Cells as routed*).
+that layout has 1,436 hold chains behind its input ports, 803 of them on ``axi_rdata`` (``make
+cell-breakdown`` on that layout).
 
 Third rebudget
 --------------

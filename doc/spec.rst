@@ -72,14 +72,13 @@ Levels and partitions
 ========  ===================  ================================  =================  =============  ========
 Level     Module               Instances                         Synthesized cells  Routed cells   Ceiling
 ========  ===================  ================================  =================  =============  ========
-Top       ``esinor_top``       1                                 36,768             46,745         60,000
-Swizzler  ``esinor_swizzler``  ``u_swizzler``                    20,814             26,328         90,000
-Channel   ``esinor_channel``   ``u_channel0`` to ``u_channel3``  57,647 each        68,724 each    110,000
-Block                          with four channels                288,170            347,969
+Top       ``esinor_top``       1                                 22,563             30,554         60,000
+Swizzler  ``esinor_swizzler``  ``u_swizzler``                    20,814             25,057         90,000
+Channel   ``esinor_channel``   ``u_channel0`` to ``u_channel3``  57,647 each        66,083 each    110,000
+Block                          with four channels                273,965            319,943
 ========  ===================  ================================  =================  =============  ========
 
-The cell counts are those of the release layout (commit 0d703f4), as ``make
-cell-breakdown`` sorts them in *Cells as routed*. The top's counts are its own logic without
+The cell counts are those of the release 1.1 layout, as ``make cell-breakdown`` sorts them in *Cells as routed*. The top's counts are its own logic without
 the five partition instances, and the routed counts leave out fill, tap and decap cells. The
 ceiling is the ``cells`` figure of each level's locked limits. The plan had estimated 30,000
 cells of top logic, 45,000 for the swizzler and 55,000 for each channel at 64 entries, and
@@ -478,8 +477,10 @@ Scan and clock gating
 =====================
 
 Full scan uses ASAP7 scan flops. They are swapped in after the floorplan and stitched by
-location after a first global placement. Chains stay inside one level and one clock
-domain. The block has seven: one for each of the top's two clock domains, one for the
+location after a first global placement. Once the clock tree is built, each chain keeps its
+first and last flop and its interior is ordered again by the leaf of the tree that clocks
+each flop, so that few hops join two leaves and the shift paths need few hold buffers.
+Chains stay inside one level and one clock domain. The block has seven: one for each of the top's two clock domains, one for the
 swizzler and one for each channel (interface specification, *Scan*). No chain ends on a
 synchronizer's first stage. The ASAP7 scan flop has only an inverted output. Data along a
 chain therefore alternates in polarity, which the shift simulation accounts for.
@@ -808,54 +809,55 @@ rest of this document gives sizes at 32 entries.
 Cells as routed
 ---------------
 
-The 295,000 of the plan counted synthesized cells, and the layout adds its own. The final
-databases of the release layout (commit 0d703f4) hold 347,969 cells without fill, taps and
-decap, 18% over the plan. ``make cell-breakdown`` sorts them by the step that added them. A
-cell counts as synthesized when the synthesized netlist has its name, and the other kinds
-follow the names that the layout steps give. The macros count as synthesized cells (four in
-each channel), and the partition instances of the top do not.
+The 295,000 of the plan counted synthesized cells, and the layout adds its own.
+``make cell-breakdown`` sorts the cells of the final databases, without fill, taps and
+decap, by the step that added them. A cell counts as synthesized when the synthesized
+netlist has its name, and the other kinds follow the names that the layout steps give.
+The macros count as synthesized cells (four in each channel), and the partition instances
+of the top do not. The layout of release 1.1 holds 319,943 cells, 8% over the plan:
 
 ==============================================  =======  ========  ======  =================
 Cells                                           Channel  Swizzler  Top     Chip (4 channels)
 ==============================================  =======  ========  ======  =================
-Synthesized                                     57,647   20,814    36,768  288,170
-Removed after synthesis                         -2,622   -326      -293    -11,107
-Scan enable tree (scan_en buffers)              604      290       276     2,982
+Synthesized                                     57,647   20,814    22,563  273,965
+Removed after synthesis                         -1,898   -357      -262    -8,211
+Scan enable tree (scan_en buffers)              604      288       365     3,069
 Port buffers (input, output)                    1,211    1,309     4,044   10,197
-Setup repair (rebuffer, remap)                  7,967    1,093     4,314   37,275
-Slew and length repair (load_slew, max_length)  30       3         781     904
-Hold buffers (hold)                             3,127    2,725     431     15,664
-Clock tree (clkbuf)                             590      409       418     3,187
-Tie cells split per load                        170      11        6       697
-Routed                                          68,724   26,328    46,745  347,969
+Setup repair (rebuffer, remap)                  6,752    1,170     3,253   31,431
+Slew and length repair (load_slew, max_length)  29       6         220     342
+Hold buffers (hold)                             957      1,407     30      5,265
+Clock tree (clkbuf)                             611      409       271     3,124
+Tie cells split per load                        170      11        70      761
+Routed                                          66,083   25,057    30,554  319,943
 ==============================================  =======  ========  ======  =================
 
 The removed cells are gates, inverters and buffers that repair remapped or took out. No
 lockup latch or scan multiplexer is added, because every chain stays in one clock domain and
-the scan swap keeps each flop's name. Of the synthesized cells that stay, 72,792 are flops
-that only took their scan twin and 76,034 were resized or moved to another Vt. The top's
-port buffers are one for each of its ports, including the 3,932 that face a partition pin
-and stand in the edge gaps.
-
-Setup repair and hold buffers make up most of what the layout adds. The hold buffers are
-sorted by where their chains start and end:
+the scan swap keeps each flop's name. The top's port buffers are one for each of its ports,
+including the 3,932 that face a partition pin and stand in the edge gaps. The hold buffers
+are sorted by where their chains start and end:
 
 ==========================================  =======  ========  ===  =================
 Hold buffers                                Channel  Swizzler  Top  Chip (4 channels)
 ==========================================  =======  ========  ===  =================
-Chain from an input port                    1,436    1,619     79   7,442
-Chain ending on a scan input (SI)           1,449    593       314  6,703
+Chain from an input port                    769      812       11   3,899
+Chain ending on a scan input (SI)           42       72        15   255
 ==========================================  =======  ========  ===  =================
 
-The port chains sit mostly behind ``axi_rdata`` (803 in each channel), the channel's
-``req_data`` (525) and the swizzler's ``dt_req*`` (1,596). With the hold budgets of these
-ports at -20 ps, the layout at RTL freeze had 1,640 and 1,870 port chains. The second
-rebudget in *Port budgets* moved them to -8 ps and -15 ps, which flat timing still meets.
-The scan-input chains repair the shift paths, which the flow times with ``scan_en`` free.
+Release 1.0 held 347,969 cells. Three changes took 28,000 of them out (run record *Area
+recovery*). Hold is repaired with the margins of *Hold margins of the layout*, the scan
+chains are ordered by leaf of the clock tree after the tree is built, and hold repair may
+use the kit's hold delay cells, which brought the hold buffers from 15,664 to 5,265. The
+top is synthesized with the partitions' timing views, so the enables that come from the
+partitions are timed, and the credit FIFO rows and crossbar queues get clock gates in place
+of 7,776 enable multiplexers. That took the top from 36,768 to 22,563 synthesized cells.
 
-The planned size is therefore about 348,000 routed cells at ``WINDOW_DEPTH`` 32, the bottom
-of its range, from about 288,000 synthesized cells. The plan's 295,000 can only be reached
-by the layout adding fewer cells, mainly fewer hold and repair buffers.
+Setup repair is now the largest addition. In a channel, 28% of its cells serve clock gate
+enables, whose required time is the gate's own clock arrival, and most of the rest serve
+``u_window`` and the AR and miss queues. Global placement buffers the 208 nets that
+synthesis leaves to the layout (wide data and enable nets of the register queues, up to 128
+loads) before any repair. The remaining distance to the plan's 295,000 lies there, and in
+the 10,197 port buffers that the sign-off asks for.
 
 Main sizes and margins
 ----------------------

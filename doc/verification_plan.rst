@@ -163,6 +163,18 @@ The following are not checked, and the reason is given for each.
   only when two synchronizers resolve a cycle apart. A third, the drain counter removed,
   is caught only at clock ratios other than the specified one, because at 10 ns the
   handshake alone outlasts the drain.
+- Figures that repeat across simulators and builds. One package-level random generator of
+  the testbench is drawn from by five processes on the same clock edge: the intake driver
+  and the four memory models (latencies, ready stalls and error draws). The language leaves
+  their order free, so the random traffic and each channel's memory latencies follow the
+  simulator's process order. On the channel's ``+test=misses`` run,
+  ``clear_then_read_quads_per_cycle`` is 0.960 on the RTL in Verilator, 1.466 in the team's
+  simulator, and was 0.861 on the sign-off's netlist of the mutant check with no mutant on.
+  A netlist that Yosys reads from the RTL gives 0.960 from zeros, ones and random starts
+  alike, and with one monitor module bound into both the RTL and that netlist, their port
+  traces agree over 77,128 transfers. The difference is therefore the bench's, not a
+  mismatch of the netlist, and the figures of the release record hold for the Verilator
+  build of the RTL alone. The testbench is locked for this release, so the race stays.
 
 Status
 ======
