@@ -109,3 +109,14 @@ check_placement
 write_db $build_dir/route.odb
 write_def $build_dir/route.def
 write_verilog $build_dir/route.v
+
+# Timing of the routed stage
+# The reports above come before the last repairs. The stage ends with its own extraction, so that
+# the slack check reads the state that was written.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+read_constraints
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
