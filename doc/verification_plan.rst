@@ -411,6 +411,12 @@ compares that copy with clear alone. The sign-off's proof showed it equivalent i
 release run, in 22.3 s of CPU time against a limit of 30 s, and did not finish within the limit
 in this one.
 
+The release runs of release 1.1 (commit 6539ab9, run record *Third release sign-off runs*) ran
+the same locked testbench on the new layouts. The channel's draw caught 29 of 30 and 20 of 20,
+with the reserved state as its one survivor, and proved the stuck bit 1 equivalent again. The
+swizzler's draw caught 30 of 30 and 20 of 20, and the top's 29 of 30 and 20 of 20, whose
+survivor was again not tried for equivalence because the command's Yosys run ran out of memory.
+
 The first flat timing run on a complete layout met setup at both corners and missed hold
 by 6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in
 the budget record. Flat timing of the layout at RTL freeze (run record *Flat timing at RTL

@@ -55,3 +55,7 @@ top-port-buffers-2a,esinor_top,detailed route (first attempt on main; stopped),,
 top-port-buffers-2c,esinor_top,route (buffers in line; strap pair beside the strip),-19.3,,10.9,0,456,,top-port-buffers-2.rst
 top-port-buffers-2h,esinor_top,final (port buffers in the floorplan; strap pair at the die edge),0.8,0.0,10.8,0,0,123022,top-port-buffers-2.rst
 top-port-buffers-2,esinor_top,final (2h with the channel clock pins delayed after the tree),11.8,0.0,10.9,0,0,123022,top-port-buffers-2.rst
+area-m1,esinor_channel,detailed route (margins -0.1/-0.1/1 ps; chains by leaf),21.5,0.0,,0,0,,area-recovery-1.rst
+area-m3,esinor_channel,detailed route (m1 with hold delay cells),10.5,0.0,,0,0,,area-recovery-1.rst
+area-t1,esinor_top,final (top synthesized with partition views; -8 ps AXI budget),36.0,0.0,-1.2,0,0,,area-recovery-1.rst
+area-r3,esinor_top,final (third rebudget; no channel clock pin buffer),16.6,0.0,9.6,0,0,,area-recovery-1.rst
