@@ -54,7 +54,7 @@ set_output_delay {*}$core -max 650 $ring_out
 set_output_delay {*}$core -min 0 $ring_out
 
 # Scan chain
-set_input_delay {*}$core -max 4000 [get_ports scan_in]
-set_input_delay {*}$core -min 0 [get_ports scan_in]
-set_output_delay {*}$core -max 4000 [get_ports scan_out]
-set_output_delay {*}$core -min 0 [get_ports scan_out]
+set_input_delay {*}$core -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

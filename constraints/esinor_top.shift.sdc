@@ -52,17 +52,28 @@ set_input_delay {*}$ring -min 0 $ring_in
 set_output_delay {*}$ring -max 4000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
-# Scan chains, south edge (chain 1 runs on ring_clk)
-set scan_core_in [get_ports {scan_in[0] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] test_mode}]
-set scan_core_out [get_ports {scan_out[0] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# Scan chains, south edge
+# The top's bus holds 85 chains, and chain 9 runs on ring_clk.
+set scan_ring_in [get_ports {scan_in[9]}]
+set scan_ring_out [get_ports {scan_out[9]}]
+set scan_core_in_names {test_mode}
+set scan_core_out_names {}
+for {set chain 0} {$chain < 85} {incr chain} {
+  if {$chain != 9} {
+    lappend scan_core_in_names "scan_in\[$chain\]"
+    lappend scan_core_out_names "scan_out\[$chain\]"
+  }
+}
+set scan_core_in [get_ports $scan_core_in_names]
+set scan_core_out [get_ports $scan_core_out_names]
 set_input_delay {*}$core -max 3000 $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in
 set_output_delay {*}$core -max 3000 $scan_core_out
 set_output_delay {*}$core -min 0 $scan_core_out
-set_input_delay {*}$ring -max 3000 [get_ports {scan_in[1]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[1]}]
-set_output_delay {*}$ring -max 3000 [get_ports {scan_out[1]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
+set_input_delay {*}$ring -max 3000 $scan_ring_in
+set_input_delay {*}$ring -min 0 $scan_ring_in
+set_output_delay {*}$ring -max 3000 $scan_ring_out
+set_output_delay {*}$ring -min 0 $scan_ring_out
 
 # Asynchronous resets
 # rst_n and ring_rst_n only reach the first stages of their two-flop synchronizers. The bound keeps the

@@ -141,7 +141,16 @@ package esinor_pkg;
   localparam logic [2:0] NODE_CHANNEL0 = 3'd1;
   localparam logic [2:0] NODE_SWIZZLER = 3'd5;
 
-  // Scan chains at the top: top core clock, top ring clock, swizzler, channels 0 to 3
-  localparam int SCAN_CHAINS = 7;
+  // Scan chains
+  // No chain holds more than 1,024 flops. The top's scan bus carries its own core-clock chains, its
+  // ring-clock chain, the swizzler's chains and then each channel's, each on a port pair of its own.
+  localparam int CHANNEL_SCAN_CHAINS = 17;
+  localparam int SWIZZLER_SCAN_CHAINS = 7;
+  localparam int TOP_CORE_SCAN_CHAINS = 9;
+  localparam int TOP_RING_SCAN_CHAINS = 1;
+  localparam int TOP_OWN_SCAN_CHAINS = TOP_CORE_SCAN_CHAINS + TOP_RING_SCAN_CHAINS;
+  localparam int SWIZZLER_SCAN_BASE = TOP_OWN_SCAN_CHAINS;
+  localparam int CHANNEL_SCAN_BASE = SWIZZLER_SCAN_BASE + SWIZZLER_SCAN_CHAINS;
+  localparam int SCAN_CHAINS = CHANNEL_SCAN_BASE + 4 * CHANNEL_SCAN_CHAINS;
 
 endpackage

@@ -61,8 +61,8 @@ module esinor_channel #(
   // scan, tied off until the chains are stitched
   input  logic scan_en,
   input  logic test_mode,
-  input  logic scan_in,
-  output logic scan_out
+  input  logic [esinor_pkg::CHANNEL_SCAN_CHAINS-1:0] scan_in,
+  output logic [esinor_pkg::CHANNEL_SCAN_CHAINS-1:0] scan_out
 );
 
   localparam int ENTRY_W = $clog2(WINDOW_DEPTH);
@@ -465,7 +465,7 @@ module esinor_channel #(
   // Scan chains are stitched into the netlist, so the ports stay unused here.
   logic unused_scan;
 
-  assign unused_scan = scan_en ^ test_mode ^ scan_in;
-  assign scan_out = 1'b0;
+  assign unused_scan = scan_en ^ test_mode ^ (^scan_in);
+  assign scan_out = '0;
 
 endmodule

@@ -33,8 +33,8 @@ module esinor_swizzler (
 
   input  logic scan_en,
   input  logic test_mode,
-  input  logic scan_in,
-  output logic scan_out
+  input  logic [esinor_pkg::SWIZZLER_SCAN_CHAINS-1:0] scan_in,
+  output logic [esinor_pkg::SWIZZLER_SCAN_CHAINS-1:0] scan_out
 );
 
   logic [15:0][31:0] depth_base;
@@ -119,6 +119,6 @@ module esinor_swizzler (
   end
 
   // Scan is stitched after placement
-  assign scan_out = 1'b0;
+  assign scan_out = '0;
 
 endmodule

@@ -167,8 +167,8 @@ module esinor_top (
 
   input  logic scan_en,
   input  logic test_mode,
-  input  logic [6:0] scan_in,
-  output logic [6:0] scan_out
+  input  logic [esinor_pkg::SCAN_CHAINS-1:0] scan_in,
+  output logic [esinor_pkg::SCAN_CHAINS-1:0] scan_out
 );
 
   import esinor_pkg::*;
@@ -241,8 +241,8 @@ module esinor_top (
     .cfg_out_data        (return_data),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (scan_in[2]),
-    .scan_out            (scan_out[2])
+    .scan_in             (scan_in[SWIZZLER_SCAN_BASE +: SWIZZLER_SCAN_CHAINS]),
+    .scan_out            (scan_out[SWIZZLER_SCAN_BASE +: SWIZZLER_SCAN_CHAINS])
   );
 
   // Crossbar and credit FIFOs
@@ -310,8 +310,8 @@ module esinor_top (
     .cfg_out_data        (ring_data[1]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (scan_in[3]),
-    .scan_out            (scan_out[3])
+    .scan_in             (scan_in[CHANNEL_SCAN_BASE + 0 * CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
+    .scan_out            (scan_out[CHANNEL_SCAN_BASE + 0 * CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS])
   );
   esinor_channel u_channel1 (
     .clk                 (clk),
@@ -362,8 +362,8 @@ module esinor_top (
     .cfg_out_data        (ring_data[2]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (scan_in[4]),
-    .scan_out            (scan_out[4])
+    .scan_in             (scan_in[CHANNEL_SCAN_BASE + 1 * CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
+    .scan_out            (scan_out[CHANNEL_SCAN_BASE + 1 * CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS])
   );
   esinor_channel u_channel2 (
     .clk                 (clk),
@@ -414,8 +414,8 @@ module esinor_top (
     .cfg_out_data        (ring_data[3]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (scan_in[5]),
-    .scan_out            (scan_out[5])
+    .scan_in             (scan_in[CHANNEL_SCAN_BASE + 2 * CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
+    .scan_out            (scan_out[CHANNEL_SCAN_BASE + 2 * CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS])
   );
   esinor_channel u_channel3 (
     .clk                 (clk),
@@ -466,8 +466,8 @@ module esinor_top (
     .cfg_out_data        (ring_data[4]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (scan_in[6]),
-    .scan_out            (scan_out[6])
+    .scan_in             (scan_in[CHANNEL_SCAN_BASE + 3 * CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS]),
+    .scan_out            (scan_out[CHANNEL_SCAN_BASE + 3 * CHANNEL_SCAN_CHAINS +: CHANNEL_SCAN_CHAINS])
   );
 
   // Register ring
@@ -507,6 +507,6 @@ module esinor_top (
   );
 
   // Scan chains of the top's own flops are stitched after placement
-  assign scan_out[1:0] = 2'b00;
+  assign scan_out[TOP_OWN_SCAN_CHAINS-1:0] = '0;
 
 endmodule

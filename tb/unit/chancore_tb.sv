@@ -62,7 +62,7 @@ module chancore_tb;
   logic [47:0] cfg_in_data;
   logic cfg_out_valid;
   logic [47:0] cfg_out_data;
-  logic scan_out;
+  logic [esinor_pkg::CHANNEL_SCAN_CHAINS-1:0] scan_out;
 
   esinor_channel dut (
     .clk(clk),
@@ -113,7 +113,7 @@ module chancore_tb;
     .cfg_out_data(cfg_out_data),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(1'b0),
+    .scan_in('0),
     .scan_out(scan_out)
   );
 

@@ -21,7 +21,7 @@ module swztop_swizzler_tb;
   logic cfg_out_valid;
   logic cfg_out_ready;
   logic [47:0] cfg_out_data;
-  logic scan_out;
+  logic [esinor_pkg::SWIZZLER_SCAN_CHAINS-1:0] scan_out;
 
   logic [511:0] vectors [RECORDS];
   int errors = 0;
@@ -64,7 +64,7 @@ module swztop_swizzler_tb;
     .cfg_out_data  (cfg_out_data),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (1'b0),
+    .scan_in       ('0),
     .scan_out      (scan_out)
   );
 

@@ -21,7 +21,7 @@ module swztop_top_tb;
   logic ring_out_valid;
   logic ring_out_ready = 1'b1;
   logic [47:0] ring_out_data;
-  logic [6:0] scan_out;
+  logic [esinor_pkg::SCAN_CHAINS-1:0] scan_out;
 
   // AXI and rsp of the four channels
   logic [3:0] awvalid, awready, wvalid, wready, wlast, bvalid, bready, arvalid, arready, rvalid, rready, rlast;
@@ -75,7 +75,7 @@ module swztop_top_tb;
     .rsp3_valid (rsp_valid[3]), .rsp3_id (rsp_id[3]), .rsp3_plane (rsp_plane[3]), .rsp3_status (rsp_status[3]), .rsp3_data (rsp_data[3]),
     .ring_in_valid (ring_in_valid), .ring_in_ready (ring_in_ready), .ring_in_data (ring_in_data),
     .ring_out_valid (ring_out_valid), .ring_out_ready (ring_out_ready), .ring_out_data (ring_out_data),
-    .scan_en (1'b0), .test_mode (1'b0), .scan_in (7'd0), .scan_out (scan_out)
+    .scan_en (1'b0), .test_mode (1'b0), .scan_in ('0), .scan_out (scan_out)
   );
 
   // Memory of 32-byte words behind each channel: always ready, answers in order after 20 cycles

@@ -74,8 +74,8 @@ module reset_x_tb;
   // Scan, held in functional mode
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [6:0] scan_in = '0;
-  logic [6:0] scan_out;
+  logic [esinor_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [esinor_pkg::SCAN_CHAINS-1:0] scan_out;
 
   esinor_top dut (.*);
 
@@ -121,7 +121,7 @@ module reset_x_tb;
   int samples = 0;
   bit reported [string];
 
-  function automatic void check(string name, logic [63:0] value);
+  function automatic void check(string name, logic [127:0] value);
     if ($isunknown(value)) begin
       unknown_count++;
       if (!reported.exists(name)) begin
@@ -222,7 +222,8 @@ module reset_x_tb;
 
   function automatic void check_channel(string name, logic [1:0] credit_return, logic awvalid, logic wvalid,
                                         logic wlast, logic arvalid, logic bready, logic rready, logic rsp_valid,
-                                        logic cfg_in_ready, logic cfg_out_valid, logic scan_out);
+                                        logic cfg_in_ready, logic cfg_out_valid,
+                                        logic [esinor_pkg::CHANNEL_SCAN_CHAINS-1:0] scan_out);
     check({name, ".credit_return"}, credit_return);
     check({name, ".axi_awvalid"}, awvalid);
     check({name, ".axi_wvalid"}, wvalid);
