@@ -160,7 +160,9 @@ bump-sources: $(BUILD)/esinor_top/floorplan.def
 
 # Hand-off views
 # One folder a level: GDS, LEF, Liberty of each corner (each written in a session of its own),
-# netlist, SPEF and the SDC of both modes, and the port budget record beside them.
+# netlist, SPEF, the SDC of both modes and the scan chain list traced in the routed database, and
+# the port budget record beside them. The partitions' lists come first, because the top's list
+# follows each partition chain through its partition's list.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 
@@ -174,6 +176,9 @@ handoff: $(foreach level,$(LEVELS),final-$(level) views-$(level))
 	  cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/; \
 	  for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/$$level/$$level.$$corner.lib $(HANDOFF)/$$level/; done; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	  DB_IN=$(BUILD)/$$level/final.odb CHAIN_LIST=$(HANDOFF)/$$level/$$level.scan_chains.txt HANDOFF_DIR=$(HANDOFF) \
+	    $(PNR) flow/scan_list.tcl > $(BUILD)/$$level/scan_list.log 2>&1 \
+	    || { tail -n 5 $(BUILD)/$$level/scan_list.log; echo "handoff: no scan chain list for $$level"; exit 1; }; \
 	done
 	@cp doc/budgets.rst $(HANDOFF)/
 	@ls -l $(HANDOFF)/*

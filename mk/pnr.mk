@@ -20,7 +20,7 @@ pnr_partition_views = $(foreach block,$(PNR_PARTITIONS),$(PNR_BUILD)/$(block)/$(
   $(PNR_BUILD)/$(block)/$(block).slow.lib $(PNR_BUILD)/$(block)/$(block).fast.lib)
 
 pnr_floorplan_inputs = $(PNR_BUILD)/$(1)/synth.v $(PNR_SDC_DIR)/$(1).func.sdc $(call pnr_flow_common,$(1)) \
-  flow/$(1)/floorplan.tcl flow/outline.tcl flow/scan_swap.tcl \
+  flow/$(1)/floorplan.tcl flow/outline.tcl flow/scan_swap.tcl flow/spare_cells.tcl \
   $(if $(filter esinor_top,$(1)),flow/pdn_top.tcl $(pnr_partition_views),flow/pdn_block.tcl)
 pnr_place_inputs = $(PNR_BUILD)/$(1)/floorplan.odb $(PNR_SDC_DIR)/$(1).func.sdc $(call pnr_flow_common,$(1)) \
   flow/place.tcl flow/scan_stitch.tcl \

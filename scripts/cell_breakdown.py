@@ -13,6 +13,7 @@ ADDED = [
     ("electrical_repair", "Slew and length repair (load_slew, max_length)"),
     ("hold", "Hold buffers (hold)"),
     ("clock_tree", "Clock tree (clkbuf)"),
+    ("spare", "Spare cells with their tie cells (spare)"),
     ("tie", "Tie cells split per load"),
     ("rest", "Other"),
 ]

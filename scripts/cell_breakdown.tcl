@@ -97,7 +97,7 @@ while {[llength $nets] > 0} {
 # Each kind has its own test, and every cell must pass exactly one, so a synthesized cell that
 # carries a layout step's name shows as a fault. The names are those that the layout steps gave,
 # as read from the floorplan, placement, clock-tree and routing databases.
-set kinds {synthesized scan port_buffer setup_repair electrical_repair hold clock_tree tie rest}
+set kinds {synthesized scan port_buffer setup_repair electrical_repair hold clock_tree spare tie rest}
 proc kinds_of {name master} {
   set in_scan_tree [dict exists $::scan_tree $name]
   set port_buffer [regexp {^(input|output)[0-9]+$} $name]
@@ -123,8 +123,13 @@ proc kinds_of {name master} {
   if {[string match clkbuf_* $name]} {
     lappend found clock_tree
   }
+  # Spare groups hold their own tie cells, which count as spares.
+  set spare [string match spare_* $name]
+  if {$spare} {
+    lappend found spare
+  }
   # Added tie cells take the name of the load they were split off for.
-  if {![dict exists $::synthesized $name] && [$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+  if {!$spare && ![dict exists $::synthesized $name] && [$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
     lappend found tie
   }
   if {[llength $found] == 0} {

@@ -50,16 +50,24 @@ puts [format "M5 straps: offset %.3f um, over the payload macros at x %.3f and %
 # Taps and keep-outs
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+source $flow_dir/spare_cells.tcl
 
 source $flow_dir/pdn_block.tcl
 
 # Pins
 # Requests, credits, clock, reset and scan face the top's strip on the west edge, AXI and rsp the
 # fabric on the east edge. The ring enters on the north edge and leaves on the south edge at the same
-# x, so it runs straight down the stack of channels.
+# x, so it runs straight down the stack of channels. Scan pins go first, each beside its chain's stripe.
 place_ring_pins $height
+set scan_pins [place_scan_pins left]
 foreach side {left right} {
-  set_io_pin_constraint -region $side:* -pin_names [port_names [dict get $pin_sides $side]]
+  set ports {}
+  foreach port [port_names [dict get $pin_sides $side]] {
+    if {$port ni $scan_pins} {
+      lappend ports $port
+    }
+  }
+  set_io_pin_constraint -region $side:* -pin_names $ports
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 1.0
 

@@ -3,7 +3,9 @@
 set outline {208.224 99.360}
 set utilization 0.62
 set place_density 0.70
-set scan_chains {{clk scan_in scan_out}}
+# Scan chains by clock domain: clock, first and last bit of scan_in and scan_out, and the bands of
+# each chain's serpentine. Four bands keep a chain of 982 flops in a 5.8 um stripe shortest.
+set scan_chains {{clk 0 16 4}}
 set first_stage_pattern {*meta_q*}
 set asynchronous_inputs {}
 
@@ -23,6 +25,12 @@ set pin_sides {
 # the port missed setup by 32 ps, so they stay in a box under the pins, west of the south
 # metadata macro.
 set placement_regions {ring_out {u_meta.u_regs.u_node.outgoing_*} {2.2 0.0 21.6 16.2}}
+
+# Spare cells
+# A group for metal-only changes goes in every tile of at most this pitch (um) that holds at least
+# spare_min_area (um2) of free rows.
+set spare_pitch 30.0
+set spare_min_area 30.0
 
 # Routing layers
 # M7 stays free for the top, and M8 and M9 carry power alone.

@@ -3,7 +3,9 @@
 set outline {27.648 220.320}
 set utilization 0.68
 set place_density 0.75
-set scan_chains {{clk scan_in scan_out}}
+# Scan chains by clock domain: clock, first and last bit of scan_in and scan_out, and the bands of
+# each chain's serpentine. Twenty bands keep a chain of 1,000 flops in a 31 um stripe shortest.
+set scan_chains {{clk 0 6 20}}
 set first_stage_pattern {*meta_q*}
 set asynchronous_inputs {}
 
@@ -14,6 +16,12 @@ set pin_sides {
   bottom {cfg_in_*}
   top {cfg_out_*}
 }
+
+# Spare cells
+# A group for metal-only changes goes in every tile of at most this pitch (um) that holds at least
+# spare_min_area (um2) of free rows.
+set spare_pitch 30.0
+set spare_min_area 30.0
 
 # Routing layers
 # M7 stays free for the top, and M8 and M9 carry power alone.

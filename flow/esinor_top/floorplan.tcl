@@ -50,6 +50,7 @@ place_macro -macro_name $swizzler -location "[snap $edge_gap 0.192] $swizzler_y"
 # Rows stop one edge gap short of every partition, which also clears the plain channels.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+source $flow_dir/spare_cells.tcl
 
 # Edge rows
 # The port buffers stand in rows of their own in the edge gaps beside the swizzler and beside the
@@ -148,7 +149,18 @@ puts "pins: [llength $aligned] ports aligned with partition pins"
 set swizzler_top [expr {$swizzler_y + $swizzler_height}]
 set_io_pin_constraint -region left:$swizzler_y-$swizzler_top -pin_names [port_names [dict get $pin_sides left]]
 set_io_pin_constraint -region top:* -pin_names [port_names [dict get $pin_sides top]]
-set_io_pin_constraint -region bottom:* -pin_names [port_names [dict get $pin_sides bottom]]
+
+# The top's own chains run in columns up from the south edge, so their scan pins stand under their
+# columns. The partitions' chain ports are left to the pin placer, which puts each near the x of
+# the partition pin that it feeds.
+set scan_pins [place_scan_pins bottom]
+set ports {}
+foreach port [port_names [dict get $pin_sides bottom]] {
+  if {$port ni $scan_pins} {
+    lappend ports $port
+  }
+}
+set_io_pin_constraint -region bottom:* -pin_names $ports
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
 
 # Port buffers

@@ -2,7 +2,10 @@
 
 set die_size {276.480 444.960}
 set place_density 0.60
-set scan_chains {{clk scan_in[0] scan_out[0]} {ring_clk scan_in[1] scan_out[1]}}
+# Scan chains by clock domain: clock, first and last bit of scan_in and scan_out, and the bands of
+# each chain's serpentine. The top's chains run in columns up from the scan ports on the south edge
+# and back, two bands each. The partitions' chains take the bits from 10 on.
+set scan_chains {{clk 0 8 2} {ring_clk 9 9 2}}
 set first_stage_pattern {*meta_q*}
 set asynchronous_inputs {rst_n ring_rst_n}
 
@@ -21,6 +24,12 @@ set pin_sides {
   top {ring_in_* ring_out_* clk rst_n ring_clk ring_rst_n}
   bottom {scan_en test_mode scan_in* scan_out*}
 }
+
+# Spare cells
+# A group for metal-only changes goes in every tile of at most this pitch (um) that holds at least
+# spare_min_area (um2) of free rows.
+set spare_pitch 30.0
+set spare_min_area 30.0
 
 # Hold repair
 # Margins after the tree, at global route and on the extraction, as the specification derives them
