@@ -34,22 +34,17 @@ check-reset-x:
 	  $(call checks_verdict,check-reset-x,$(CHECKS_DIR)/reset_x/sim.log,RESET-X PASS,reset_x:)
 
 # Scan shift through every chain
-# The top's flush runs through the partitions' own netlists, so chains 2 to 6 are checked end to end.
-# Each flop's content is checked against the chain file only at its own level, and each partition's own
-# scan_out pin must carry its chain's stream.
+# The top's flush runs through the partitions' own netlists, so every partition chain is checked end to
+# end at the top's ports. Its flops are checked only at the partition's own level, on the same netlist,
+# and at the top each partition pin must carry its chain's stream. The partitions' chains take the top's
+# scan ports after its own: the swizzler's, then those of each channel instance.
 SCAN_LEVELS_esinor_channel := esinor_channel
 SCAN_LEVELS_esinor_swizzler := esinor_swizzler
 SCAN_LEVELS_esinor_top := esinor_top esinor_swizzler esinor_channel
 SCAN_CLOCKS_esinor_channel := clk
 SCAN_CLOCKS_esinor_swizzler := clk
 SCAN_CLOCKS_esinor_top := clk ring_clk
-
-# Chains 2 to 6 of the top: the swizzler, then channels 0 to 3
-SCAN_INNER_esinor_top = --inner=scan_in[2],scan_out[2],u_swizzler,$(SCAN_CHAINS_esinor_swizzler) \
-  --inner=scan_in[3],scan_out[3],u_channel0,$(SCAN_CHAINS_esinor_channel) \
-  --inner=scan_in[4],scan_out[4],u_channel1,$(SCAN_CHAINS_esinor_channel) \
-  --inner=scan_in[5],scan_out[5],u_channel2,$(SCAN_CHAINS_esinor_channel) \
-  --inner=scan_in[6],scan_out[6],u_channel3,$(SCAN_CHAINS_esinor_channel)
+SCAN_INNER_esinor_top = $(foreach level,esinor_swizzler esinor_channel,--inner $(level)=$(SCAN_CHAINS_$(level)))
 
 $(foreach level,$(LEVELS),$(eval SCAN_NETLIST_$(level) ?= $$(call checks_latest,$(level),v)))
 $(foreach level,$(LEVELS),$(eval SCAN_CHAINS_$(level) ?= $(BUILD)/$(level)/scan_chains.txt))

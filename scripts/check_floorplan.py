@@ -2,7 +2,9 @@
 """Hold a level's floorplan and placed DEF to the floorplan and scan targets."""
 
 import argparse
+import bisect
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -14,6 +16,18 @@ PLAIN_CHANNEL_MAX_UM = 10.0
 TAP_MASTERS = ("TAPCELL_",)
 PASS_THROUGH = {"BUF": ("A", "Y", False), "HB": ("A", "Y", False), "INV": ("A", "Y", True)}
 PARTITION_MASTERS = ("esinor_channel", "esinor_swizzler")
+CHAIN_MAX_FLOPS = 1024
+CHAIN_BALANCE = 0.01
+SCAN_EDGES = {"esinor_channel": "left", "esinor_swizzler": "right", "esinor_top": "bottom"}
+SCAN_PINS = ("scan_in*", "scan_out*", "scan_en")
+SPARE_PREFIX = "spare_"
+SPARE_PITCH_UM = 30.0
+SPARE_MIN_AREA_UM2 = 30.0
+SPARE_NAME = re.compile(r"^spare_x(\d+)y(\d+)_(\w+)$")
+SPARE_GROUP = {"NAND2x1": 2, "NOR2x1": 2, "INVx1": 2, "XOR2x1": 1, "AO22x1": 1, "AOI22x1|OAI22x1": 1, "SDFHx1": 1}
+SPARE_TIES = ("TIELOx1", "TIEHIx1")
+SPARE_STATUS = ("FIRM", "FIXED")
+ROW_HEIGHT_UM = 0.27
 
 
 class CheckError(Exception):
@@ -65,6 +79,16 @@ def lef_sizes(paths):
     return sizes
 
 
+def lef_inputs(paths):
+    inputs = {}
+    for path in paths:
+        text = read_text(path)
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            pins = re.findall(r"^\s*PIN (\S+)\s*\n\s*DIRECTION INPUT", match.group(2), re.M)
+            inputs[match.group(1)] = pins
+    return inputs
+
+
 def section(text, name):
     match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
     if not match:
@@ -79,7 +103,8 @@ def read_def(path):
     if not units or not die:
         raise CheckError(f"{path}: no UNITS or DIEAREA")
     scale = float(units.group(1))
-    design = {"die": [int(value) / scale for value in die.groups()], "rows": [], "components": {}, "pins": {}}
+    design = {"die": [int(value) / scale for value in die.groups()], "rows": [], "components": {}, "pins": {},
+              "regions": [], "scale": scale}
 
     for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, count_x, count_y, step_x, step_y = row.groups()
@@ -97,7 +122,12 @@ def read_def(path):
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None,
             "orient": place.group(4) if place else None,
+            "status": place.group(1) if place else None,
         }
+
+    regions = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+    for box in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", regions.group(1) if regions else ""):
+        design["regions"].append(tuple(int(value) / scale for value in box))
 
     for entry in section(text, "PINS").split(";"):
         name = re.search(r"- (\S+) \+ NET", entry)
@@ -313,30 +343,83 @@ def first_stage(design, component, asynchronous_inputs, pattern):
             and clock_root(design, driver) != clock_root(design, component))
 
 
+def scan_ports(value):
+    """(clock, scan_in, scan_out) of every chain that the settings ask for. An entry is either
+    {clock scan_in scan_out} or {clock first_bit last_bit bands}."""
+    expected = []
+    for entry in (first or second for first, second in tcl_list(value)):
+        fields = words(entry)
+        if len(fields) == 3:
+            expected.append(tuple(fields))
+        elif len(fields) == 4 and fields[1].isdigit() and fields[2].isdigit():
+            expected += [(fields[0], f"scan_in[{bit}]", f"scan_out[{bit}]") for bit in range(int(fields[1]), int(fields[2]) + 1)]
+        else:
+            raise CheckError(f"cannot read the scan chain setting {entry!r}")
+    return expected
+
+
 def check_chains(design, chains_path, expected, asynchronous_inputs, pattern, failures):
     text = read_text(chains_path)
     chains = []
-    for line in text.splitlines():
+    for number, line in enumerate(text.splitlines(), 1):
         if line.startswith("chain "):
-            _, clock, scan_in, scan_out, length = line.split()
+            fields = line.split()
+            if len(fields) != 5:
+                raise CheckError(f"{chains_path}:{number}: cannot read {line!r}")
+            _, clock, scan_in, scan_out, length = fields
             chains.append({"clock": clock, "scan_in": scan_in, "scan_out": scan_out, "length": int(length), "flops": []})
         elif line.startswith("  ") and chains:
             chains[-1]["flops"].append(line.strip())
-    if [(chain["clock"], chain["scan_in"], chain["scan_out"]) for chain in chains] != expected:
-        failures.append(f"chains {[(c['clock'], c['scan_in'], c['scan_out']) for c in chains]} differ from the settings {expected}")
+        elif line.strip() and not line.startswith("#"):
+            raise CheckError(f"{chains_path}:{number}: cannot read {line!r}")
+    if not chains:
+        raise CheckError(f"{chains_path} lists no chain")
+    found = sorted((chain["clock"], chain["scan_in"], chain["scan_out"]) for chain in chains)
+    if found != sorted(expected):
+        extra = sorted(set(found) - set(expected))
+        absent = sorted(set(expected) - set(found))
+        failures.append(f"chains differ from the settings: {len(extra)} not asked for, such as {extra[:2]}, "
+                        f"{len(absent)} missing, such as {absent[:2]}")
 
-    scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
-    on_chains = [flop for chain in chains for flop in chain["flops"]]
-    if len(on_chains) != len(set(on_chains)):
-        failures.append("a flop stands on two chains")
-    if set(on_chains) != scan_flops:
-        failures.append(f"{len(scan_flops - set(on_chains))} scan flops are on no chain, {len(set(on_chains) - scan_flops)} chain entries are no scan flop")
-
+    # Membership
+    # Spare flops are on no chain, so they are left out here and held to their ties in check_spares.
     unescape = lambda name: name.replace("\\", "")
     by_name = {unescape(name): name for name in design["components"]}
+    sdf = {unescape(name) for name, component in design["components"].items() if component["master"].startswith("SDF")}
+    scan_flops = {name for name in sdf if not name.startswith(SPARE_PREFIX)}
+    on_chains = [unescape(flop) for chain in chains for flop in chain["flops"]]
+    if len(on_chains) != len(set(on_chains)):
+        failures.append(f"{len(on_chains) - len(set(on_chains))} flops stand on two chains or twice on one")
+    for chain in chains:
+        stitched = [flop for flop in chain["flops"] if unescape(flop).startswith(SPARE_PREFIX)]
+        for flop in stitched:
+            failures.append(f"spare flop {flop} is on chain {chain['scan_out']}")
+    missing = sorted(scan_flops - set(on_chains))
+    unknown = sorted(set(on_chains) - sdf)
+    if missing:
+        failures.append(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
+    if unknown:
+        failures.append(f"{len(unknown)} chain entries are no scan flop, such as {unknown[0]}")
+    print(f"chains: {len(chains)}, {len(set(on_chains))} flops on chains, {len(scan_flops)} functional scan flops, "
+          f"{len(sdf) - len(scan_flops)} spare flops")
+
+    # Lengths
+    by_clock = {}
     for chain in chains:
         if chain["length"] != len(chain["flops"]):
             failures.append(f"chain {chain['scan_out']} lists {len(chain['flops'])} flops, not {chain['length']}")
+        if len(chain["flops"]) > CHAIN_MAX_FLOPS:
+            failures.append(f"chain {chain['scan_out']} holds {len(chain['flops'])} flops, over {CHAIN_MAX_FLOPS}")
+        by_clock.setdefault(chain["clock"], []).append(len(chain["flops"]))
+    for clock, lengths in sorted(by_clock.items()):
+        spread = (max(lengths) - min(lengths)) / max(lengths) if max(lengths) else 0.0
+        print(f"chains on {clock}: {len(lengths)}, {min(lengths)} to {max(lengths)} flops ({100 * spread:.2f}% apart)")
+        if spread > CHAIN_BALANCE:
+            failures.append(f"chains on {clock} run from {min(lengths)} to {max(lengths)} flops, "
+                            f"more than {100 * CHAIN_BALANCE:.0f}% apart")
+
+    # Links
+    for chain in chains:
         broken = 0
         inverted_buffers = 0
         previous = ("PIN", chain["scan_in"])
@@ -368,6 +451,175 @@ def check_chains(design, chains_path, expected, asynchronous_inputs, pattern, fa
             failures.append(f"chain {chain['scan_out']} ends on a synchronizer first stage, {chain['flops'][-1]}")
 
 
+def check_scan_pins(design, level, failures):
+    edge = SCAN_EDGES[level]
+    pins = [name for name in design["pins"]
+            if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in SCAN_PINS)]
+    if not pins:
+        raise CheckError("the layout has no scan pins")
+    wrong = []
+    for name in sorted(pins):
+        pin = design["pins"][name]
+        side = pin_side(pin, design["die"])[0] if pin["x"] is not None else None
+        if side != edge:
+            wrong.append(f"{name} ({side})")
+    print(f"scan pins: {len(pins)}, {len(pins) - len(wrong)} on the {edge} edge")
+    if wrong:
+        failures.append(f"{len(wrong)} scan pins are off the {edge} edge: {', '.join(wrong[:8])}")
+
+
+# Spare groups
+
+def master_kind(master):
+    return re.sub(r"_ASAP7_75t_(R|L|SL)$", "", master)
+
+
+def spare_tiles(floorplan, sizes, placement_regions):
+    """Tile grid over the core and the free row area of each tile, as the floorplan leaves it."""
+    scale = floorplan["scale"]
+    dbu = lambda value: int(round(value * scale))
+    rows = [(dbu(x1), dbu(y), dbu(x2)) for x1, y, x2 in floorplan["rows"]]
+    if not rows:
+        raise CheckError("the floorplan has no rows")
+    height = dbu(ROW_HEIGHT_UM)
+    core = (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + height)
+    width_core, height_core = core[2] - core[0], core[3] - core[1]
+    columns = math.ceil(width_core / scale / SPARE_PITCH_UM - 1e-9)
+    tile_rows = math.ceil(height_core / scale / SPARE_PITCH_UM - 1e-9)
+
+    # Taken intervals by row: placed cells and macros other than spares, and placement regions
+    taken = {}
+    boxes = [macro_box(component, sizes) for name, component in floorplan["components"].items()
+             if component["placed"] and not name.replace("\\", "").startswith(SPARE_PREFIX)]
+    boxes += floorplan["regions"] + placement_regions
+    row_ys = sorted({row[1] for row in rows})
+    for x1, y1, x2, y2 in boxes:
+        x1, y1, x2, y2 = dbu(x1), dbu(y1), dbu(x2), dbu(y2)
+        for row_y in row_ys[bisect.bisect_right(row_ys, y1 - height):bisect.bisect_left(row_ys, y2)]:
+            taken.setdefault(row_y, []).append((x1, x2))
+    for intervals in taken.values():
+        intervals.sort()
+
+    tiles = {}
+    for column in range(columns):
+        for tile_row in range(tile_rows):
+            x1 = core[0] + (column * width_core) // columns
+            x2 = core[0] + ((column + 1) * width_core) // columns
+            y1 = core[1] + (tile_row * height_core) // tile_rows
+            y2 = core[1] + ((tile_row + 1) * height_core) // tile_rows
+            area = 0
+            for row_x1, row_y, row_x2 in rows:
+                if row_y < y1 or row_y + height > y2 or row_x2 <= x1 or row_x1 >= x2:
+                    continue
+                start, end = max(x1, row_x1), min(x2, row_x2)
+                for a, b in taken.get(row_y, []):
+                    if b <= start or a >= end:
+                        continue
+                    if a > start:
+                        area += (a - start) * height
+                    start = max(start, b)
+                if end > start:
+                    area += (end - start) * height
+            tiles[(column, tile_row)] = {"box": (x1 / scale, y1 / scale, x2 / scale, y2 / scale),
+                                         "area": area / scale / scale}
+    return tiles, columns, tile_rows
+
+
+def check_spares(floorplan, placed, sizes, inputs, placement_regions, failures):
+    tiles, columns, tile_rows = spare_tiles(floorplan, sizes, placement_regions)
+    groups = {}
+    for name, component in placed["components"].items():
+        plain = name.replace("\\", "")
+        if not plain.startswith(SPARE_PREFIX):
+            continue
+        match = SPARE_NAME.match(plain)
+        if not match:
+            failures.append(f"spare cell {plain} has no tile in its name (spare_x<column>y<row>_<cell>)")
+            continue
+        groups.setdefault((int(match.group(1)), int(match.group(2))), []).append(name)
+
+    # Spares that the flow removed, resized or moved after the floorplan
+    placed_spares = {name for members in groups.values() for name in members}
+    planned = {name: component for name, component in floorplan["components"].items()
+               if name.replace("\\", "").startswith(SPARE_PREFIX)}
+    if not planned:
+        failures.append("the floorplan holds no spare cell")
+    for name, component in sorted(planned.items()):
+        later = placed["components"].get(name)
+        if later is None:
+            failures.append(f"spare cell {name} of the floorplan is gone from the placed layout")
+        elif (later["master"], later["x"], later["y"], later["orient"]) != \
+                (component["master"], component["x"], component["y"], component["orient"]):
+            failures.append(f"spare cell {name} changed after the floorplan: {component['master']} at "
+                            f"({component['x']}, {component['y']}) is now {later['master']} at ({later['x']}, {later['y']})")
+    for name in sorted(placed_spares - set(planned)):
+        failures.append(f"spare cell {name} is not in the floorplan")
+
+    # One complete group in every tile with free rows
+    needing = [tile for tile, data in tiles.items() if data["area"] >= SPARE_MIN_AREA_UM2]
+    for tile in sorted(needing):
+        if tile not in groups:
+            failures.append(f"tile x{tile[0]}y{tile[1]} has {tiles[tile]['area']:.1f} um2 of free rows and no spare group")
+    for tile in sorted(groups):
+        if tile not in tiles:
+            failures.append(f"spare group x{tile[0]}y{tile[1]} names a tile outside the {columns} x {tile_rows} grid")
+    print(f"spare groups: {len(groups)} in {columns} x {tile_rows} tiles, {len(needing)} tiles with "
+          f"{SPARE_MIN_AREA_UM2:.0f} um2 of free rows or more")
+
+    incomplete = 0
+    for tile, members in sorted(groups.items()):
+        label = f"x{tile[0]}y{tile[1]}"
+        problems = []
+        counts = {}
+        ties = {}
+        for name in members:
+            component = placed["components"][name]
+            kind = master_kind(component["master"])
+            counts[kind] = counts.get(kind, 0) + 1
+            if kind in SPARE_TIES:
+                ties[name] = component
+            elif not any(kind in pattern.split("|") for pattern in SPARE_GROUP):
+                problems.append(f"{name} is a {component['master']}, no spare master")
+            if component["status"] not in SPARE_STATUS:
+                problems.append(f"{name} is {component['status'] or 'unplaced'}, not FIRM or FIXED")
+            if tile in tiles and component["placed"] and component["master"] in sizes:
+                x1, y1, x2, y2 = macro_box(component, sizes)
+                bx1, by1, bx2, by2 = tiles[tile]["box"]
+                if x1 < bx1 - 1e-6 or y1 < by1 - 1e-6 or x2 > bx2 + 1e-6 or y2 > by2 + 1e-6:
+                    problems.append(f"{name} at ({x1:.3f}, {y1:.3f}) lies outside its tile")
+        for pattern, wanted in SPARE_GROUP.items():
+            found = sum(counts.get(kind, 0) for kind in pattern.split("|"))
+            if found != wanted:
+                problems.append(f"{found} of {pattern.replace('|', ' or ')}, not {wanted}")
+        if not ties:
+            problems.append("no tie cell")
+
+        # Every input of a spare gate or flop on a tie net of its own group, with nothing outside the group
+        for name in members:
+            component = placed["components"][name]
+            if master_kind(component["master"]) in SPARE_TIES:
+                continue
+            if component["master"] not in inputs:
+                raise CheckError(f"no LEF pins for {component['master']}")
+            for pin in inputs[component["master"]]:
+                net = placed["pin_net"].get((name, pin))
+                pins = placed["nets"].get(net, []) if net else []
+                drivers = [member for member, _ in pins if member in ties]
+                strangers = [member for member, _ in pins if member not in members]
+                if not drivers:
+                    problems.append(f"{name}/{pin} is on {net or 'no net'}, not on a tie cell of its group")
+                elif pin == "CLK" and not master_kind(placed["components"][drivers[0]]["master"]).startswith("TIELO"):
+                    problems.append(f"{name}/CLK is tied high")
+                elif strangers:
+                    problems.append(f"{name}/{pin} shares {net} with {strangers[0]}, outside the group")
+        if problems:
+            incomplete += 1
+            failures.append(f"spare group {label}: " + "; ".join(problems[:6]) +
+                            (f" and {len(problems) - 6} more" if len(problems) > 6 else ""))
+    print(f"spare groups with a fault: {incomplete}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
@@ -385,6 +637,7 @@ def main():
         with open(args.limits, "rb") as handle:
             limits = tomllib.load(handle)
         sizes = lef_sizes(args.lef)
+        inputs = lef_inputs(args.lef)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
 
@@ -399,9 +652,13 @@ def main():
         check_pins(placed, pin_sides(settings["pin_sides"]), top_layer, supply_layer, failures)
         if args.level == "esinor_top":
             check_plain_channels(placed, sizes, failures)
-        expected = [tuple(words(chain)) for chain in (first or second for first, second in tcl_list(settings["scan_chains"]))]
+        expected = scan_ports(settings["scan_chains"])
         asynchronous_inputs = words(settings.get("asynchronous_inputs", "{}"))
         check_chains(placed, args.chains, expected, asynchronous_inputs, settings.get("first_stage_pattern", "{}")[1:-1], failures)
+        check_scan_pins(placed, args.level, failures)
+        regions = words(settings.get("placement_regions", "{}"))
+        placement_regions = [tuple(float(value) for value in box.split()) for box in regions[2::3]]
+        check_spares(floorplan, placed, sizes, inputs, placement_regions, failures)
         unplaced = [name for name, component in placed["components"].items() if not component["placed"]]
         if unplaced:
             failures.append(f"{len(unplaced)} instances are not placed, such as {unplaced[0]}")
