@@ -90,7 +90,7 @@ Run                       Checks                                                
 ``+test=misses``          Merged misses on one fill, a metadata miss storm with a full window and dirty evictions, a fast clear of 64 cached tiles read back at full intake rate, two lines in every set after a flush, the least recently used victim in every set, dirty victims whose own or whose set's other way's changes wait in the overlay, a victim read again before the B of its write-back, reads beside an urgent drain, hits at full rate after lookups waited on a fill, and hits that pass a miss with a clean and a dirty victim  ``clear_then_read_quads_per_cycle``, reported
 ``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, two accesses starving at once in different buckets, same-tile pairs that take the last free window entries, a write inserted on the edge where the older read of its tile issues                                                                                                                                                                                      ``bucket_wait_cycles`` and ``bucket_write_wait_cycles``, each within its bound
 ``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above, closed-row reads that leave in insert order                                                                                                                                                                                                                                                                                 ``closed_row_wait_cycles``, at least 65 and within its bound
-``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, a core reset alone at four phases of ``ring_clk``, and an access in the first cycle after each reset ends. Ring ports closed for the minimum idle time after the later reset ends
+``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, a core reset alone at four phases of ``ring_clk``, a core reset alone while every channel holds writes at a low ``awready``, and an access in the first cycle after each reset ends. Ring ports closed for the minimum idle time after the later reset ends
 ``+test=ring``            Reads and writes of every register of every node, unmapped addresses, nodes 6 and 7, the model's 320 address vectors through all 16 surfaces, traffic with write errors and reserved ops, the flush command and its busy status, and the counters cleared by a write
 ``+test=registers``       Every descriptor field written in both orders, each write read back at once and the whole table after each pass, then DROPPED driven to 0xFFFF and past it by 65,576 reserved-op requests, cleared, and counted again from zero, and random traffic on the table afterwards
 ========================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
@@ -163,18 +163,26 @@ The following are not checked, and the reason is given for each.
   only when two synchronizers resolve a cycle apart. A third, the drain counter removed,
   is caught only at clock ratios other than the specified one, because at 10 ns the
   handshake alone outlasts the drain.
-- Figures that repeat across simulators and builds. One package-level random generator of
-  the testbench is drawn from by five processes on the same clock edge: the intake driver
-  and the four memory models (latencies, ready stalls and error draws). The language leaves
-  their order free, so the random traffic and each channel's memory latencies follow the
-  simulator's process order. On the channel's ``+test=misses`` run,
-  ``clear_then_read_quads_per_cycle`` is 0.960 on the RTL in Verilator, 1.466 in the team's
-  simulator, and was 0.861 on the sign-off's netlist of the mutant check with no mutant on.
-  A netlist that Yosys reads from the RTL gives 0.960 from zeros, ones and random starts
-  alike, and with one monitor module bound into both the RTL and that netlist, their port
-  traces agree over 77,128 transfers. The difference is therefore the bench's, not a
-  mismatch of the netlist, and the figures of the release record hold for the Verilator
-  build of the RTL alone. The testbench is locked for this release, so the race stays.
+- Figures that repeat in simulators other than Verilator and the team's simulator. The
+  testbench sends the same traffic whatever order the simulator gives the processes that
+  wake on one edge. Each process that draws random numbers has a generator of its own,
+  seeded from the run's seed and a hash of the process's name: the test sequence, the
+  ready holds of the ``+test=axi_stress`` run, the intake driver, the ring master and the
+  four memory models. No statement draws twice, because Verilator evaluates the arguments
+  of a call and the operands of an expression from right to left and the team's simulator
+  from left to right. The intake driver, the memory models and the ring master wait for the
+  inactive region of their edge, so they always see what the test sequence did on it.
+  Before these changes the port traces of all twelve runs differed between the two
+  simulators, and ``clear_then_read_quads_per_cycle`` was 0.960 in Verilator and 1.466 in
+  the team's simulator. Now the twelve runs give the same port traces in both (205,418
+  transfers, compared with a monitor kept outside the repository). The sign-off command's
+  bench check (``signoff run signoff/esinor_top.toml --only design,bench``) gives
+  ``clear_then_read_quads_per_cycle`` 1.444. Its gate-level runs at each level
+  (``signoff run signoff/NAME.toml --only gatesim``) give the same value and every other
+  figure of the RTL on the synthesized and routed netlists, from three random starts and
+  from all ones. The figure follows the random traffic closely, and ``+seed=2`` to
+  ``+seed=5`` give 0.881 to 1.061 in the team's simulator. Other simulators, and process
+  orders that neither of the two chooses, were not tried.
 
 Status
 ======

@@ -83,7 +83,7 @@ module esinor_tb;
   logic ring_out_valid;
   logic ring_out_ready;
   logic [47:0] ring_out_data;
-  logic [6:0] scan_out;
+  logic [esinor_pkg::SCAN_CHAINS-1:0] scan_out;
 
   esinor_top dut (
     .clk(clk),
@@ -240,7 +240,7 @@ module esinor_tb;
     .ring_out_data(ring_out_data),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(7'h0),
+    .scan_in('0),
     .scan_out(scan_out)
   );
 
@@ -348,7 +348,11 @@ module esinor_tb;
     dt_data[1] = 0;
   end
 
+  // The test sequence also acts on this edge, and processes that wake on one edge run in no
+  // set order. The driver waits for the inactive region, so it always sees what the
+  // sequence queued on the edge.
   always @(posedge clk) begin
+    #0;
     cycle <= cycle + 1;
 
     // Lane 0 is the older of a cycle
@@ -363,7 +367,7 @@ module esinor_tb;
       end
 
     for (int lane = 0; lane < 2; lane++)
-      if (!lane_busy[lane] && lane_queue[lane].size() > 0 && !chance(intake_gap_percent)) begin
+      if (!lane_busy[lane] && lane_queue[lane].size() > 0 && !chance(intake_gap_percent, RANDOM_INTAKE)) begin
         dt_data[lane] <= lane_queue[lane].pop_front();
         lane_busy[lane] = 1;
       end
@@ -628,7 +632,9 @@ module esinor_tb;
 
   task automatic random_traffic(int count, int surface_count);
     for (int i = 0; i < count; i++) begin
-      push(random_range(0, 1), random_request(surface_count));
+      int lane;
+      lane = random_range(0, 1);
+      push(lane, random_request(surface_count));
       if (lane_queue[0].size() + lane_queue[1].size() > 64)
         wait (lane_queue[0].size() + lane_queue[1].size() <= 32);
     end
@@ -690,8 +696,8 @@ module esinor_tb;
       end while ((pool[permutation[0]][permutation[1]].size() == 0 || pool[permutation[2]][permutation[3]].size() == 0) && tries < 100);
       first = pool_pick(permutation[0], permutation[1]);
       second = pool_pick(permutation[2], permutation[3]);
-      step(make_request(stream_op(0, first), 0, first[15:0], first[31:16], 4'hf, 4'hf),
-           make_request(stream_op(0, second), 0, second[15:0], second[31:16], 4'hf, 4'hf));
+      push(0, make_request(stream_op(0, first), 0, first[15:0], first[31:16], 4'hf, 4'hf));
+      push(1, make_request(stream_op(0, second), 0, second[15:0], second[31:16], 4'hf, 4'hf));
     end
     wait_drain();
     measuring = 0;
@@ -803,6 +809,17 @@ module esinor_tb;
     finish_traffic();
   endtask
 
+  // A read or write of surface 1 beside a pair of the order run
+  function automatic quad_req_t filler_request();
+    bit [3:0] op;
+    int x;
+    int y;
+    op = chance(50) ? OP_WRITE : OP_READ;
+    x = random_range(0, 31);
+    y = random_range(0, 31);
+    return make_request(op, 1, 16'(x), 16'(y), 4'hf, 4'hf);
+  endfunction
+
   // Same-quad pairs across lanes, in one cycle and in adjacent cycles
   task automatic test_order();
     configure_random_surfaces(2);
@@ -812,6 +829,8 @@ module esinor_tb;
       int y;
       bit [3:0] first_op;
       bit [3:0] second_op;
+      bit [3:0] depth_mask;
+      bit [3:0] stencil_mask;
       quad_req_t first;
       quad_req_t second;
       quad_req_t filler;
@@ -821,26 +840,30 @@ module esinor_tb;
       second_op = chance(60) ? OP_READ : OP_WRITE;
       if (chance(5))
         first_op = OP_CLEAR;
-      first = make_request(first_op, 0, 16'(x), 16'(y), 4'(random_range(1, 15)), 4'(random_range(1, 15)));
-      second = make_request(second_op, 0, 16'(x), 16'(y), 4'(random_range(1, 15)), 4'(random_range(1, 15)));
+      depth_mask = 4'(random_range(1, 15));
+      stencil_mask = 4'(random_range(1, 15));
+      first = make_request(first_op, 0, 16'(x), 16'(y), depth_mask, stencil_mask);
+      depth_mask = 4'(random_range(1, 15));
+      stencil_mask = 4'(random_range(1, 15));
+      second = make_request(second_op, 0, 16'(x), 16'(y), depth_mask, stencil_mask);
       case (random_range(0, 3))
         0: step(first, second);
         1: begin
-          filler = make_request(chance(50) ? OP_WRITE : OP_READ, 1, 16'(random_range(0, 31)), 16'(random_range(0, 31)), 4'hf, 4'hf);
+          filler = filler_request();
           step(first, filler);
-          filler = make_request(chance(50) ? OP_WRITE : OP_READ, 1, 16'(random_range(0, 31)), 16'(random_range(0, 31)), 4'hf, 4'hf);
+          filler = filler_request();
           step(second, filler);
         end
         2: begin
-          filler = make_request(chance(50) ? OP_WRITE : OP_READ, 1, 16'(random_range(0, 31)), 16'(random_range(0, 31)), 4'hf, 4'hf);
+          filler = filler_request();
           step(filler, first);
-          filler = make_request(chance(50) ? OP_WRITE : OP_READ, 1, 16'(random_range(0, 31)), 16'(random_range(0, 31)), 4'hf, 4'hf);
+          filler = filler_request();
           step(second, filler);
         end
         default: begin
-          filler = make_request(chance(50) ? OP_WRITE : OP_READ, 1, 16'(random_range(0, 31)), 16'(random_range(0, 31)), 4'hf, 4'hf);
+          filler = filler_request();
           step(filler, first);
-          filler = make_request(chance(50) ? OP_WRITE : OP_READ, 1, 16'(random_range(0, 31)), 16'(random_range(0, 31)), 4'hf, 4'hf);
+          filler = filler_request();
           step(filler, second);
         end
       endcase
@@ -848,6 +871,15 @@ module esinor_tb;
     wait_drain();
     finish_traffic();
   endtask
+
+  // A random quad of the tile that holds quad
+  function automatic bit [31:0] quad_in_tile(bit [31:0] quad);
+    bit [1:0] x;
+    bit [1:0] y;
+    x = 2'(random_range(0, 3));
+    y = 2'(random_range(0, 3));
+    return {quad[31:18], y, quad[15:2], x};
+  endfunction
 
   // All four plane accesses of a cycle to one channel
   task automatic test_hotspot();
@@ -873,8 +905,8 @@ module esinor_tb;
         while (pool[channel][channel].size() == 0);
       first = pool_pick(channel, channel);
       second = pool_pick(channel, channel);
-      step(make_request(stream_op(0, first), 0, first[15:0], first[31:16], 4'hf, 4'hf),
-           make_request(stream_op(0, second), 0, second[15:0], second[31:16], 4'hf, 4'hf));
+      push(0, make_request(stream_op(0, first), 0, first[15:0], first[31:16], 4'hf, 4'hf));
+      push(1, make_request(stream_op(0, second), 0, second[15:0], second[31:16], 4'hf, 4'hf));
     end
     wait_drain();
     measuring = 0;
@@ -896,9 +928,13 @@ module esinor_tb;
       end while ((same == 0 && depth_channel == stencil_channel) || pool[depth_channel][stencil_channel].size() == 0);
       quad = pool_pick(depth_channel, stencil_channel);
       start_measure();
-      for (int i = 0; i < 200; i++)
-        step(make_request(OP_READ, 0, {quad[15:2], 2'(random_range(0, 3))}, {quad[31:18], 2'(random_range(0, 3))}, 4'hf, 4'hf),
-             make_request(OP_READ, 0, {quad[15:2], 2'(random_range(0, 3))}, {quad[31:18], 2'(random_range(0, 3))}, 4'hf, 4'hf));
+      for (int i = 0; i < 200; i++) begin
+        bit [31:0] lane_quad;
+        lane_quad = quad_in_tile(quad);
+        push(0, make_request(OP_READ, 0, lane_quad[15:0], lane_quad[31:16], 4'hf, 4'hf));
+        lane_quad = quad_in_tile(quad);
+        push(1, make_request(OP_READ, 0, lane_quad[15:0], lane_quad[31:16], 4'hf, 4'hf));
+      end
       wait_drain();
       measuring = 0;
       stream_rate = rate(measure_quads, measure_first_accept, measure_last_accept);
@@ -924,9 +960,10 @@ module esinor_tb;
         push(i % 2, make_request(OP_CLEAR, 0, tiles[i][15:0], tiles[i][31:16], 4'hf, 4'h0));
       wait_drain();
       start_measure();
-      for (int i = 0; i < tiles.size(); i += 2)
-        step(make_request(OP_WRITE, 0, tiles[i][15:0], tiles[i][31:16], 4'hf, 4'h0),
-             make_request(OP_WRITE, 0, tiles[i + 1][15:0], tiles[i + 1][31:16], 4'hf, 4'h0));
+      for (int i = 0; i < tiles.size(); i += 2) begin
+        push(0, make_request(OP_WRITE, 0, tiles[i][15:0], tiles[i][31:16], 4'hf, 4'h0));
+        push(1, make_request(OP_WRITE, 0, tiles[i + 1][15:0], tiles[i + 1][31:16], 4'hf, 4'h0));
+      end
       wait_drain();
       measuring = 0;
       expand_rate = rate(measure_quads, measure_first_accept, measure_last_accept);
@@ -948,20 +985,31 @@ module esinor_tb;
     // Back-to-back writes and reads to one clear tile
     tile_x = 2;
     tile_y = 1;
-    step(tile_request(OP_CLEAR, 0, tile_x, tile_y, 0, 4'hf, 4'hf), tile_request(OP_WRITE, 0, tile_x, tile_y, 0, 4'h5, 4'h3));
-    step(tile_request(OP_READ, 0, tile_x, tile_y, 0, 4'hf, 4'hf), tile_request(OP_WRITE, 0, tile_x, tile_y, 1, 4'hf, 4'hf));
-    step(tile_request(OP_READ, 0, tile_x, tile_y, 1, 4'hf, 4'hf), tile_request(OP_READ, 0, tile_x, tile_y, 5, 4'hf, 4'hf));
-    step(tile_request(OP_WRITE, 0, tile_x, tile_y, 0, 4'ha, 4'hc), tile_request(OP_READ, 0, tile_x, tile_y, 0, 4'hf, 4'hf));
-    step(tile_request(OP_CLEAR, 0, tile_x, tile_y, 7, 4'hf, 4'h0), tile_request(OP_READ, 0, tile_x, tile_y, 7, 4'hf, 4'hf));
-    step(tile_request(OP_WRITE, 0, tile_x, tile_y, 15, 4'h1, 4'h1), tile_request(OP_READ, 0, tile_x, tile_y, 14, 4'hf, 4'hf));
+    push(0, tile_request(OP_CLEAR, 0, tile_x, tile_y, 0, 4'hf, 4'hf));
+    push(1, tile_request(OP_WRITE, 0, tile_x, tile_y, 0, 4'h5, 4'h3));
+    push(0, tile_request(OP_READ, 0, tile_x, tile_y, 0, 4'hf, 4'hf));
+    push(1, tile_request(OP_WRITE, 0, tile_x, tile_y, 1, 4'hf, 4'hf));
+    push(0, tile_request(OP_READ, 0, tile_x, tile_y, 1, 4'hf, 4'hf));
+    push(1, tile_request(OP_READ, 0, tile_x, tile_y, 5, 4'hf, 4'hf));
+    push(0, tile_request(OP_WRITE, 0, tile_x, tile_y, 0, 4'ha, 4'hc));
+    push(1, tile_request(OP_READ, 0, tile_x, tile_y, 0, 4'hf, 4'hf));
+    push(0, tile_request(OP_CLEAR, 0, tile_x, tile_y, 7, 4'hf, 4'h0));
+    push(1, tile_request(OP_READ, 0, tile_x, tile_y, 7, 4'hf, 4'hf));
+    push(0, tile_request(OP_WRITE, 0, tile_x, tile_y, 15, 4'h1, 4'h1));
+    push(1, tile_request(OP_READ, 0, tile_x, tile_y, 14, 4'hf, 4'hf));
     wait_drain();
 
     // Two tiles that share a state byte
-    step(tile_request(OP_CLEAR, 0, 4, 0, 0, 4'hf, 4'hf), tile_request(OP_CLEAR, 0, 5, 0, 0, 4'hf, 4'hf));
-    step(tile_request(OP_WRITE, 0, 4, 0, 3, 4'hf, 4'hf), tile_request(OP_WRITE, 0, 5, 0, 6, 4'hf, 4'hf));
-    step(tile_request(OP_READ, 0, 4, 0, 2, 4'hf, 4'hf), tile_request(OP_READ, 0, 5, 0, 6, 4'hf, 4'hf));
-    step(tile_request(OP_CLEAR, 0, 6, 0, 0, 4'hf, 4'hf), tile_request(OP_WRITE, 0, 7, 0, 9, 4'h6, 4'h9));
-    step(tile_request(OP_WRITE, 0, 6, 0, 1, 4'hf, 4'hf), tile_request(OP_READ, 0, 7, 0, 1, 4'hf, 4'hf));
+    push(0, tile_request(OP_CLEAR, 0, 4, 0, 0, 4'hf, 4'hf));
+    push(1, tile_request(OP_CLEAR, 0, 5, 0, 0, 4'hf, 4'hf));
+    push(0, tile_request(OP_WRITE, 0, 4, 0, 3, 4'hf, 4'hf));
+    push(1, tile_request(OP_WRITE, 0, 5, 0, 6, 4'hf, 4'hf));
+    push(0, tile_request(OP_READ, 0, 4, 0, 2, 4'hf, 4'hf));
+    push(1, tile_request(OP_READ, 0, 5, 0, 6, 4'hf, 4'hf));
+    push(0, tile_request(OP_CLEAR, 0, 6, 0, 0, 4'hf, 4'hf));
+    push(1, tile_request(OP_WRITE, 0, 7, 0, 9, 4'h6, 4'h9));
+    push(0, tile_request(OP_WRITE, 0, 6, 0, 1, 4'hf, 4'hf));
+    push(1, tile_request(OP_READ, 0, 7, 0, 1, 4'hf, 4'hf));
     wait_drain();
 
     // Depth and stencil of one tile in one channel keep their own states
@@ -970,26 +1018,35 @@ module esinor_tb;
       if (pool[c][c].size() > 0) begin
         bit [31:0] quad;
         quad = pool_pick(c, c);
-        step(make_request(OP_CLEAR, 0, quad[15:0], quad[31:16], 4'hf, 4'hf), idle_request());
-        step(make_request(OP_WRITE, 0, quad[15:0], quad[31:16], 4'hf, 4'h0), idle_request());
-        step(make_request(OP_READ, 0, quad[15:0], quad[31:16], 4'h0, 4'hf), make_request(OP_READ, 0, quad[15:0], quad[31:16], 4'hf, 4'h0));
+        push(0, make_request(OP_CLEAR, 0, quad[15:0], quad[31:16], 4'hf, 4'hf));
+        push(1, idle_request());
+        push(0, make_request(OP_WRITE, 0, quad[15:0], quad[31:16], 4'hf, 4'h0));
+        push(1, idle_request());
+        push(0, make_request(OP_READ, 0, quad[15:0], quad[31:16], 4'h0, 4'hf));
+        push(1, make_request(OP_READ, 0, quad[15:0], quad[31:16], 4'hf, 4'h0));
       end
     wait_drain();
 
     // Partial stencil coverage on expanded and clear tiles
     for (int m = 1; m < 16; m++) begin
-      step(tile_request(m % 3 == 0 ? OP_CLEAR : OP_READ, 0, 8 + m % 4, 2, m, 4'h0, 4'hf), idle_request());
-      step(tile_request(OP_WRITE, 0, 8 + m % 4, 2, m, 4'h0, 4'(m)), tile_request(OP_READ, 0, 8 + m % 4, 2, m, 4'h0, 4'hf));
+      push(0, tile_request(m % 3 == 0 ? OP_CLEAR : OP_READ, 0, 8 + m % 4, 2, m, 4'h0, 4'hf));
+      push(1, idle_request());
+      push(0, tile_request(OP_WRITE, 0, 8 + m % 4, 2, m, 4'h0, 4'(m)));
+      push(1, tile_request(OP_READ, 0, 8 + m % 4, 2, m, 4'h0, 4'hf));
     end
     wait_drain();
 
     // Compressed and reserved states behave alike
     for (int state = 2; state < 4; state++) begin
       preset_window(1, 64, 4 + 4 * state, 2'(state));
-      step(tile_request(OP_READ, 1, 3, 1 + state, 0, 4'hf, 4'hf), tile_request(OP_READ, 1, 3, 1 + state, 9, 4'hf, 4'hf));
-      step(tile_request(OP_WRITE, 1, 3, 1 + state, 0, 4'h9, 4'h6), tile_request(OP_READ, 1, 3, 1 + state, 0, 4'hf, 4'hf));
-      step(tile_request(OP_READ, 1, 3, 1 + state, 9, 4'hf, 4'hf), tile_request(OP_CLEAR, 1, 3, 1 + state, 2, 4'hf, 4'hf));
-      step(tile_request(OP_READ, 1, 3, 1 + state, 0, 4'hf, 4'hf), tile_request(OP_WRITE, 1, 3, 1 + state, 4, 4'hf, 4'h0));
+      push(0, tile_request(OP_READ, 1, 3, 1 + state, 0, 4'hf, 4'hf));
+      push(1, tile_request(OP_READ, 1, 3, 1 + state, 9, 4'hf, 4'hf));
+      push(0, tile_request(OP_WRITE, 1, 3, 1 + state, 0, 4'h9, 4'h6));
+      push(1, tile_request(OP_READ, 1, 3, 1 + state, 0, 4'hf, 4'hf));
+      push(0, tile_request(OP_READ, 1, 3, 1 + state, 9, 4'hf, 4'hf));
+      push(1, tile_request(OP_CLEAR, 1, 3, 1 + state, 2, 4'hf, 4'hf));
+      push(0, tile_request(OP_READ, 1, 3, 1 + state, 0, 4'hf, 4'hf));
+      push(1, tile_request(OP_WRITE, 1, 3, 1 + state, 4, 4'hf, 4'h0));
       wait_drain();
     end
 
@@ -1001,7 +1058,8 @@ module esinor_tb;
     for (int gap = 0; gap < 4; gap++) begin
       int tile_x;
       tile_x = 2 + 4 * gap;
-      step(tile_request(OP_CLEAR, 2, tile_x, 2, 0, 4'hf, 4'hf), tile_request(OP_CLEAR, 2, tile_x + 1, 2, 0, 4'hf, 4'hf));
+      push(0, tile_request(OP_CLEAR, 2, tile_x, 2, 0, 4'hf, 4'hf));
+      push(1, tile_request(OP_CLEAR, 2, tile_x + 1, 2, 0, 4'hf, 4'hf));
       wait_drain();
       push(0, tile_request(OP_WRITE, 2, tile_x, 2, 5, 4'hf, 4'hf));
       wait_cycles(gap);
@@ -1009,9 +1067,10 @@ module esinor_tb;
       wait_drain();
     end
     for (int round = 0; round < 3; round++)
-      for (int word = 0; word < 8; word += 2)
-        step(tile_request(round == 1 ? OP_WRITE : OP_CLEAR, 2, 32 * (word % 2) + round, 4 + word / 2, 3, 4'hf, 4'hf),
-             tile_request(round == 1 ? OP_WRITE : OP_CLEAR, 2, 32 * (word % 2 + 1) % 64 + round, 4 + word / 2, 3, 4'hf, 4'hf));
+      for (int word = 0; word < 8; word += 2) begin
+        push(0, tile_request(round == 1 ? OP_WRITE : OP_CLEAR, 2, 32 * (word % 2) + round, 4 + word / 2, 3, 4'hf, 4'hf));
+        push(1, tile_request(round == 1 ? OP_WRITE : OP_CLEAR, 2, 32 * (word % 2 + 1) % 64 + round, 4 + word / 2, 3, 4'hf, 4'hf));
+      end
     wait_drain();
 
     // Random traffic on four tiles with many clears
@@ -1037,13 +1096,15 @@ module esinor_tb;
     // Writes to clear tiles that miss and merge onto one fill
     preset_window(0, 16, 32, TILE_CLEAR);
     for (int row = 0; row < 8; row++)
-      for (int i = 0; i < 4; i++)
-        step(make_request(i % 2 ? OP_WRITE : OP_READ, 0, 16'(4 * i), 16'(4 * row), 4'hf, 4'hf),
-             make_request(OP_WRITE, 0, 16'(4 * i + 1), 16'(4 * row + 1), 4'hf, 4'hf));
+      for (int i = 0; i < 4; i++) begin
+        push(0, make_request(i % 2 ? OP_WRITE : OP_READ, 0, 16'(4 * i), 16'(4 * row), 4'hf, 4'hf));
+        push(1, make_request(OP_WRITE, 0, 16'(4 * i + 1), 16'(4 * row + 1), 4'hf, 4'hf));
+      end
     for (int row = 0; row < 8; row++)
-      for (int i = 0; i < 4; i++)
-        step(make_request(OP_READ, 0, 16'(4 * i), 16'(4 * row + 1), 4'hf, 4'hf),
-             make_request(OP_READ, 0, 16'(4 * i + 1), 16'(4 * row), 4'hf, 4'hf));
+      for (int i = 0; i < 4; i++) begin
+        push(0, make_request(OP_READ, 0, 16'(4 * i), 16'(4 * row + 1), 4'hf, 4'hf));
+        push(1, make_request(OP_READ, 0, 16'(4 * i + 1), 16'(4 * row), 4'hf, 4'hf));
+      end
     wait_drain();
 
     // A storm over 80 lines of each plane
@@ -1061,12 +1122,14 @@ module esinor_tb;
       push(i % 2, make_request(OP_READ, 0, 16'(4 * (i % 4)), 16'(4 * (i / 4)), 4'hf, 4'hf));
     wait_drain();
     start_measure();
-    for (int i = 0; i < 64; i += 2)
-      step(make_request(OP_CLEAR, 0, 16'(4 * (i % 4)), 16'(4 * (i / 4)), 4'hf, 4'hf),
-           make_request(OP_CLEAR, 0, 16'(4 * ((i + 1) % 4)), 16'(4 * ((i + 1) / 4)), 4'hf, 4'hf));
-    for (int i = 0; i < 128; i += 2)
-      step(make_request(OP_READ, 0, 16'(4 * (i % 4) + 1), 16'(4 * (i / 8)), 4'hf, 4'hf),
-           make_request(OP_READ, 0, 16'(4 * ((i + 1) % 4) + 2), 16'(4 * ((i + 1) / 8)), 4'hf, 4'hf));
+    for (int i = 0; i < 64; i += 2) begin
+      push(0, make_request(OP_CLEAR, 0, 16'(4 * (i % 4)), 16'(4 * (i / 4)), 4'hf, 4'hf));
+      push(1, make_request(OP_CLEAR, 0, 16'(4 * ((i + 1) % 4)), 16'(4 * ((i + 1) / 4)), 4'hf, 4'hf));
+    end
+    for (int i = 0; i < 128; i += 2) begin
+      push(0, make_request(OP_READ, 0, 16'(4 * (i % 4) + 1), 16'(4 * (i / 8)), 4'hf, 4'hf));
+      push(1, make_request(OP_READ, 0, 16'(4 * ((i + 1) % 4) + 2), 16'(4 * ((i + 1) / 8)), 4'hf, 4'hf));
+    end
     wait_drain();
     measuring = 0;
     $display("FIGURE clear_then_read_quads_per_cycle %0.3f", rate(measure_quads, measure_first_accept, measure_last_accept));
@@ -1405,8 +1468,10 @@ module esinor_tb;
         preset_quad_lines(1, quad[15:0], quad[31:16], TILE_EXPANDED);
       end
 
-      for (int i = 0; i < 48; i++)
-        step(set_rate_request(line, i), set_rate_request(line, 1000 + i));
+      for (int i = 0; i < 48; i++) begin
+        push(0, set_rate_request(line, i));
+        push(1, set_rate_request(line, 1000 + i));
+      end
       wait_drain();
 
       for (int c = 0; c < 4; c++) begin
@@ -1414,8 +1479,10 @@ module esinor_tb;
         issue_cycles[c].delete();
       end
       issue_watch = 1;
-      for (int i = 48; i < 64; i++)
-        step(set_rate_request(line, i), set_rate_request(line, 1000 + i));
+      for (int i = 48; i < 64; i++) begin
+        push(0, set_rate_request(line, i));
+        push(1, set_rate_request(line, 1000 + i));
+      end
       wait_drain();
       issue_watch = 0;
 
@@ -1516,8 +1583,10 @@ module esinor_tb;
     // A read behind a write to its quad, with the B held long: the read must wait for it
     write_extra_latency = 150;
     for (int q = 0; q < 4; q++) begin
-      step(tile_request(OP_WRITE, 0, 6, 1, q, 4'hf, 4'hf), idle_request());
-      step(tile_request(OP_READ, 0, 6, 1, q, 4'hf, 4'hf), idle_request());
+      push(0, tile_request(OP_WRITE, 0, 6, 1, q, 4'hf, 4'hf));
+      push(1, idle_request());
+      push(0, tile_request(OP_READ, 0, 6, 1, q, 4'hf, 4'hf));
+      push(1, idle_request());
     end
     wait_drain();
     write_extra_latency = 0;
@@ -1525,18 +1594,24 @@ module esinor_tb;
     // A write behind a read of its quad, with R held long: the read returns the old data
     read_extra_latency = 150;
     for (int q = 0; q < 4; q++) begin
-      step(tile_request(OP_READ, 0, 7, 1, q, 4'hf, 4'hf), idle_request());
-      step(tile_request(OP_WRITE, 0, 7, 1, q, 4'hf, 4'hf), idle_request());
+      push(0, tile_request(OP_READ, 0, 7, 1, q, 4'hf, 4'hf));
+      push(1, idle_request());
+      push(0, tile_request(OP_WRITE, 0, 7, 1, q, 4'hf, 4'hf));
+      push(1, idle_request());
     end
     wait_drain();
     read_extra_latency = 0;
 
     // Expansion of a clear tile, then reads of its other quads
     for (int t = 0; t < 4; t++) begin
-      step(tile_request(OP_CLEAR, 0, t, 0, 0, 4'hf, 4'hf), idle_request());
-      step(tile_request(OP_WRITE, 0, t, 0, 0, 4'hf, 4'hf), idle_request());
-      step(tile_request(OP_READ, 0, t, 0, 8, 4'hf, 4'hf), tile_request(OP_WRITE, 0, t, 0, 12, 4'h3, 4'h3));
-      step(tile_request(OP_READ, 0, t, 0, 12, 4'hf, 4'hf), tile_request(OP_READ, 0, t, 0, 0, 4'hf, 4'hf));
+      push(0, tile_request(OP_CLEAR, 0, t, 0, 0, 4'hf, 4'hf));
+      push(1, idle_request());
+      push(0, tile_request(OP_WRITE, 0, t, 0, 0, 4'hf, 4'hf));
+      push(1, idle_request());
+      push(0, tile_request(OP_READ, 0, t, 0, 8, 4'hf, 4'hf));
+      push(1, tile_request(OP_WRITE, 0, t, 0, 12, 4'h3, 4'h3));
+      push(0, tile_request(OP_READ, 0, t, 0, 12, 4'hf, 4'hf));
+      push(1, tile_request(OP_READ, 0, t, 0, 0, 4'hf, 4'hf));
     end
     wait_drain();
 
@@ -1593,7 +1668,8 @@ module esinor_tb;
     // Both metadata lines cached and both tiles expanded first, so only the bucket holds the
     // waiting access and the younger reads go to memory
     set_memory(20, 20, 0);
-    step(make_request(OP_WRITE, 0, 0, 0, 4'hf, 4'h0), make_request(OP_WRITE, 0, 16'(other_x), 16'(other_y), 4'hf, 4'h0));
+    push(0, make_request(OP_WRITE, 0, 0, 0, 4'hf, 4'h0));
+    push(1, make_request(OP_WRITE, 0, 16'(other_x), 16'(other_y), 4'hf, 4'h0));
     wait_drain();
     set_memory(round_trip, round_trip, 0);
 
@@ -1693,10 +1769,10 @@ module esinor_tb;
     end
 
     set_memory(20, 20, 0);
-    step(make_request(OP_WRITE, 0, read_tile[15:0], read_tile[31:16], 4'hf, 4'h0),
-         make_request(OP_WRITE, 0, read_other[15:0], read_other[31:16], 4'hf, 4'h0));
-    step(make_request(OP_WRITE, 0, write_tile[15:0], write_tile[31:16], 4'hf, 4'h0),
-         make_request(OP_WRITE, 0, write_other[15:0], write_other[31:16], 4'hf, 4'h0));
+    push(0, make_request(OP_WRITE, 0, read_tile[15:0], read_tile[31:16], 4'hf, 4'h0));
+    push(1, make_request(OP_WRITE, 0, read_other[15:0], read_other[31:16], 4'hf, 4'h0));
+    push(0, make_request(OP_WRITE, 0, write_tile[15:0], write_tile[31:16], 4'hf, 4'h0));
+    push(1, make_request(OP_WRITE, 0, write_other[15:0], write_other[31:16], 4'hf, 4'h0));
     wait_drain();
     set_memory(round_trip, round_trip, 0);
 
@@ -1868,12 +1944,21 @@ module esinor_tb;
       quad = line_quad(24, 3, 1, c);
       park_reads(c, 1, quad[15:0], quad[31:16], 30);
       case (kind)
-        0: step(line_request(OP_CLEAR, 24, 3, 0, c), line_request(OP_WRITE, 24, 3, 0, c));
-        1: step(line_request(OP_WRITE, 24, 3, 0, c), line_request(OP_WRITE, 24, 3, 0, c));
+        0: begin
+          push(0, line_request(OP_CLEAR, 24, 3, 0, c));
+          push(1, line_request(OP_WRITE, 24, 3, 0, c));
+        end
+        1: begin
+          push(0, line_request(OP_WRITE, 24, 3, 0, c));
+          push(1, line_request(OP_WRITE, 24, 3, 0, c));
+        end
         default: begin
-          step(line_request(OP_WRITE, 24, 3, 0, c), idle_request());
-          step(idle_request(), idle_request());
-          step(line_request(OP_WRITE, 24, 3, 0, c), idle_request());
+          push(0, line_request(OP_WRITE, 24, 3, 0, c));
+          push(1, idle_request());
+          push(0, idle_request());
+          push(1, idle_request());
+          push(0, line_request(OP_WRITE, 24, 3, 0, c));
+          push(1, idle_request());
         end
       endcase
       while (!intake_idle())
@@ -1898,7 +1983,7 @@ module esinor_tb;
         for (int round = 0; round < 9; round++) begin
           int c;
           int which;
-          c = random_range(0, 3);
+          c = random_range(0, 3, RANDOM_HOLDS);
           which = round % 3;
           if (which == 0)
             aw_hold_low[c] = 1;
@@ -1906,11 +1991,11 @@ module esinor_tb;
             w_hold_low[c] = 1;
           else
             ar_hold_low[c] = 1;
-          wait_cycles(random_range(100, 300));
+          wait_cycles(random_range(100, 300, RANDOM_HOLDS));
           aw_hold_low[c] = 0;
           w_hold_low[c] = 0;
           ar_hold_low[c] = 0;
-          wait_cycles(random_range(20, 80));
+          wait_cycles(random_range(20, 80, RANDOM_HOLDS));
         end
       end
       random_traffic(1000, 2);
@@ -2006,6 +2091,16 @@ module esinor_tb;
       end
   endtask
 
+  // One read of the row-hit stream
+  function automatic quad_req_t row_hit_request();
+    int x;
+    int y;
+    x = 16 * random_range(0, 7);
+    x += random_range(0, 3);
+    y = random_range(0, 3);
+    return make_request(OP_READ, 2, 16'(x), 16'(y), 4'hf, 4'h0);
+  endfunction
+
   // A stream of open-row hits on channel 0 and one read of another row of the same bank.
   // arready is held low for 40 cycles first, so the window fills with row hits and the
   // closed-row read has to wait for the age limit. It must issue within the age limit
@@ -2049,8 +2144,8 @@ module esinor_tb;
       for (int i = 0; i < 150; i++) begin
         quad_req_t lane0;
         quad_req_t lane1;
-        lane0 = make_request(OP_READ, 2, 16'(16 * random_range(0, 7) + random_range(0, 3)), 16'(random_range(0, 3)), 4'hf, 4'h0);
-        lane1 = make_request(OP_READ, 2, 16'(16 * random_range(0, 7) + random_range(0, 3)), 16'(random_range(0, 3)), 4'hf, 4'h0);
+        lane0 = row_hit_request();
+        lane1 = row_hit_request();
         if (i == 1) begin
           lane0 = make_request(OP_READ, 2, 16'(16 * random_range(0, 7)), 16'd64, 4'hf, 4'h0);
           watch_id = lane0.id;
@@ -2077,6 +2172,15 @@ module esinor_tb;
 
   // Resets
 
+  // A read that waits at the intake for the end of a reset
+  function automatic quad_req_t reset_request();
+    int x;
+    int y;
+    x = 1024 + random_range(0, 15);
+    y = random_range(0, 15);
+    return make_request(OP_READ, 0, 16'(x), 16'(y), 4'hf, 4'hf);
+  endfunction
+
   // rst_n falls: everything in flight is lost, and the first access after the reset waits
   // on lane 0 once the intake is closed
   task automatic core_reset_fall();
@@ -2087,7 +2191,7 @@ module esinor_tb;
     lane_queue[1].delete();
     ring_reset();
     wait_cycles(CORE_RESET_QUIET_CYCLES + 1);
-    push(0, make_request(OP_READ, 0, 16'(1024 + random_range(0, 15)), 16'(random_range(0, 15)), 4'hf, 4'hf));
+    push(0, reset_request());
   endtask
 
   task automatic assert_reset(bit core, bit ring, real length_ns);
@@ -2144,6 +2248,21 @@ module esinor_tb;
       wait_drain(20000);
     end
 
+    // Core reset alone while writes wait at every AW port, held there by awready, so that the
+    // port queues must drop them
+    configure_random_surfaces(2);
+    for (int c = 0; c < 4; c++)
+      aw_hold_low[c] = 1;
+    reset_traffic(200);
+    wait_cycles(random_range(60, 200));
+    bench_note("reset: core reset alone with writes held at awready");
+    assert_reset(1, 0, CORE_RESET_MIN_NS);
+    for (int c = 0; c < 4; c++)
+      aw_hold_low[c] = 0;
+    queue_ring_checks(4);
+    wait_ring();
+    wait_drain(20000);
+
     // Reset in each ring cycle of a transfer between the clocks
     for (int offset = 0; offset < 12; offset++) begin
       bit core;
@@ -2169,7 +2288,9 @@ module esinor_tb;
     for (int phase = 0; phase < 4; phase++) begin
       wait_drain();
       @(posedge ring_clk);
-      #(phase * ring_period_ns / 4.0 + period_ns * phase / 3.0);
+      // A zero delay would meet the ring master in the inactive region of that edge
+      if (phase > 0)
+        #(phase * ring_period_ns / 4.0 + period_ns * phase / 3.0);
       queue_ring_checks(6);
       wait_cycles(random_range(20, 60));
       bench_note($sformatf("reset: core reset longer than the handshake, phase %0d", phase));
@@ -2367,8 +2488,15 @@ module esinor_tb;
     bit [31:0] value;
     intake_gap_percent = 0;
     for (int i = 0; i < count; i++) begin
-      push(i % 2, make_request(4'(3 + i % 13), 4'(i % 16), 16'(random_range(0, 255)), 16'(random_range(0, 255)),
-                               4'(random32()), 4'(random32())));
+      int x;
+      int y;
+      bit [3:0] depth_mask;
+      bit [3:0] stencil_mask;
+      x = random_range(0, 255);
+      y = random_range(0, 255);
+      depth_mask = 4'(random32());
+      stencil_mask = 4'(random32());
+      push(i % 2, make_request(4'(3 + i % 13), 4'(i % 16), 16'(x), 16'(y), depth_mask, stencil_mask));
       if (lane_queue[0].size() > 512)
         wait (lane_queue[0].size() <= 256);
     end
@@ -2421,7 +2549,7 @@ module esinor_tb;
     ring_rst_n = 0;
     ring_push(0, NODE_TOP, 10'h0, 0);
     wait_cycles(CORE_RESET_QUIET_CYCLES + 1);
-    push(0, make_request(OP_READ, 0, 16'(1024 + random_range(0, 15)), 16'(random_range(0, 15)), 4'hf, 4'hf));
+    push(0, reset_request());
     #(POWER_UP_RESET_NS - (CORE_RESET_QUIET_CYCLES + 1) * period_ns);
     rst_n = 1;
     ring_rst_n = 1;

@@ -40,6 +40,8 @@ module esinor_tb_memory #(
   import esinor_pkg::*;
   import esinor_tb_pkg::*;
 
+  localparam int GENERATOR = RANDOM_MEMORY + CHANNEL;
+
   memory_transaction address_only [$];
   memory_transaction writes [$];
   memory_transaction reads [$];
@@ -75,7 +77,7 @@ module esinor_tb_memory #(
   end
 
   function automatic int latency();
-    return random_range(latency_min[CHANNEL], latency_max[CHANNEL]);
+    return random_range(latency_min[CHANNEL], latency_max[CHANNEL], GENERATOR);
   endfunction
 
   // Writes take effect when B is sent, reads when R starts, so a master that
@@ -98,7 +100,7 @@ module esinor_tb_memory #(
       bit [255:0] image;
       lane_base = beat_address(t, beat) & ~40'h1f;
       lanes = beat_lanes(t, beat);
-      image = random256();
+      image = random256(GENERATOR);
       for (int b = 0; b < 32; b++)
         if (lanes[b])
           image[8 * b +: 8] = memory_byte(lane_base + 40'(b));
@@ -117,10 +119,12 @@ module esinor_tb_memory #(
     end
     if (candidates.size() == 0)
       return -1;
-    return candidates[random_range(0, candidates.size() - 1)];
+    return candidates[random_range(0, candidates.size() - 1, GENERATOR)];
   endfunction
 
+  // Waits for the test sequence on each edge, as the intake driver does
   always @(posedge clk) begin
+    #0;
     if (!rst_n) begin
       address_only.delete();
       writes.delete();
@@ -246,7 +250,7 @@ module esinor_tb_memory #(
         if (chosen >= 0) begin
           write_current = writes[chosen];
           writes.delete(chosen);
-          write_current.error = chance(write_error_percent);
+          write_current.error = chance(write_error_percent, GENERATOR);
           apply_write(write_current);
           if (write_current.error && write_errors[CHANNEL] < 32'hffff)
             write_errors[CHANNEL]++;
@@ -276,7 +280,7 @@ module esinor_tb_memory #(
           reads.delete(chosen);
           read_beat = 0;
           load_read(read_current);
-          read_current.error = !read_current.id[0] && chance(read_error_percent);
+          read_current.error = !read_current.id[0] && chance(read_error_percent, GENERATOR);
           if (read_current.error)
             note_read_error(CHANNEL, read_current.id);
         end
@@ -293,9 +297,9 @@ module esinor_tb_memory #(
       end
 
       // Ready stalls
-      awready <= !aw_hold_low[CHANNEL] && !chance(aw_stall_percent[CHANNEL]);
-      wready <= !w_hold_low[CHANNEL] && !chance(w_stall_percent[CHANNEL]);
-      arready <= !ar_hold_low[CHANNEL] && !chance(ar_stall_percent[CHANNEL]);
+      awready <= !aw_hold_low[CHANNEL] && !chance(aw_stall_percent[CHANNEL], GENERATOR);
+      wready <= !w_hold_low[CHANNEL] && !chance(w_stall_percent[CHANNEL], GENERATOR);
+      arready <= !ar_hold_low[CHANNEL] && !chance(ar_stall_percent[CHANNEL], GENERATOR);
 
       memory_busy[CHANNEL] = address_only.size() + writes.size() + reads.size() + beat_data.size()
                              + (write_current != null) + (read_current != null);

@@ -19,8 +19,16 @@ package esinor_tb_pkg;
   string test_name;
 
   // Pseudo-random numbers: xorshift64*, so runs repeat in every simulator whatever it does
-  // with $urandom
-  bit [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
+  // with $urandom. Each process that draws has a generator of its own, seeded from the run's
+  // seed and a hash of the process's name, because processes that wake on one edge run in
+  // no set order.
+  localparam int RANDOM_SEQUENCE = 0;
+  localparam int RANDOM_HOLDS = 1;
+  localparam int RANDOM_INTAKE = 2;
+  localparam int RANDOM_RING = 3;
+  localparam int RANDOM_MEMORY = 4;
+  localparam int RANDOM_GENERATORS = RANDOM_MEMORY + 4;
+  bit [63:0] random_state [RANDOM_GENERATORS] = '{default: 64'h9e37_79b9_7f4a_7c15};
 
   // Surface descriptors
 
@@ -232,37 +240,74 @@ package esinor_tb_pkg;
       $display("[cycle %0d] %s", cycle, message);
     endfunction
 
-    static function automatic void random_seed(int unsigned seed);
-      random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
-      if (random_state == 0)
-        random_state = 1;
+    // Drawing processes: the test sequence, the ready holds of the axi_stress run, the
+    // intake driver, the ring master and the memory model of each channel
+    static function automatic string random_name(int generator);
+      case (generator)
+        RANDOM_SEQUENCE: return "sequence";
+        RANDOM_HOLDS: return "holds";
+        RANDOM_INTAKE: return "intake";
+        RANDOM_RING: return "ring";
+        default: return $sformatf("memory%0d", generator - RANDOM_MEMORY);
+      endcase
     endfunction
 
-    static function automatic bit [31:0] random32();
+    // FNV-1a
+    static function automatic bit [63:0] name_hash(string name);
+      bit [63:0] hash;
+      hash = 64'hcbf2_9ce4_8422_2325;
+      for (int i = 0; i < name.len(); i++) begin
+        hash ^= 64'(name[i]);
+        hash *= 64'h0000_0100_0000_01b3;
+      end
+      return hash;
+    endfunction
+
+    static function automatic void random_seed(int unsigned seed);
+      for (int generator = 0; generator < RANDOM_GENERATORS; generator++) begin
+        random_state[generator] = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9)
+                                  ^ name_hash(random_name(generator));
+        if (random_state[generator] == 0)
+          random_state[generator] = 1;
+      end
+    endfunction
+
+    static function automatic bit [31:0] random32(int generator = RANDOM_SEQUENCE);
+      bit [63:0] state;
       bit [63:0] product;
-      random_state ^= random_state >> 12;
-      random_state ^= random_state << 25;
-      random_state ^= random_state >> 27;
-      product = random_state * 64'h2545_f491_4f6c_dd1d;
+      state = random_state[generator];
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      random_state[generator] = state;
+      product = state * 64'h2545_f491_4f6c_dd1d;
       return product[63:32];
     endfunction
 
-    static function automatic int random_range(int low, int high);
+    static function automatic int random_range(int low, int high, int generator = RANDOM_SEQUENCE);
       if (high <= low)
         return low;
-      return low + int'(random32() % 32'(high - low + 1));
+      return low + int'(random32(generator) % 32'(high - low + 1));
     endfunction
 
-    static function automatic bit chance(int percent);
-      return int'(random32() % 100) < percent;
+    static function automatic bit chance(int percent, int generator = RANDOM_SEQUENCE);
+      return int'(random32(generator) % 100) < percent;
     endfunction
 
-    static function automatic bit [127:0] random128();
-      return {random32(), random32(), random32(), random32()};
+    // Draws go into the high words first. Operands of one expression have no set order of
+    // evaluation, so every draw is a statement of its own.
+    static function automatic bit [127:0] random128(int generator = RANDOM_SEQUENCE);
+      bit [127:0] value;
+      for (int word = 3; word >= 0; word--)
+        value[32 * word +: 32] = random32(generator);
+      return value;
     endfunction
 
-    static function automatic bit [255:0] random256();
-      return {random128(), random128()};
+    static function automatic bit [255:0] random256(int generator = RANDOM_SEQUENCE);
+      bit [255:0] value;
+      value[255:128] = random128(generator);
+      value[127:0] = random128(generator);
+      return value;
     endfunction
 
     static function automatic bit [31:0] swizzler_register_mask(int index);
@@ -1106,6 +1151,9 @@ package esinor_tb_pkg;
       int roll;
       bit [3:0] depth_mask;
       bit [3:0] stencil_mask;
+      int surface;
+      int x;
+      int y;
       roll = random_range(0, 99);
       if (roll < read_percent)
         op = OP_READ;
@@ -1121,8 +1169,10 @@ package esinor_tb_pkg;
       stencil_mask = chance(plane_off_percent) ? 4'h0 : 4'(random_range(1, 15));
       if (depth_mask == 0 && stencil_mask == 0)
         depth_mask = 4'hf;
-      return make_request(op, 4'(random_range(0, surface_count - 1)), 16'(random_range(0, window_quads_x - 1)),
-                          16'(random_range(0, window_quads_y - 1)), depth_mask, stencil_mask);
+      surface = random_range(0, surface_count - 1);
+      x = random_range(0, window_quads_x - 1);
+      y = random_range(0, window_quads_y - 1);
+      return make_request(op, 4'(surface), 16'(x), 16'(y), depth_mask, stencil_mask);
     endfunction
 
     static function automatic real rate(int count, longint first, longint last);
@@ -1201,7 +1251,9 @@ package esinor_tb_pkg;
           end
     endfunction
 
-    // Two lanes in step: both requests are presented in the same cycle
+    // Two lanes in step: both requests are presented in the same cycle. The arguments are
+    // evaluated in no set order, so two requests that are made in the call (and so draw
+    // numbers and take IDs) are pushed one statement at a time instead.
     static function automatic void step(quad_req_t lane0, quad_req_t lane1);
       push(0, lane0);
       push(1, lane1);
@@ -1266,24 +1318,24 @@ package esinor_tb_pkg;
     bench_ops::random_seed(seed);
   endfunction
 
-  function automatic bit [31:0] random32();
-    return bench_ops::random32();
+  function automatic bit [31:0] random32(int generator = RANDOM_SEQUENCE);
+    return bench_ops::random32(generator);
   endfunction
 
-  function automatic int random_range(int low, int high);
-    return bench_ops::random_range(low, high);
+  function automatic int random_range(int low, int high, int generator = RANDOM_SEQUENCE);
+    return bench_ops::random_range(low, high, generator);
   endfunction
 
-  function automatic bit chance(int percent);
-    return bench_ops::chance(percent);
+  function automatic bit chance(int percent, int generator = RANDOM_SEQUENCE);
+    return bench_ops::chance(percent, generator);
   endfunction
 
-  function automatic bit [127:0] random128();
-    return bench_ops::random128();
+  function automatic bit [127:0] random128(int generator = RANDOM_SEQUENCE);
+    return bench_ops::random128(generator);
   endfunction
 
-  function automatic bit [255:0] random256();
-    return bench_ops::random256();
+  function automatic bit [255:0] random256(int generator = RANDOM_SEQUENCE);
+    return bench_ops::random256(generator);
   endfunction
 
   function automatic bit [31:0] swizzler_register_mask(int index);

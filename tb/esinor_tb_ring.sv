@@ -24,7 +24,9 @@ module esinor_tb_ring (
     ring_out_ready = 0;
   end
 
+  // Waits for the test sequence on each edge, as the intake driver does
   always @(posedge ring_clk) begin
+    #0;
     ring_cycle <= ring_cycle + 1;
     if (!ring_rst_n) begin
       ring_in_valid <= 0;
@@ -63,7 +65,7 @@ module esinor_tb_ring (
       end else begin
         out_stalled = 0;
       end
-      ring_out_ready <= !chance(ring_out_stall_percent);
+      ring_out_ready <= !chance(ring_out_stall_percent, RANDOM_RING);
     end
   end
 
