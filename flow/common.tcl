@@ -115,6 +115,53 @@ proc repair_hold {margin} {
   }
 }
 
+# Setup repair that keeps the port buffers
+# Setup repair takes out buffers on any net, a port's own buffer too (a channel's axi_arready lost
+# its buffer at placement), while sign-off's electrical check wants one at every digital port. Each
+# port that had its own buffer or inverter before the repair and has lost it gets a new buffer
+# here, ahead of the legalization that follows every repair.
+proc buffered_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+    if {[$master getType] eq "CORE" && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      lappend ports [$bterm getName]
+    }
+  }
+  return $ports
+}
+
+proc repair_setup {margin} {
+  set ports [buffered_ports]
+  repair_timing -setup -setup_margin $margin
+  set still [buffered_ports]
+  set block [ord::get_db_block]
+  foreach port $ports {
+    if {$port in $still} {
+      continue
+    }
+    set net [[$block findBTerm $port] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    if {[[$block findBTerm $port] getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer
+    } else {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          error "repair_setup: output $port lost its buffer and feeds logic inside too"
+        }
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer
+    }
+    puts "repair_setup: $port lost its buffer in repair and gets a new one"
+  }
+}
+
 # Wire parasitics
 # Clock wires are estimated as M5, on which the tree is mostly routed, rather than at the platform's
 # average, which is two and a half times as resistive.

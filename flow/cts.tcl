@@ -24,7 +24,7 @@ read_constraints
 
 # Repair
 repair_design
-repair_timing -setup -setup_margin 0
+repair_setup 0
 repair_hold [lindex $hold_margins 0]
 detailed_placement
 check_placement

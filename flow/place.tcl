@@ -40,7 +40,7 @@ buffer_ports -inputs -outputs
 # The stitched scan_en net reaches every flop, and repair_design gives it its buffer tree.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0
+repair_setup 0
 detailed_placement
 check_placement
 

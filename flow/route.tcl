@@ -44,7 +44,7 @@ global_route -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
 read_constraints
 repair_design
-repair_timing -setup -setup_margin 0
+repair_setup 0
 repair_hold [lindex $hold_margins 1]
 detailed_placement
 global_route -congestion_report_file $build_dir/congestion.rpt
@@ -71,7 +71,7 @@ read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_setup 5
 repair_hold [lindex $hold_margins 2]
 detailed_placement
 global_route -end_incremental
