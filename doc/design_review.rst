@@ -180,3 +180,57 @@ the protocol models.
        and invalidates the cache. Busy stays set until every write-back has its B and no
        lookup is pending.
      - ``+test=ring`` (flush command and busy status)
+
+Release 1.2: production scan chains and spare cells
+===================================================
+
+The plan for chains of at most 1,024 flops and for spare cells was reviewed in the same way,
+against the requirements, the implemented design and the sign-off documentation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - The spare group cannot be built. ASAP7 has no MUX2, and the lowest drives of NAND2,
+       NOR2, INV, XOR2 and AOI22 are the xp cells that the flow bars because they crowd the
+       M1 pins, which a metal-only change must reach.
+     - serious
+     - The group is NAND2x1 (2), NOR2x1 (2), INVx1 (2), XOR2x1, AO22x1 (a multiplexer with
+       one of the inverters), AOI22x1 and SDFHx1.
+     - Floorplan check: every group complete, with these masters, at every level.
+   * - R15
+     - The chain check fails on the first layout with spares. It takes every SDF instance
+       for a scan flop and fails on one that is on no chain, and every group holds a spare
+       SDFHx1 on no chain.
+     - serious
+     - The chain check leaves ``spare_*`` flops out of chain membership and requires instead
+       that each is on no chain with every input on its group's tie cells.
+     - Chain check, seen to fail once on a spare flop stitched into a chain and once on a
+       functional flop left off every chain.
+   * - R16
+     - The cell count cannot be read. About 150 groups with 23 tied inputs each add ties
+       that the cell breakdown would count as tie cells.
+     - serious
+     - Each group has its own tie cells, named ``spare_*`` and counted in the spare row. The
+       breakdown gives the spare kind precedence over the tie kind.
+     - ``make cell-breakdown``, with a spare row that holds every group's cells and ties.
+   * - R17
+     - The shift simulation cannot tell chain *i* from chain *i* + 16. Its marker and phase
+       use four bits of the chain index, so two chains of equal length can be crossed at the
+       top, or between channel instances, and still pass.
+     - serious
+     - Every chain of a run gets a stream that no other chain has, from its full index.
+     - Shift simulation, seen to fail once on two partition chains crossed at the top and
+       once on two flops swapped inside a chain.
+   * - R18
+     - The testbench cannot change. Widening ``scan_in`` or moving the random generator
+       changes the locked testbench of release 1.0, and the lock check fails.
+     - serious
+     - The testbench leaves the lock for this release and is locked again once it lands.
+     - The lock check of the release 1.2 sign-off run.

@@ -75,7 +75,7 @@ Ports                                     Clock         Max (setup)  Min
 Same, mode ``shift``                      ``clk``       3 ns         0 ps
 ========================================  ============  ===========  ====
 
-Chain 1 of ``scan_in`` and ``scan_out`` is timed on ``ring_clk``, the others on ``clk``. The
+Chain 9 of ``scan_in`` and ``scan_out`` is timed on ``ring_clk``, the others on ``clk``. The
 resets have no budget. A maximum delay of 800 ps from ``rst_n`` and ``ring_rst_n`` to the first
 stage of their synchronizers keeps the reset wire within one core cycle, and they have no hold
 check.
@@ -223,18 +223,28 @@ as built.
 Scan
 ====
 
-The block has seven chains, kept inside one level and one clock domain. The scan flop has only
-an inverted output, so data inverts at each flop of a chain. The layout writes the chain order of
-each level for the pattern tools, but the hand-off folder does not yet carry it.
+The block has 85 chains of at most 1,024 flops, so one load takes at most 10.24 us at 100 MHz.
+Each is kept inside one level and one clock domain and has its own pair of bits in ``scan_in``
+and ``scan_out`` (interface specification, *Scan*). The scan flop has only an inverted output, so
+data inverts at each flop of a chain. ``make handoff`` writes, for each level, the chain list
+that the pattern tools need: every chain's ports, clock and length, and its flops in shift order
+with the polarity at each, traced from the routed database.
 
-======  ========================  ============
-Chain   Flops                     Shift clock
-======  ========================  ============
-0       Top, ``clk`` domain       ``clk``
-1       Top, ``ring_clk`` domain  ``ring_clk``
-2       Swizzler                  ``clk``
-3 to 6  Channels 0 to 3           ``clk``
-======  ========================  ============
+==============================  ========================  ============
+Chains                          Flops                     Shift clock
+==============================  ========================  ============
+0 to 8                          Top, ``clk`` domain       ``clk``
+9                               Top, ``ring_clk`` domain  ``ring_clk``
+10 to 16                        Swizzler                  ``clk``
+17 + 17 *c* to 33 + 17 *c*      Channel *c*               ``clk``
+==============================  ========================  ============
+
+Spare cells
+===========
+
+Every level holds groups of spare cells for metal-only changes (design specification, *Spare
+cells*). Their cells are named ``spare_`` and fixed, their inputs are tied by the group's own
+tie cells and their outputs are open. A change takes an input over by cutting it from its tie.
 
 Software rules
 ==============

@@ -139,21 +139,24 @@ Name           Dir  Width  Clock          Meaning
 =============  ===  =====  =============  ========================================
 ``scan_en``    in   1      clk            Shift enable, 1 in shift mode
 ``test_mode``  in   1                     1 during scan test, 0 in functional mode
-``scan_in``    in   7      clk, ring_clk  Chain inputs
-``scan_out``   out  7      clk, ring_clk  Chain outputs
+``scan_in``    in   85     clk, ring_clk  Chain inputs
+``scan_out``   out  85     clk, ring_clk  Chain outputs
 =============  ===  =====  =============  ========================================
 
-The chains are numbered as follows. Chain 1 shifts on ``ring_clk``, every other chain on
-``clk``. In shift mode both clocks run at 100 MHz.
+Bit *i* of ``scan_in`` and ``scan_out`` is the input and output of chain *i*. Chain 9 shifts on
+``ring_clk``, every other chain on ``clk``. In shift mode both clocks run at 100 MHz. No chain
+holds more than 1,024 flops. Every flop of a chain inverts, so a bit arrives at ``scan_out``
+inverted once for each flop behind it, and the hand-off chain list gives the flops of each
+chain in shift order with their polarity.
 
-======  ==============================
-Chain   Flops
-======  ==============================
-0       Top level, ``clk`` domain
-1       Top level, ``ring_clk`` domain
-2       Swizzler partition
-3 to 6  Channel partitions 0 to 3
-======  ==============================
+==============================  ========================================  ==============
+Chains                          Flops                                     Length
+==============================  ========================================  ==============
+0 to 8                          Top level, ``clk`` domain                 993 or 994
+9                               Top level, ``ring_clk`` domain            226
+10 + *k*, *k* = 0 to 6          Swizzler chain *k*                        999 or 1,000
+17 + 17 *c* + *k*, *k* = 0..16  Channel *c* chain *k*, *c* = 0 to 3       981 or 982
+==============================  ========================================  ==============
 
 Partition ports
 ===============
@@ -183,7 +186,8 @@ Name                                                          Dir              W
 ``plane_stencil_data``                                        out              276     Stencil access of lane *l* in ``[138l+137:138l]``
 ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_in_data[47:0]``     in, out, in              Ring into the node
 ``cfg_out_valid``, ``cfg_out_ready``, ``cfg_out_data[47:0]``  out, in, out             Ring out of the node
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``         in, in, in, out  1 each  Scan
+``scan_en``, ``test_mode``                                    in, in           1 each  Scan enable and test mode
+``scan_in``, ``scan_out``                                     in, out          7       Each, chain *k* on bit *k*
 ============================================================  ===============  ======  ============================================================
 
 Access *i* of ``plane_valid`` and ``plane_channel`` is, in intake order: 0 lane 0 depth,
@@ -207,7 +211,8 @@ Name                                                          Dir              W
 ``rsp_*``                                                                              Read return, the signals of the top's ``rspC_*``
 ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_in_data[47:0]``     in, out, in              Ring into the node
 ``cfg_out_valid``, ``cfg_out_ready``, ``cfg_out_data[47:0]``  out, in, out             Ring out of the node
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``         in, in, in, out  1 each  Scan
+``scan_en``, ``test_mode``                                    in, in           1 each  Scan enable and test mode
+``scan_in``, ``scan_out``                                     in, out          17      Each, chain *k* on bit *k*
 ============================================================  ===============  ======  ================================================
 
 The top never sends ``req_valid`` without a credit, and the channel never refuses it. The

@@ -72,13 +72,13 @@ Levels and partitions
 ========  ===================  ================================  =================  =============  ========
 Level     Module               Instances                         Synthesized cells  Routed cells   Ceiling
 ========  ===================  ================================  =================  =============  ========
-Top       ``esinor_top``       1                                 22,563             30,554         60,000
-Swizzler  ``esinor_swizzler``  ``u_swizzler``                    20,814             25,057         90,000
-Channel   ``esinor_channel``   ``u_channel0`` to ``u_channel3``  57,647 each        66,083 each    110,000
-Block                          with four channels                273,965            319,943
+Top       ``esinor_top``       1                                 22,566             32,777         60,000
+Swizzler  ``esinor_swizzler``  ``u_swizzler``                    20,711             24,760         90,000
+Channel   ``esinor_channel``   ``u_channel0`` to ``u_channel3``  57,263 each        66,520 each    110,000
+Block                          with four channels                272,329            323,617
 ========  ===================  ================================  =================  =============  ========
 
-The cell counts are those of the release 1.1 layout, as ``make cell-breakdown`` sorts them in *Cells as routed*. The top's counts are its own logic without
+The cell counts are those of the release 1.2 layout, spare cells included, as ``make cell-breakdown`` sorts them in *Cells as routed*. The top's counts are its own logic without
 the five partition instances, and the routed counts leave out fill, tap and decap cells. The
 ceiling is the ``cells`` figure of each level's locked limits. The plan had estimated 30,000
 cells of top logic, 45,000 for the swizzler and 55,000 for each channel at 64 entries, and
@@ -478,12 +478,38 @@ Scan and clock gating
 
 Full scan uses ASAP7 scan flops. They are swapped in after the floorplan and stitched by
 location after a first global placement. Once the clock tree is built, each chain keeps its
-first and last flop and its interior is ordered again by the leaf of the tree that clocks
-each flop, so that few hops join two leaves and the shift paths need few hold buffers.
-Chains stay inside one level and one clock domain. The block has seven: one for each of the top's two clock domains, one for the
-swizzler and one for each channel (interface specification, *Scan*). No chain ends on a
+flops and its first and last flop, and its interior is ordered again by the tree: the leaves
+under one clock buffer two levels up are visited together, and within them the leaves of one
+parent buffer. A hop between two leaves whose clock paths split three or more buffers above
+the flops gets the OCV derate on the unshared part of both paths and needs a hold buffer.
+Ordering by leaf alone left 143 such buffers in a routed channel, and this order about 50, for
+about a quarter more scan wire. Chains stay inside one level and one clock domain, and no chain ends on a
 synchronizer's first stage. The ASAP7 scan flop has only an inverted output. Data along a
-chain therefore alternates in polarity, which the shift simulation accounts for.
+chain therefore alternates in polarity, which the shift simulation and the hand-off chain
+list account for.
+
+No chain holds more than 1,024 flops, so one scan load takes at most 10.24 us at 100 MHz.
+Each level splits a clock domain's flops into chains of equal length (they differ by one flop
+at most), and each chain is a compact region of the level whose ends lie near its scan pins.
+The chain count of a level follows from its registers at the frozen RTL:
+
+==================  ============  ===========  ======  ==============  ===========  =============
+Level               Clock domain  Scan flops   Chains  Longest chain   Load time    Top bus bits
+==================  ============  ===========  ======  ==============  ===========  =============
+Top                 ``clk``       8,938        9       994             9.94 us      0 to 8
+Top                 ``ring_clk``  226          1       226             2.26 us      9
+Swizzler            ``clk``       6,998        7       1,000           10.00 us     10 to 16
+Channel (each)      ``clk``       16,685       17      982             9.82 us      17 + 17 *c* to 33 + 17 *c*
+==================  ============  ===========  ======  ==============  ===========  =============
+
+The top has 85 chains, each on a port pair of its own, and joins no chain to another, since
+that would lengthen it. Channel *c*'s chain *k* is bit 17 + 17 *c* + *k* of the top's
+``scan_in`` and ``scan_out``. A partition's scan pins lie on its edge that faces the top's
+strip (west for a channel, east for the swizzler), at the height of the chain that each pin
+serves, and the top's scan ports lie on the south edge. The whole chip loads in 10.00 us,
+the swizzler's chains being the longest. The chain count is fixed by the RTL (package
+``esinor_pkg``), so a netlist change that adds registers beyond 1,024 flops a chain stops the
+stitch rather than lengthening a chain.
 
 Clock gates are the ASAP7 integrated clock gate behind a wrapper with an enable and a test
 enable. The test enable of each gate is ``scan_en``, which keeps the gated registers shifting in
@@ -492,12 +518,47 @@ throughout scan test. No logic reads it yet, and it is kept as a port so that te
 behaviour can be added without changing the interface. The scan ports are declared in the
 RTL of every level and tied off until stitching.
 
-A channel's chain is its longest. The first synthesis gave a channel 25,490 registers at
-64 entries, 2,967 of them clock gates, so its chain holds about 22,500 flops and one scan
-load takes about 225 us at 100 MHz. At the chosen 32 entries the frozen netlist has
-16,673 registers, clock gates included, so the chain is at most 16,673 flops long and a
-load takes at most 167 us. The chains are kept one per partition because the partition ports are fixed at one scan
-input and output each.
+``make handoff`` writes a chain list for each level, traced from the routed database: each
+chain's ports, clock, length, and its flops in shift order with the polarity at each.
+
+Spare cells
+===========
+
+Every level holds groups of spare cells, so that a functional fix after tape-out can be made
+by a metal-only change. A group is two NAND2x1, two NOR2x1, two INVx1, one XOR2x1, one AO22x1,
+one AOI22x1 and one SDFHx1. The kit has no two-input multiplexer, so a multiplexer is built
+from the AO22x1 and one of the inverters. The xp cells stay barred as elsewhere in the flow,
+because their M1 pins are crowded and a metal-only change must reach every pin.
+
+The core of a level is divided evenly into tiles of at most 30 by 30 um, and each tile that
+holds at least 30 um\ :sup:`2` of free rows holds one group, as near its centre as the rows
+allow. A new gate is therefore never more than about 30 um from a spare of each kind.
+Groups are placed with the floorplan, before global placement, and fixed. Each group has its
+own tie cells, which tie every input, so that a metal-only change can take any input over by
+cutting it from its tie. Outputs are open. The spare flop has its clock pin tied low and is
+on no chain. Every cell of a group, its ties included, is named ``spare_``, followed by the
+tile's column and row (``spare_x3y1_nand2_0``).
+
+A group fills two abutting rows, 4.97 um of each, with one TIELOx1 and one TIEHIx1 in the
+middle of its line, so both constants lie next to the gates for a change. The cells are LVT, like
+most of the logic that a change would patch. RVT is 20 to 25% slower, and SLVT leaks six to ten
+times more and counts against the SLVT share, for cells that stay idle until they are used. The
+cells are fixed, and the gates, ties and tie nets are kept from repair, so no stage of the
+layout resizes, buffers or moves them. The flop is left free for the clock tree builder, which
+stops on a kept flop, and its tied clock pin keeps it out of the tree.
+
+========  ===============================  ======  =====  =============
+Level     Tiles                            Groups  Cells  Area
+========  ===============================  ======  =====  =============
+Channel   7 x 4 of 29.75 x 24.84 um        28      336    37.6 um\ :sup:`2`
+Swizzler  1 x 8 of 27.65 x 27.54 um        8       96     10.7 um\ :sup:`2`
+Top       10 x 15 of 27.65 x 29.66 um      52      624    69.8 um\ :sup:`2`
+Chip      with four channels               172     2,064  231 um\ :sup:`2`
+========  ===============================  ======  =====  =============
+
+At the top, 98 tiles lie over the partitions and plain channels and hold no rows. The rows in
+the edge gaps beside the partitions are kept for the port buffers and hold no groups, so a
+change there takes its spares from the strip beside the gap.
 
 Floorplan
 =========
@@ -814,35 +875,44 @@ The 295,000 of the plan counted synthesized cells, and the layout adds its own.
 decap, by the step that added them. A cell counts as synthesized when the synthesized
 netlist has its name, and the other kinds follow the names that the layout steps give.
 The macros count as synthesized cells (four in each channel), and the partition instances
-of the top do not. The layout of release 1.1 holds 319,943 cells, 8% over the plan:
+of the top do not. The layout of release 1.2 holds 323,617 cells, 10% over the plan, of which
+2,064 are spare cells:
 
 ==============================================  =======  ========  ======  =================
 Cells                                           Channel  Swizzler  Top     Chip (4 channels)
 ==============================================  =======  ========  ======  =================
-Synthesized                                     57,647   20,814    22,563  273,965
-Removed after synthesis                         -1,898   -357      -262    -8,211
-Scan enable tree (scan_en buffers)              604      288       365     3,069
-Port buffers (input, output)                    1,211    1,309     4,044   10,197
-Setup repair (rebuffer, remap)                  6,752    1,170     3,253   31,431
-Slew and length repair (load_slew, max_length)  29       6         220     342
-Hold buffers (hold)                             957      1,407     30      5,265
-Clock tree (clkbuf)                             611      409       271     3,124
+Synthesized                                     57,263   20,711    22,566  272,329
+Removed after synthesis                         -2,919   -158      -130    -11,964
+Scan enable tree (scan_en buffers)              602      285       355     3,048
+Port buffers (input, output)                    1,236    1,321     4,142   10,407
+Setup repair (rebuffer, remap)                  8,473    942       3,999   38,833
+Slew and length repair (load_slew, max_length)  68       7         828     1,107
+Hold buffers (hold)                             754      1,139     77      4,232
+Clock tree (clkbuf)                             537      406       246     2,800
+Spare cells with their tie cells                336      96        624     2,064
 Tie cells split per load                        170      11        70      761
-Routed                                          66,083   25,057    30,554  319,943
+Routed                                          66,520   24,760    32,777  323,617
 ==============================================  =======  ========  ======  =================
 
 The removed cells are gates, inverters and buffers that repair remapped or took out. No
 lockup latch or scan multiplexer is added, because every chain stays in one clock domain and
 the scan swap keeps each flop's name. The top's port buffers are one for each of its ports,
-including the 3,932 that face a partition pin and stand in the edge gaps. The hold buffers
-are sorted by where their chains start and end:
+including those that face a partition pin and stand in the edge gaps. At the top, 85 scan
+ports now run from the south edge to the partitions' pins, and their length repair takes
+most of the top's 828 slew and length buffers. The hold buffers are sorted by where their
+chains start and end:
 
 ==========================================  =======  ========  ===  =================
 Hold buffers                                Channel  Swizzler  Top  Chip (4 channels)
 ==========================================  =======  ========  ===  =================
-Chain from an input port                    769      812       11   3,899
-Chain ending on a scan input (SI)           42       72        15   255
+Chain from an input port                    656      727       50   3,401
+Chain ending on a scan input (SI)           44       41        24   241
 ==========================================  =======  ========  ===  =================
+
+Release 1.1 held 319,943 cells with one chain a partition and no spares. Without its spares,
+release 1.2 holds 321,553. Most of the difference is the channel's setup repair, which took
+8,473 cells against 7,020 in a run of the same netlist before one port buffer was put back
+(setup repair follows a different course after any change upstream).
 
 Release 1.0 held 347,969 cells. Three changes took 28,000 of them out (run record *Area
 recovery*). Hold is repaired with the margins of *Hold margins of the layout*, the scan

@@ -100,7 +100,7 @@ while {[llength $nets] > 0} {
 set kinds {synthesized scan port_buffer setup_repair electrical_repair hold clock_tree spare tie rest}
 proc kinds_of {name master} {
   set in_scan_tree [dict exists $::scan_tree $name]
-  set port_buffer [regexp {^(input|output)[0-9]+$} $name]
+  set port_buffer [regexp {^(input|output|port_buffer)[0-9]+$} $name]
   set found {}
   if {[dict exists $::synthesized $name]} {
     lappend found synthesized
