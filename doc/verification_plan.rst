@@ -425,6 +425,20 @@ with the reserved state as its one survivor, and proved the stuck bit 1 equivale
 swizzler's draw caught 30 of 30 and 20 of 20, and the top's 29 of 30 and 20 of 20, whose
 survivor was again not tried for equivalence because the command's Yosys run ran out of memory.
 
+Release 1.2 gives every random process of the testbench its own generator (see *Not
+checked*), which changes the traffic of every random run. The whole sign-off runs of its
+layouts (run record *Production scan chains and spare cells*) pass every bench run at each
+level with these figures: ``random_quads_per_cycle`` 1.014, ``expansion_quads_per_cycle``
+0.215, ``clear_then_read_quads_per_cycle`` 1.444, and the others as before. The channel's draw
+caught 29 of 30 and 20 of 20, with the reserved state as its one survivor, the swizzler's 30
+of 30 and 20 of 20, and the top's 29 of 30 and 20 of 20, whose survivor is again the window's
+bucket compare. With the new traffic the mutant that drops the reset of the AW queue's valid
+flags survived in the channel's draw: the old traffic had writes issuing in the cycles after
+``rst_n`` fell by chance. The resets run now holds writes at a low ``awready`` in every
+channel while the core reset falls, and the mutant then keeps ``awvalid`` high past the check
+that the ports are idle in reset. Coverage stands at 100% of lines and 98.9% of branches in
+the channel and 100% and 99.0% in the top's runs.
+
 The first flat timing run on a complete layout met setup at both corners and missed hold
 by 6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in
 the budget record. Flat timing of the layout at RTL freeze (run record *Flat timing at RTL

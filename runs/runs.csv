@@ -59,3 +59,7 @@ area-m1,esinor_channel,detailed route (margins -0.1/-0.1/1 ps; chains by leaf),2
 area-m3,esinor_channel,detailed route (m1 with hold delay cells),10.5,0.0,,0,0,,area-recovery-1.rst
 area-t1,esinor_top,final (top synthesized with partition views; -8 ps AXI budget),36.0,0.0,-1.2,0,0,,area-recovery-1.rst
 area-r3,esinor_top,final (third rebudget; no channel clock pin buffer),16.6,0.0,9.6,0,0,,area-recovery-1.rst
+scan-ch1,esinor_channel,final (17 chains by two-level leaf order; 28 spare groups),24.6,0.0,6.7,0,0,,scan-spares-1.rst
+scan-ch2,esinor_channel,final (scan-ch1 with the lost port buffer put back),24.1,0.0,7.5,0,0,11874,scan-spares-1.rst
+scan-sw1,esinor_swizzler,final (7 chains; 8 spare groups),5.1,0.0,6.4,0,0,4527,scan-spares-1.rst
+scan-top1,esinor_top,final (85 chains; 52 spare groups),27.7,0.0,7.6,0,0,6152,scan-spares-1.rst
