@@ -560,6 +560,11 @@ At the top, 98 tiles lie over the partitions and plain channels and hold no rows
 the edge gaps beside the partitions are kept for the port buffers and hold no groups, so a
 change there takes its spares from the strip beside the gap.
 
+The sign-off command's structure check reads no spare cell as unread or constant logic, since
+a spare has no output in use, so the sign-off configuration lists none. Its comparisons of the
+final netlist with the synthesized one and with the RTL pass at every level with the spares in
+place, and the project's equivalence check proves each level's final netlist equal to its RTL.
+
 Floorplan
 =========
 

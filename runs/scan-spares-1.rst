@@ -137,3 +137,23 @@ Not run
 
 The top's surviving mutant has no proof, since the proof's two processes took 16 GB each and
 were stopped. No run with the release bars from a clean checkout was made in these runs.
+
+Known weaknesses
+----------------
+
+- The top's own chains start 65 to 165 um from their south-edge ports, and its ring-clock
+  chain runs about 500 um each way, because the ring flops sit at the north edge and every scan
+  port is on the south edge.
+- A partition's scan pin is placed from a prediction of its stripe made from the row area
+  before placement. In the channel the end flops of the stripes under the south metadata macro
+  land up to 22 um from their pins.
+- The hand-off chain list of the top follows each partition chain through that partition's own
+  list, and checks only the pin names against it.
+- The shift simulation has no delays, so shift-path hold rests on the timing of mode
+  ``shift`` alone.
+- The spare flop is kept only by its fixed placement and by having no timed path, since a kept
+  flop stops the tree builder. A metal-only change must first clear the keep on the gates, ties
+  and tie nets that it rewires. Rows that cross a tile boundary are not used for groups, and the
+  top's edge rows hold none.
+- The testbench's drivers rely on each simulator running the inactive region after the
+  active one, as both tried simulators do. No third simulator was tried.
