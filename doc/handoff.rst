@@ -28,6 +28,10 @@ Netlist                 ``LEVEL.v``                              Final stage, wi
 Parasitics              ``LEVEL.spef``                           Final stage. ASAP7 has one extraction rule set, so one file
                                                                  serves every corner
 Constraints             ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``  The committed constraint set of each mode
+Scan chain list         ``LEVEL.scan_chains.txt``                Traced from each ``scan_in`` port of the routed database through
+                                                                 every SI and QN: each chain's ports, clock and length, and its
+                                                                 flops in shift order with their inversion. The top's list follows
+                                                                 each partition chain through that partition's own list
 Port budget record      ``budgets.rst``                          The partitions' budgets before and after the rebudget
 ======================  =======================================  ==================================================================
 
