@@ -14,6 +14,9 @@ include tools/tools.mk
 include mk/pnr.mk
 include mk/checks.mk
 include mk/model.mk
+include mk/eco.mk
+include mk/eco_bench.mk
+include mk/eco_checks.mk
 
 # RTL of each level
 PKG_RTL := rtl/esinor_pkg.sv
