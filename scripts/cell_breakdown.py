@@ -18,6 +18,8 @@ ADDED = [
     ("rest", "Other"),
 ]
 KINDS = ["synthesized"] + [key for key, _ in ADDED]
+TAKEN = ("spare_taken", "Spare cells taken over by the change")
+UNUSED_SPARE_LABEL = "Unused spare cells with their tie cells (spare)"
 
 
 class BreakdownError(Exception):
@@ -53,12 +55,20 @@ def read_report(path):
     return values
 
 
-def check(level, report):
+def check(level, report, eco):
     kept = report["synthesized_cells"] - report["removed"]
     if kept != report["kinds"]["synthesized"]:
         raise BreakdownError("%s keeps %d synthesized cells, but %d less %d removed is %d"
                              % (level, report["kinds"]["synthesized"], report["synthesized_cells"], report["removed"], kept))
-    added = sum(report["kinds"][key] for key, _ in ADDED)
+
+    # Spare cells taken over by a change
+    # Only the levels named with --eco-level may carry them, so that a table never mixes in a stale count.
+    counted = TAKEN[0] in report["kinds"] and "eco_spares" in report
+    if eco and not counted:
+        raise BreakdownError("%s was counted without a spare list" % level)
+    if not eco and (TAKEN[0] in report["kinds"] or "eco_spares" in report):
+        raise BreakdownError("%s was counted with the spare list %s" % (level, report.get("eco_spares", "of a change")))
+    added = sum(report["kinds"][key] for key, _ in ADDED) + report["kinds"].get(TAKEN[0], 0)
     if kept + added != report["total"]:
         raise BreakdownError("%s: %d kept and %d added make %d, not the %d cells of its database"
                              % (level, kept, added, kept + added, report["total"]))
@@ -77,12 +87,17 @@ def table(rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", required=True, type=Path, help="folder of LEVEL.txt reports")
+    parser.add_argument("--eco-level", action="append", default=[],
+                        help="a level counted with the spare list of a metal-only change")
     args = parser.parse_args()
 
     try:
+        unknown = sorted(set(args.eco_level) - {level for level, _, _ in LEVELS})
+        if unknown:
+            raise BreakdownError("no level %s" % ", ".join(unknown))
         reports = {level: read_report(args.reports / ("%s.txt" % level)) for level, _, _ in LEVELS}
         for level, _, _ in LEVELS:
-            check(level, reports[level])
+            check(level, reports[level], level in args.eco_level)
     except BreakdownError as error:
         print("cell breakdown: FAIL, %s" % error)
         return 1
@@ -101,6 +116,10 @@ def main():
     rows.append(row("Synthesized", lambda report: report["synthesized_cells"]))
     rows.append(row("Removed after synthesis", lambda report: -report["removed"]))
     for key, label in ADDED:
+        if key == "spare" and args.eco_level:
+            rows.append(row(UNUSED_SPARE_LABEL, lambda report: report["kinds"]["spare"]))
+            rows.append(row(TAKEN[1], lambda report: report["kinds"].get(TAKEN[0], 0)))
+            continue
         rows.append(row(label, lambda report, key=key: report["kinds"][key]))
     rows.append(row("Routed", lambda report: report["total"]))
     print(table(rows))

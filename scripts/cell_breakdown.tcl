@@ -21,7 +21,16 @@ if {$level eq "esinor_top"} {
     read_lef $build_root/$block/$block.lef
   }
 }
-read_db $build_root/$level/final.odb
+# CELL_BREAKDOWN_DB may name another routed database, or a routed DEF where a stage saved no database.
+set database $build_root/$level/final.odb
+if {[info exists ::env(CELL_BREAKDOWN_DB)] && $::env(CELL_BREAKDOWN_DB) ne ""} {
+  set database $::env(CELL_BREAKDOWN_DB)
+}
+if {[file extension $database] eq ".def"} {
+  read_def $database
+} else {
+  read_db $database
+}
 set block [ord::get_db_block]
 
 # Synthesized cells by name
@@ -54,6 +63,42 @@ if {$module ne $level} {
 }
 if {[dict size $synthesized] == 0} {
   error "cell breakdown: no cell instance read from $synth_netlist"
+}
+
+# Spare cells taken over by a metal-only change
+# ECO_SPARES names the change's list (instance master function pins). Its cells count as logic of
+# their own kind, and the spare kind keeps only the spares left unused.
+set eco_spares [dict create]
+if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""} {
+  set eco_file $::env(ECO_SPARES)
+  set spare_list [open $eco_file]
+  set number 0
+  while {[gets $spare_list line] >= 0} {
+    incr number
+    set fields [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    if {[llength $fields] == 0} {
+      continue
+    }
+    if {[llength $fields] != 4} {
+      error "cell breakdown: $eco_file:$number: cannot read '$line'"
+    }
+    lassign $fields name master
+    if {[dict exists $eco_spares $name]} {
+      error "cell breakdown: $eco_file:$number: $name is listed twice"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match spare_* $name]} {
+      error "cell breakdown: $eco_file:$number: $name is no spare cell of $level"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      error "cell breakdown: $eco_file:$number: $name is a [[$inst getMaster] getName], not $master"
+    }
+    dict set eco_spares $name $master
+  }
+  close $spare_list
+  if {[dict size $eco_spares] == 0} {
+    error "cell breakdown: $eco_file lists no cell"
+  }
 }
 
 proc plain_name {inst} {
@@ -98,6 +143,9 @@ while {[llength $nets] > 0} {
 # carries a layout step's name shows as a fault. The names are those that the layout steps gave,
 # as read from the floorplan, placement, clock-tree and routing databases.
 set kinds {synthesized scan port_buffer setup_repair electrical_repair hold clock_tree spare tie rest}
+if {[dict size $eco_spares] > 0} {
+  lappend kinds spare_taken
+}
 proc kinds_of {name master} {
   set in_scan_tree [dict exists $::scan_tree $name]
   set port_buffer [regexp {^(input|output|port_buffer)[0-9]+$} $name]
@@ -125,7 +173,9 @@ proc kinds_of {name master} {
   }
   # Spare groups hold their own tie cells, which count as spares.
   set spare [string match spare_* $name]
-  if {$spare} {
+  if {$spare && [dict exists $::eco_spares $name]} {
+    lappend found spare_taken
+  } elseif {$spare} {
     lappend found spare
   }
   # Added tie cells take the name of the load they were split off for.
@@ -304,8 +354,11 @@ foreach inst $hold_buffers {
 # Report
 set report [open $report_file w]
 puts $report "level\t$level"
-puts $report "database\t$build_root/$level/final.odb"
+puts $report "database\t$database"
 puts $report "synthesized_netlist\t$synth_netlist"
+if {[dict size $eco_spares] > 0} {
+  puts $report "eco_spares\t$eco_file"
+}
 puts $report "total\t$total"
 puts $report "physical_only\t$physical"
 puts $report "synthesized_cells\t[dict size $synthesized]"
@@ -333,6 +386,11 @@ dict for {bus number} $hold_ports {
 set sum 0
 foreach kind $kinds {
   incr sum $count($kind)
+}
+if {[dict size $eco_spares] > 0 && $count(spare_taken) != [dict size $eco_spares]} {
+  puts $report "verdict\tFAIL"
+  close $report
+  error "cell breakdown: $count(spare_taken) of the [dict size $eco_spares] listed spare cells counted in $level"
 }
 if {$sum != $total || [llength $ambiguous] > 0} {
   puts $report "verdict\tFAIL"

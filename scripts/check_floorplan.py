@@ -159,6 +159,27 @@ def read_def(path):
     return design
 
 
+def read_eco_spares(path):
+    """Spare cells that a metal-only change takes over: {instance: master, function, input pins}."""
+    spares = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) != 4:
+            raise CheckError(f"{path}:{number}: cannot read {line.strip()!r} (instance master function pins)")
+        name, master, function, pins = fields
+        if name in spares:
+            raise CheckError(f"{path}:{number}: {name} is listed twice")
+        pins = pins.split(",")
+        if not all(pins) or len(pins) != len(set(pins)):
+            raise CheckError(f"{path}:{number}: cannot read the pins {fields[3]!r}")
+        spares[name] = {"master": master, "function": function, "pins": set(pins)}
+    if not spares:
+        raise CheckError(f"{path} lists no cell")
+    return spares
+
+
 # Checks
 
 def check_outline(floorplan, settings, limits, failures):
@@ -358,7 +379,7 @@ def scan_ports(value):
     return expected
 
 
-def check_chains(design, chains_path, expected, asynchronous_inputs, pattern, failures):
+def check_chains(design, chains_path, expected, asynchronous_inputs, pattern, failures, eco_spares=None):
     text = read_text(chains_path)
     chains = []
     for number, line in enumerate(text.splitlines(), 1):
@@ -383,6 +404,7 @@ def check_chains(design, chains_path, expected, asynchronous_inputs, pattern, fa
 
     # Membership
     # Spare flops are on no chain, so they are left out here and held to their ties in check_spares.
+    # One that a metal-only change took over is held to a chain of its own below.
     unescape = lambda name: name.replace("\\", "")
     by_name = {unescape(name): name for name in design["components"]}
     sdf = {unescape(name) for name, component in design["components"].items() if component["master"].startswith("SDF")}
@@ -390,10 +412,21 @@ def check_chains(design, chains_path, expected, asynchronous_inputs, pattern, fa
     on_chains = [unescape(flop) for chain in chains for flop in chain["flops"]]
     if len(on_chains) != len(set(on_chains)):
         failures.append(f"{len(on_chains) - len(set(on_chains))} flops stand on two chains or twice on one")
+    eco_spares = eco_spares or {}
     for chain in chains:
-        stitched = [flop for flop in chain["flops"] if unescape(flop).startswith(SPARE_PREFIX)]
+        stitched = [flop for flop in chain["flops"]
+                    if unescape(flop).startswith(SPARE_PREFIX) and unescape(flop) not in eco_spares]
         for flop in stitched:
             failures.append(f"spare flop {flop} is on chain {chain['scan_out']}")
+
+    # A spare flop that the change takes over belongs on exactly one chain
+    taken_flops = sorted(name for name, entry in eco_spares.items() if entry["master"].startswith("SDF"))
+    for name in taken_flops:
+        holding = [chain["scan_out"] for chain in chains for flop in chain["flops"] if unescape(flop) == name]
+        if not holding:
+            failures.append(f"listed flop {name} is on no chain")
+        elif len(holding) > 1:
+            failures.append(f"listed flop {name} stands {len(holding)} times on the chains ({', '.join(holding)})")
     missing = sorted(scan_flops - set(on_chains))
     unknown = sorted(set(on_chains) - sdf)
     if missing:
@@ -401,7 +434,7 @@ def check_chains(design, chains_path, expected, asynchronous_inputs, pattern, fa
     if unknown:
         failures.append(f"{len(unknown)} chain entries are no scan flop, such as {unknown[0]}")
     print(f"chains: {len(chains)}, {len(set(on_chains))} flops on chains, {len(scan_flops)} functional scan flops, "
-          f"{len(sdf) - len(scan_flops)} spare flops")
+          f"{len(sdf) - len(scan_flops)} spare flops" + (f", {len(taken_flops)} of them taken over" if eco_spares else ""))
 
     # Lengths
     by_clock = {}
@@ -526,7 +559,24 @@ def spare_tiles(floorplan, sizes, placement_regions):
     return tiles, columns, tile_rows
 
 
-def check_spares(floorplan, placed, sizes, inputs, placement_regions, failures):
+def check_eco_spares(placed, inputs, eco_spares, failures):
+    by_name = {name.replace("\\", ""): name for name in placed["components"]}
+    for name, entry in sorted(eco_spares.items()):
+        component = placed["components"].get(by_name.get(name))
+        if component is None or not SPARE_NAME.match(name):
+            failures.append(f"listed cell {name} is no spare cell of the layout")
+            continue
+        if component["master"] != entry["master"]:
+            failures.append(f"listed cell {name} is a {component['master']} in the layout, not {entry['master']}")
+            continue
+        unknown = sorted(entry["pins"] - set(inputs.get(entry["master"], [])))
+        if unknown:
+            failures.append(f"listed cell {name} has no input {', '.join(unknown)} ({entry['master']})")
+    taken_flops = [name for name, entry in eco_spares.items() if entry["master"].startswith("SDF")]
+    print(f"spare cells taken over: {len(eco_spares)}, {len(taken_flops)} of them flops")
+
+
+def check_spares(floorplan, placed, sizes, inputs, placement_regions, failures, eco_spares=None):
     tiles, columns, tile_rows = spare_tiles(floorplan, sizes, placement_regions)
     groups = {}
     for name, component in placed["components"].items():
@@ -596,18 +646,23 @@ def check_spares(floorplan, placed, sizes, inputs, placement_regions, failures):
             problems.append("no tie cell")
 
         # Every input of a spare gate or flop on a tie net of its own group, with nothing outside the group
+        # Inputs that the change took over are the exception, and they must have left the tie net.
         for name in members:
             component = placed["components"][name]
             if master_kind(component["master"]) in SPARE_TIES:
                 continue
             if component["master"] not in inputs:
                 raise CheckError(f"no LEF pins for {component['master']}")
+            taken = (eco_spares or {}).get(name.replace("\\", ""), {}).get("pins", set())
             for pin in inputs[component["master"]]:
                 net = placed["pin_net"].get((name, pin))
                 pins = placed["nets"].get(net, []) if net else []
                 drivers = [member for member, _ in pins if member in ties]
                 strangers = [member for member, _ in pins if member not in members]
-                if not drivers:
+                if pin in taken:
+                    if drivers:
+                        problems.append(f"{name}/{pin} is taken over by the change and still on the tie net {net}")
+                elif not drivers:
                     problems.append(f"{name}/{pin} is on {net or 'no net'}, not on a tie cell of its group")
                 elif pin == "CLK" and not master_kind(placed["components"][drivers[0]]["master"]).startswith("TIELO"):
                     problems.append(f"{name}/CLK is tied high")
@@ -629,6 +684,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--eco-spares", help="spare cells taken over by a metal-only change (instance master function pins)")
     args = parser.parse_args()
 
     failures = []
@@ -640,6 +696,7 @@ def main():
         inputs = lef_inputs(args.lef)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
+        eco_spares = read_eco_spares(args.eco_spares) if args.eco_spares else {}
 
         top_layer, supply_layer = check_routing_layers(settings, limits, failures)
         check_outline(floorplan, settings, limits, failures)
@@ -654,11 +711,14 @@ def main():
             check_plain_channels(placed, sizes, failures)
         expected = scan_ports(settings["scan_chains"])
         asynchronous_inputs = words(settings.get("asynchronous_inputs", "{}"))
-        check_chains(placed, args.chains, expected, asynchronous_inputs, settings.get("first_stage_pattern", "{}")[1:-1], failures)
+        if eco_spares:
+            check_eco_spares(placed, inputs, eco_spares, failures)
+        check_chains(placed, args.chains, expected, asynchronous_inputs, settings.get("first_stage_pattern", "{}")[1:-1], failures,
+                     eco_spares)
         check_scan_pins(placed, args.level, failures)
         regions = words(settings.get("placement_regions", "{}"))
         placement_regions = [tuple(float(value) for value in box.split()) for box in regions[2::3]]
-        check_spares(floorplan, placed, sizes, inputs, placement_regions, failures)
+        check_spares(floorplan, placed, sizes, inputs, placement_regions, failures, eco_spares)
         unplaced = [name for name, component in placed["components"].items() if not component["placed"]]
         if unplaced:
             failures.append(f"{len(unplaced)} instances are not placed, such as {unplaced[0]}")

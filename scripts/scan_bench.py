@@ -51,14 +51,45 @@ def read_ports(body, module):
     return ports
 
 
-def scan_flops(body):
-    """Names of the scan flops that the module instantiates, spare flops aside."""
+def scan_flops(body, taken=()):
+    """Names of the scan flops that the module instantiates, spare flops aside unless a change took them over."""
     flops = set()
     for cell, name in INSTANCE.findall(body):
         name = name.replace("\\", "")
-        if cell.startswith("SDF") and not name.startswith(SPARE_PREFIX):
+        if cell.startswith("SDF") and (not name.startswith(SPARE_PREFIX) or name in taken):
             flops.add(name)
     return flops
+
+
+def read_eco_spares(path):
+    """Spare cells that a metal-only change takes over, each with its master."""
+    if not Path(path).is_file():
+        raise BenchError("missing spare list %s" % path)
+    spares = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) != 4 or not all(fields[3].split(",")):
+            raise BenchError("%s:%d: cannot read %r (instance master function pins)" % (path, number, line.strip()))
+        if fields[0] in spares:
+            raise BenchError("%s:%d: %s is listed twice" % (path, number, fields[0]))
+        spares[fields[0]] = fields[1]
+    if not spares:
+        raise BenchError("%s lists no cell" % path)
+    return spares
+
+
+def check_eco_spares(body, spares):
+    """A listed cell must be a spare instance of the netlist with the listed master."""
+    masters = {name.replace("\\", ""): cell for cell, name in INSTANCE.findall(body)}
+    failures = []
+    for name, master in sorted(spares.items()):
+        if not name.startswith(SPARE_PREFIX) or name not in masters:
+            failures.append("listed cell %s is no spare instance of the netlist" % name)
+        elif masters[name] != master:
+            failures.append("listed cell %s is a %s in the netlist, not %s" % (name, masters[name], master))
+    return failures
 
 
 def read_chains(path):
@@ -303,6 +334,8 @@ def main():
                              "take the scan ports after the level's own chains, in the order given and then by name")
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--period-ps", type=int, default=10000)
+    parser.add_argument("--eco-spares", help="spare cells taken over by a metal-only change: its flops are scan flops of the "
+                                             "level's own chains")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -312,6 +345,7 @@ def main():
         body = module_text(args.netlist, args.module)
         ports = read_ports(body, args.module)
         chains = read_chains(args.chains)
+        eco_spares = read_eco_spares(args.eco_spares) if args.eco_spares else {}
         partitions = []
         for item in args.inner:
             master, _, path = item.partition("=")
@@ -330,8 +364,9 @@ def main():
 
     # Chain file against the netlist
     listed = [flop for chain in chains if not chain["inner"] for flop in chain["flops"]]
-    present = scan_flops(body)
-    failures = []
+    taken = {name for name, master in eco_spares.items() if master.startswith("SDF")}
+    present = scan_flops(body, taken)
+    failures = check_eco_spares(body, eco_spares)
     if len(listed) != len(set(listed)):
         failures.append("%d flops stand twice in the chain file" % (len(listed) - len(set(listed))))
     missing = sorted(present - set(listed))
