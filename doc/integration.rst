@@ -156,7 +156,8 @@ caches: with the block idle, it writes 1 to bit 0 of META_CONTROL (address 0x20)
 four channels, then reads META_CONTROL until bit 0 (busy) reads 0 in every channel. Busy falls
 once every dirty line has been written back and has its B response, and every line is then
 invalid. The block is idle when CREDITS (node 0, address 0x000) reads 32 for each of the four
-channels.
+channels. From release 1.3 the same reads return FILL_ERROR in bit 1 (see *Metadata fill
+errors*).
 
 Power
 =====
@@ -257,14 +258,52 @@ The block relies on the driver for the following.
 - Before a metadata page is reused, the driver waits for the block to be idle, starts a flush in
   every channel (META_CONTROL) and waits until every channel reads not busy.
 - After a ring reset, every packet that was in the ring is lost and must be sent again.
+- From release 1.3, the driver reads FILL_ERROR in every channel, for example at the end of
+  every render pass and with every flush, and recovers as described under *Metadata fill
+  errors* when it reads 1.
+
+Metadata fill errors
+====================
+
+From release 1.3 a metadata fill whose ``rresp`` is not OKAY sets FILL_ERROR (bit 1 of
+META_CONTROL) in its channel. The line is still installed as it came back, so the states of its
+tiles may be wrong, and requests that met them may have acted on a wrong state. For example, a
+WRITE to a clear tile that reads as expanded writes its quad without expanding the tile, and a
+READ of an expanded tile that reads as clear returns the clear value. The bit names no line,
+and a flush writes the bad line back to memory if it is dirty. The driver therefore treats the
+metadata of every surface in use since it last read the bit as 0 as lost, and rebuilds it in
+this order:
+
+1. Stop sending requests and wait until CREDITS reads 32 for every channel.
+2. Flush all four channels and wait until bit 0 of META_CONTROL reads 0 in every channel, as
+   under *Programming over the register ring*. No line is then cached in any channel and no
+   fill or write-back is outstanding, so nothing that the block holds can overwrite memory
+   later.
+3. Rewrite both metadata regions of every surface in use, in memory. A plane's region holds 256
+   bytes for each group of 256 tile indices (one 64-byte line per channel), from the plane's
+   metadata base up to the group of the surface's highest tile index. Every byte is written
+   0x55, which is state 1 (clear) in all four of its slots, so every tile reads as its
+   surface's clear value. A surface that has only been read since the bit last read 0, and
+   whose tiles were all expanded, may be written 0x00 (expanded) instead, because its memory
+   still holds every tile's data. These writes must have reached memory before step 5.
+4. Write 0x2 to META_CONTROL in every channel and read it back. Bit 1 must read 0, and bit 0
+   stays 0 because a write with bit 1 alone starts no flush. The bit is cleared only now, and
+   not together with the flush (0x3), because a fill that is still outstanding when a flush
+   starts can return during the flush and set the bit again. Busy falls only once the channel
+   has no access waiting for its response, so no fill can return after step 2.
+5. Send requests again. Surfaces that were rewritten as clear are drawn again.
+
+For example, a surface of 512 by 2,048 pixels with tiling 0 and a pitch of 64 has 64 by 256
+tiles, with indices 0 to 16,383. Each of its planes then has 64 groups, and its metadata region
+is the 16 KB from the plane's metadata base.
 
 Known limits
 ============
 
-- The block is not signed off. The swizzler has a SIGNOFF PASS, the channel's whole run failed
-  only its record check, and the top's whole run failed five checks (run record *First whole
-  sign-off run of the top*).
-- A metadata fill whose response is not OKAY is installed as returned and not reported.
+- A metadata fill whose response is not OKAY is installed as returned. Release 1.3 reports it in
+  FILL_ERROR, but the bit names neither the line nor the surface, so the driver gives up the
+  metadata of every surface in use and rebuilds it (see *Metadata fill errors*). Release 1.2
+  does not report it.
 - A 64-byte metadata line holds the states of 256 tile slots, but only the slots of tiles that
   map to its channel are used, about a quarter of them. The cache reaches about 4,096 tiles per
   channel.

@@ -498,7 +498,9 @@ Responses
 ``rresp`` is not OKAY returns ``rsp`` with status ERROR. Every B whose ``bresp`` is not
 OKAY, on either ID, counts once in the channel's WRITE_ERRORS register. The tile state of a
 write changes whatever its ``bresp``. A metadata fill is installed as returned, whatever
-its ``rresp``.
+its ``rresp``. From release 1.3 a fill beat whose ``rresp`` is not OKAY also sets
+FILL_ERROR in the channel's META_CONTROL register (see *Registers*). The bit names neither
+the line nor the beat.
 
 Read return format
 ==================
@@ -590,15 +592,15 @@ Address   Name             Access           Contents
 
 Channel (node 1 + channel number).
 
-==========  =============  ===============  ===============================================================
+==========  =============  ===============  =====================================================================================================================
 Address     Name           Access           Contents
-==========  =============  ===============  ===============================================================
+==========  =============  ===============  =====================================================================================================================
 0x00 + *s*  DEPTH_CLEAR    rw               Depth clear value of surface *s*
 0x10 + *s*  STENCIL_CLEAR  rw               ``[7:0]`` stencil clear value of surface *s*, ``[31:8]`` read 0
-0x20        META_CONTROL   rw               Write: bit 0 = 1 starts a flush. Read: bit 0 busy, ``[31:1]`` 0
+0x20        META_CONTROL   rw               Write: bit 0 = 1 starts a flush, bit 1 = 1 clears FILL_ERROR. Read: bit 0 busy, bit 1 FILL_ERROR, ``[31:2]`` 0
 0x22        WRITE_ERRORS   r, write clears  ``[15:0]`` B responses not OKAY, saturating at 0xFFFF
 0x23        OCCUPANCY      r                Valid window entries, 0 to ``WINDOW_DEPTH``
-==========  =============  ===============  ===============================================================
+==========  =============  ===============  =====================================================================================================================
 
 Top (node 0).
 
@@ -618,6 +620,14 @@ response and the channel is idle: no lookup pending, no window entry, no access 
 to issue or for its response, and no clear answer waiting for the ``rsp`` port. A start while busy is ignored. The cache is empty when
 busy falls only if the channel received no request during the flush, so software starts a
 flush when the block is idle.
+
+FILL_ERROR is set by any beat of a metadata fill whose ``rresp`` is not OKAY (SLVERR or
+DECERR). It stays set until a ring write to META_CONTROL with bit 1 set clears it, or
+until ``rst_n``. As with the counters, an error beat that comes in the same cycle as the
+clearing write is taken after the clear, so the bit stays set. A write with bit 1 alone
+(0x2) clears the bit and starts no flush, and a write of 0x3 does both. An error on a quad
+read leaves the bit alone. FILL_ERROR is new in release 1.3. In release 1.2, bit 1 reads 0
+and a write to it has no effect.
 
 Software changes a descriptor or a clear value only while no request to that surface is in
 the block.

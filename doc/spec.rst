@@ -283,6 +283,14 @@ line while it is being written back. Its write-back then reads the macro. The fl
 writes back every dirty line and invalidates the cache (interface specification,
 *Registers*).
 
+A fill is installed as it comes back, whatever its ``rresp``, so that the lookups waiting on
+it can resolve. From release 1.3 the metadata unit also flags every fill beat whose
+``rresp`` is not OKAY, and the register node holds the flag as FILL_ERROR, bit 1 of
+META_CONTROL. A ring write with bit 1 set clears it, and so does the core reset. A flag in
+the same cycle as the clearing write takes precedence, so no error is lost. The bit says
+only that some fill of the channel failed, not which line. The integration notes (*Metadata
+fill errors*) give the driver's recovery.
+
 Picker and open-row table
 -------------------------
 
@@ -559,6 +567,16 @@ Chip      with four channels               172     2,064  231 um\ :sup:`2`
 At the top, 98 tiles lie over the partitions and plain channels and hold no rows. The rows in
 the edge gaps beside the partitions are kept for the port buffers and hold no groups, so a
 change there takes its spares from the strip beside the gap.
+
+Release 1.3 takes 14 cells of three channel groups for FILL_ERROR. The flop of group x5y2 holds
+the flag. It is clocked by a leaf of the tree that has no clock gate above it, takes
+``scan_en``, and is stitched by metal into chain 9 between two flops of that same leaf, which
+makes the chain 982 flops long. The gates of x5y1 decode the fill error from the AXI R register,
+those of x5y3 decode the clearing write, and those of x5y2 hold the flag's next state and the read
+term. The term joins the read multiplexer of bit 1 inside the decode, as an AND of one gate's output
+with the term's inverse, so it reaches the ring's output register over the multiplexer's own
+buffered path. ``eco/fill_error_spares.txt`` lists every cell taken over, with its new function and
+the pins taken off the ties.
 
 The sign-off command's structure check reads no spare cell as unread or constant logic, since
 a spare has no output in use, so the sign-off configuration lists none. Its comparisons of the
