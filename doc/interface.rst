@@ -621,8 +621,9 @@ to issue or for its response, and no clear answer waiting for the ``rsp`` port. 
 busy falls only if the channel received no request during the flush, so software starts a
 flush when the block is idle.
 
-FILL_ERROR is set by any beat of a metadata fill whose ``rresp`` is not OKAY (SLVERR or
-DECERR). It stays set until a ring write to META_CONTROL with bit 1 set clears it, or
+FILL_ERROR is set by any beat of a metadata fill whose ``rresp`` is not OKAY. The block issues
+no exclusive access, so that is SLVERR or DECERR, and an EXOKAY from a faulty fabric sets the
+bit too. It stays set until a ring write to META_CONTROL with bit 1 set clears it, or
 until ``rst_n``. As with the counters, an error beat that comes in the same cycle as the
 clearing write is taken after the clear, so the bit stays set. A write with bit 1 alone
 (0x2) clears the bit and starts no flush, and a write of 0x3 does both. An error on a quad
