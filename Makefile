@@ -134,7 +134,11 @@ early: $(foreach level,$(LEVELS),early-$(level))
 SIGNOFF_FLAGS ?=
 
 # Partitions first: the top's levels check needs their passing runs. Every step runs, and the summary counts them.
-SIGNOFF_STEPS := signoff-esinor_channel signoff-esinor_swizzler signoff-esinor_top checks
+# RELEASE=1.2 signs off the 1.2 levels; release 1.3 rebuilds them as the start of its change.
+RELEASE ?= 1.3
+SIGNOFF_STEPS_1.2 := signoff-esinor_channel signoff-esinor_swizzler signoff-esinor_top checks
+SIGNOFF_STEPS_1.3 := signoff-esinor_channel_eco signoff-esinor_swizzler signoff-esinor_top_eco eco-checks
+SIGNOFF_STEPS := $(SIGNOFF_STEPS_$(RELEASE))
 
 signoff:
 	@passed=0; failed=0; failures=; \
@@ -185,6 +189,7 @@ handoff: $(foreach level,$(LEVELS),final-$(level) views-$(level))
 	done
 	@cp doc/budgets.rst $(HANDOFF)/
 	@ls -l $(HANDOFF)/*
+	@$(MAKE) --no-print-directory handoff-eco
 
 # Continuous integration: every step runs, and the summary counts them.
 CI_STEPS := bench \
@@ -195,7 +200,8 @@ CI_STEPS := bench \
   slack-esinor_channel slack-esinor_swizzler slack-esinor_top \
   check-floorplan-esinor_channel check-floorplan-esinor_swizzler check-floorplan-esinor_top \
   check-reset-x check-vt check-scan-esinor_channel check-scan-esinor_swizzler check-scan-esinor_top \
-  equivalence-esinor_channel equivalence-esinor_swizzler equivalence-esinor_top
+  equivalence-esinor_channel equivalence-esinor_swizzler equivalence-esinor_top \
+  eco-bench eco-layout check-floorplan-eco check-scan-eco-esinor_channel
 
 ci:
 	@passed=0; failed=0; failures=; \

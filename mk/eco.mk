@@ -174,7 +174,7 @@ eco-flat-timing: eco-levels
 	@$(MAKE) --no-print-directory flat-timing FLAT_ROOT=$(ECO_LEVELS) CHECKS_DIR=$(CHECKS_DIR)/eco
 
 eco-clock: eco-levels
-	@$(MAKE) --no-print-directory check-clock-esinor_channel BUILD=$(ECO_LEVELS) CHECKS_DIR=$(CHECKS_DIR)/eco
+	@$(MAKE) --no-print-directory check-clock BUILD=$(ECO_LEVELS) CHECKS_DIR=$(CHECKS_DIR)/eco
 
 # Every check of release 1.3 runs, and the summary counts them.
 ECO_CHECK_STEPS := eco-unit eco-reset-x check-eco-list-fails check-floorplan-eco check-scan-eco eco-vt eco-flat-timing eco-clock
@@ -197,10 +197,16 @@ signoff-esinor_channel_eco: eco-synth eco-layout
 signoff-esinor_top_eco: eco-layout bump-sources-current $(BUILD)/esinor_swizzler/esinor_swizzler.typical.lib
 	signoff run signoff/esinor_top_eco.toml $(SIGNOFF_FLAGS)
 
+# Lock, design description and bench of both 1.3 levels, as in continuous integration
+eco-bench: eco-sources
+	signoff run signoff/esinor_channel_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff_bench/esinor_channel_eco
+	signoff run signoff/esinor_top_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff_bench/esinor_top_eco
+
 early-esinor_channel_eco: eco-synth eco-layout
 	signoff run signoff/esinor_channel_eco.toml --early $(ECO_CHANNEL_DIR)/final.def
 
-.PHONY: eco-levels eco-vt eco-flat-timing eco-clock eco-checks signoff-esinor_channel_eco signoff-esinor_top_eco early-esinor_channel_eco
+.PHONY: eco-levels eco-vt eco-flat-timing eco-clock eco-checks signoff-esinor_channel_eco signoff-esinor_top_eco \
+  early-esinor_channel_eco eco-bench
 
 # Layers that the change redraws, from the 1.2 and 1.3 channel GDS, for the mask list of the hand-off
 $(ECO_CHANNEL_DIR)/layers.txt: $(BUILD)/esinor_channel/final.gds $(ECO_CHANNEL_DIR)/final.gds scripts/gds_layer_diff.py
@@ -210,3 +216,31 @@ $(ECO_CHANNEL_DIR)/layers.txt: $(BUILD)/esinor_channel/final.gds $(ECO_CHANNEL_D
 
 eco-layers: $(ECO_CHANNEL_DIR)/layers.txt
 .PHONY: eco-layers
+
+# Hand-off views of release 1.3
+# The channel's views are the changed channel's. The swizzler's and the top's are those of 1.2, but
+# the top's GDS holds the changed channel, and its chain list follows the changed channel's list.
+ECO_HANDOFF = $(HANDOFF)/release_1.3
+
+handoff-eco: eco-layout eco-layers final-esinor_swizzler final-esinor_top views-esinor_swizzler views-esinor_top
+	@for level in $(LEVELS); do \
+	  case $$level in esinor_channel) source=$(ECO_CHANNEL_DIR);; *) source=$(BUILD)/$$level;; esac; \
+	  mkdir -p $(ECO_HANDOFF)/$$level; \
+	  cp $$source/final.def $(ECO_HANDOFF)/$$level/$$level.def; \
+	  cp $$source/final.v $(ECO_HANDOFF)/$$level/$$level.v; \
+	  cp $$source/final.spef $(ECO_HANDOFF)/$$level/$$level.spef; \
+	  cp $$source/$$level.lef $(ECO_HANDOFF)/$$level/; \
+	  for corner in $(HANDOFF_CORNERS); do cp $$source/$$level.$$corner.lib $(ECO_HANDOFF)/$$level/; done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(ECO_HANDOFF)/$$level/; \
+	  DB_IN=$$source/final.odb CHAIN_LIST=$(ECO_HANDOFF)/$$level/$$level.scan_chains.txt HANDOFF_DIR=$(ECO_HANDOFF) \
+	    $(PNR) flow/scan_list.tcl > $(ECO_BUILD)/scan_list_$$level.log 2>&1 \
+	    || { tail -n 5 $(ECO_BUILD)/scan_list_$$level.log; echo "handoff-eco: no scan chain list for $$level"; exit 1; }; \
+	done
+	@cp $(ECO_CHANNEL_DIR)/final.gds $(ECO_HANDOFF)/esinor_channel/esinor_channel.gds
+	@cp $(BUILD)/esinor_swizzler/final.gds $(ECO_HANDOFF)/esinor_swizzler/esinor_swizzler.gds
+	@cp $(ECO_BUILD)/esinor_top/final.gds $(ECO_HANDOFF)/esinor_top/esinor_top.gds
+	@cp $(ECO_CHANNEL_DIR)/layers.txt $(ECO_HANDOFF)/esinor_channel/esinor_channel.changed_layers.txt
+	@cp $(ECO_LIST) doc/budgets.rst $(ECO_HANDOFF)/
+	@ls -l $(ECO_HANDOFF)/*
+
+.PHONY: handoff-eco
