@@ -134,11 +134,19 @@ $(ECO_CHANNEL_DIR)/final.gds: $(ECO_CHANNEL_DIR)/final.def
 	  -rd tech_file=$(ECO_CHANNEL_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(ECO_CHANNEL_DIR)/gds.log 2>&1 \
 	  || { tail -n 20 $(ECO_CHANNEL_DIR)/gds.log; exit 1; }
 
-# The top keeps its 1.2 layout: only its GDS is merged again, with the changed channel.
-$(ECO_BUILD)/esinor_top/final.gds: $(BUILD)/esinor_top/final.def $(ECO_CHANNEL_DIR)/final.gds $(BUILD)/esinor_swizzler/final.gds \
-  $(ECO_CHANNEL_DIR)/esinor_channel.lef
+# The top keeps its 1.2 layout. It is read with the changed channel's abstract and written again
+# (only the member order of its placement groups differs), and its GDS is merged again with the
+# changed channel.
+$(ECO_BUILD)/esinor_top/final.def: $(BUILD)/esinor_top/final.def $(ECO_CHANNEL_DIR)/esinor_channel.lef flow/eco_top.tcl \
+  $(BUILD)/esinor_swizzler/esinor_swizzler.lef
 	@mkdir -p $(ECO_BUILD)/esinor_top
-	cp $(BUILD)/esinor_top/final.def $(ECO_BUILD)/esinor_top/final.def
+	@echo "eco: top"
+	@ECO_DEF_IN=$(BUILD)/esinor_top/final.def ECO_DEF_OUT=$@ CHANNEL_LEF=$(ECO_CHANNEL_DIR)/esinor_channel.lef \
+	  SWIZZLER_LEF=$(BUILD)/esinor_swizzler/esinor_swizzler.lef $(PNR) flow/eco_top.tcl > $(ECO_BUILD)/esinor_top/top.log 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/esinor_top/top.log; exit 1; }
+
+$(ECO_BUILD)/esinor_top/final.gds: $(ECO_BUILD)/esinor_top/final.def $(ECO_CHANNEL_DIR)/final.gds $(BUILD)/esinor_swizzler/final.gds \
+  $(ECO_CHANNEL_DIR)/esinor_channel.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(ECO_BUILD)/esinor_top/klayout.lyt --reference-dir $(ECO_BUILD)/esinor_top \
 	  --lef-files $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(PNR_CELL_LEFS) \
