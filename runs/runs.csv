@@ -63,3 +63,6 @@ scan-ch1,esinor_channel,final (17 chains by two-level leaf order; 28 spare group
 scan-ch2,esinor_channel,final (scan-ch1 with the lost port buffer put back),24.1,0.0,7.5,0,0,11874,scan-spares-1.rst
 scan-sw1,esinor_swizzler,final (7 chains; 8 spare groups),5.1,0.0,6.4,0,0,4527,scan-spares-1.rst
 scan-top1,esinor_top,final (85 chains; 52 spare groups),27.7,0.0,7.6,0,0,6152,scan-spares-1.rst
+eco-ch1,esinor_channel,final (1.3: read term at the output register; slew 0.58 ns),24.0,0.0,7.5,0,0,11874,fill-error-eco-1.rst
+eco-ch2,esinor_channel,final (1.3: read term repeated by spare inverters),-8.9,-8.9,7.5,0,0,11874,fill-error-eco-1.rst
+eco-ch3,esinor_channel,final (1.3: read term inside the read multiplexer),24.1,0.0,7.5,0,0,11874,fill-error-eco-1.rst

@@ -24,6 +24,31 @@ esinor_channel,setup_slack_ns,0.030156
 esinor_channel,synth_cells,57259
 esinor_channel,timed_endpoints,73594
 esinor_channel,wire_length_um,610765
+esinor_channel_eco,bench_bucket_wait_cycles,298
+esinor_channel_eco,bench_bucket_write_wait_cycles,267
+esinor_channel_eco,bench_clear_then_read_quads_per_cycle,1.444
+esinor_channel_eco,bench_closed_row_wait_cycles,105
+esinor_channel_eco,bench_expansion_quads_per_cycle,0.215
+esinor_channel_eco,bench_hotspot_quads_per_cycle,0.512
+esinor_channel_eco,bench_issue_per_cycle,1
+esinor_channel_eco,bench_latency_cycles,10
+esinor_channel_eco,bench_quads_per_cycle,2
+esinor_channel_eco,bench_random_quads_per_cycle,1.014
+esinor_channel_eco,bench_tile_one_channel_quads_per_cycle,0.515
+esinor_channel_eco,bench_tile_two_channels_quads_per_cycle,1.026
+esinor_channel_eco,bench_w_latency_cycles,12
+esinor_channel_eco,cell_area_um2,11874.1
+esinor_channel_eco,core_area_um2,20689.1
+esinor_channel_eco,die_area_um2,20689.1
+esinor_channel_eco,excepted_endpoints,0
+esinor_channel_eco,exceptions,2
+esinor_channel_eco,hold_slack_ns,0.007044
+esinor_channel_eco,period_ns,0.8333
+esinor_channel_eco,power_mw,53.0884
+esinor_channel_eco,setup_slack_ns,0.029612
+esinor_channel_eco,synth_cells,56530
+esinor_channel_eco,timed_endpoints,73598
+esinor_channel_eco,wire_length_um,611200
 esinor_swizzler,bench_bucket_wait_cycles,298
 esinor_swizzler,bench_bucket_write_wait_cycles,267
 esinor_swizzler,bench_clear_then_read_quads_per_cycle,1.444
@@ -75,3 +100,29 @@ esinor_top,setup_slack_ns,0.025782
 esinor_top,synth_cells,22566
 esinor_top,timed_endpoints,50238
 esinor_top,wire_length_um,492146
+esinor_top_eco,bench_bucket_wait_cycles,298
+esinor_top_eco,bench_bucket_write_wait_cycles,267
+esinor_top_eco,bench_clear_then_read_quads_per_cycle,1.444
+esinor_top_eco,bench_closed_row_wait_cycles,105
+esinor_top_eco,bench_expansion_quads_per_cycle,0.215
+esinor_top_eco,bench_hotspot_quads_per_cycle,0.512
+esinor_top_eco,bench_issue_per_cycle,1
+esinor_top_eco,bench_latency_cycles,10
+esinor_top_eco,bench_quads_per_cycle,2
+esinor_top_eco,bench_random_quads_per_cycle,1.014
+esinor_top_eco,bench_tile_one_channel_quads_per_cycle,0.515
+esinor_top_eco,bench_tile_two_channels_quads_per_cycle,1.026
+esinor_top_eco,bench_w_latency_cycles,12
+esinor_top_eco,cell_area_um2,6151.97
+esinor_top_eco,core_area_um2,123023
+esinor_top_eco,die_area_um2,123023
+esinor_top_eco,excepted_endpoints,552
+esinor_top_eco,exceptions,16
+esinor_top_eco,hold_slack_ns,0.007603
+esinor_top_eco,max_delays_ns,5.6
+esinor_top_eco,period_ns,0.8333
+esinor_top_eco,power_mw,240.134
+esinor_top_eco,setup_slack_ns,0.025792
+esinor_top_eco,synth_cells,22566
+esinor_top_eco,timed_endpoints,50238
+esinor_top_eco,wire_length_um,492146
