@@ -234,3 +234,83 @@ against the requirements, the implemented design and the sign-off documentation.
      - serious
      - The testbench leaves the lock for this release and is locked again once it lands.
      - The lock check of the release 1.2 sign-off run.
+
+Release 1.3: metadata fill errors
+=================================
+
+The plan for the metal-only change that adds FILL_ERROR to META_CONTROL was reviewed in the
+same way, against the requirements, the release 1.2 design, its checks and the sign-off
+documentation. R22 was considered and not adopted, and its row gives the reason. Four
+smaller points were taken into the plan without a row of their own. The fill-error case
+joins an existing bench run, because the bench already has the twelve runs that the sign-off
+command takes, and it compares every bit of META_CONTROL. The same-cycle set and clear
+cannot be aimed at from the ports across the asynchronous ring, so the unit test of the
+channel's register node covers it. The change's outputs stay in a build folder of their own,
+so the 1.2 builds are not redone. The integration notes give the driver's recovery, because
+the bit names no line and a flush writes a dirty bad line back. The runs in the last column are
+in run record *Fill-error change by metal*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - A spare cell taken into use fails the project's own checks. The new flop keeps its
+       ``spare_*`` name and is stitched into a chain, so the chain check finds a spare flop
+       on a chain with inputs off its group's ties, and the shift simulation meets a chain
+       member that it does not take for a scan flop. Renaming the cell instead would show as
+       one cell removed and one added in the frozen comparison.
+     - serious
+     - Names stay. The change writes the list of the spare cells that it takes over, with
+       their new function, into ``eco/``. The chain check, the shift simulation, the
+       floorplan check and the cell breakdown read it: a listed flop must be on exactly one
+       chain, listed pins leave the tie rule, and listed cells count as logic.
+     - The chain check (``make check-floorplan-eco``) and the shift simulation
+       (``make check-scan-eco-esinor_channel``) on the ECO layout. The chain check is seen to
+       fail on a listed flop left off every chain (``make check-eco-list-fails``).
+   * - R20
+     - The detailed route of the change also moves neighbouring wires and the clock trunks,
+       so paths that the change does not touch can lose hold slack. The 1.2 channel holds
+       +7.0 ps of hold at the fast corner and flat timing +6.4 ps (run record *Fourth
+       release sign-off runs*), and the change may add no buffer to repair a loss.
+     - serious
+     - Only the change's own nets are routed. Every other net keeps its 1.2 wiring, the
+       clock tree's included.
+     - ``nets_rerouted`` of the ``esinor_channel_eco`` sign-off against the change's own net
+       count, and sign-off hold and flat hold at the fast corner against release 1.2, in run
+       record *Fill-error change by metal*.
+   * - R21
+     - The new flop's two shift hops can join clock leaves whose paths part high in the
+       tree, and no hold buffer may be added. Ordering a channel's chains by leaf alone,
+       without regard to where the leaves part, left 143 hold buffers on scan inputs in a
+       routed channel (design specification, *Scan and clock gating*).
+     - serious
+     - The spare group, the clock leaf and the chain hop are chosen together, with both
+       flops of the hop on the spare's leaf or under its parent buffer. Both shift hops and
+       the functional path are timed for hold at the fast corner before the edit.
+     - Hold in mode ``shift`` in the sign-off of ``esinor_channel_eco`` and
+       ``esinor_top_eco``, and flat hold at the fast corner on the ECO layout.
+   * - R22
+     - The change's own goals (no cell added, removed, moved or resized) stand in
+       configurations outside the lock, so a later change that misses them could loosen them.
+     - considered
+     - Not adopted. An ECO keeps its own targets in its own configuration, outside the lock,
+       and both ECO configurations include the locked limits of the 1.2 levels unchanged.
+       The release record gives every goal with its figure, so a loosened goal shows there.
+     - The frozen check's goals ``cells_added``, ``cells_removed``, ``cells_moved`` and
+       ``cells_resized`` in ``esinor_channel_eco`` and ``esinor_top_eco``, and their figures
+       in run record *Fill-error change by metal*.
+   * - R23
+     - The top's run of the change would simulate the unchanged channel. The top's design
+       description lists the 1.2 channel RTL, so the fill-error case cannot pass at the top,
+       and the level check looks for a channel run on other RTL than the one signed off.
+     - serious
+     - ``esinor_top_eco`` has a design description of its own, which names the patched
+       channel RTL and testbench, and its macro entries name the changed channel's views.
+     - The fill-error case of ``+test=registers`` in the bench run of ``esinor_top_eco``, and
+       its level check.

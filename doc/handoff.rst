@@ -91,6 +91,28 @@ At endpoints of the top itself the flat run gave +31.9 ps of setup and +11.0 ps 
 compared the views' arcs with the flat paths port by port, and the sign-off does not judge a
 partition's Liberty against its own layout.
 
+Release 1.3
+===========
+
+Release 1.3 changes the channel by metal alone. Bit 1 of META_CONTROL reads FILL_ERROR, which a
+metadata fill with an error response sets (interface specification, *Registers*), and the
+driver recovers from it as the integration notes give under *Metadata fill errors*. No cell was
+added, removed, moved or resized in the channel, and the top and the swizzler are those of
+release 1.2, so the channel's pins, abstract and outline are unchanged and the top needs no new
+floorplan or routing.
+
+``make handoff`` writes the views of release 1.3 into ``build/handoff/release_1.3/`` beside those
+of 1.2. The channel's layout, netlist, parasitics, Liberty views and chain list there are the
+changed channel's, and chain 9 of each channel holds the flag's flop (982 flops). The top's GDS
+holds the changed channel, and its chain list follows the changed channel's list. The folder also
+holds ``fill_error_spares.txt``, the spare cells that the change took over, and
+``esinor_channel.changed_layers.txt``, the layer by layer comparison of the 1.2 and 1.3 channel
+GDS.
+
+The masks to remake for the channel are V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6. The change
+adds M1 shapes only as the lower plates of its V1 vias, each inside a cell's M1 pin, so the
+merged M1 geometry is unchanged. Front-end layers, V0 and the layers above M6 are unchanged.
+
 Estimates
 =========
 

@@ -108,6 +108,35 @@ ring crossing under both resets; the window order, picker and in-flight table; a
 metadata cache's hits, misses, merged misses, WRAP fills, dirty evictions, overlay bypass
 and flush. They run in the simulator and in Verilator.
 
+Release 1.3
+-----------
+
+The fill-error change is tested on the patched copy of the RTL and testbench that
+``make eco-sources`` writes, and the testbench of release 1.2 stays as it is. The sign-off command
+takes twelve bench runs at most, so the bench case joins the ``+test=registers`` run rather
+than adding a run. The same-cycle set and clear cannot be aimed at across the asynchronous
+ring, so the register node's unit test covers it. The registers run fails on the 1.2 RTL
+(``META_CONTROL reads 00000000 after a fill with SLVERR on beat 0, expected 00000002``) and passes
+on the patched RTL in the bench checks of both 1.3 configurations, and the unit and four-state
+tests pass (run record *Fill-error change by metal*). The mutant draws of the 1.3 configurations
+caught 29 of 30 and 20 of 20 at the channel and at the top, and no drawn mutant fell in the new
+logic. The survivors are those of release 1.2.
+
+The case has these limits. Only the unit test, in Verilator alone, sets and clears in one cycle,
+and the top-level bench passes with a clear that wins. One fill of a channel is in error at a
+time, on one beat, with the memory idle and the depth plane only: no fill has both beats in
+error, none returns EXOKAY, and none comes during a flush or beside other traffic. Quad reads
+with an error response are aimed at only in the registers run.
+
+==================================  =========================================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+Test                                Run by                                     Checks
+==================================  =========================================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+``+test=registers``                 Bench check of ``esinor_channel_eco`` and  META_CONTROL of every channel reads exactly 0 after power-up and after fills answered OKAY. One metadata fill of each channel, one channel at a time, is then answered SLVERR or DECERR on one beat (both codes and both beats over two rounds), on a line that a read waits on and a clear leaves dirty. After each, every channel's META_CONTROL is compared in all 32 bits with the bench's own FILL_ERROR. The bit holds through writes of 0x0 and 0xFFFFFFFC, is cleared by a write of 0x2 that reads back 0x0 at once and writes back no line, holds through a flush that writes back the eight dirty lines, and is cleared by a core reset alone
+                                    ``esinor_top_eco``
+Register node unit test (``regs``)  ``make eco-unit``                          FILL_ERROR is set by a flag in one cycle and holds through writes without bit 1 and through a flush start. A write of bit 1 alone clears it and starts no flush. A flag one edge before a clearing write (0x2 or 0x3) is cleared by it, and a flag in the write's own edge or one edge after leaves the bit set. The reset clears it while the flag is still asserted
+Four-state simulation of the top    ``make eco-reset-x``                       META_CONTROL of every channel, read through the ring after power-up and after a core reset alone, answers exactly 0 with no unknown bit
+==================================  =========================================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+
 Sign-off and own scripts
 ========================
 
@@ -145,8 +174,10 @@ The following are not checked, and the reason is given for each.
   compressed state as the specification says.
 - Descriptor or clear value changes while requests to that surface are in the block, which
   the specification forbids.
-- A metadata fill with an error response. The block installs the line as returned, and no
-  run injects such an error.
+- What a line installed from a fill with an error response does to later accesses. The
+  memory model returns the line's own data with the error, so the installed states are the
+  right ones, and the ``+test=registers`` run of release 1.3 checks FILL_ERROR and the flush
+  alone. The testbench of release 1.2 injects no such error.
 - The AXI reset entry: the block's AXI ``valid`` outputs fall up to five cycles after
   ARESETn, which the fabric ignores while in reset. The assertions are off during reset.
 - Gray coding, pulse width and reconvergence in the ring crossing beyond what the
