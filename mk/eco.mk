@@ -247,6 +247,7 @@ handoff-eco: eco-layout eco-layers final-esinor_swizzler final-esinor_top views-
 	@cp $(ECO_CHANNEL_DIR)/final.gds $(ECO_HANDOFF)/esinor_channel/esinor_channel.gds
 	@cp $(BUILD)/esinor_swizzler/final.gds $(ECO_HANDOFF)/esinor_swizzler/esinor_swizzler.gds
 	@cp $(ECO_BUILD)/esinor_top/final.gds $(ECO_HANDOFF)/esinor_top/esinor_top.gds
+	@cp $(ECO_BUILD)/esinor_top/final.def $(ECO_HANDOFF)/esinor_top/esinor_top.def
 	@cp $(ECO_CHANNEL_DIR)/layers.txt $(ECO_HANDOFF)/esinor_channel/esinor_channel.changed_layers.txt
 	@cp $(ECO_LIST) doc/budgets.rst $(ECO_HANDOFF)/
 	@ls -l $(ECO_HANDOFF)/*
