@@ -573,7 +573,7 @@ the flag. It is clocked by a leaf of the tree that has no clock gate above it, t
 ``scan_en``, and is stitched by metal into chain 9 between two flops of that same leaf, which
 makes the chain 982 flops long. The gates of x5y1 decode the fill error from the AXI R register,
 those of x5y3 decode the clearing write, and those of x5y2 hold the flag's next state and the read
-term. The term joins the read multiplexer of bit 1 inside the decode, as an AND of one gate's output
+term, which an inverter of x5y3 joins to the read multiplexer. The term joins the read multiplexer of bit 1 inside the decode, as an AND of one gate's output
 with the term's inverse, so it reaches the ring's output register over the multiplexer's own
 buffered path. ``eco/fill_error_spares.txt`` lists every cell taken over, with its new function and
 the pins taken off the ties.

@@ -20,6 +20,32 @@ clocked by ``clknet_leaf_433_clk``, whose buffers reach the clock port with no c
 them, and is stitched into chain 9 between ``u_issue.u_ar_queue.valid_q`` and
 ``count_q[1]``, both on that leaf. Chain 9 grows from 981 to 982 flops.
 
+The cells taken over, as ``eco/fill_error_spares.txt`` lists them with the pins taken off the ties:
+
+======================  ================  ====================================================
+Spare cell              Master            New function
+======================  ================  ====================================================
+``spare_x5y2_flop``     SDFHx1            the flag (QN is its inverse)
+``spare_x5y3_nand2_0``  NAND2x1           not (node match and META_CONTROL select)
+``spare_x5y3_nor2_0``   NOR2x1            write and data bit 1
+``spare_x5y3_nand2_1``  NAND2x1           not (advance and write_one)
+``spare_x5y3_nor2_1``   NOR2x1            the clearing write
+``spare_x5y2_nand2_0``  NAND2x1           not (META_CONTROL select and a read)
+``spare_x5y2_nor2_0``   NOR2x1            the read term: select, read and flag
+``spare_x5y1_nand2_0``  NAND2x1           rresp not OKAY
+``spare_x5y1_nor2_0``   NOR2x1            R valid and ID bit 0 (a metadata beat)
+``spare_x5y2_nand2_1``  NAND2x1           not (a fill error)
+``spare_x5y2_ao22``     AO22x1            not (flag and no clear), an OR with two pins on the tie
+``spare_x5y2_aoi22``    AOI22x1           the flag's next state, with the core reset
+``spare_x5y3_inv_0``    INVx1             inverse of the multiplexer gate output ``_046169_``
+``spare_x5y2_nor2_1``   NOR2x1            that output AND NOT the read term, to the gate's load
+======================  ================  ====================================================
+
+The change's 35 nets are its 14 new ones (``eco_*``), the six tie nets of groups x5y1 to x5y3,
+the clock leaf ``clknet_leaf_433_clk``, the scan enable ``net9023``, the hop's net ``_003784_``,
+the cut net ``_046169_`` and the taps (``_001790_``, ``_001791_``, ``_003794_``, ``_015022_``,
+``_046184_``, ``net10138``, ``net1071``, ``net2175``, ``net4160``, ``net5918``, ``net9620``).
+
 The read term (the select, not a write, and the flag) took three tries:
 
 ==================================================  ================================================  ============
