@@ -181,3 +181,13 @@ Failed run
 The first whole sign-off of the changed channel was killed by the kernel's memory limit at
 21:20, 25 minutes in, while a CI rehearsal and the project's checks ran beside it (its python
 process held 15.6 GB). It was started again alone.
+
+Not checked
+-----------
+
+The release run of 1.3 (one ``make signoff`` with ``--release`` from a clean checkout) was not
+made, so the record rows of ``esinor_channel_eco`` and ``esinor_top_eco`` have not yet been
+compared by a run. The CI steps ran once on a clean checkout of commit 2a8cf5b with an empty home
+folder (``.ci/run``): 31 passed, 0 failed, in 27 minutes 50 seconds, and the change's layout
+stage there rebuilt the changed channel's routed and final DEF and the 1.3 top's DEF byte for
+byte. ``make handoff-eco`` was run on this tree, not from a clean checkout.
