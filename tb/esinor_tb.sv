@@ -609,6 +609,19 @@ module esinor_tb;
     end
   endtask
 
+  // META_CONTROL of every channel, whole words in turn: FILL_ERROR from the image, flush idle
+  task automatic check_meta_control(string when);
+    for (int c = 0; c < 4; c++) begin
+      bit [31:0] expected;
+      expected = {30'h0, fill_error[c], 1'b0};
+      ring_push_meta_control(c);
+      wait_ring();
+      if (ring_last_response[31:0] !== expected)
+        bench_fail($sformatf("channel %0d: META_CONTROL reads %h %s, expected %h (FILL_ERROR %0d)",
+                             c, ring_last_response[31:0], when, expected, fill_error[c]));
+    end
+  endtask
+
   // Registers that must read back at rest
   task automatic check_idle_registers();
     ring_push(0, NODE_TOP, 10'h0, 0);
@@ -2507,9 +2520,94 @@ module esinor_tb;
     bench_note($sformatf("DROPPED reads %h after %0d more reserved-op requests", value, count));
   endtask
 
-  // Swizzler registers: the descriptor table, then DROPPED up to its saturation and past it
+  // One metadata fill of each channel answered with an error on one beat, one channel at a
+  // time. Tiles of the line start clear, so a read that waits on the fill is answered from
+  // the states that it installed, and a write expands its tile and leaves the line dirty, so
+  // that a flush would show as a write-back.
+  task automatic error_fills(int tag, int round);
+    for (int c = 0; c < 4; c++) begin
+      bit [1:0] response;
+      int beat;
+      string name;
+      bit [31:0] quad;
+      response = (c + round) % 2 ? 2'b11 : 2'b10;
+      beat = (c / 2 + round) % 2;
+      name = response == 2'b11 ? "DECERR" : "SLVERR";
+      quad = line_quad(tag, 8 * round + c, 0, c);
+      preset_quad_lines(1, quad[15:0], quad[31:16], TILE_CLEAR);
+      fill_response[c][beat] = response;
+      push(0, line_request(OP_READ, tag, 8 * round + c, 0, c));
+      push(1, line_request(OP_WRITE, tag, 8 * round + c, 1, c));
+      wait_drain();
+      if (fill_response[c][beat] != 2'b00 || !fill_error[c])
+        bench_fail($sformatf("bench: channel %0d fetched no metadata line to answer with %s", c, name));
+      check_meta_control($sformatf("after a fill with %s on beat %0d", name, beat));
+    end
+  endtask
+
+  // FILL_ERROR: reads 0 after fills answered OKAY and quad reads answered SLVERR, is set by
+  // a fill beat answered SLVERR or DECERR, holds through writes without bit 1 and through a
+  // flush, and is cleared by a write of bit 1 alone, which starts no flush, and by a core
+  // reset
+  task automatic fill_errors();
+    int writebacks;
+    configure_line_surface();
+    set_memory(20, 60, 0);
+    check_meta_control("after fills answered OKAY");
+
+    // Quad reads answered SLVERR leave the bit alone
+    read_error_percent = 100;
+    for (int c = 0; c < 4; c++) begin
+      preset_line(47, c, c);
+      push(c % 2, line_request(OP_READ, 47, c, 0, c));
+    end
+    wait_drain();
+    read_error_percent = 0;
+    check_meta_control("after quad reads answered SLVERR");
+
+    error_fills(48, 0);
+    for (int c = 0; c < 4; c++) begin
+      ring_push(1, 3'(1 + c), 10'h20, 32'h0);
+      ring_push(1, 3'(1 + c), 10'h20, 32'hffff_fffc);
+    end
+    wait_ring();
+    check_meta_control("after writes without bit 1");
+
+    // Each clear is read back at once, while a flush that it started would still be busy
+    writebacks = writeback_count;
+    for (int c = 0; c < 4; c++) begin
+      ring_push(1, 3'(1 + c), 10'h20, 32'h2);
+      ring_push_meta_control(c);
+      wait_ring();
+      if (ring_last_response[31:0] !== 32'h0)
+        bench_fail($sformatf("channel %0d: META_CONTROL reads %h right after a write of bit 1 alone, expected 00000000",
+                             c, ring_last_response[31:0]));
+      check_meta_control($sformatf("after channel %0d's FILL_ERROR was cleared", c));
+    end
+    wait_cycles(200);
+    wait_drain();
+    if (writeback_count != writebacks)
+      bench_fail($sformatf("writes of META_CONTROL bit 1 alone wrote back %0d metadata lines", writeback_count - writebacks));
+
+    // A fresh set, kept by a flush that writes back both dirty lines of every channel
+    error_fills(49, 1);
+    flush_metadata();
+    wait_drain();
+    if (writeback_count - writebacks != 8)
+      bench_fail($sformatf("the flush wrote back %0d metadata lines, expected 8", writeback_count - writebacks));
+    check_meta_control("after a flush");
+
+    bench_note("reset: core reset alone with FILL_ERROR set in every channel");
+    assert_reset(1, 0, CORE_RESET_MIN_NS);
+    wait_drain();
+    check_meta_control("after a core reset");
+  endtask
+
+  // Swizzler registers: the descriptor table, then DROPPED up to its saturation and past it.
+  // Channel registers: FILL_ERROR of META_CONTROL.
   task automatic test_registers();
     ring_out_stall_percent = 10;
+    check_meta_control("after power-up");
     descriptor_passes();
 
     ring_push(1, NODE_SWIZZLER, 10'h200, random32());
@@ -2525,6 +2623,9 @@ module esinor_tb;
     configure_random_surfaces(2);
     set_memory(20, 60, 10);
     random_traffic(200, 2);
+    finish_traffic();
+
+    fill_errors();
     finish_traffic();
   endtask
 
@@ -2574,8 +2675,8 @@ module esinor_tb;
       default: bench_fail($sformatf("unknown test %s", name));
     endcase
 
-    bench_note($sformatf("%0d rsp (%0d clear answers), %0d expansions, %0d fills, %0d write-backs, %0d read errors, %0d ring answers",
-                         rsp_count, clear_rsp_count, expansion_count, fill_count, writeback_count, read_error_count, ring_responses));
+    bench_note($sformatf("%0d rsp (%0d clear answers), %0d expansions, %0d fills (%0d beats not OKAY), %0d write-backs, %0d read errors, %0d ring answers",
+                         rsp_count, clear_rsp_count, expansion_count, fill_count, fill_error_count, writeback_count, read_error_count, ring_responses));
     if (fail_count == 0)
       $display("BENCH PASS");
     else

@@ -221,6 +221,12 @@ module esinor_tb_memory #(
             line_fills[araddr[39:6]] = 0;
           line_fills[araddr[39:6]]++;
         end
+
+        // The next fill takes the responses that the test set for it
+        if (!t.quad) begin
+          t.fill_response = fill_response[CHANNEL];
+          fill_response[CHANNEL] = '{default: 2'b00};
+        end
         t.due = cycle + longint'(latency()) + longint'(read_extra_latency);
         reads.push_back(t);
         if (!stop_checking)
@@ -289,8 +295,12 @@ module esinor_tb_memory #(
         rvalid <= 1;
         rid <= read_current.id;
         rdata <= read_image[read_beat];
-        rresp <= read_current.error ? 2'b10 : 2'b00;
+        rresp <= read_current.quad ? (read_current.error ? 2'b10 : 2'b00) : read_current.fill_response[read_beat];
         rlast <= read_beat == int'(read_current.len);
+        if (!read_current.quad && read_current.fill_response[read_beat] != 2'b00) begin
+          fill_error[CHANNEL] = 1;
+          fill_error_count++;
+        end
       end else begin
         rvalid <= 0;
         rlast <= 0;

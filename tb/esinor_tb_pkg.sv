@@ -49,6 +49,7 @@ package esinor_tb_pkg;
   bit [31:0] depth_clear [4][16] = '{default: '{default: 0}};
   bit [7:0] stencil_clear [4][16] = '{default: '{default: 0}};
   bit [31:0] write_errors [4] = '{default: 0};
+  bit fill_error [4] = '{default: 0};
 
   // Address generation
 
@@ -133,6 +134,7 @@ package esinor_tb_pkg;
   int expansion_count = 0;
   int writeback_count = 0;
   int fill_count = 0;
+  int fill_error_count = 0;
   int read_error_count = 0;
 
   // Wait of one watched access, and how many younger accesses passed it
@@ -162,6 +164,7 @@ package esinor_tb_pkg;
     bit [31:0] strobe [$];
     longint due;
     bit error;
+    bit [1:0] fill_response [2];
     bit quad;
     bit [40:0] tile;
   endclass
@@ -181,6 +184,9 @@ package esinor_tb_pkg;
   int write_extra_latency = 0;
   int write_error_percent = 0;
   int memory_busy [4] = '{default: 0};
+
+  // Responses of the two beats of the next metadata fill of each channel, OKAY once taken
+  bit [1:0] fill_response [4][2] = '{default: '{default: 2'b00}};
 
   // Intake queues, one per lane
 
@@ -348,6 +354,8 @@ package esinor_tb_pkg;
       end
       foreach (write_errors[c])
         write_errors[c] = 0;
+      foreach (fill_error[c])
+        fill_error[c] = 0;
     endfunction
 
     static function automatic bit [31:0] tile_index(descriptor_t d, bit [15:0] quad_x, bit [15:0] quad_y);
@@ -992,6 +1000,9 @@ package esinor_tb_pkg;
         end else if (address == 10'h20) begin
           mapped = 1;
           exact = 0;
+          if (write && data[1])
+            fill_error[c] = 0;
+          value = {30'h0, fill_error[c], 1'b0};
         end else if (address == 10'h22) begin
           mapped = 1;
           value = write_errors[c];
@@ -1016,13 +1027,22 @@ package esinor_tb_pkg;
         transfer.expected = ring_packet(0, 1, 1, node, address, data);
       else
         transfer.expected = ring_packet(0, 1, 0, node, address, value);
+      // Flush busy follows the channel's own progress, so only META_CONTROL bit 0 is left out
       if (!exact && !write)
-        transfer.compare = {16'hffff, 32'h0000_0000};
+        transfer.compare = {16'hffff, 32'hffff_fffe};
       return transfer;
     endfunction
 
     static function automatic void ring_push(bit write, bit [2:0] node, bit [9:0] address, bit [31:0] data);
       ring_send_queue.push_back(ring_transfer(write, node, address, data));
+    endfunction
+
+    // A read of META_CONTROL that must answer in full, with the flush idle
+    static function automatic void ring_push_meta_control(int channel);
+      ring_transfer_t transfer;
+      transfer = ring_transfer(0, 3'(1 + channel), 10'h20, 0);
+      transfer.compare = '1;
+      ring_send_queue.push_back(transfer);
     endfunction
 
     static function automatic void ring_check(bit [47:0] packet);
@@ -1488,6 +1508,10 @@ package esinor_tb_pkg;
 
   function automatic void ring_push(bit write, bit [2:0] node, bit [9:0] address, bit [31:0] data);
     bench_ops::ring_push(write, node, address, data);
+  endfunction
+
+  function automatic void ring_push_meta_control(int channel);
+    bench_ops::ring_push_meta_control(channel);
   endfunction
 
   function automatic void ring_check(bit [47:0] packet);

@@ -73,10 +73,15 @@ module esinor_chan_meta #(
   } record_t;
 
   // Line bits [7:6] repeat the channel index. A fill is installed as
-  // returned and write errors are counted by the core, so neither response
-  // code is used here.
+  // returned and only flagged in META_CONTROL, and write errors are counted
+  // by the core, so the write response code is not used here.
   logic unused_inputs;
-  assign unused_inputs = ^{lookup_line[7:6], meta_r_resp, meta_b_resp, candidate.missed};
+  assign unused_inputs = ^{lookup_line[7:6], meta_b_resp, candidate.missed};
+
+  // Fill error: any metadata fill beat that is not OKAY
+  logic fill_error;
+
+  assign fill_error = meta_r_valid & (meta_r_resp != 2'b00);
 
   // Flush control
   typedef enum logic [2:0] {
@@ -769,6 +774,7 @@ module esinor_chan_meta #(
     .stencil_clear(stencil_clear),
     .flush_start(flush_start),
     .flush_busy(flush_busy),
+    .fill_error(fill_error),
     .window_count(window_count),
     .write_error_count(write_error_count)
   );

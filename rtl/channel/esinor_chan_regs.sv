@@ -17,6 +17,7 @@ module esinor_chan_regs #(
   output logic [16*8-1:0] stencil_clear,
   output logic flush_start,
   input  logic flush_busy,
+  input  logic fill_error,
   input  logic [COUNT_W-1:0] window_count,
   input  logic [15:0] write_error_count
 );
@@ -104,6 +105,19 @@ module esinor_chan_regs #(
 
   assign flush_start = register_write & control_select & access_write_data[0];
 
+  // Fill error flag: a set in the cycle of the clearing write wins
+  logic fill_error_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      fill_error_q <= 1'b0;
+    end else if (fill_error) begin
+      fill_error_q <= 1'b1;
+    end else if (register_write & control_select & access_write_data[1]) begin
+      fill_error_q <= 1'b0;
+    end
+  end
+
   // Write errors: the core's running count is followed by its increase, so
   // a clear here never needs to reach the core.
   logic [15:0] errors_q;
@@ -139,6 +153,7 @@ module esinor_chan_regs #(
     end
     if (control_select) begin
       access_read_data[0] = flush_busy;
+      access_read_data[1] = fill_error_q;
     end
     if (errors_select) begin
       access_read_data[15:0] = errors_q;

@@ -22,6 +22,7 @@ module chanmeta_regs_tb;
   logic [16*8-1:0] stencil_clear;
   logic flush_start;
   logic flush_busy = 1'b0;
+  logic fill_error;
   logic [COUNT_W-1:0] window_count = '0;
   logic [15:0] write_error_count = '0;
 
@@ -41,6 +42,7 @@ module chanmeta_regs_tb;
     .stencil_clear(stencil_clear),
     .flush_start(flush_start),
     .flush_busy(flush_busy),
+    .fill_error(fill_error),
     .window_count(window_count),
     .write_error_count(write_error_count)
   );
@@ -55,9 +57,23 @@ module chanmeta_regs_tb;
     $display("FAIL %s", message);
   endfunction
 
+  // Edges are numbered by the value that edge_count holds before them. A fill error is held,
+  // sampled at edge set_edge alone, or given with each flush start.
+  int edge_count = 0;
+  int flush_edge = -1;
+  int set_edge = -1;
+  logic fill_error_held = 1'b0;
+  logic fill_error_with_flush = 1'b0;
+
+  assign fill_error = fill_error_held | (edge_count == set_edge) | (fill_error_with_flush & flush_start);
+
   always @(posedge clk) begin
+    edge_count <= edge_count + 1;
     if (rst_sync_n) begin
-      if (flush_start) flush_starts++;
+      if (flush_start) begin
+        flush_starts++;
+        flush_edge = edge_count;
+      end
       if (cfg_out_valid && cfg_out_ready) responses.push_back(cfg_out_data);
       cfg_out_ready <= stall_output ? ($urandom_range(2) == 0) : 1'b1;
     end
@@ -102,6 +118,21 @@ module chanmeta_regs_tb;
   logic [31:0] depth_values [16];
   logic [7:0] stencil_values [16];
 
+  // META_CONTROL write with a fill error offset edges after the edge that presents it, or
+  // none for a negative offset. A set edge in the past never matches again, so it is left.
+  int write_edge;
+
+  task automatic control_write(input logic [31:0] data, input int offset, input string what);
+    write_edge = edge_count;
+    set_edge = offset < 0 ? -1 : write_edge + offset;
+    access(1'b1, 10'h020, data, 1'b0, data, what);
+  endtask
+
+  task automatic fill_error_once();
+    set_edge = edge_count + 2;
+    repeat (4) @(posedge clk);
+  endtask
+
   initial begin
     repeat (4) @(posedge clk);
     rst_sync_n <= 1'b1;
@@ -143,6 +174,56 @@ module chanmeta_regs_tb;
     flush_busy = 1'b0;
     access(1'b0, 10'h020, 32'h0, 1'b0, 32'h0, "meta control idle");
 
+    // Fill error set alone, kept by writes without bit 1 and by a flush start
+    fill_error_once();
+    access(1'b0, 10'h020, 32'h0, 1'b0, 32'h2, "fill error set");
+    flush_busy = 1'b1;
+    access(1'b0, 10'h020, 32'h0, 1'b0, 32'h3, "fill error and busy");
+    flush_busy = 1'b0;
+    control_write(32'h0, -1, "meta control write 0 with fill error");
+    control_write(32'hffff_fffc, -1, "meta control write of bits 31 to 2");
+    access(1'b0, 10'h020, 32'h0, 1'b0, 32'h2, "fill error after writes without bit 1");
+    if (flush_starts != 1) fail($sformatf("%0d flush starts after writes without bit 0, expected 1", flush_starts));
+    control_write(32'h1, -1, "meta control write 1 with fill error");
+    if (flush_starts != 2) fail($sformatf("%0d flush starts, expected 2", flush_starts));
+    access(1'b0, 10'h020, 32'h0, 1'b0, 32'h2, "fill error after a flush start");
+
+    // Cleared alone by bit 1, with no flush start
+    control_write(32'h2, -1, "meta control write 2");
+    if (flush_starts != 2) fail("a write of bit 1 alone started a flush");
+    access(1'b0, 10'h020, 32'h0, 1'b0, 32'h0, "fill error cleared");
+
+    // Set in the cycle of a clearing write: the write of bits 0 and 1 places the edge
+    fill_error_with_flush = 1'b1;
+    control_write(32'h3, -1, "meta control write 3 with fill error");
+    fill_error_with_flush = 1'b0;
+    if (flush_starts != 3) fail($sformatf("%0d flush starts, expected 3", flush_starts));
+    access(1'b0, 10'h020, 32'h0, 1'b0, 32'h2, "fill error set with the clearing write of bits 0 and 1");
+    begin
+      int offset;
+      offset = flush_edge - write_edge;
+      if (offset < 1 || offset > 20) fail($sformatf("flush start %0d edges after the write was presented", offset));
+
+      // Set one edge before the write of bits 0 and 1, in its edge, and one edge after
+      for (int delta = -1; delta <= 1; delta++) begin
+        control_write(32'h3, offset + delta, $sformatf("meta control write 3, fill error at edge %0d", offset + delta));
+        if (flush_edge != write_edge + offset) fail($sformatf("flush start moved to edge %0d", flush_edge - write_edge));
+        access(1'b0, 10'h020, 32'h0, 1'b0, delta < 0 ? 32'h0 : 32'h2,
+               $sformatf("fill error set %0d edges from a write of bits 0 and 1", delta));
+        control_write(32'h2, -1, "meta control write 2");
+      end
+
+      // Bit 1 alone: set one edge before the write, in its edge, and one edge after
+      for (int delta = -1; delta <= 1; delta++) begin
+        control_write(32'h2, offset + delta, $sformatf("meta control write 2, fill error at edge %0d", offset + delta));
+        access(1'b0, 10'h020, 32'h0, 1'b0, delta < 0 ? 32'h0 : 32'h2,
+               $sformatf("fill error set %0d edges from a write of bit 1", delta));
+        control_write(32'h2, -1, "meta control write 2");
+      end
+    end
+    if (flush_starts != 6) fail($sformatf("%0d flush starts after writes of bit 1, expected 6", flush_starts));
+    access(1'b0, 10'h020, 32'h0, 1'b0, 32'h0, "fill error cleared again");
+
     // Write errors follow the core's running count and saturate
     write_error_count = 16'd5;
     @(posedge clk);
@@ -179,7 +260,7 @@ module chanmeta_regs_tb;
     access(1'b1, 10'h024, 32'hffff, 1'b1, 32'h0, "write of 0x024");
     access(1'b0, 10'h3ff, 32'h0, 1'b1, 32'h0, "read of 0x3ff");
     access(1'b1, 10'h030, 32'h9, 1'b1, 32'h0, "write of 0x030");
-    if (flush_starts != 1) fail("an unmapped write started a flush");
+    if (flush_starts != 6) fail("an unmapped write started a flush");
 
     // Packets for other nodes and responses pass unchanged
     for (int node = 0; node < 8; node++) begin
@@ -196,6 +277,18 @@ module chanmeta_regs_tb;
       expect_packet(answered, "response for this node");
     end
     access(1'b0, 10'h000, 32'h0, 1'b0, depth_values[0], "depth clear unchanged by passing packets");
+
+    // Reset clears the fill error, also while a fill error is still asserted
+    fill_error_once();
+    access(1'b0, 10'h020, 32'h0, 1'b0, 32'h2, "fill error before reset");
+    fill_error_held = 1'b1;
+    rst_sync_n <= 1'b0;
+    repeat (3) @(posedge clk);
+    fill_error_held = 1'b0;
+    @(posedge clk);
+    rst_sync_n <= 1'b1;
+    repeat (2) @(posedge clk);
+    access(1'b0, 10'h020, 32'h0, 1'b0, 32'h0, "fill error after reset");
 
     repeat (4) @(posedge clk);
     if (responses.size() != 0) fail("extra packets on the ring");

@@ -1,8 +1,9 @@
 #!/bin/bash
 # Builds and runs the metadata cache and register node unit tests in Verilator.
+# UNIT_BUILD may name another output folder, as an absolute path.
 set -u
 cd "$(dirname "$0")/../.."
-out=build/chanmeta/unit
+out=${UNIT_BUILD:-build/chanmeta/unit}
 mkdir -p "$out"
 status=0
 

@@ -1,4 +1,4 @@
-// Four-state power-up of esinor_top: no control output is unknown once reset has acted
+// Four-state power-up of esinor_top: no control output or status bit is unknown once reset has acted
 module reset_x_tb;
 
   localparam int CLK_HALF_LOW_PS = 416;
@@ -237,6 +237,35 @@ module reset_x_tb;
     check({name, ".scan_out"}, scan_out);
   endfunction
 
+  // META_CONTROL of every channel through the ring
+  // FILL_ERROR is a status flop behind no port, so its read must be known and zero after
+  // each reset that clears it.
+  int read_faults = 0;
+
+  task automatic read_meta_control(string phase);
+    for (int node = 1; node <= 4; node++) begin
+      logic [47:0] expected;
+      int waited;
+      expected = {3'b010, 3'(node), 10'h020, 32'h0};
+      @(posedge ring_clk);
+      ring_in_valid <= 1'b1;
+      ring_in_data <= {3'b000, 3'(node), 10'h020, 32'h0};
+      do @(posedge ring_clk); while (ring_in_ready !== 1'b1);
+      ring_in_valid <= 1'b0;
+      waited = 0;
+      while (ring_out_valid !== 1'b1 && waited < 100) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      if (ring_out_valid !== 1'b1 || ring_out_data !== expected) begin
+        read_faults++;
+        $error("reset_x: %s: META_CONTROL of node %0d answers %b with valid %b, expected %h", phase, node,
+               ring_out_data, ring_out_valid, expected);
+      end
+      @(posedge ring_clk);
+    end
+  endtask
+
   // Leaving reset
   // The design must come out of each reset, or a stuck design with known outputs would pass.
   task automatic idle_and_expect_ready(string phase);
@@ -259,12 +288,14 @@ module reset_x_tb;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     idle_and_expect_ready("power-up, both resets 80 ns");
+    read_meta_control("power-up");
 
     #123;
     rst_n = 1'b0;
     #ALONE_RESET_PS;
     rst_n = 1'b1;
     idle_and_expect_ready("rst_n alone 30 ns");
+    read_meta_control("rst_n alone");
 
     #2345;
     ring_rst_n = 1'b0;
@@ -273,8 +304,8 @@ module reset_x_tb;
     idle_and_expect_ready("ring_rst_n alone 30 ns");
 
     if (!core_armed || !ring_armed || samples == 0) $error("reset_x: the checks never armed");
-    $display("reset_x: %0d samples, %0d unknown values", samples, unknown_count);
-    if (unknown_count == 0) $display("RESET-X PASS");
+    $display("reset_x: %0d samples, %0d unknown values, %0d wrong register reads", samples, unknown_count, read_faults);
+    if (unknown_count == 0 && read_faults == 0) $display("RESET-X PASS");
     else $display("RESET-X FAIL");
     $finish;
   end
