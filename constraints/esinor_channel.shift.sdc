@@ -35,6 +35,14 @@ set control [get_ports {rst_sync_n channel_index*}]
 set_input_delay {*}$core -max 150 $control
 set_input_delay {*}$core -min 0 $control
 
+# Raw reset
+# rst_n is ARESETn of the AXI port. It only gates the three valids, so that they are low while the
+# core is in reset, and it has no clock. The bound is the valids' 470 ps output budget, the 25 ps
+# setup uncertainty and 200 ps from the pin through the gates.
+set_max_delay 695 -from [get_ports rst_n] -to [get_ports {axi_arvalid axi_awvalid axi_wvalid}]
+# When it rises the queues are still in reset and the valids stay low, so it has no hold requirement.
+set_false_path -hold -from [get_ports rst_n]
+
 # Requests and credits, west edge
 set_input_delay {*}$core -max 300 [get_ports {req_valid req_data*}]
 set_input_delay {*}$core -min 0 [get_ports {req_valid req_data*}]

@@ -79,6 +79,9 @@ set_output_delay {*}$ring -min 0 $scan_ring_out
 # rst_n and ring_rst_n only reach the first stages of their two-flop synchronizers. The bound keeps the
 # reset wire within one core cycle, so both domains see an edge within a predictable number of cycles.
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# rst_n is also ARESETn of the AXI ports, and a gate in each channel holds their valids low with it. That
+# path ends at the ports: their 420 ps output budget, the 25 ps setup uncertainty and 400 ps from the pin.
+set_max_delay 845 -from [get_ports rst_n] -to [get_ports {axi*_arvalid axi*_awvalid axi*_wvalid}]
 # The synchronizers resolve any arrival time, so the raw resets have no hold requirement.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -91,6 +91,12 @@ output_ns = [0.0, 3.0]
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_channel*"]
+reason = "raw core reset, which is ARESETn of the AXI ports, into each channel's rst_n pin: there it reaches no register and only holds the AXI valids low, through one gate each, while the core is in reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "asynchronous reset inputs, each synchronized by two flops in every domain that it clears"

@@ -13,7 +13,7 @@ set asynchronous_inputs {}
 # Rows stop this far beside and above or below each macro.
 set macro_halo {2.16 1.08}
 set pin_sides {
-  left {clk rst_sync_n channel_index* req_* credit_return* scan_* test_mode}
+  left {clk rst_sync_n rst_n channel_index* req_* credit_return* scan_* test_mode}
   right {axi_* rsp_*}
   top {cfg_in_*}
   bottom {cfg_out_*}

@@ -1,4 +1,4 @@
-// Lookups that wait to resolve, in insert order, with the oldest in a register
+// Lookups that wait to resolve, in insert order, with the two oldest in registers
 module esinor_chan_meta_queue #(
   parameter int DEPTH = 64,
   parameter int WIDTH = 48
@@ -25,9 +25,11 @@ module esinor_chan_meta_queue #(
   logic [POINTER_W-1:0] write_pointer_q;
   logic [COUNT_W-1:0] stored_q;
   logic head_valid_q;
+  logic next_valid_q;
   logic pushed_q;
   logic popped_q;
   logic [WIDTH-1:0] head_q;
+  logic [WIDTH-1:0] next_q;
 
   logic [POINTER_W-1:0] write_slot;
   logic [COUNT_W-1:0] stored;
@@ -59,17 +61,30 @@ module esinor_chan_meta_queue #(
     end
   end
 
-  assign refill = (~head_valid_q | popped_q) & ~stored_empty;
+  // Head and next registers
+  // A pop is only known in the cycle after it, so the next register stands ready behind the head
+  // and takes its place in that cycle. The store then refills one register a cycle, which lets
+  // the queue release one lookup every cycle.
+  logic advance;
+  logic head_load;
+
+  assign advance = popped_q & next_valid_q;
+  assign refill = ~stored_empty & (popped_q | ~head_valid_q | ~next_valid_q);
+  assign head_load = advance | (refill & (popped_q | ~head_valid_q));
 
   always_ff @(posedge clk) begin
-    if (refill) begin
-      head_q <= oldest_stored;
+    if (head_load) begin
+      head_q <= advance ? next_q : oldest_stored;
+    end
+    if (refill & ~(popped_q ? ~next_valid_q : ~head_valid_q)) begin
+      next_q <= oldest_stored;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       head_valid_q <= 1'b0;
+      next_valid_q <= 1'b0;
       pushed_q <= 1'b0;
       popped_q <= 1'b0;
       read_pointer_q <= '0;
@@ -79,10 +94,13 @@ module esinor_chan_meta_queue #(
       pushed_q <= push;
       popped_q <= pop;
 
-      if (refill) begin
-        head_valid_q <= 1'b1;
-      end else if (popped_q) begin
-        head_valid_q <= 1'b0;
+      if (popped_q) begin
+        head_valid_q <= next_valid_q | refill;
+        next_valid_q <= next_valid_q & refill;
+      end else if (~head_valid_q) begin
+        head_valid_q <= refill;
+      end else if (~next_valid_q) begin
+        next_valid_q <= refill;
       end
 
       if (refill) begin
@@ -93,8 +111,8 @@ module esinor_chan_meta_queue #(
     end
   end
 
-  assign head_valid = head_valid_q & ~popped_q;
-  assign head_data = head_q;
-  assign empty = ~(head_valid_q & ~popped_q) & stored_empty;
+  assign head_valid = popped_q ? next_valid_q : head_valid_q;
+  assign head_data = popped_q ? next_q : head_q;
+  assign empty = ~head_valid & stored_empty;
 
 endmodule

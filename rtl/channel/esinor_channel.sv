@@ -5,6 +5,7 @@ module esinor_channel #(
 ) (
   input  logic clk,
   input  logic rst_sync_n,
+  input  logic rst_n,
   input  logic [1:0] channel_index,
 
   // plane accesses from the top's edge register
@@ -312,6 +313,8 @@ module esinor_channel #(
   logic ar_room;
   logic aw_room;
   logic issue_idle;
+  logic arvalid;
+  logic awvalid;
 
   esinor_chan_axi_issue #(
     .BUCKET_W(BUCKET_W)
@@ -341,14 +344,14 @@ module esinor_channel #(
     .axi_arlen(axi_arlen),
     .axi_arsize(axi_arsize),
     .axi_arburst(axi_arburst),
-    .axi_arvalid(axi_arvalid),
+    .axi_arvalid(arvalid),
     .axi_arready(axi_arready),
     .axi_awid(axi_awid),
     .axi_awaddr(axi_awaddr),
     .axi_awlen(axi_awlen),
     .axi_awsize(axi_awsize),
     .axi_awburst(axi_awburst),
-    .axi_awvalid(axi_awvalid),
+    .axi_awvalid(awvalid),
     .axi_awready(axi_awready)
   );
 
@@ -361,6 +364,7 @@ module esinor_channel #(
   logic [ENTRY_W-1:0] payload_row;
   logic [127:0] payload_data;
   logic wqueue_idle;
+  logic wvalid;
 
   esinor_chan_wqueue #(
     .ENTRY_W(ENTRY_W)
@@ -391,9 +395,17 @@ module esinor_channel #(
     .axi_wdata(axi_wdata),
     .axi_wstrb(axi_wstrb),
     .axi_wlast(axi_wlast),
-    .axi_wvalid(axi_wvalid),
+    .axi_wvalid(wvalid),
     .axi_wready(axi_wready)
   );
+
+  // Valids in reset
+  // The AXI valids must be low whenever ARESETn is low, and the queues only clear once the
+  // synchronized reset arrives some cycles later, so the raw reset holds the valids low at the
+  // port. A ready in those cycles may still pop a queue, which the reset then clears anyway.
+  assign axi_arvalid = arvalid & rst_n;
+  assign axi_awvalid = awvalid & rst_n;
+  assign axi_wvalid = wvalid & rst_n;
 
   // Payload memory, written at insert
   esinor_payload_ram u_payload (

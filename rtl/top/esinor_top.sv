@@ -264,6 +264,7 @@ module esinor_top (
   esinor_channel u_channel0 (
     .clk                 (clk),
     .rst_sync_n          (channel_rst_sync_n[0]),
+    .rst_n               (rst_n),
     .channel_index       (2'd0),
     .req_valid           (req_valid[0]),
     .req_data            (req_data[0]),
@@ -316,6 +317,7 @@ module esinor_top (
   esinor_channel u_channel1 (
     .clk                 (clk),
     .rst_sync_n          (channel_rst_sync_n[1]),
+    .rst_n               (rst_n),
     .channel_index       (2'd1),
     .req_valid           (req_valid[1]),
     .req_data            (req_data[1]),
@@ -368,6 +370,7 @@ module esinor_top (
   esinor_channel u_channel2 (
     .clk                 (clk),
     .rst_sync_n          (channel_rst_sync_n[2]),
+    .rst_n               (rst_n),
     .channel_index       (2'd2),
     .req_valid           (req_valid[2]),
     .req_data            (req_data[2]),
@@ -420,6 +423,7 @@ module esinor_top (
   esinor_channel u_channel3 (
     .clk                 (clk),
     .rst_sync_n          (channel_rst_sync_n[3]),
+    .rst_n               (rst_n),
     .channel_index       (2'd3),
     .req_valid           (req_valid[3]),
     .req_data            (req_data[3]),
