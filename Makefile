@@ -14,9 +14,9 @@ include tools/tools.mk
 include mk/pnr.mk
 include mk/checks.mk
 include mk/model.mk
-include mk/eco.mk
-include mk/eco_bench.mk
-include mk/eco_checks.mk
+# The release 1.3 metal-only change (mk/eco*.mk, eco/, flow/eco_*.tcl, scripts/eco_*.py and the
+# *_eco sign-off configurations) builds from commit 31a8757. This layout holds its function in the
+# RTL, so none of it runs here.
 
 # RTL of each level
 PKG_RTL := rtl/esinor_pkg.sv
@@ -134,11 +134,7 @@ early: $(foreach level,$(LEVELS),early-$(level))
 SIGNOFF_FLAGS ?=
 
 # Partitions first: the top's levels check needs their passing runs. Every step runs, and the summary counts them.
-# RELEASE=1.2 signs off the 1.2 levels; release 1.3 rebuilds them as the start of its change.
-RELEASE ?= 1.3
-SIGNOFF_STEPS_1.2 := signoff-esinor_channel signoff-esinor_swizzler signoff-esinor_top checks
-SIGNOFF_STEPS_1.3 := signoff-esinor_channel_eco signoff-esinor_swizzler signoff-esinor_top_eco eco-checks
-SIGNOFF_STEPS := $(SIGNOFF_STEPS_$(RELEASE))
+SIGNOFF_STEPS := signoff-esinor_channel signoff-esinor_swizzler signoff-esinor_top checks
 
 signoff:
 	@passed=0; failed=0; failures=; \
@@ -189,10 +185,9 @@ handoff: $(foreach level,$(LEVELS),final-$(level) views-$(level))
 	done
 	@cp doc/budgets.rst $(HANDOFF)/
 	@ls -l $(HANDOFF)/*
-	@$(MAKE) --no-print-directory handoff-eco
 
 # Continuous integration: every step runs, and the summary counts them.
-CI_STEPS := bench \
+CI_STEPS := bench unit \
   synth-esinor_channel synth-esinor_swizzler synth-esinor_top \
   place-esinor_channel place-esinor_swizzler place-esinor_top \
   route-esinor_channel route-esinor_swizzler route-esinor_top \
@@ -200,8 +195,7 @@ CI_STEPS := bench \
   slack-esinor_channel slack-esinor_swizzler slack-esinor_top \
   check-floorplan-esinor_channel check-floorplan-esinor_swizzler check-floorplan-esinor_top \
   check-reset-x check-vt check-scan-esinor_channel check-scan-esinor_swizzler check-scan-esinor_top \
-  equivalence-esinor_channel equivalence-esinor_swizzler equivalence-esinor_top \
-  eco-bench eco-layout check-floorplan-eco check-scan-eco-esinor_channel
+  equivalence-esinor_channel equivalence-esinor_swizzler equivalence-esinor_top
 
 ci:
 	@passed=0; failed=0; failures=; \

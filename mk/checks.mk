@@ -148,7 +148,11 @@ $(foreach level,$(LEVELS),$(eval $(call checks_clock_rules,$(level))))
 
 check-clock: $(foreach level,$(LEVELS),check-clock-$(level))
 
-checks: check-reset-x check-scan check-vt flat-timing check-clock
+checks: unit check-reset-x check-scan check-vt flat-timing check-clock
+
+# Unit tests of the metadata cache and the channel's register node
+unit:
+	@UNIT_BUILD=$(abspath $(CHECKS_DIR)/unit) tb/unit/chanmeta_run.sh
 
 # Cells added after synthesis, by kind
 # The routed databases are in the router's own schema, which stock OpenROAD cannot read, so the count
@@ -171,4 +175,4 @@ cell-breakdown:
 	@python3 scripts/cell_breakdown.py --reports $(CHECKS_DIR)/cell_breakdown \
 	  | tee $(CHECKS_DIR)/cell_breakdown/table.txt; exit $${PIPESTATUS[0]}
 
-.PHONY: check-reset-x check-scan check-vt flat-timing check-clock checks cell-breakdown
+.PHONY: unit check-reset-x check-scan check-vt flat-timing check-clock checks cell-breakdown
