@@ -85,8 +85,3 @@ reason = "the scan port set includes test_mode for test overrides, and this desi
 what = "unread_input"
 names = ["req_data[23]", "req_data[24]", "req_data[203]", "req_data[204]"]
 reason = "fixed by the plane access format: address bits 1 and 0 are zero for every plane, and metadata line bits 7 and 6 hold the channel's own index"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-reason = "raw core reset, which is ARESETn of the AXI port: it reaches no register and only holds the AXI valids low, through one gate each, while the core is in reset"

@@ -90,12 +90,8 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # Clock-domain crossings
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_channel*"]
-reason = "raw core reset, which is ARESETn of the AXI ports, into each channel's rst_n pin: there it reaches no register and only holds the AXI valids low, through one gate each, while the core is in reset"
-
+# rst_n also reaches each channel's rst_n pin, where it only gates the AXI valids and feeds no
+# register, so that path is no crossing.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
