@@ -299,6 +299,7 @@ module esinor_tb;
 
     esinor_tb_axi_protocol #(.CHANNEL(c)) u_protocol (
       .clk(clk),
+      .rst_n(rst_n),
       .active(ports_active),
       .awid(awid[c]),
       .awaddr(awaddr[c]),
@@ -422,6 +423,38 @@ module esinor_tb;
                                c, awvalid[c], wvalid[c], arvalid[c], bready[c], rready[c], rsp_valid[c]));
     end
   end
+
+  // Rising edges in a core reset, and those with a valid high
+  int reset_edges = 0;
+  int reset_valid_edges [4] = '{default: 0};
+
+  always @(posedge clk)
+    if (rst_n === 1'b0) begin
+      reset_edges++;
+      for (int c = 0; c < 4; c++)
+        if (awvalid[c] !== 1'b0 || wvalid[c] !== 1'b0 || arvalid[c] !== 1'b0)
+          reset_valid_edges[c]++;
+    end
+
+  // Quads accepted and addresses issued over a rate window
+  bit rate_window = 0;
+  int window_cycles = 0;
+  int window_quads = 0;
+  int window_addresses [4] = '{default: 0};
+
+  always @(posedge clk)
+    if (rate_window) begin
+      window_cycles++;
+      for (int lane = 0; lane < 2; lane++)
+        if (dt_valid[lane] === 1'b1 && dt_ready[lane] === 1'b1)
+          window_quads++;
+      for (int c = 0; c < 4; c++) begin
+        if (arvalid[c] === 1'b1 && arready[c] === 1'b1)
+          window_addresses[c]++;
+        if (awvalid[c] === 1'b1 && awready[c] === 1'b1)
+          window_addresses[c]++;
+      end
+    end
 
   always @(posedge ring_clk) begin
     if (rst_n && ring_rst_n)
@@ -985,6 +1018,117 @@ module esinor_tb;
         bench_fail($sformatf("expanding depth writes gave %0.3f quads a cycle on one channel, the specification gives 0.125", expand_rate));
     end
     finish_traffic();
+
+    miss_recovery();
+    finish_traffic();
+  endtask
+
+  // Rates over a window of the given length, as text
+  task automatic measure_window(int cycles, output real quads_rate, output real address_rate [4], output string figures);
+    window_cycles = 0;
+    window_quads = 0;
+    window_addresses = '{default: 0};
+    rate_window = 1;
+    wait_cycles(cycles);
+    rate_window = 0;
+    quads_rate = real'(window_quads) / real'(window_cycles);
+    figures = $sformatf("%0.3f quads a cycle, addresses a cycle", quads_rate);
+    for (int c = 0; c < 4; c++) begin
+      address_rate[c] = real'(window_addresses[c]) / real'(window_cycles);
+      figures = {figures, $sformatf(" %0.3f", address_rate[c])};
+    end
+    figures = {figures, $sformatf(" in channels 0 to 3 over %0d cycles", window_cycles)};
+  endtask
+
+  // Read of a random quad of a group-0 tile of surface 2 that ends in the given four bits
+  function automatic quad_req_t group_stream_request(int low_bits);
+    int tile;
+    tile = 16 * random_range(0, 15) + low_bits;
+    return make_request(OP_READ, 2, 16'(4 * (tile % 64) + random_range(0, 3)), 16'(4 * (tile / 64) + random_range(0, 3)), 4'hf, 4'hf);
+  endfunction
+
+  // Full rate after one metadata miss. Surface 2 puts the depth of tile t in channel t[1:0]
+  // and its stencil in channel t[3:2], and lane 0 streams hits on tiles that end in 4
+  // (channels 0 and 1) while lane 1 streams hits on tiles that end in 14 (channels 2 and 3).
+  // One depth read of a tile of group 1 to 3 then misses in each channel in turn, ahead of
+  // lane 0's next request, and the stream goes on. From 1,000 cycles after the miss both
+  // lanes and every channel must be back at full rate.
+  task automatic miss_recovery();
+    localparam int STREAM_BEFORE = 1000;
+    localparam int STREAM_AFTER = 3100;
+    descriptor_t d;
+    int round_trip;
+    d.depth_base = 40'h01_4000_0000;
+    d.stencil_base = 40'h02_4000_0000;
+    d.depth_meta = 40'h03_4000_0000;
+    d.stencil_meta = 40'h03_6000_1000;
+    d.pitch = 64;
+    d.tiling = 0;
+    d.chan_mask = 0;
+    d.bank_mask = 0;
+    configure_surface(2, d);
+    configure_clear_values(2);
+    round_trip = random_range(1, 100);
+    set_memory(round_trip, round_trip, 0);
+
+    // Groups 0 to 3 expanded in both planes
+    for (int group = 0; group < 4; group++)
+      for (int c = 0; c < 4; c++) begin
+        preset_line_states(d.depth_meta + 40'(256 * group + 64 * c), TILE_EXPANDED);
+        preset_line_states(d.stencil_meta + 40'(256 * group + 64 * c), TILE_EXPANDED);
+      end
+
+    // Group 0 cached in every channel
+    for (int c = 0; c < 4; c++) begin
+      push(0, make_request(OP_READ, 2, 16'(4 * c), 0, 4'hf, 4'h0));
+      wait_drain();
+      push(0, make_request(OP_READ, 2, 16'(16 * c), 0, 4'h0, 4'hf));
+      wait_drain();
+    end
+
+    for (int channel = 0; channel < 4; channel++) begin
+      int tile;
+      real quads_rate;
+      real address_rate [4];
+      string figures;
+      bit slow;
+
+      for (int i = 0; i < STREAM_BEFORE; i++) begin
+        push(0, group_stream_request(4));
+        push(1, group_stream_request(14));
+      end
+      tile = 256 * random_range(1, 3) + 4 * random_range(0, 63) + channel;
+      push(0, make_request(OP_READ, 2, 16'(4 * (tile % 64)), 16'(4 * (tile / 64)), 4'hf, 4'h0));
+      for (int i = 0; i < STREAM_AFTER; i++) begin
+        push(0, group_stream_request(4));
+        push(1, group_stream_request(14));
+      end
+
+      // Stream before the miss
+      wait_cycles(200);
+      measure_window(STREAM_BEFORE - 400, quads_rate, address_rate, figures);
+      bench_note($sformatf("miss recovery, channel %0d, round trip %0d: before the miss %s", channel, round_trip, figures));
+      slow = quads_rate < 1.98;
+      foreach (address_rate[c])
+        slow |= address_rate[c] < 0.99;
+      if (slow)
+        bench_fail($sformatf("bench: the hit stream ran at %s before any miss", figures));
+
+      // From 1,000 cycles after the miss
+      wait (lane_queue[0].size() <= STREAM_AFTER);
+      wait_cycles(1000);
+      measure_window(2000, quads_rate, address_rate, figures);
+      lane_queue[0].delete();
+      lane_queue[1].delete();
+      bench_note($sformatf("miss recovery, channel %0d, tile %0d: from 1000 cycles after the miss %s", channel, tile, figures));
+      slow = quads_rate < 1.98;
+      foreach (address_rate[c])
+        slow |= address_rate[c] < 0.99;
+      if (slow)
+        bench_fail($sformatf("after one metadata miss in channel %0d the block ran at %s, the specification asks for 2.0 quads and 1.0 address a cycle in every channel",
+                             channel, figures));
+      wait_drain();
+    end
   endtask
 
   // Clear, expanded and compressed tiles
@@ -2355,10 +2499,74 @@ module esinor_tb;
       wait_drain();
     end
 
+    reset_with_valids();
+
     configure_random_surfaces(2);
     reset_traffic(200);
     wait_drain();
     finish_traffic();
+  endtask
+
+  // rst_n falls while every channel holds a valid against low readies, at a random phase at
+  // least 100 ps before a rising edge, and stays low for the minimum length. rst_n is
+  // ARESETn, so no valid may be high at any rising edge of the reset, the first ones included.
+  task automatic reset_with_valids();
+    int holding;
+    int waited;
+    int phase_ps;
+    realtime fall_ns;
+    bit [2:0] held [4];
+    configure_random_surfaces(2);
+    for (int c = 0; c < 4; c++) begin
+      aw_hold_low[c] = 1;
+      w_hold_low[c] = 1;
+      ar_hold_low[c] = 1;
+    end
+    reset_traffic(200);
+
+    // Every channel holds a valid
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      holding = 0;
+      for (int c = 0; c < 4; c++)
+        if (awvalid[c] === 1'b1 || wvalid[c] === 1'b1 || arvalid[c] === 1'b1)
+          holding++;
+    end while (holding < 4 && waited < 2000);
+    if (holding < 4)
+      bench_fail($sformatf("bench: %0d of 4 channels hold a valid after %0d cycles with their readies low", holding, waited));
+    wait_cycles(random_range(0, 20));
+
+    phase_ps = random_range(1, int'(period_ns * 1000.0) - 100);
+    #(phase_ps / 1000.0);
+    for (int c = 0; c < 4; c++)
+      held[c] = {awvalid[c], wvalid[c], arvalid[c]};
+    bench_note($sformatf("reset: rst_n falls %0d ps after a rising edge with every channel's readies low", phase_ps));
+    reset_edges = 0;
+    reset_valid_edges = '{default: 0};
+    fall_ns = $realtime;
+    core_reset_fall();
+    #(fall_ns + CORE_RESET_MIN_NS - $realtime);
+    rst_n = 1;
+    stop_checking = 0;
+
+    for (int c = 0; c < 4; c++) begin
+      bench_note($sformatf("channel %0d: awvalid %b wvalid %b arvalid %b before the fall, a valid high at %0d of %0d rising edges in reset",
+                           c, held[c][2], held[c][1], held[c][0], reset_valid_edges[c], reset_edges));
+      if (reset_valid_edges[c] > 0)
+        bench_fail($sformatf("channel %0d: a valid was high at %0d of %0d rising clk edges while rst_n was low, AXI asks for none",
+                             c, reset_valid_edges[c], reset_edges));
+    end
+    wait_ready(1);
+    for (int c = 0; c < 4; c++) begin
+      aw_hold_low[c] = 0;
+      w_hold_low[c] = 0;
+      ar_hold_low[c] = 0;
+    end
+    queue_ring_checks(4);
+    wait_ring();
+    wait_drain();
   endtask
 
   // Address vectors of the reference model: descriptors and quads of every surface

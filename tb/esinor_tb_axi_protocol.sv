@@ -5,6 +5,7 @@ module esinor_tb_axi_protocol #(
   parameter int CHANNEL = 0
 ) (
   input logic clk,
+  input logic rst_n,
   input logic active,
   input logic [0:0] awid,
   input logic [39:0] awaddr,
@@ -138,6 +139,44 @@ module esinor_tb_axi_protocol #(
       aw_held = aw_payload;
       w_held = w_payload;
       ar_held = ar_payload;
+    end
+  end
+
+  // Valids low in reset
+  // rst_n is ARESETn, so this rule runs from power-up on and does not wait for active. The
+  // edges of one reset with a valid high are reported when the reset ends, and only noted
+  // after the first report of a run, so that a design that fails it at every reset leaves
+  // room under the failure limit for the other checks.
+  int reset_edges = 0;
+  int reset_valid_edges = 0;
+  longint reset_first_cycle = 0;
+  logic [2:0] reset_first_valids;
+  bit reset_reported = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_edges++;
+      if (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0) begin
+        if (reset_valid_edges == 0) begin
+          reset_first_cycle = cycle;
+          reset_first_valids = {awvalid, wvalid, arvalid};
+        end
+        reset_valid_edges++;
+      end
+    end else begin
+      if (reset_valid_edges > 0) begin
+        string message;
+        message = $sformatf("a valid high at %0d of %0d rising clk edges while rst_n was low (first at cycle %0d: awvalid %b wvalid %b arvalid %b)",
+                            reset_valid_edges, reset_edges, reset_first_cycle,
+                            reset_first_valids[2], reset_first_valids[1], reset_first_valids[0]);
+        if (reset_reported)
+          bench_note($sformatf("channel %0d AXI: again %s", CHANNEL, message));
+        else
+          fail(message);
+        reset_reported = 1;
+      end
+      reset_edges = 0;
+      reset_valid_edges = 0;
     end
   end
 

@@ -67,6 +67,7 @@ module chancore_tb;
   esinor_channel dut (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
+    .rst_n(rst_sync_n),
     .channel_index(2'd0),
     .req_valid(req_valid),
     .req_data(req_data),
