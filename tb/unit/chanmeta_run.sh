@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds and runs the metadata cache and register node unit tests in Verilator.
+# Builds and runs the unit tests of the metadata cache, its wait queue and the register node in Verilator.
 # UNIT_BUILD may name another output folder, as an absolute path.
 set -u
 cd "$(dirname "$0")/../.."
@@ -27,6 +27,7 @@ run() {
 
 build chanmeta_cache_tb
 build chanmeta_regs_tb
+build chanmeta_queue_tb
 
 for test in hit_miss merge bypass evict overlay victim hit_victim room lru bwait storm pressure flush flush_busy; do
   run chanmeta_cache_tb "$test" +test="$test"
@@ -35,5 +36,16 @@ for seed in 1 2 3; do
   run chanmeta_cache_tb "random_$seed" +test=random +seed="$seed"
 done
 run chanmeta_regs_tb regs
+
+# Wait queue at the window depth (no +depth) and at small depths, 5 for a store of four
+for depth in "" 4 5 8; do
+  suffix=${depth:+_d$depth}
+  for test in single arrive push_pop pop_pushed fill rate reset; do
+    run chanmeta_queue_tb "queue_$test$suffix" +test="$test" ${depth:++depth=$depth}
+  done
+  for seed in 1 2 3 4; do
+    run chanmeta_queue_tb "queue_random${suffix}_$seed" +test=random +seed="$seed" ${depth:++depth=$depth}
+  done
+done
 
 exit $status
