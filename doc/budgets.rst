@@ -42,6 +42,7 @@ Ports                                      Dir.   Budget  Worst context
 =========================================  =====  ======  ====================================================
 ``req_valid``, ``req_data``                in     300     edge register at the far corner of the strip
 ``rst_sync_n``, ``channel_index``          in     150     reset pipeline flop beside the clock pin
+``rst_n``                                  in     none    no clock, 695 max delay to the three AXI valids
 ``credit_return``                          out    550     end instance to the credit counter at mid-height
 ``axi_*`` inputs and outputs, ``rsp_*``    both   470     any instance, to the east-edge ports
 ``cfg_*`` inputs                           in     320     channel 3 to the swizzler's south end
@@ -82,6 +83,12 @@ The reset pipeline ends in a flop per partition beside its clock pin, and the ch
 at the top. Both get 150 ps, which leaves the channel 658 ps to fan ``rst_sync_n`` out to its control
 flops.
 
+``rst_n`` is the top's raw core reset, on the west edge beside ``rst_sync_n``. It has no clock and
+only gates ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid``, so it takes no input budget. Its bound
+is a maximum delay of 695 ps to those three outputs: their 470 ps output budget, the 25 ps setup
+uncertainty and 200 ps from the pin through the gate. It has no hold requirement, because when it rises the queues are still in reset
+and the valids stay low.
+
 Swizzler
 --------
 
@@ -116,6 +123,10 @@ at the AXI and read-return ports and 4 ns at the ring ports, against ``ring_clk`
 ``test_mode`` carry no data in functional mode, so there they get a token 100 ps. In shift mode they take
 3 ns.
 
+The top's ``rst_n`` reaches the twelve AXI valid ports through the channels' gates. A maximum delay
+of 845 ps bounds that path, the ports' 420 ps output budget, the 25 ps setup uncertainty and 400 ps
+inside the block, of which a channel takes 200 ps from its ``rst_n`` pin.
+
 Every top port has a buffer of its own at the top level. For the ports that face a partition pin it is
 an SLVT BUFx3 in the edge gap, in line with the port's track. Measured at SS on the routed top with the
 flow's extraction (run top-port-buffers-2), the buffer costs each group less than the 20 ps allowed
@@ -132,9 +143,9 @@ Intake ``ready`` outputs  21.9 ps       8.9 ps
 ========================  ============  ========
 
 The AXI inputs into the channels have the least room, because the channels' registers are clocked
-earlier than the top's and the budget counts from the top's mean. The top therefore delays each
-channel's clock pin by one buffer (about 15 ps) behind its tree, which the channels' outputs and credits
-can spare.
+earlier than the top's and the budget counts from the top's mean. The top nevertheless adds no buffer
+ahead of the channels' clock pins, because these inputs keep their setup without one and their hold
+is the tighter side (see *Third rebudget*).
 
 Changes before the rebudget
 ---------------------------
@@ -178,6 +189,9 @@ Ports                                                  Dir.  Before    After    
 ``scan_in``                                            in    (0, 330)  (0, 330)    163.5       63.6
 ``scan_out``                                           out   (0, 330)  (0, 330)    82.4        156.7
 =====================================================  ====  ========  ==========  ==========  =========
+
+``rst_n`` has no clock and no budget to rebudget. Its 695 ps maximum delay to the three valids stands
+as set.
 
 Swizzler:
 

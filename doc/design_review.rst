@@ -314,3 +314,76 @@ in run record *Fill-error change by metal*.
        channel RTL and testbench, and its macro entries name the changed channel's views.
      - The fill-error case of ``+test=registers`` in the bench run of ``esinor_top_eco``, and
        its level check.
+
+Release 1.4: wait queue rate and AXI valids in reset
+====================================================
+
+Two faults seen at the ports of ``esinor_top`` change the channel's RTL: the metadata unit's
+wait queue released one lookup every second cycle, so one miss could halve the block, and the
+AXI valids stayed high for up to five cycles while ``rst_n`` was low. The plan for both mends
+and the new layout was reviewed against the requirements alone. A small cycle model of the
+queue and static timing estimates at the slow corner backed the rows. R25 and R27 were
+considered and not adopted, and their rows give the reason. R28 found the plan sound and keeps
+its argument on record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - With the head waiting, the next register empty and one lookup pushed, a pop leaves
+       the next register empty. If the store then refills the head and the next register
+       takes an older record later, a younger lookup of the set replays first.
+     - serious
+     - The store fills the next register whenever the head is held and the next register
+       is free, so a record pushed before the pop is in the next register when the pop
+       takes effect. The store fills the head directly only when the head is empty or
+       leaves with the next register empty. Records leave in insert order.
+     - Unit test of the wait queue against a reference queue, with late pushes and pops,
+       directed and random, at depths 4, 5, 8 and 32. It fails on the queue before the mend
+       (500 pops in 1,000 cycles) and on two broken copies (a record released twice).
+   * - R25
+     - A new lookup of a set whose queued record sits in the next register, not the head,
+       could go to the tag stage ahead of it, and a lookup that arrives in the cycle after a
+       pop could queue behind a record that has left.
+     - considered
+     - Not adopted. The same-set test reads per-set counts of every queued record, wherever
+       it sits, and a push of the last cycle counts at once. A record that arrives in an
+       empty queue replays in the first cycle without a new lookup, so it cannot be
+       stranded.
+     - Unit tests of the metadata cache (random runs against the reference model), and the
+       ``+test=misses`` and ``+test=hazards`` bench runs.
+   * - R26
+     - The planned bounds leave 125 ps in the channel and 325 ps at the top once the setup
+       uncertainty is taken off a maximum delay that ends at a port. An estimate of the wire
+       from the north pin to channel 3 and across the channel gives 302 to 351 ps.
+     - serious
+     - The bounds are 200 ps in the channel and 400 ps at the top, plus the 25 ps of
+       uncertainty and the output budgets. The first channel layout under the tighter bound
+       reached 125 ps, so both bounds hold margin.
+     - The sign-off timing of the channel and the top, and flat timing of ``rst_n`` to the
+       twelve valid ports at both corners.
+   * - R27
+     - The bound holds at the pins. The fabric takes the valids 420 ps later, so a fall of
+       ``rst_n`` shortly before an edge can still show a high valid there.
+     - considered
+     - Not adopted. Every output of the block is specified at its pin, and the 420 ps are the
+       fabric's share of the cycle, as for any other output. The interface specification
+       gives the bound at the pins.
+     - The ``+test=resets`` run and the bench's protocol check, at every edge with ``rst_n``
+       low.
+   * - R28
+     - If ``rst_n`` rose before the synchronized reset had cleared the valid flops, the gate
+       would show a stale valid again, and a fabric out of reset could take an address that
+       the channel then drops.
+     - minor
+     - None needed. Each reset stays low for at least 30 ns, 36 ``clk`` cycles, while the
+       synchronized reset reaches the valid flops within six, so they are clear long before
+       ``rst_n`` rises. The hold false path from ``rst_n`` rests on the same argument.
+     - The ``+test=resets`` runs at the minimum reset length, with an access in the first
+       cycle after the reset.

@@ -76,9 +76,11 @@ Same, mode ``shift``                      ``clk``       3 ns         0 ps
 ========================================  ============  ===========  ====
 
 Chain 9 of ``scan_in`` and ``scan_out`` is timed on ``ring_clk``, the others on ``clk``. The
-resets have no budget. A maximum delay of 800 ps from ``rst_n`` and ``ring_rst_n`` to the first
-stage of their synchronizers keeps the reset wire within one core cycle, and they have no hold
-check.
+resets have no input budget. A maximum delay of 800 ps from ``rst_n`` and ``ring_rst_n`` to the
+first stage of their synchronizers keeps the reset wire within one core cycle, and they have no
+hold check. ``rst_n`` also holds the twelve AXI valid ports low, and its path to them is bounded
+by a maximum delay of 845 ps, the ports' 420 ps output budget, the 25 ps setup uncertainty and
+400 ps inside the block.
 
 Clocks
 ======
@@ -118,15 +120,15 @@ domains. At power-up we expect the following sequence:
 1. Start ``clk`` and ``ring_clk``, with ``rst_n`` and ``ring_rst_n`` low.
 2. Hold both low together for at least 80 ns, then release them in any order.
 3. Wait for ``dt_req0_ready`` and ``dt_req1_ready``, which rise within six ``clk`` cycles of
-   ``rst_n`` rising, and for ``ring_in_ready``, which rises within eight ``ring_clk`` cycles of
+   ``rst_n`` rising, and for ``ring_in_ready``, which rises within nine ``ring_clk`` cycles of
    the later reset rising.
 4. Program the block over the ring (see below), then send requests.
 
 After power-up either reset may be asserted alone, at any time and for at least 30 ns. A
 ``rst_n`` alone clears the window, the FIFOs, the metadata cache (dirty lines are lost) and every
 register, so the block must be programmed again. A ``ring_rst_n`` alone drops the packets in the
-ring and keeps the registers. The block's AXI ``valid`` outputs fall up to five ``clk`` cycles
-after ``rst_n`` falls, so the fabric must ignore them while ARESETn is low.
+ring and keeps the registers. The block holds its AXI ``valid`` outputs low while ``rst_n`` is
+low, as the AXI protocol asks of a master in reset (interface specification, *Resets*).
 
 Programming over the register ring
 ==================================
@@ -156,8 +158,7 @@ caches: with the block idle, it writes 1 to bit 0 of META_CONTROL (address 0x20)
 four channels, then reads META_CONTROL until bit 0 (busy) reads 0 in every channel. Busy falls
 once every dirty line has been written back and has its B response, and every line is then
 invalid. The block is idle when CREDITS (node 0, address 0x000) reads 32 for each of the four
-channels. From release 1.3 the same reads return FILL_ERROR in bit 1 (see *Metadata fill
-errors*).
+channels. The same reads return FILL_ERROR in bit 1 (see *Metadata fill errors*).
 
 Power
 =====
@@ -184,19 +185,9 @@ floorplan.
 The specification allows a static drop of 3% of the supply per rail. It is shared out as 2.0% for
 the top, from the bumps to the partitions' M6 pins, and 1.0% inside each partition, because the
 two drops add. For the analysis each payload macro (fakeregfile_128x64) counts 3 mW and each
-metadata macro (fakeram_256x64) 4 mW. On the workload run at the typical corner the block draws
-250.6 mW, of which 52.5 mW in each channel and 15.2 mW in the swizzler (sign-off runs of each
-level, run records *Whole sign-off run of the channel*, *of the swizzler* and *Top static drop
-with the wider mesh*).
-
-=========  ======  ============================  ==================================================
-Level      Share   Static drop                   Run
-=========  ======  ============================  ==================================================
-Channel    1.0%    0.790%                        *Whole sign-off run of the channel*
-Swizzler   1.0%    0.495%                        *Whole sign-off run of the swizzler*
-Top        2.0%    VDD 1.59%, VSS 1.27%          *Top static drop with the wider mesh* (ir check
-                                                 alone, not yet in a whole run)
-=========  ======  ============================  ==================================================
+metadata macro (fakeram_256x64) 4 mW. The power on the workload run and the static drop of each
+level, for the layout handed off, are given with the runs that measured them in the README's
+table, section *Targets and results*.
 
 The bump pattern is an assumption of this
 analysis, so a chip bump plan with fewer bumps over the block, or without bumps over its M9
@@ -258,14 +249,17 @@ The block relies on the driver for the following.
 - Before a metadata page is reused, the driver waits for the block to be idle, starts a flush in
   every channel (META_CONTROL) and waits until every channel reads not busy.
 - After a ring reset, every packet that was in the ring is lost and must be sent again.
-- From release 1.3, the driver reads FILL_ERROR in every channel, for example at the end of
+- The driver reads FILL_ERROR in every channel, for example at the end of
   every render pass and with every flush, and recovers as described under *Metadata fill
   errors* when it reads 1.
+- A B with SLVERR or DECERR on a metadata write-back (ID 1) leaves that line's states stale in
+  memory, and WRITE_ERRORS does not tell which ID failed. A nonzero WRITE_ERRORS can therefore
+  mean a failed write-back, and the driver then recovers as under *Metadata fill errors*.
 
 Metadata fill errors
 ====================
 
-From release 1.3 a metadata fill whose ``rresp`` is not OKAY sets FILL_ERROR (bit 1 of
+A metadata fill whose ``rresp`` is not OKAY sets FILL_ERROR (bit 1 of
 META_CONTROL) in its channel. The line is still installed as it came back, so the states of its
 tiles may be wrong, and requests that met them may have acted on a wrong state. For example, a
 WRITE to a clear tile that reads as expanded writes its quad without expanding the tile, and a
@@ -300,15 +294,14 @@ is the 16 KB from the plane's metadata base.
 Known limits
 ============
 
-- A metadata fill whose response is not OKAY is installed as returned. Release 1.3 reports it in
-  FILL_ERROR, but the bit names neither the line nor the surface, so the driver gives up the
+- A metadata fill whose response is not OKAY is installed as returned. FILL_ERROR reports it,
+  but the bit names neither the line nor the surface, so the driver gives up the
   metadata of every surface in use and rebuilds it (see *Metadata fill errors*). Release 1.2
   does not report it.
 - A 64-byte metadata line holds the states of 256 tile slots, but only the slots of tiles that
   map to its channel are used, about a quarter of them. The cache reaches about 4,096 tiles per
   channel.
-- Lookups waiting on one metadata fill resolve one every two cycles after the fill is installed,
-  and a lookup waits behind the queued lookups of its set even when they are for another line.
+- A lookup waits behind the queued lookups of its set even when they are for another line.
 - A metadata write-back read or fill install waits while lookups keep its way busy, for up
   to 63 cycles. In the one cycle it then takes the way, a hit to that way is queued and can
   wait for an unrelated fill. The same holds for a queue head that has given way to new

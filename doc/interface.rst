@@ -39,14 +39,14 @@ intake and scan signals are timed on ``clk``. The ring ports are timed on ``ring
 Clocks and resets
 -----------------
 
-==============  ===  =====  =====  ==========================================================
+==============  ===  =====  =====  ==============================================================================================
 Name            Dir  Width  Clock  Meaning
-==============  ===  =====  =====  ==========================================================
+==============  ===  =====  =====  ==============================================================================================
 ``clk``         in   1             Core clock, 1.2 GHz
-``rst_n``       in   1      async  Core reset, active low. Also ARESETn of the four AXI ports
+``rst_n``       in   1      async  Core reset, active low. Also ARESETn of the four AXI ports, and holds their valids low (*Resets*)
 ``ring_clk``    in   1             Register ring clock, 100 MHz, asynchronous to ``clk``
 ``ring_rst_n``  in   1      async  Ring reset, active low
-==============  ===  =====  =====  ==========================================================
+==============  ===  =====  =====  ==============================================================================================
 
 Intake (west edge)
 ------------------
@@ -155,7 +155,7 @@ Chains                          Flops                                     Length
 0 to 8                          Top level, ``clk`` domain                 993 or 994
 9                               Top level, ``ring_clk`` domain            226
 10 + *k*, *k* = 0 to 6          Swizzler chain *k*                        999 or 1,000
-17 + 17 *c* + *k*, *k* = 0..16  Channel *c* chain *k*, *c* = 0 to 3       981 or 982
+17 + 17 *c* + *k*, *k* = 0..16  Channel *c* chain *k*, *c* = 0 to 3       984 or 985
 ==============================  ========================================  ==============
 
 Partition ports
@@ -164,9 +164,11 @@ Partition ports
 The partitions are hardened once each and placed five times. Neither takes a parameter
 override, and a channel learns its index from the tied input ``channel_index``. Every
 partition output comes straight from a flop, except ``cfg_in_ready``, which is a flop
-inverted, and the channel's AR, AW and W payloads, which a one-hot read pointer selects
-from the slots of their queues. ``rst_sync_n`` is the top's synchronized core reset,
-active low and synchronous.
+inverted, the channel's ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid``, which are
+flops gated by ``rst_n``, and the channel's AR, AW and W payloads, which a one-hot read
+pointer selects from the slots of their queues. ``rst_sync_n`` is the top's synchronized
+core reset, active low and synchronous. The channel's ``rst_n`` is the top's ``rst_n``
+itself.
 
 Swizzler partition (``esinor_swizzler``)
 -----------------------------------------
@@ -203,6 +205,7 @@ Name                                                          Dir              W
 ============================================================  ===============  ======  ================================================
 ``clk``                                                       in               1       Core clock
 ``rst_sync_n``                                                in               1       Synchronous reset from the top
+``rst_n``                                                     in               1       Raw core reset, gates the three AXI valids
 ``channel_index``                                             in               2       Tied to the instance's channel number
 ``req_valid``                                                 in               1       Plane access from the top's edge register
 ``req_data``                                                  in               237     Plane access (see *Plane access format*)
@@ -248,7 +251,9 @@ stencil write mask to the stencil data before it sends it, and the block writes 
 stencil bytes.
 
 A request with a reserved op is dropped at intake and counted in the swizzler's DROPPED
-register, whatever its masks. A request with a legal op and both masks zero is dropped
+register, whatever its masks. It is counted when it leaves the swizzler's intake register,
+which holds while the pipeline is stopped, so the count can come many cycles after the
+accept. A request with a legal op and both masks zero is dropped
 without being counted. A dropped request makes no access and gets no response.
 
 Surfaces and addresses
@@ -417,7 +422,8 @@ A CLEAR makes no memory access and returns no ``rsp``. A WRITE returns no ``rsp`
 In an expansion, the covered pixels of the request's quad take the request's data and
 every other byte of the tile takes the surface's clear value: the 32-bit depth clear value
 in every depth pixel, or the 8-bit stencil clear value in every stencil byte. The clear
-values live in each channel's registers. An access reads its surface's value after it is
+values live in each channel's registers, and an access uses those of the channel that
+serves it. An access reads its surface's value after it is
 picked, while its W beats or its return are formed. Software changes a clear value only
 while no request to that surface is in the block, so every access uses the value written
 before its request was sent.
@@ -498,7 +504,7 @@ Responses
 ``rresp`` is not OKAY returns ``rsp`` with status ERROR. Every B whose ``bresp`` is not
 OKAY, on either ID, counts once in the channel's WRITE_ERRORS register. The tile state of a
 write changes whatever its ``bresp``. A metadata fill is installed as returned, whatever
-its ``rresp``. From release 1.3 a fill beat whose ``rresp`` is not OKAY also sets
+its ``rresp``. A fill beat whose ``rresp`` is not OKAY also sets
 FILL_ERROR in the channel's META_CONTROL register (see *Registers*). The bit names neither
 the line nor the beat.
 
@@ -618,8 +624,7 @@ A flush writes back every dirty metadata line of the channel and invalidates eve
 META_CONTROL reads busy from the write that starts it until every write-back has its B
 response and the channel is idle: no lookup pending, no window entry, no access waiting
 to issue or for its response, and no clear answer waiting for the ``rsp`` port. A start while busy is ignored. The cache is empty when
-busy falls only if the channel received no request during the flush, so software starts a
-flush when the block is idle.
+busy falls if the block was idle when the flush started and no request came during it.
 
 FILL_ERROR is set by any beat of a metadata fill whose ``rresp`` is not OKAY. The block issues
 no exclusive access, so that is SLVERR or DECERR, and an EXOKAY from a faulty fabric sets the
@@ -659,10 +664,16 @@ Depth writes that all expand clear tiles                                        
 Random spread across channels                                                              Reported, no bound                           Reported
 =========================================================================================  ===========================================  ======================================
 
+These rates hold with metadata hits, also after a miss. Once the miss's fill has been
+installed they hold for as long as the traffic continues, even while lookups of the stream
+wait in the channel's metadata unit behind older ones. That queue releases one lookup a
+cycle, so while one new lookup arrives each cycle its occupancy stays the same, and it
+falls only when the intake pauses.
+
 The rates do not depend on the memory round trip up to about 127 cycles, because a read
 leaves the window when it is picked and a write when its last W beat is formed, and a
-channel keeps up to 254 reads and 127 writes outstanding. Each AXI ready must be high in
-every cycle for the rates to hold.
+channel keeps up to 255 quad reads and 128 quad writes outstanding (expansions included).
+Each AXI ready must be high in every cycle for the rates to hold.
 
 Ordering and shared resources
 =============================
@@ -721,6 +732,8 @@ at the AXI port.
 - Accesses waiting on one fill take their states in insert order, one at a time, each
   seeing the changes made by the older ones.
 - A line is never held in both ways, and never by two channels.
+- A line becomes dirty only when one of its states changes (a READ, a CLEAR of a clear
+  tile or a WRITE of an expanded tile leaves it clean).
 - A dirty line chosen as a victim is written back with every state change made to it,
   before its ways are refilled. No state change is accepted for a victim line after it
   is chosen.
@@ -728,8 +741,9 @@ at the AXI port.
 - When every miss-table entry is in use, only accesses that miss wait. Accesses that hit
   keep going, and the top keeps sending against its credits.
 - A flush writes back every dirty line and invalidates every line.
-- Metadata fills and write-backs take the AR and AW channels ahead of quad traffic. The W
-  beats of a write-back follow the AW order like those of any other write.
+- A fill or write-back goes out after the up to two quad addresses already in the port's
+  address queue and before any quad access not yet picked. The W beats of a write-back
+  follow the AW order like those of any other write.
 
 W channel
 ---------
@@ -772,20 +786,24 @@ Each reset alone must stay low for at least 30 ns, three ``ring_clk`` periods. A
 both must be low together for at least 80 ns. Apart from power-up, the two may overlap in
 any order and follow each other with any gap.
 
-A reset reaches the ports a few cycles after its input falls. The core ports stop within
-five ``clk`` cycles of ``rst_n`` falling. The ring ports can still complete transfers for up
-to three ``ring_clk`` cycles and four ``clk`` cycles after either reset falls: a packet
-accepted on ``ring_in`` then is lost, and a response already in the crossing may still
-leave on ``ring_out``. After that, nothing from before the reset leaves. A transfer
-accepted on a core port between ``rst_n`` falling and the reset's arrival is lost with the
-rest of the state. Because ``rst_n`` is also ARESETn, the AXI fabric is in reset while the
-block's AXI ``valid`` outputs are still falling. The fabric ignores them while ARESETn is
-low.
+``axiC_arvalid``, ``axiC_awvalid`` and ``axiC_wvalid`` are low at every rising edge of
+``clk`` at which ``rst_n`` has been low for at least 0.4 ns, because each channel gates
+them with ``rst_n`` itself. They stay low after ``rst_n`` rises, since by then the
+synchronized reset has cleared the channels' queues, and it holds them clear until the
+partitions leave reset, four or five ``clk`` cycles after the rise.
+
+Apart from these valids, a reset reaches the ports a few cycles after its input falls. The
+other core ports stop within five ``clk`` cycles of ``rst_n`` falling. The ring ports can still
+complete transfers for up to three ``ring_clk`` cycles plus four ``clk`` cycles (33.3 ns)
+after either reset falls: a packet accepted on ``ring_in`` then is lost, and a response
+already in the crossing may still leave on ``ring_out``. After that, nothing from before
+the reset leaves. A transfer accepted on a core port between ``rst_n`` falling and the
+reset's arrival is lost with the rest of the state.
 
 After ``rst_n`` rises, ``dt_reqL_ready`` rises within six ``clk`` cycles, and the first
 request accepted is served normally. ``bready`` and ``rready`` of every channel are high
 within the same six cycles and stay high until the next reset reaches the channel. After the later of the two resets rises, the ring
-ports become ready within eight ``ring_clk`` cycles, and a sender waits for
+ports become ready within nine ``ring_clk`` cycles, and a sender waits for
 ``ring_in_ready``. The design specification derives these figures in section *Resets*.
 They assume that every synchronizer settles in two cycles. Each synchronizer that settles
 a cycle late (a metastable first stage) adds one cycle of its destination clock to a

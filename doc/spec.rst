@@ -239,11 +239,24 @@ the word it reads, with a bypass from the entry that resolves in the same cycle.
 overlay drains into the macro in cycles when lookups leave that way idle, and takes the way
 ahead of lookups when fewer than two overlay words are free. Lookups of one set, and
 therefore of one line, resolve in insert order, each seeing the state left by the older
-ones. A lookup that cannot resolve yet waits in a queue of ``WINDOW_DEPTH`` records in
-insert order, and lookups of other sets pass it, so a miss does not hold up hits. Only
-its head replays, at most every second cycle, so lookups waiting on one fill resolve one
-every two cycles after the install. The miss table allocates at most one entry every two
-cycles.
+ones. A lookup that cannot resolve yet waits in a queue, in insert order, and lookups of
+other sets pass it, so a miss does not hold up hits. Only the queue's head replays. The miss
+table allocates at most one entry every two cycles.
+
+The wait queue keeps its two oldest records in registers (head and next) and the rest in a
+flop store of ``WINDOW_DEPTH`` - 1 records (31). Push and pop are decided late in the cycle,
+so the queue registers them and follows them with its pointers, count and registers one
+cycle later. In the cycle after a pop, the next register serves as the head (a select on
+the registered pop), and at the end of that cycle it moves into the head register while the
+store refills the next one. The store fills the head register directly only when the head is
+empty, or leaves with the next register empty, and otherwise fills the next register, so
+records always leave in insert order. The queue therefore releases one lookup every cycle.
+Lookups waiting on one fill resolve at up to one a cycle after the install, and a stream of
+one lookup a cycle through a set with lookups queued keeps full rate, with the queue at a
+constant occupancy that falls only when the stream pauses. The store and the two registers
+give ``WINDOW_DEPTH`` + 1 places (33): one for every entry of the window, and the register of
+a head popped in the last cycle, which is freed one cycle late. The queue never holds more
+lookups than the window has entries, so no push finds it full.
 
 A new lookup of a set with nothing queued takes the tag compare ahead of the queue head.
 If the head went first and failed again, the new lookup would be queued behind it, and a
@@ -284,7 +297,7 @@ writes back every dirty line and invalidates the cache (interface specification,
 *Registers*).
 
 A fill is installed as it comes back, whatever its ``rresp``, so that the lookups waiting on
-it can resolve. From release 1.3 the metadata unit also flags every fill beat whose
+it can resolve. The metadata unit also flags every fill beat whose
 ``rresp`` is not OKAY, and the register node holds the flag as FILL_ERROR, bit 1 of
 META_CONTROL. A ring write with bit 1 set clears it, and so does the core reset. A flag in
 the same cycle as the clearing write takes precedence, so no error is lost. The bit says
@@ -309,8 +322,9 @@ row, because grant, row select, broadcast and compare do not fit one cycle toget
 A stale row-hit bit costs only a less good choice for one cycle.
 
 Picked writes queue their payload rows in AW order for the W channel. The picker holds
-writes while the W queue is full. Metadata fills and write-backs take the AR and AW
-channels ahead of picked accesses.
+writes while the W queue is full. A metadata fill or write-back goes out after the up to
+two quad addresses already in the port's address queue and before any quad access not yet
+picked.
 
 In-flight table
 ---------------
@@ -402,6 +416,20 @@ flop for each partition, which drives that partition's ``rst_sync_n``. Both edge
 reset are delayed alike, by four ``clk`` cycles, and all partitions leave reset in the
 same cycle.
 
+The AXI valids cannot wait for that, because the protocol asks a master to hold them low
+whenever ARESETn is low. Each channel therefore also takes ``rst_n`` itself, on a pin
+beside ``rst_sync_n``, and ANDs it with the valid of each of its AR, AW and W queues. The
+queues' own handshakes use the ungated valid, so a ready seen while ``rst_n`` is low can
+still pop an entry, which the synchronous reset then clears. When ``rst_n`` rises the
+valid flops are already clear and ``rst_sync_n`` holds them clear for four or five more
+cycles, so the gated valids cannot glitch. The constraints bound the path from the top's
+``rst_n`` pin to the twelve valid ports to 400 ps (a maximum delay of 420 + 25 + 400 = 845 ps
+against the ports' output budget and setup uncertainty), of which 200 ps inside a channel from
+its ``rst_n`` pin.
+The valids are therefore low at every rising ``clk`` edge at which ``rst_n`` has been low
+for at least 0.4 ns. The raw reset has no hold requirement, because its rise finds the
+valid flops already clear.
+
 The ring crossing
 -----------------
 
@@ -468,9 +496,10 @@ Entry and exit
 --------------
 
 A reset reaches the ports a few cycles after its input falls, because it passes the
-synchronizers first. The core ports stop within five ``clk`` cycles of ``rst_n`` falling.
-The ring ports can still complete transfers for up to three ``ring_clk`` cycles and four
-``clk`` cycles after either reset falls. A packet accepted on ``ring_in`` in that time is
+synchronizers first. The AXI valids are the exception (see *Core domain*). The other core
+ports stop within five ``clk`` cycles of ``rst_n`` falling. The ring ports can still
+complete transfers for up to three ``ring_clk`` cycles plus four ``clk`` cycles (33.3 ns)
+after either reset falls. A packet accepted on ``ring_in`` in that time is
 lost, and a response already in the crossing may still leave on ``ring_out``. After that,
 nothing from before the reset leaves.
 
@@ -478,7 +507,7 @@ After ``rst_n`` rises, the partitions leave reset four or five ``clk`` cycles la
 ``dt_reqL_ready`` can rise one cycle after that, within six cycles in all. The first
 request accepted is served normally. The core side of the crossing runs again at least 31
 ``clk`` cycles after it sees the reset end, and the ring side three or four ``ring_clk``
-cycles after that. After ``ring_rst_n`` rises, ``ring_in_ready`` rises within eight
+cycles after that. After ``ring_rst_n`` rises, ``ring_in_ready`` rises within nine
 ``ring_clk`` cycles. A testbench waits for ``ring_in_ready`` rather than a fixed time.
 
 Scan and clock gating
@@ -507,7 +536,7 @@ Level               Clock domain  Scan flops   Chains  Longest chain   Load time
 Top                 ``clk``       8,938        9       994             9.94 us      0 to 8
 Top                 ``ring_clk``  226          1       226             2.26 us      9
 Swizzler            ``clk``       6,998        7       1,000           10.00 us     10 to 16
-Channel (each)      ``clk``       16,685       17      982             9.82 us      17 + 17 *c* to 33 + 17 *c*
+Channel (each)      ``clk``       16,735       17      985             9.85 us      17 + 17 *c* to 33 + 17 *c*
 ==================  ============  ===========  ======  ==============  ===========  =============
 
 The top has 85 chains, each on a port pair of its own, and joins no chain to another, since
@@ -568,15 +597,9 @@ At the top, 98 tiles lie over the partitions and plain channels and hold no rows
 the edge gaps beside the partitions are kept for the port buffers and hold no groups, so a
 change there takes its spares from the strip beside the gap.
 
-Release 1.3 takes 14 cells of three channel groups for FILL_ERROR. The flop of group x5y2 holds
-the flag. It is clocked by a leaf of the tree that has no clock gate above it, takes
-``scan_en``, and is stitched by metal into chain 9 between two flops of that same leaf, which
-makes the chain 982 flops long. The gates of x5y1 decode the fill error from the AXI R register,
-those of x5y3 decode the clearing write, and those of x5y2 hold the flag's next state and the read
-term, which an inverter of x5y3 joins to the read multiplexer. The term joins the read multiplexer of bit 1 inside the decode, as an AND of one gate's output
-with the term's inverse, so it reaches the ring's output register over the multiplexer's own
-buffered path. ``eco/fill_error_spares.txt`` lists every cell taken over, with its new function and
-the pins taken off the ties.
+No spare cell is in use. A metal-only change takes the cells of the nearest groups, stitches a
+spare flop into a chain between two flops of its clock leaf, and lists every cell that it takes
+over, with its new function, for the chain, floorplan and cell-count checks.
 
 The sign-off command's structure check reads no spare cell as unread or constant logic, since
 a spare has no output in use, so the sign-off configuration lists none. Its comparisons of the
@@ -726,10 +749,11 @@ In a channel, accesses enter on the west edge, the window sits in the middle, an
 and ``rsp`` pins fill the east edge on M4 and M6. The two metadata macros stand near the
 insert logic on the west side and the two payload macros near the east edge. Each macro is
 flush with a partition edge, upright (N or FN), with its pins facing the logic that reads
-it. Channel pins are on the west edge for accesses, credits and the clock, on the north
-edge for ``cfg_in`` and on the south edge for ``cfg_out``. The ring thus runs straight down
-the stack. The swizzler's intake pins face the west edge, its plane outputs face the
-strip, ``cfg_in`` is at its south end and ``cfg_out`` at its north end.
+it. Channel pins are on the west edge for accesses, credits, the clock and both resets
+(``rst_sync_n`` and ``rst_n``), on the north edge for ``cfg_in`` and on the south edge for
+``cfg_out``. The ring thus runs straight down the stack. The swizzler's intake pins face
+the west edge, its plane outputs face the strip, ``cfg_in`` is at its south end and
+``cfg_out`` at its north end.
 
 Partitions route signals on M1 to M6. The top routes on M1 to M7 in its own area and on M7
 only over the partitions. M8 and M9 carry power alone.
@@ -970,7 +994,7 @@ Payload memory            2 x 128x64 = 128 rows of 128 bits                     
 Metadata memory           2 ways x 256 x 64 bits                                                                                    32 lines of 8 words per way, 32 tile states a word, 16,384 tile states
 Metadata reach            64 lines x 64 tiles                                                                                       A line holds 256 slots, and about a quarter of them map to its channel
 Pending-state overlay     8 words                                                                                                   State changes waiting for an idle macro cycle
-In-flight table           64 buckets with a read and a write count each, at most 254 reads and 127 writes outstanding               Six bucket bits travel in ARID. Writes share AWID 0, so a queue of write buckets in AW order tells which count each B decrements. 127 writes cover a round trip of 127 cycles at one write a cycle
+In-flight table           64 buckets with a read and a write count each, at most 255 quad reads and 128 quad writes outstanding     Expansions count as quad writes. Six bucket bits travel in ARID. Writes share AWID 0, so a queue of write buckets in AW order tells which count each B decrements. 128 writes cover a round trip of 128 cycles at one write a cycle
 Bucket hash               ``P[15:10] ^ P[21:16] ^ P[27:22] ^ P[33:28] ^ P[39:34]``, and for stencil ``P[7:6]`` into bits ``[5:4]``  Folds the whole tile address. ``P[9:8]`` is the channel and never varies, and the four stencil tiles of a 256-byte block get different buckets
 Age limit                 3 ticks of 32 cycles, so an entry is old 65 to 96 cycles after insert                                     Long enough not to disturb the row preference at the issue rate, short enough to bound a closed-row wait
 W queue                   8 jobs in AW order, then a 3-beat W ring queue                                                            The picker holds writes while the job queue is full. Three beats cover the beat in flight when ``wready`` falls
@@ -1037,4 +1061,5 @@ read, then the miss table's work (a victim's drain, its write-back read, a fill 
 and last an idle drain. The model has one set, so a lookup never meets miss-table work of
 another set there, and it was not rerun for this order. The overlay is searched in the resolve cycle, which
 is the bypass for the lookup right behind a change. Only the head of the wait queue
-replays, at most every other cycle.
+replays, at most every other cycle in the model and up to once a cycle in the RTL, which
+the model does not cover.

@@ -78,26 +78,27 @@ Runs
 The testbench runs once for each entry below. All runs together take under 40 seconds in
 the simulator, because gate-level simulation and mutants repeat them many times.
 
-========================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
+========================  ==================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 Run                       Checks                                                                                                                                                                                                                                                                                                                                                                                                                                                                                                                    Figure
-========================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
+========================  ==================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 ``+test=workload``        Every cycle, four plane accesses to four different channels, on expanded tiles that hit in the metadata cache, with a memory round trip of 100 cycles or more. Gives the activity for power                                                                                                                                                                                                                                                                                                                               ``quads_per_cycle`` at least 2.0, ``issue_per_cycle`` (least channel) at least 1.0
 ``+test=latency``         Empty window, metadata hit, no contention. Accept to AxVALID at the port, and WVALID                                                                                                                                                                                                                                                                                                                                                                                                                                      ``latency_cycles`` and ``w_latency_cycles`` at most 12
 ``+test=random +seed=1``  Random spread traffic, random memory latency and ready stalls                                                                                                                                                                                                                                                                                                                                                                                                                                                             ``random_quads_per_cycle``, reported
 ``+test=order``           Same-address read and write pairs across lanes, in the same and adjacent cycles, with the crossbar busy on other channels. Per-pixel order
-``+test=hotspot``         All four plane accesses of every cycle to one channel, then a stream inside one tile with its planes on two channels and on one channel, and depth writes that all expand clear tiles of one channel                                                                                                                                                                                                                                                                                                                      ``hotspot_quads_per_cycle`` and ``tile_one_channel_quads_per_cycle`` at least 0.5, ``tile_two_channels_quads_per_cycle`` at least 1.0, ``expansion_quads_per_cycle`` at least 0.125
+``+test=hotspot``         All four plane accesses of every cycle to one channel, then a stream inside one tile with its planes on two channels and on one channel, and depth writes that all expand clear tiles of one channel                                                                                                                                                                                                                                                                                                                      ``hotspot_quads_per_cycle`` and ``tile_one_channel_quads_per_cycle`` at least 0.5, ``tile_two_channels_quads_per_cycle`` at least 1.0, ``expansion_quads_per_cycle`` at least 0.125. Full rate from 1,000 cycles after one metadata miss in each channel while both lanes stream hits: at least 1.98 quads and 0.99 addresses a cycle in every channel over 2,000 cycles
 ``+test=tiles``           Back-to-back writes and reads to one clear tile, two tiles sharing a state word, depth and stencil planes of one tile kept apart, partial stencil coverage, compressed and reserved states, changes to one state word with idle cycles between them and to every word of a line back to back
 ``+test=misses``          Merged misses on one fill, a metadata miss storm with a full window and dirty evictions, a fast clear of 64 cached tiles read back at full intake rate, two lines in every set after a flush, the least recently used victim in every set, dirty victims whose own or whose set's other way's changes wait in the overlay, a victim read again before the B of its write-back, reads beside an urgent drain, hits at full rate after lookups waited on a fill, and hits that pass a miss with a clean and a dirty victim  ``clear_then_read_quads_per_cycle``, reported
 ``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, two accesses starving at once in different buckets, same-tile pairs that take the last free window entries, a write inserted on the edge where the older read of its tile issues                                                                                                                                                                                      ``bucket_wait_cycles`` and ``bucket_write_wait_cycles``, each within its bound
 ``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above, closed-row reads that leave in insert order                                                                                                                                                                                                                                                                                 ``closed_row_wait_cycles``, at least 65 and within its bound
-``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, a core reset alone at four phases of ``ring_clk``, a core reset alone while every channel holds writes at a low ``awready``, and an access in the first cycle after each reset ends. Ring ports closed for the minimum idle time after the later reset ends
+``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, a core reset alone at four phases of ``ring_clk``, a core reset alone while every channel holds writes at a low ``awready``, and an access in the first cycle after each reset ends. Ring ports closed for the minimum idle time after the later reset ends. Every channel holding a valid at low readies when a 30 ns core reset falls at a random phase, and every valid low at each rising edge of it
 ``+test=ring``            Reads and writes of every register of every node, unmapped addresses, nodes 6 and 7, the model's 320 address vectors through all 16 surfaces, traffic with write errors and reserved ops, the flush command and its busy status, and the counters cleared by a write
 ``+test=registers``       Every descriptor field written in both orders, each write read back at once and the whole table after each pass, then DROPPED driven to 0xFFFF and past it by 65,576 reserved-op requests, cleared, and counted again from zero, and random traffic on the table afterwards
-========================  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================  ===================================================================================================================================================================================
+========================  ==================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 The three goals of the specification are the figures ``bench_quads_per_cycle``,
 ``bench_issue_per_cycle`` and ``bench_latency_cycles`` that the sign-off command takes from
-the workload and latency runs.
+the workload and latency runs. In every run the bench's AXI protocol checker also fails any
+rising ``clk`` edge at which ``rst_n`` is low and a valid of any channel is high.
 
 Unit tests
 ----------
@@ -106,21 +107,20 @@ Each RTL area has unit tests of its own modules, each a few seconds long: the
 swizzler against the model's address vectors, the crossbar's order, the stop rule and the
 ring crossing under both resets; the window order, picker and in-flight table; and the
 metadata cache's hits, misses, merged misses, WRAP fills, dirty evictions, overlay bypass
-and flush. They run in the simulator and in Verilator.
+and flush. The metadata wait queue is checked against a reference queue, with pushes and pops
+that take effect a cycle late, in directed and random runs at depths 4, 5, 8 and 32: insert
+order, no record lost or released twice, the empty flag, and one release every cycle with a
+backlog (1,000 pops in 1,000 cycles). They run in the simulator and in Verilator, and the
+metadata cache's, the wait queue's and the register node's run in CI (``make unit``).
 
-Release 1.3
------------
+FILL_ERROR
+----------
 
-The fill-error change is tested on the patched copy of the RTL and testbench that
-``make eco-sources`` writes, and the testbench of release 1.2 stays as it is. The sign-off command
-takes twelve bench runs at most, so the bench case joins the ``+test=registers`` run rather
-than adding a run. The same-cycle set and clear cannot be aimed at across the asynchronous
-ring, so the register node's unit test covers it. The registers run fails on the 1.2 RTL
-(``META_CONTROL reads 00000000 after a fill with SLVERR on beat 0, expected 00000002``) and passes
-on the patched RTL in the bench checks of both 1.3 configurations, and the unit and four-state
-tests pass (run record *Fill-error change by metal*). The mutant draws of the 1.3 configurations
-caught 29 of 30 and 20 of 20 at the channel and at the top, and no drawn mutant fell in the new
-logic. The survivors are those of release 1.2.
+The sign-off command takes twelve bench runs at most, so the fill-error case joins the
+``+test=registers`` run rather than adding a run. The same-cycle set and clear cannot be aimed
+at across the asynchronous ring, so the register node's unit test covers it. The registers run
+fails on RTL without the bit (``META_CONTROL reads 00000000 after a fill with SLVERR on beat 0,
+expected 00000002``, run record *Fill-error change by metal*).
 
 The case has these limits. Only the unit test, in Verilator alone, sets and clears in one cycle,
 and the top-level bench passes with a clear that wins. One fill of a channel is in error at a
@@ -131,10 +131,10 @@ with an error response are aimed at only in the registers run.
 ==================================  =========================================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 Test                                Run by                                     Checks
 ==================================  =========================================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
-``+test=registers``                 Bench check of ``esinor_channel_eco`` and  META_CONTROL of every channel reads exactly 0 after power-up and after fills answered OKAY. One metadata fill of each channel, one channel at a time, is then answered SLVERR or DECERR on one beat (both codes and both beats over two rounds), on a line that a read waits on and a clear leaves dirty. After each, every channel's META_CONTROL is compared in all 32 bits with the bench's own FILL_ERROR. The bit holds through writes of 0x0 and 0xFFFFFFFC, is cleared by a write of 0x2 that reads back 0x0 at once and writes back no line, holds through a flush that writes back the eight dirty lines, and is cleared by a core reset alone
-                                    ``esinor_top_eco``
-Register node unit test (``regs``)  ``make eco-unit``                          FILL_ERROR is set by a flag in one cycle and holds through writes without bit 1 and through a flush start. A write of bit 1 alone clears it and starts no flush. A flag one edge before a clearing write (0x2 or 0x3) is cleared by it, and a flag in the write's own edge or one edge after leaves the bit set. The reset clears it while the flag is still asserted
-Four-state simulation of the top    ``make eco-reset-x``                       META_CONTROL of every channel, read through the ring after power-up and after a core reset alone, answers exactly 0 with no unknown bit
+``+test=registers``                 Bench check of ``esinor_channel`` and      META_CONTROL of every channel reads exactly 0 after power-up and after fills answered OKAY. One metadata fill of each channel, one channel at a time, is then answered SLVERR or DECERR on one beat (both codes and both beats over two rounds), on a line that a read waits on and a clear leaves dirty. After each, every channel's META_CONTROL is compared in all 32 bits with the bench's own FILL_ERROR. The bit holds through writes of 0x0 and 0xFFFFFFFC, is cleared by a write of 0x2 that reads back 0x0 at once and writes back no line, holds through a flush that writes back the eight dirty lines, and is cleared by a core reset alone
+                                    ``esinor_top``
+Register node unit test (``regs``)  ``make unit``                              FILL_ERROR is set by a flag in one cycle and holds through writes without bit 1 and through a flush start. A write of bit 1 alone clears it and starts no flush. A flag one edge before a clearing write (0x2 or 0x3) is cleared by it, and a flag in the write's own edge or one edge after leaves the bit set. The reset clears it while the flag is still asserted
+Four-state simulation of the top    ``make check-reset-x``                     META_CONTROL of every channel, read through the ring after power-up and after a core reset alone, answers exactly 0 with no unknown bit
 ==================================  =========================================  ================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 Sign-off and own scripts
@@ -176,10 +176,21 @@ The following are not checked, and the reason is given for each.
   the specification forbids.
 - What a line installed from a fill with an error response does to later accesses. The
   memory model returns the line's own data with the error, so the installed states are the
-  right ones, and the ``+test=registers`` run of release 1.3 checks FILL_ERROR and the flush
-  alone. The testbench of release 1.2 injects no such error.
-- The AXI reset entry: the block's AXI ``valid`` outputs fall up to five cycles after
-  ARESETn, which the fabric ignores while in reset. The assertions are off during reset.
+  right ones, and the ``+test=registers`` run checks FILL_ERROR and the flush alone.
+- The AXI valids in reset at gate level with delays. The bench runs without delays, so it
+  checks the gate on ``rst_n`` but not the 0.4 ns that the constraints allow it. The reset
+  case of ``+test=resets`` finds only ``arvalid`` high in every channel when the reset falls;
+  ``awvalid`` and ``wvalid`` in reset are checked by the protocol checker during the run's
+  older reset case with writes held at a low ``awready``. The checker fails the first reset of
+  a run with a valid high in each channel and only notes later ones. The run's older reset
+  cases hold ``rst_n`` low for about 29.5 ns, just under the specified 30 ns, and only the new
+  case holds it for exactly 30 ns.
+- A push into a full wait queue. The queue has one place more than the window has entries,
+  and a push with a pop at 32 lookups held in two cycles in a row loses a record, which a
+  probe of the unit bench showed. The window cannot offer a 33rd lookup, so no run reaches
+  it, and no assertion in the RTL or the bench watches for it.
+- The latency of lookups queued behind a miss while a stream continues at one a cycle. The
+  queue then keeps its occupancy, and the hotspot case checks the rates only.
 - Gray coding, pulse width and reconvergence in the ring crossing beyond what the
   ``+test=resets`` run and the crossing's unit test exercise. The crossings check of the
   sign-off command judges structure only.
@@ -237,7 +248,7 @@ Run                       Figure
 ``+test=workload``        ``quads_per_cycle`` 2.000, ``issue_per_cycle`` 1.000
 ``+test=latency``         ``latency_cycles`` 10, ``w_latency_cycles`` 12
 ``+test=random +seed=1``  ``random_quads_per_cycle`` 0.962
-``+test=hotspot``         ``hotspot_quads_per_cycle`` 0.512, ``tile_two_channels_quads_per_cycle`` 1.026,
+``+test=hotspot``         ``hotspot_quads_per_cycle`` 0.512, ``tile_two_channels_quads_per_cycle`` 1.026,. Full rate from 1,000 cycles after one metadata miss in each channel while both lanes stream hits: at least 1.98 quads and 0.99 addresses a cycle in every channel over 2,000 cycles
                           ``tile_one_channel_quads_per_cycle`` 0.515, ``expansion_quads_per_cycle`` 0.210
 ``+test=misses``          ``clear_then_read_quads_per_cycle`` 0.960
 ``+test=hazards``         ``bucket_wait_cycles`` 258, ``bucket_write_wait_cycles`` 267
