@@ -2499,7 +2499,8 @@ module esinor_tb;
       wait_drain();
     end
 
-    reset_with_valids();
+    reset_with_valids(0);
+    reset_with_valids(1);
 
     configure_random_surfaces(2);
     reset_traffic(200);
@@ -2507,42 +2508,93 @@ module esinor_tb;
     finish_traffic();
   endtask
 
-  // rst_n falls while every channel holds a valid against low readies, at a random phase at
-  // least 100 ps before a rising edge, and stays low for the minimum length. rst_n is
-  // ARESETn, so no valid may be high at any rising edge of the reset, the first ones included.
-  task automatic reset_with_valids();
+  // Waits until every channel shows the valids of mask ({awvalid, wvalid, arvalid}) at one edge
+  task automatic wait_held(bit [2:0] mask, string what);
     int holding;
     int waited;
-    int phase_ps;
-    realtime fall_ns;
-    bit [2:0] held [4];
-    configure_random_surfaces(2);
-    for (int c = 0; c < 4; c++) begin
-      aw_hold_low[c] = 1;
-      w_hold_low[c] = 1;
-      ar_hold_low[c] = 1;
-    end
-    reset_traffic(200);
-
-    // Every channel holds a valid
     waited = 0;
     do begin
       @(posedge clk);
       waited++;
       holding = 0;
       for (int c = 0; c < 4; c++)
-        if (awvalid[c] === 1'b1 || wvalid[c] === 1'b1 || arvalid[c] === 1'b1)
+        if (({awvalid[c] === 1'b1, wvalid[c] === 1'b1, arvalid[c] === 1'b1} & mask) == mask)
           holding++;
     end while (holding < 4 && waited < 2000);
-    if (holding < 4)
-      bench_fail($sformatf("bench: %0d of 4 channels hold a valid after %0d cycles with their readies low", holding, waited));
+    if (holding < 4) begin
+      bench_fail($sformatf("bench: %0d of 4 channels hold %s after %0d cycles with those readies low", holding, what, waited));
+      for (int c = 0; c < 4; c++)
+        bench_note($sformatf("channel %0d: awvalid %b wvalid %b arvalid %b", c, awvalid[c], wvalid[c], arvalid[c]));
+    end
+  endtask
+
+  // From the rise of rst_n to the first request that the intake accepts after it, no channel
+  // may raise a valid: its queues were cleared, and nothing new has come in
+  task automatic watch_valids_after_reset(string when);
+    int edges;
+    bit accepted;
+    bit [2:0] seen [4];
+    seen = '{default: 3'b000};
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+      accepted = (dt_valid[0] === 1'b1 && dt_ready[0] === 1'b1) || (dt_valid[1] === 1'b1 && dt_ready[1] === 1'b1);
+      for (int c = 0; c < 4; c++) begin
+        bit [2:0] now;
+        now = {awvalid[c] !== 1'b0, wvalid[c] !== 1'b0, arvalid[c] !== 1'b0};
+        if ((now & ~seen[c]) != 0)
+          bench_fail($sformatf("channel %0d: awvalid %b wvalid %b arvalid %b at edge %0d after rst_n rose (%s), before any new request was accepted; the core reset left a queued address or W beat",
+                               c, awvalid[c], wvalid[c], arvalid[c], edges, when));
+        seen[c] |= now;
+      end
+    end while (!accepted && edges < 100);
+    if (!accepted)
+      bench_fail("bench: no request accepted within 100 cycles after rst_n rose");
+  endtask
+
+  // rst_n falls while every channel holds an AW, an AR and W beats against low readies, at a
+  // random phase at least 100 ps before a rising edge, and stays low for the minimum length.
+  // rst_n is ARESETn, so no valid may be high at any rising edge of the reset, the first ones
+  // included. With readies_in_reset the memory raises its readies once the reset reaches the
+  // channel and keeps them high, otherwise they stay low until 24 cycles after the reset. In
+  // both, nothing from before the reset may reach the memory after it.
+  task automatic reset_with_valids(bit readies_in_reset);
+    int phase_ps;
+    int saved_percent [3];
+    realtime fall_ns;
+    bit [2:0] held [4];
+    configure_random_surfaces(2);
+
+    // Writes held at AW and W, then reads held at AR
+    for (int c = 0; c < 4; c++) begin
+      aw_hold_low[c] = 1;
+      w_hold_low[c] = 1;
+      ar_hold_low[c] = 0;
+    end
+    reset_traffic(60);
+    wait_held(3'b110, "an AW and a W beat");
+    for (int c = 0; c < 4; c++)
+      ar_hold_low[c] = 1;
+    saved_percent = '{read_percent, write_percent, clear_percent};
+    read_percent = 100;
+    write_percent = 0;
+    clear_percent = 0;
+    reset_traffic(40);
+    read_percent = saved_percent[0];
+    write_percent = saved_percent[1];
+    clear_percent = saved_percent[2];
+    wait_held(3'b111, "an AW, a W beat and an AR");
     wait_cycles(random_range(0, 20));
 
     phase_ps = random_range(1, int'(period_ns * 1000.0) - 100);
     #(phase_ps / 1000.0);
-    for (int c = 0; c < 4; c++)
+    for (int c = 0; c < 4; c++) begin
       held[c] = {awvalid[c], wvalid[c], arvalid[c]};
-    bench_note($sformatf("reset: rst_n falls %0d ps after a rising edge with every channel's readies low", phase_ps));
+      ready_in_reset[c] = readies_in_reset;
+    end
+    bench_note($sformatf("reset: rst_n falls %0d ps after a rising edge with every channel's AW, W and AR held, readies %s in the reset",
+                         phase_ps, text(readies_in_reset, "high once it reaches the channel", "low")));
     reset_edges = 0;
     reset_valid_edges = '{default: 0};
     fall_ns = $realtime;
@@ -2551,6 +2603,15 @@ module esinor_tb;
     rst_n = 1;
     stop_checking = 0;
 
+    // Stale addresses would meet high readies at once
+    if (readies_in_reset)
+      for (int c = 0; c < 4; c++) begin
+        ready_in_reset[c] = 0;
+        aw_hold_low[c] = 0;
+        w_hold_low[c] = 0;
+        ar_hold_low[c] = 0;
+      end
+
     for (int c = 0; c < 4; c++) begin
       bench_note($sformatf("channel %0d: awvalid %b wvalid %b arvalid %b before the fall, a valid high at %0d of %0d rising edges in reset",
                            c, held[c][2], held[c][1], held[c][0], reset_valid_edges[c], reset_edges));
@@ -2558,12 +2619,21 @@ module esinor_tb;
         bench_fail($sformatf("channel %0d: a valid was high at %0d of %0d rising clk edges while rst_n was low, AXI asks for none",
                              c, reset_valid_edges[c], reset_edges));
     end
-    wait_ready(1);
-    for (int c = 0; c < 4; c++) begin
-      aw_hold_low[c] = 0;
-      w_hold_low[c] = 0;
-      ar_hold_low[c] = 0;
+    fork
+      wait_ready(1);
+      watch_valids_after_reset(text(readies_in_reset, "readies high in the reset", "readies low"));
+    join
+    if (!readies_in_reset) begin
+      wait_cycles(24);
+      for (int c = 0; c < 4; c++) begin
+        aw_hold_low[c] = 0;
+        w_hold_low[c] = 0;
+        ar_hold_low[c] = 0;
+      end
     end
+
+    // Only the new traffic reaches the memory, which the scoreboard checks address by address
+    reset_traffic(100);
     queue_ring_checks(4);
     wait_ring();
     wait_drain();

@@ -122,6 +122,16 @@ module esinor_tb_memory #(
     return candidates[random_range(0, candidates.size() - 1, GENERATOR)];
   endfunction
 
+  // AXI leaves the readies free in a reset. With ready_in_reset set, the readies rise as soon
+  // as bready falls, which is the cycle that the reset reaches the channel, so a queue that
+  // kept a valid through its reset would still pop at every later edge.
+  always @(negedge bready)
+    if (rst_n === 1'b0 && ready_in_reset[CHANNEL]) begin
+      awready = 1;
+      wready = 1;
+      arready = 1;
+    end
+
   // Waits for the test sequence on each edge, as the intake driver does
   always @(posedge clk) begin
     #0;
@@ -137,9 +147,9 @@ module esinor_tb_memory #(
       tile_reads.delete();
       line_fills.delete();
       line_writebacks.delete();
-      awready <= 0;
-      wready <= 0;
-      arready <= 0;
+      awready <= ready_in_reset[CHANNEL] && bready === 1'b0;
+      wready <= ready_in_reset[CHANNEL] && bready === 1'b0;
+      arready <= ready_in_reset[CHANNEL] && bready === 1'b0;
       bvalid <= 0;
       rvalid <= 0;
       rlast <= 0;

@@ -179,6 +179,7 @@ package esinor_tb_pkg;
   bit aw_hold_low [4] = '{default: 0};
   bit w_hold_low [4] = '{default: 0};
   bit ar_hold_low [4] = '{default: 0};
+  bit ready_in_reset [4] = '{default: 0};
   int read_error_percent = 0;
   int read_extra_latency = 0;
   int write_extra_latency = 0;
