@@ -90,7 +90,7 @@ Run                       Checks                                                
 ``+test=misses``          Merged misses on one fill, a metadata miss storm with a full window and dirty evictions, a fast clear of 64 cached tiles read back at full intake rate, two lines in every set after a flush, the least recently used victim in every set, dirty victims whose own or whose set's other way's changes wait in the overlay, a victim read again before the B of its write-back, reads beside an urgent drain, hits at full rate after lookups waited on a fill, and hits that pass a miss with a clean and a dirty victim  ``clear_then_read_quads_per_cycle``, reported
 ``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, two accesses starving at once in different buckets, same-tile pairs that take the last free window entries, a write inserted on the edge where the older read of its tile issues                                                                                                                                                                                      ``bucket_wait_cycles`` and ``bucket_write_wait_cycles``, each within its bound
 ``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above, closed-row reads that leave in insert order                                                                                                                                                                                                                                                                                 ``closed_row_wait_cycles``, at least 65 and within its bound
-``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, a core reset alone at four phases of ``ring_clk``, a core reset alone while every channel holds writes at a low ``awready``, and an access in the first cycle after each reset ends. Ring ports closed for the minimum idle time after the later reset ends. Every channel holding a valid at low readies when a 30 ns core reset falls at a random phase, and every valid low at each rising edge of it
+``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, a core reset alone at four phases of ``ring_clk``, a core reset alone while every channel holds writes at a low ``awready``, and an access in the first cycle after each reset ends. Ring ports closed for the minimum idle time after the later reset ends. A 30 ns core reset at a random phase while every channel holds AW, W and AR at low readies, run with the readies low until 24 cycles after the reset and with the readies raised as the reset reaches the channels: every valid low at each rising edge in the reset, none rising again before a new request is accepted, and only the new traffic reaching the memory
 ``+test=ring``            Reads and writes of every register of every node, unmapped addresses, nodes 6 and 7, the model's 320 address vectors through all 16 surfaces, traffic with write errors and reserved ops, the flush command and its busy status, and the counters cleared by a write
 ``+test=registers``       Every descriptor field written in both orders, each write read back at once and the whole table after each pass, then DROPPED driven to 0xFFFF and past it by 65,576 reserved-op requests, cleared, and counted again from zero, and random traffic on the table afterwards
 ========================  ==================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
@@ -178,11 +178,11 @@ The following are not checked, and the reason is given for each.
   memory model returns the line's own data with the error, so the installed states are the
   right ones, and the ``+test=registers`` run checks FILL_ERROR and the flush alone.
 - The AXI valids in reset at gate level with delays. The bench runs without delays, so it
-  checks the gate on ``rst_n`` but not the 0.4 ns that the constraints allow it. The reset
-  case of ``+test=resets`` finds only ``arvalid`` high in every channel when the reset falls;
-  ``awvalid`` and ``wvalid`` in reset are checked by the protocol checker during the run's
-  older reset case with writes held at a low ``awready``. The checker fails the first reset of
-  a run with a valid high in each channel and only notes later ones. The run's older reset
+  checks the gate on ``rst_n`` but not the 0.4 ns that the constraints allow it. The checker
+  fails the first reset of a run with a valid high in each channel and only notes later ones.
+  The case with readies raised in reset relies on ``bready`` falling in the cycle that the
+  reset reaches the channel's queues, and watches the valids only until the first new request
+  is accepted; later stale transfers are left to the scoreboard. The run's older reset
   cases hold ``rst_n`` low for about 29.5 ns, just under the specified 30 ns, and only the new
   case holds it for exactly 30 ns.
 - A push into a full wait queue. The queue has one place more than the window has entries,
