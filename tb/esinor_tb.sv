@@ -773,6 +773,7 @@ module esinor_tb;
     int worst;
     int w_worst;
     int samples;
+    int read_worst;
     d = random_descriptor(0, 32);
     configure_surface(0, d);
     configure_clear_values(0);
@@ -784,6 +785,7 @@ module esinor_tb;
     worst = 0;
     w_worst = 0;
     samples = 0;
+    read_worst = 0;
     for (int k = 0; k < 8; k++) begin
       bit [31:0] quad;
       int depth_channel;
@@ -810,6 +812,8 @@ module esinor_tb;
         worst = latency_worst;
       if (w_latency_worst > w_worst)
         w_worst = w_latency_worst;
+      if (op == OP_READ && latency_worst > read_worst)
+        read_worst = latency_worst;
     end
     $display("FIGURE latency_cycles %0d", worst);
     $display("FIGURE w_latency_cycles %0d", w_worst);
@@ -817,7 +821,46 @@ module esinor_tb;
       bench_fail($sformatf("accept to AxVALID took %0d cycles, the bound is %0d", worst, LATENCY_BOUND));
     if (w_worst > LATENCY_BOUND)
       bench_fail($sformatf("accept to WVALID took %0d cycles, the bound is %0d", w_worst, LATENCY_BOUND));
+    drained_set_latency(read_worst);
     finish_traffic();
+  endtask
+
+  // A read hit in every metadata set of every channel, after lookups of that set have queued
+  // and drained, must reach ARVALID as fast as the plain hits above. A set's count of queued
+  // lookups that misses a pop leaves later lookups of the set queued, which adds cycles. In
+  // each set a miss is followed by reads of its line for about 50 cycles, which queue behind
+  // the fill and keep arriving while the queue drains, so lookups also enter and leave the
+  // queue in one cycle. Surface 1 lines of tag 5 are not cached before this.
+  task automatic drained_set_latency(int hit_latency);
+    configure_line_surface();
+    set_memory(10, 10, 0);
+    for (int c = 0; c < 4; c++)
+      for (int set = 0; set < 32; set++)
+        preset_line(5, set, c);
+
+    for (int set = 0; set < 32; set++) begin
+      // Queue and drain
+      for (int slot = 0; slot < 24; slot++)
+        for (int c = 0; c < 4; c++)
+          push(c % 2, line_request(OP_READ, 5, set, slot, c));
+      wait_drain();
+      wait_cycles(20);
+
+      // One hit alone in each channel
+      for (int c = 0; c < 4; c++) begin
+        start_measure();
+        push(c % 2, line_request(OP_READ, 5, set, 40, c));
+        wait_drain();
+        measuring = 0;
+        if (latency_count != 1)
+          bench_fail($sformatf("channel %0d set %0d: the read hit after queued lookups drained gave %0d measured issues, expected 1",
+                               c, set, latency_count));
+        else if (latency_worst != hit_latency)
+          bench_fail($sformatf("channel %0d set %0d: read hit after queued lookups of its set drained took %0d cycles from accept to ARVALID, a plain hit %0d",
+                               c, set, latency_worst, hit_latency));
+        wait_cycles(4);
+      end
+    end
   endtask
 
   task automatic configure_random_surfaces(int count);
