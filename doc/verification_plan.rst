@@ -82,7 +82,7 @@ the simulator, because gate-level simulation and mutants repeat them many times.
 Run                       Checks                                                                                                                                                                                                                                                                                                                                                                                                                                                                                                                    Figure
 ========================  ==================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 ``+test=workload``        Every cycle, four plane accesses to four different channels, on expanded tiles that hit in the metadata cache, with a memory round trip of 100 cycles or more. Gives the activity for power                                                                                                                                                                                                                                                                                                                               ``quads_per_cycle`` at least 2.0, ``issue_per_cycle`` (least channel) at least 1.0
-``+test=latency``         Empty window, metadata hit, no contention. Accept to AxVALID at the port, and WVALID                                                                                                                                                                                                                                                                                                                                                                                                                                      ``latency_cycles`` and ``w_latency_cycles`` at most 12
+``+test=latency``         Empty window, metadata hit, no contention. Accept to AxVALID at the port, and WVALID                                                                                                                                                                                                                                                                                                                                                                                                                                      ``latency_cycles`` and ``w_latency_cycles`` at most 12. Then, in every metadata set of every channel, a hit sent after queued lookups of its set have drained, whose latency must equal the plain hit's exactly
 ``+test=random +seed=1``  Random spread traffic, random memory latency and ready stalls                                                                                                                                                                                                                                                                                                                                                                                                                                                             ``random_quads_per_cycle``, reported
 ``+test=order``           Same-address read and write pairs across lanes, in the same and adjacent cycles, with the crossbar busy on other channels. Per-pixel order
 ``+test=hotspot``         All four plane accesses of every cycle to one channel, then a stream inside one tile with its planes on two channels and on one channel, and depth writes that all expand clear tiles of one channel                                                                                                                                                                                                                                                                                                                      ``hotspot_quads_per_cycle`` and ``tile_one_channel_quads_per_cycle`` at least 0.5, ``tile_two_channels_quads_per_cycle`` at least 1.0, ``expansion_quads_per_cycle`` at least 0.125. Full rate from 1,000 cycles after one metadata miss in each channel while both lanes stream hits: at least 1.98 quads and 0.99 addresses a cycle in every channel over 2,000 cycles
@@ -246,7 +246,7 @@ together, with these figures:
 Run                       Figure
 ========================  ====================================================================================================
 ``+test=workload``        ``quads_per_cycle`` 2.000, ``issue_per_cycle`` 1.000
-``+test=latency``         ``latency_cycles`` 10, ``w_latency_cycles`` 12
+``+test=latency``         ``latency_cycles`` 10, ``w_latency_cycles`` 12. Then, in every metadata set of every channel, a hit sent after queued lookups of its set have drained, whose latency must equal the plain hit's exactly
 ``+test=random +seed=1``  ``random_quads_per_cycle`` 0.962
 ``+test=hotspot``         ``hotspot_quads_per_cycle`` 0.512, ``tile_two_channels_quads_per_cycle`` 1.026,. Full rate from 1,000 cycles after one metadata miss in each channel while both lanes stream hits: at least 1.98 quads and 0.99 addresses a cycle in every channel over 2,000 cycles
                           ``tile_one_channel_quads_per_cycle`` 0.515, ``expansion_quads_per_cycle`` 0.210

@@ -66,3 +66,6 @@ scan-top1,esinor_top,final (85 chains; 52 spare groups),27.7,0.0,7.6,0,0,6152,sc
 eco-ch1,esinor_channel,final (1.3: read term at the output register; slew 0.58 ns),24.0,0.0,7.5,0,0,11874,fill-error-eco-1.rst
 eco-ch2,esinor_channel,final (1.3: read term repeated by spare inverters),-8.9,-8.9,7.5,0,0,11874,fill-error-eco-1.rst
 eco-ch3,esinor_channel,final (1.3: read term inside the read multiplexer),24.1,0.0,7.5,0,0,11874,fill-error-eco-1.rst
+mend-ch1,esinor_channel,final (rst_n to the valids bounded to 150 ps; CTS at -50.5 ps on that path),-0.2,-0.2,7.2,,0,,queue-reset-mends-1.rst
+mend-ch2,esinor_channel,final (rst_n to the valids bounded to 200 ps),7.4,0.0,6.2,0,0,11956,queue-reset-mends-1.rst
+mend-top1,esinor_top,final (channels of mend-ch2; rst_n to the valid ports bounded to 400 ps),10.7,0.0,8.3,0,0,5693,queue-reset-mends-1.rst

@@ -3,27 +3,28 @@ esinor_channel,bench_bucket_wait_cycles,298
 esinor_channel,bench_bucket_write_wait_cycles,267
 esinor_channel,bench_clear_then_read_quads_per_cycle,1.444
 esinor_channel,bench_closed_row_wait_cycles,105
-esinor_channel,bench_expansion_quads_per_cycle,0.215
+esinor_channel,bench_expansion_quads_per_cycle,0.245
 esinor_channel,bench_hotspot_quads_per_cycle,0.512
 esinor_channel,bench_issue_per_cycle,1
 esinor_channel,bench_latency_cycles,10
 esinor_channel,bench_quads_per_cycle,2
-esinor_channel,bench_random_quads_per_cycle,1.014
+esinor_channel,bench_random_quads_per_cycle,1.099
 esinor_channel,bench_tile_one_channel_quads_per_cycle,0.515
 esinor_channel,bench_tile_two_channels_quads_per_cycle,1.026
 esinor_channel,bench_w_latency_cycles,12
-esinor_channel,cell_area_um2,11874.1
+esinor_channel,cell_area_um2,11993.1
 esinor_channel,core_area_um2,20689.1
 esinor_channel,die_area_um2,20689.1
-esinor_channel,excepted_endpoints,0
-esinor_channel,exceptions,2
-esinor_channel,hold_slack_ns,0.007044
+esinor_channel,excepted_endpoints,12
+esinor_channel,exceptions,6
+esinor_channel,hold_slack_ns,0.00618
+esinor_channel,max_delays_ns,0.695
 esinor_channel,period_ns,0.8333
-esinor_channel,power_mw,53.0836
-esinor_channel,setup_slack_ns,0.030156
-esinor_channel,synth_cells,57259
-esinor_channel,timed_endpoints,73594
-esinor_channel,wire_length_um,610765
+esinor_channel,power_mw,54.4072
+esinor_channel,setup_slack_ns,0.012504
+esinor_channel,synth_cells,58056
+esinor_channel,timed_endpoints,73810
+esinor_channel,wire_length_um,600407
 esinor_channel_eco,bench_bucket_wait_cycles,298
 esinor_channel_eco,bench_bucket_write_wait_cycles,267
 esinor_channel_eco,bench_clear_then_read_quads_per_cycle,1.444
@@ -53,12 +54,12 @@ esinor_swizzler,bench_bucket_wait_cycles,298
 esinor_swizzler,bench_bucket_write_wait_cycles,267
 esinor_swizzler,bench_clear_then_read_quads_per_cycle,1.444
 esinor_swizzler,bench_closed_row_wait_cycles,105
-esinor_swizzler,bench_expansion_quads_per_cycle,0.215
+esinor_swizzler,bench_expansion_quads_per_cycle,0.245
 esinor_swizzler,bench_hotspot_quads_per_cycle,0.512
 esinor_swizzler,bench_issue_per_cycle,1
 esinor_swizzler,bench_latency_cycles,10
 esinor_swizzler,bench_quads_per_cycle,2
-esinor_swizzler,bench_random_quads_per_cycle,1.014
+esinor_swizzler,bench_random_quads_per_cycle,1.099
 esinor_swizzler,bench_tile_one_channel_quads_per_cycle,0.515
 esinor_swizzler,bench_tile_two_channels_quads_per_cycle,1.026
 esinor_swizzler,bench_w_latency_cycles,12
@@ -78,28 +79,28 @@ esinor_top,bench_bucket_wait_cycles,298
 esinor_top,bench_bucket_write_wait_cycles,267
 esinor_top,bench_clear_then_read_quads_per_cycle,1.444
 esinor_top,bench_closed_row_wait_cycles,105
-esinor_top,bench_expansion_quads_per_cycle,0.215
+esinor_top,bench_expansion_quads_per_cycle,0.245
 esinor_top,bench_hotspot_quads_per_cycle,0.512
 esinor_top,bench_issue_per_cycle,1
 esinor_top,bench_latency_cycles,10
 esinor_top,bench_quads_per_cycle,2
-esinor_top,bench_random_quads_per_cycle,1.014
+esinor_top,bench_random_quads_per_cycle,1.099
 esinor_top,bench_tile_one_channel_quads_per_cycle,0.515
 esinor_top,bench_tile_two_channels_quads_per_cycle,1.026
 esinor_top,bench_w_latency_cycles,12
-esinor_top,cell_area_um2,6151.97
+esinor_top,cell_area_um2,6107.14
 esinor_top,core_area_um2,123023
 esinor_top,die_area_um2,123023
-esinor_top,excepted_endpoints,552
-esinor_top,exceptions,16
-esinor_top,hold_slack_ns,0.007603
-esinor_top,max_delays_ns,5.6
+esinor_top,excepted_endpoints,624
+esinor_top,exceptions,18
+esinor_top,hold_slack_ns,0.008404
+esinor_top,max_delays_ns,6.445
 esinor_top,period_ns,0.8333
-esinor_top,power_mw,240.115
-esinor_top,setup_slack_ns,0.025782
-esinor_top,synth_cells,22566
+esinor_top,power_mw,245.275
+esinor_top,setup_slack_ns,0.0069
+esinor_top,synth_cells,22564
 esinor_top,timed_endpoints,50238
-esinor_top,wire_length_um,492146
+esinor_top,wire_length_um,467850
 esinor_top_eco,bench_bucket_wait_cycles,298
 esinor_top_eco,bench_bucket_write_wait_cycles,267
 esinor_top_eco,bench_clear_then_read_quads_per_cycle,1.444
