@@ -7,10 +7,8 @@ into one folder a level, ``build/handoff/LEVEL/``, with the port budget record b
 levels are the top (``esinor_top``), the swizzler and the channel. The same views serve all four
 channel instances, because the channel is hardened once under one constraint set.
 
-From a clean checkout of commit 068df87 with an empty build folder, ``make handoff`` took 8
-minutes 20 seconds on 15 cores and ended without error. Its synthesis netlists and routed and
-final DEFs of every level were byte-identical to those of the release build, and its folders
-held every view in the table below.
+The views of the layout handed off are those of run record *Fifth release sign-off runs*,
+whose release run built every level from a clean checkout before it signed them off.
 
 Views
 =====
@@ -45,34 +43,30 @@ every arc of the view.
 What was checked on each view
 =============================
 
-The checks below were all run on the release layout (commits a1eb8e2 for the partitions and
-96a6717 for the top), in the whole sign-off run of each level (run record *Release sign-off
-runs*) unless the table names another run. The release runs of commit 5c159b1 (run record
-*Second release sign-off runs*) rebuilt that layout byte for byte from a clean checkout and
-repeated every check with the same results.
+The checks below ran on this layout in the release run of each level (run record *Fifth
+release sign-off runs*) unless the table names another run.
 
-====================  ====================================================================  ======================================================
+====================  ====================================================================  =============================
 View                  Check and result                                                       Run
-====================  ====================================================================  ======================================================
-GDS                   DRC and LVS of the sign-off passed at every level. The SRAM cells     *Release sign-off runs*
+====================  ====================================================================  =============================
+GDS                   DRC and LVS of the sign-off passed at every level. The SRAM cells     Release run
                       are empty, so their insides were not checked
-Partition LEF         The top was routed against it with no router violations, and the      *Release sign-off runs*
+Partition LEF         The top was routed against it with no router violations, and the      Release run
                       sign-off's routing check of the top read it: no rule markers
 Top LEF               Not read by any check
-Partition Liberty     The top's sign-off timed the top by these views at every corner       *Release sign-off runs*
-                      (+22.7 ps setup, +4.1 ps hold) and compared them with flat timing
-                      as in the table below
+Partition Liberty     The top's sign-off timed the top by these views at every corner and   Release run
+                      compared them with flat timing as in the table below
 Top Liberty           Not read by any check
-Netlists              Equivalence with the RTL and gate-level simulation passed in each     *Release sign-off runs*
-                      level's whole run
-SPEF                  Read by flat timing with ``read_spef -path`` for every instance.      *Release sign-off runs*
+Netlists              Equivalence with the RTL and gate-level simulation passed in each     Release run
+                      level's run
+SPEF                  Read by flat timing with ``read_spef -path`` for every instance.      ``make checks``
                       Every loaded net was annotated
-SDC                   Read by the sign-off at every level, whose sdc, constrained and       *Release sign-off runs*
+SDC                   Read by the sign-off at every level, whose sdc, constrained and       Release run
                       exceptions checks passed. Flat timing reads the top's
 Budget record         Written from the SDC and the sign-off configuration of the same       None
                       commit. The sign-off's sdc check compares each partition's
                       constraints with the budgets of its configuration
-====================  ====================================================================  ======================================================
+====================  ====================================================================  =============================
 
 The top's sign-off times the partitions by their views alone, so it cannot see paths inside a
 partition. Flat timing links every level's final netlist with each instance's own SPEF under the
@@ -81,37 +75,20 @@ top's constraints. The two runs compare as follows, in mode ``func``:
 ==================  ========================  ================================  ==========
 Worst slack         By the partitions' views  Flat                              Difference
 ==================  ========================  ================================  ==========
-Setup, slow corner  +22.7 ps                  +14.2 ps, inside ``u_swizzler``   8.5 ps
-Hold, fast corner   +4.1 ps                   +2.8 ps, inside ``u_channel3``    1.3 ps
+Setup, slow corner  +6.9 ps                   +5.1 ps, inside ``u_swizzler``    1.8 ps
+Hold, fast corner   +8.4 ps                   +6.2 ps, inside each channel      2.2 ps
 ==================  ========================  ================================  ==========
 
-The views' figures are from *Release sign-off runs* and the flat figures from ``make checks`` in
-the same checkout, on the same layout. Both flat worst paths lie inside a partition, which the views do not contain.
-At endpoints of the top itself the flat run gave +31.9 ps of setup and +11.0 ps of hold. No run
-compared the views' arcs with the flat paths port by port, and the sign-off does not judge a
-partition's Liberty against its own layout.
+The views' figures are from the top's release run and the flat figures from ``make checks`` in
+the same call. Both flat worst paths lie inside a partition, which the views do not contain. At
+endpoints of the top itself the flat run gave +20.7 ps of setup and +8.4 ps of hold. No run compared the views' arcs with the flat paths port by port, and the
+sign-off does not judge a partition's Liberty against its own layout.
 
-Release 1.3
-===========
+Masks
+=====
 
-Release 1.3 changes the channel by metal alone. Bit 1 of META_CONTROL reads FILL_ERROR, which a
-metadata fill with an error response sets (interface specification, *Registers*), and the
-driver recovers from it as the integration notes give under *Metadata fill errors*. No cell was
-added, removed, moved or resized in the channel, and the top and the swizzler are those of
-release 1.2, so the channel's pins, abstract and outline are unchanged and the top needs no new
-floorplan or routing.
-
-``make handoff`` writes the views of release 1.3 into ``build/handoff/release_1.3/`` beside those
-of 1.2. The channel's layout, netlist, parasitics, Liberty views and chain list there are the
-changed channel's, and chain 9 of each channel holds the flag's flop (982 flops). The top's GDS
-holds the changed channel, and its chain list follows the changed channel's list. The folder also
-holds ``fill_error_spares.txt``, the spare cells that the change took over, and
-``esinor_channel.changed_layers.txt``, the layer by layer comparison of the 1.2 and 1.3 channel
-GDS.
-
-The masks to remake for the channel are V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6. The change
-adds M1 shapes only as the lower plates of its V1 vias, each inside a cell's M1 pin, so the
-merged M1 geometry is unchanged. Front-end layers, V0 and the layers above M6 are unchanged.
+The channel and the top are new layouts, so every mask of both is new. The swizzler's layout is
+the same as in release 1.2.
 
 Estimates
 =========

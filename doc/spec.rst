@@ -72,13 +72,13 @@ Levels and partitions
 ========  ===================  ================================  =================  =============  ========
 Level     Module               Instances                         Synthesized cells  Routed cells   Ceiling
 ========  ===================  ================================  =================  =============  ========
-Top       ``esinor_top``       1                                 22,566             32,777         60,000
+Top       ``esinor_top``       1                                 22,564             32,293         60,000
 Swizzler  ``esinor_swizzler``  ``u_swizzler``                    20,711             24,760         90,000
-Channel   ``esinor_channel``   ``u_channel0`` to ``u_channel3``  57,263 each        66,520 each    110,000
-Block                          with four channels                272,329            323,617
+Channel   ``esinor_channel``   ``u_channel0`` to ``u_channel3``  58,060 each        67,463 each    110,000
+Block                          with four channels                275,515            326,905
 ========  ===================  ================================  =================  =============  ========
 
-The cell counts are those of the release 1.2 layout, spare cells included, as ``make cell-breakdown`` sorts them in *Cells as routed*. The top's counts are its own logic without
+The cell counts are those of the release 1.4 layout, spare cells included, as ``make cell-breakdown`` sorts them in *Cells as routed*. The top's counts are its own logic without
 the five partition instances, and the routed counts leave out fill, tap and decap cells. The
 ceiling is the ``cells`` figure of each level's locked limits. The plan had estimated 30,000
 cells of top logic, 45,000 for the swizzler and 55,000 for each channel at 64 entries, and
@@ -922,23 +922,23 @@ The 295,000 of the plan counted synthesized cells, and the layout adds its own.
 decap, by the step that added them. A cell counts as synthesized when the synthesized
 netlist has its name, and the other kinds follow the names that the layout steps give.
 The macros count as synthesized cells (four in each channel), and the partition instances
-of the top do not. The layout of release 1.2 holds 323,617 cells, 10% over the plan, of which
+of the top do not. The layout of release 1.4 holds 326,905 cells, 11% over the plan, of which
 2,064 are spare cells:
 
 ==============================================  =======  ========  ======  =================
 Cells                                           Channel  Swizzler  Top     Chip (4 channels)
 ==============================================  =======  ========  ======  =================
-Synthesized                                     57,263   20,711    22,566  272,329
-Removed after synthesis                         -2,919   -158      -130    -11,964
-Scan enable tree (scan_en buffers)              602      285       355     3,048
-Port buffers (input, output)                    1,236    1,321     4,142   10,407
-Setup repair (rebuffer, remap)                  8,473    942       3,999   38,833
-Slew and length repair (load_slew, max_length)  68       7         828     1,107
-Hold buffers (hold)                             754      1,139     77      4,232
-Clock tree (clkbuf)                             537      406       246     2,800
+Synthesized                                     58,060   20,711    22,564  275,515
+Removed after synthesis                         -2,611   -158      -373    -10,975
+Scan enable tree (scan_en buffers)              654      285       367     3,268
+Port buffers (input, output)                    1,230    1,321     4,141   10,382
+Setup repair (rebuffer, remap)                  7,642    942       3,806   35,316
+Slew and length repair (load_slew, max_length)  69       7         791     1,074
+Hold buffers (hold)                             1,277    1,139     62      6,309
+Clock tree (clkbuf)                             636      406       241     3,191
 Spare cells with their tie cells                336      96        624     2,064
 Tie cells split per load                        170      11        70      761
-Routed                                          66,520   24,760    32,777  323,617
+Routed                                          67,463   24,760    32,293  326,905
 ==============================================  =======  ========  ======  =================
 
 The removed cells are gates, inverters and buffers that repair remapped or took out. No
@@ -946,20 +946,20 @@ lockup latch or scan multiplexer is added, because every chain stays in one cloc
 the scan swap keeps each flop's name. The top's port buffers are one for each of its ports,
 including those that face a partition pin and stand in the edge gaps. At the top, 85 scan
 ports now run from the south edge to the partitions' pins, and their length repair takes
-most of the top's 828 slew and length buffers. The hold buffers are sorted by where their
+most of the top's 791 slew and length buffers. The hold buffers are sorted by where their
 chains start and end:
 
 ==========================================  =======  ========  ===  =================
 Hold buffers                                Channel  Swizzler  Top  Chip (4 channels)
 ==========================================  =======  ========  ===  =================
-Chain from an input port                    656      727       50   3,401
-Chain ending on a scan input (SI)           44       41        24   241
+Chain from an input port                    798      727       35   3,954
+Chain ending on a scan input (SI)           90       41        34   435
 ==========================================  =======  ========  ===  =================
 
 Release 1.1 held 319,943 cells with one chain a partition and no spares. Without its spares,
-release 1.2 holds 321,553. Most of the difference is the channel's setup repair, which took
-8,473 cells against 7,020 in a run of the same netlist before one port buffer was put back
-(setup repair follows a different course after any change upstream).
+this layout holds 324,841, and release 1.2 held 321,553. The channel's hold buffers, 1,277
+against 754 in release 1.2, make most of that difference, while its setup repair took 7,642
+cells against 8,473 (repair follows a different course after any change upstream).
 
 Release 1.0 held 347,969 cells. Three changes took 28,000 of them out (run record *Area
 recovery*). Hold is repaired with the margins of *Hold margins of the layout*, the scan

@@ -481,6 +481,19 @@ channel while the core reset falls, and the mutant then keeps ``awvalid`` high p
 that the ports are idle in reset. Coverage stands at 100% of lines and 98.9% of branches in
 the channel and 100% and 99.0% in the top's runs.
 
+Release 1.4 gates the AXI valids with ``rst_n``, so a valid that a missing reset leaves high is
+no longer seen while ``rst_n`` is low, and the check above lost the AW queue's mutant again. Its
+whole channel run (run record *Wait queue rate and AXI valids in reset*) caught 28 of 30 and 18
+of 20. The reset case now also runs with the readies raised as the reset reaches the channel,
+and a hit after queued lookups of its set have drained must keep the plain hit's latency, which
+catches a per-set count that misses a decrement. With both, the release run's channel draw
+(run record *Fifth release sign-off runs*) caught 28 of 30 and 19 of 20. Survivors 21 and 30 change only the
+window's copy of a compressed or reserved state, as above. Survivor 100 lets the wait queue's
+empty flag ignore its two registers. The flush's last step also waits for an empty window, and
+every queued lookup holds a window entry, so no port sees it. The queue's unit test fails on it
+(``empty 1 with 1 records held``). The top's draw caught 29 of 30 and 20 of 20, and its bucket compare
+survivor was again not tried for equivalence.
+
 The first flat timing run on a complete layout met setup at both corners and missed hold
 by 6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in
 the budget record. Flat timing of the layout at RTL freeze (run record *Flat timing at RTL

@@ -129,7 +129,8 @@ again could not run (yosys ended with -9). Survivor 109 misses the decrement of 
 of queued lookups when one leaves the queue as another enters. With the queue at full rate that
 costs two cycles of latency and no rate, and ``+test=latency`` now checks that a hit after
 queued lookups of its set have drained keeps the plain hit's latency, which fails such a copy
-in any of the 32 sets. Neither check was run again before the release run.
+in any of the 32 sets. The release run's draws caught both (run record *Fifth release sign-off
+runs*): 28 of 30 and 19 of 20 in the channel, 29 of 30 and 20 of 20 at the top.
 
 The bench's own figures moved with the queue: ``expansion_quads_per_cycle`` from 0.215 to 0.245
 and ``random_quads_per_cycle`` from 1.014 to 1.099, both runs with metadata misses.
