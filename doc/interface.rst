@@ -807,5 +807,5 @@ ports become ready within nine ``ring_clk`` cycles, and a sender waits for
 ``ring_in_ready``. The design specification derives these figures in section *Resets*.
 They assume that every synchronizer settles in two cycles. Each synchronizer that settles
 a cycle late (a metastable first stage) adds one cycle of its destination clock to a
-figure: the ring side then follows the core side into reset within four ``ring_clk`` and
+figure: the ring side then follows the core side into reset within four ``ring_clk`` cycles plus
 five ``clk`` cycles, and the ring ports may become ready a cycle after the bound.
