@@ -73,5 +73,7 @@ the slow corner.
 Not checked
 -----------
 
-The CI steps were run on a clean checkout afterwards, not beside this call. Gate-level
-simulation with delays was not run, so the reset path's 0.4 ns rests on timing alone.
+The CI steps ran after this call, not beside it: ``.ci/run`` with an empty home folder on a
+clean checkout of commit 4a9dedb, which adds only documents and this record to 514c988, gave
+28 passed and 0 failed in 24 minutes. Gate-level simulation with delays was not run, so the
+reset path's 0.4 ns rests on timing alone.
