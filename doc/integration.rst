@@ -302,6 +302,10 @@ Known limits
   map to its channel are used, about a quarter of them. The cache reaches about 4,096 tiles per
   channel.
 - A lookup waits behind the queued lookups of its set even when they are for another line.
+  Behind a miss, a stream of one lookup a cycle through that set keeps full rate, but its
+  lookups keep the latency of the queue until the intake pauses.
+- The AXI valids follow ``rst_n`` low within 0.4 ns at the pins, so a fabric that samples them
+  sooner after ``rst_n`` falls can still see one high (interface specification, *Resets*).
 - A metadata write-back read or fill install waits while lookups keep its way busy, for up
   to 63 cycles. In the one cycle it then takes the way, a hit to that way is queued and can
   wait for an unrelated fill. The same holds for a queue head that has given way to new
