@@ -89,7 +89,7 @@ Run                       Checks                                                
 ``+test=tiles``           Back-to-back writes and reads to one clear tile, two tiles sharing a state word, depth and stencil planes of one tile kept apart, partial stencil coverage, compressed and reserved states, changes to one state word with idle cycles between them and to every word of a line back to back
 ``+test=misses``          Merged misses on one fill, a metadata miss storm with a full window and dirty evictions, a fast clear of 64 cached tiles read back at full intake rate, two lines in every set after a flush, the least recently used victim in every set, dirty victims whose own or whose set's other way's changes wait in the overlay, a victim read again before the B of its write-back, reads beside an urgent drain, hits at full rate after lookups waited on a fill, and hits that pass a miss with a clean and a dirty victim  ``clear_then_read_quads_per_cycle``, reported
 ``+test=hazards``         Memory that reorders reads against writes and across IDs, long latency, in-flight table collisions, the starvation hold for a read and for a write, two accesses starving at once in different buckets, same-tile pairs that take the last free window entries, a write inserted on the edge where the older read of its tile issues                                                                                                                                                                                      ``bucket_wait_cycles`` and ``bucket_write_wait_cycles``, each within its bound
-``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above, closed-row reads that leave in insert order                                                                                                                                                                                                                                                                                 ``closed_row_wait_cycles``, at least 65 and within its bound
+``+test=axi_stress``      ``wready``, ``awready`` and ``arready`` held low for long stretches, W order and ``wlast``, a constant row-hit stream with one closed-row access and bounds on its wait from below and above, closed-row reads that leave in insert order. Then, in each channel, reads of the open rows of eight banks at a time, opened by picks long before, and older closed-row reads of the same banks: the open-row reads issue first and back to back                                                                             ``closed_row_wait_cycles``, at least 65 and within its bound
 ``+test=resets``          Each reset alone in mid-traffic with ring transfers queued, both together, at the minimum length, from a random start state, in each cycle of a ring transfer, a core reset alone at four phases of ``ring_clk``, a core reset alone while every channel holds writes at a low ``awready``, and an access in the first cycle after each reset ends. Ring ports closed for the minimum idle time after the later reset ends. A 30 ns core reset at a random phase while every channel holds AW, W and AR at low readies, run with the readies low until 24 cycles after the reset and with the readies raised as the reset reaches the channels: every valid low at each rising edge in the reset, none rising again before a new request is accepted, and only the new traffic reaching the memory
 ``+test=ring``            Reads and writes of every register of every node, unmapped addresses, nodes 6 and 7, the model's 320 address vectors through all 16 surfaces, traffic with write errors and reserved ops, the flush command and its busy status, and the counters cleared by a write
 ``+test=registers``       Every descriptor field written in both orders, each write read back at once and the whole table after each pass, then DROPPED driven to 0xFFFF and past it by 65,576 reserved-op requests, cleared, and counted again from zero, and random traffic on the table afterwards
@@ -168,8 +168,10 @@ Not checked
 The following are not checked, and the reason is given for each.
 
 - The benefit of the open-row preference. The memory model has no DRAM banks or rows, so
-  the runs check that the picker issues one address a cycle and never starves an entry,
-  not that it raises DRAM efficiency.
+  the runs check that the picker issues one address a cycle, never starves an entry and
+  puts reads of open rows ahead of older closed-row reads, not that it raises DRAM
+  efficiency. The open-row case of ``+test=axi_stress`` uses reads alone and two rows in
+  each bank; no write is aimed at an open row.
 - The compressed copy of a tile, which another unit keeps. The block only treats the
   compressed state as the specification says.
 - Descriptor or clear value changes while requests to that surface are in the block, which
@@ -216,8 +218,9 @@ The following are not checked, and the reason is given for each.
   inactive region of their edge, so they always see what the test sequence did on it.
   Before these changes the port traces of all twelve runs differed between the two
   simulators, and ``clear_then_read_quads_per_cycle`` was 0.960 in Verilator and 1.466 in
-  the team's simulator. Now the twelve runs give the same port traces in both (205,418
-  transfers, compared with a monitor kept outside the repository). The sign-off command's
+  the team's simulator. On the bench of commit c55add6 the twelve runs gave the same port
+  traces in both (205,418 transfers, compared with a monitor kept outside the repository).
+  Later additions to the runs were not compared in this way. The sign-off command's
   bench check (``signoff run signoff/esinor_top.toml --only design,bench``) gives
   ``clear_then_read_quads_per_cycle`` 1.444. Its gate-level runs at each level
   (``signoff run signoff/NAME.toml --only gatesim``) give the same value and every other
@@ -493,6 +496,26 @@ empty flag ignore its two registers. The flush's last step also waits for an emp
 every queued lookup holds a window entry, so no port sees it. The queue's unit test fails on it
 (``empty 1 with 1 records held``). The top's draw caught 29 of 30 and 20 of 20, and its bucket compare
 survivor was again not tried for equivalence.
+
+The open-row table's valid bits (``open_valid_q`` in the window) are seen at the ports only
+through the pick order, and only where no pick to a bank falls between the pick that opened
+its row and the insert of a read of that row. Every pick refreshes the row-hit bits of the
+entries of its bank, and the other runs insert their row hits right after picks to the same
+bank, so a fault that keeps the valid bits clear outside reset (the reset condition of
+``open_valid_q`` inverted) passes all other eleven runs and the other sequences of
+``+test=axi_stress``. The open-row case of that run (*Runs*) opens row 12 in all 16 banks of
+a channel, then holds ``arready`` low while four closed-row reads of other banks fill the
+port's address queue, inserts a closed-row read and a younger open-row read in each of eight
+banks, and raises ``arready``. The eight open-row reads must issue before any of those
+closed-row reads, and back to back. The case passes on the design in the team's simulator,
+and fails in every channel with that fault switched on by hand in a scratch copy of the RTL
+outside the repository (``a closed-row read issued in place 4, ahead of a younger read of its
+bank's open row in place 19``). It also fails with the table's valid bits written 0 at the
+pick, and with the inserted entry's row-hit bit taken from the last pick alone. The top's
+bench, coverage and mutant checks (``make bench``) on the RTL of commit f23a3f1 with this
+case pass all twelve runs in Verilator, with the same places in the case as in the team's
+simulator and every bench figure unchanged, at 100% of lines and 99.3% of branches, and
+caught 29 of 30 and 20 of 20 mutants, the window's bucket compare again the one survivor.
 
 The first flat timing run on a complete layout met setup at both corners and missed hold
 by 6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in

@@ -2203,6 +2203,7 @@ module esinor_tb;
     wait_drain(40000);
     row_hit_stream();
     closed_row_order();
+    open_row_table();
     finish_traffic();
   endtask
 
@@ -2213,16 +2214,7 @@ module esinor_tb;
   // while the window fills and is let go for a few cycles in between, so that younger reads
   // take the slots freed by older ones. Every read issues well before the age limit.
   task automatic closed_row_order();
-    descriptor_t d;
-    d.depth_base = 40'h01_8000_0000;
-    d.stencil_base = 40'h02_8000_0000;
-    d.depth_meta = 40'h03_4000_0000;
-    d.stencil_meta = 40'h03_6000_0000;
-    d.pitch = 512;
-    d.tiling = 0;
-    d.chan_mask = 0;
-    d.bank_mask = 0;
-    configure_surface(3, d);
+    configure_row_surface();
     set_memory(20, 20, 0);
 
     // Tile t = 512 * row + 32 * bank + channel, with two fresh rows in each round
@@ -2289,6 +2281,127 @@ module esinor_tb;
           bench_fail($sformatf("channel %0d: last of %0d closed-row reads left %0d cycles after arready rose, the bound is %0d",
                                c, waiting, issue_last_cycle[c] - released, waiting + LATENCY_BOUND));
       end
+  endtask
+
+  // Surface 3 of the closed-row and open-row cases: 512 tiles a row, channel and bank taken
+  // straight from the tile number, so tile t = 512 * row + 32 * bank + channel
+  task automatic configure_row_surface();
+    descriptor_t d;
+    d.depth_base = 40'h01_8000_0000;
+    d.stencil_base = 40'h02_8000_0000;
+    d.depth_meta = 40'h03_4000_0000;
+    d.stencil_meta = 40'h03_6000_0000;
+    d.pitch = 512;
+    d.tiling = 0;
+    d.chan_mask = 0;
+    d.bank_mask = 0;
+    configure_surface(3, d);
+  endtask
+
+  // Depth read of surface 3 to one bank and row of a channel
+  function automatic quad_req_t bank_row_request(int c, int bank, int row);
+    return make_request(OP_READ, 3, 16'(128 * bank + 4 * c), 16'(4 * row), 4'hf, 4'h0);
+  endfunction
+
+  // The open-row table keeps the row of every bank from picks long past. In each channel,
+  // after the metadata lines are fetched, row 12 is opened in all 16 banks, one read at a time. Then, with arready low,
+  // four closed-row reads of other banks fill the port's address queue and wait, and eight
+  // banks get a closed-row read followed by a read of the bank's open row, inserted with no
+  // pick to their bank in between. When arready rises, all eight open-row reads must issue
+  // before any of the closed-row reads of those banks, and back to back. No pick refreshes
+  // their row-hit bits first, so they come only from the table. The second phase tests the
+  // other eight banks, whose open rows the first phase's picks have set.
+  task automatic open_row_table();
+    configure_row_surface();
+    set_memory(20, 20, 0);
+    for (int c = 0; c < 4; c++) begin
+      int open_row [16];
+      // Fetch the metadata lines of rows 13 and 12 first, so that every read of the case hits
+      for (int half = 0; half < 2; half++)
+        for (int row = 13; row >= 12; row--) begin
+          preset_quad_lines(3, 1024 * half + 4 * c, 4 * row, TILE_EXPANDED);
+          push(0, bank_row_request(c, 8 * half, row));
+          wait_drain();
+        end
+      for (int bank = 0; bank < 16; bank++) begin
+        push(0, bank_row_request(c, bank, 12));
+        wait_drain();
+        open_row[bank] = 12;
+      end
+
+      for (int phase = 0; phase < 2; phase++) begin
+        quad_req_t fillers [$];
+        quad_req_t closed [$];
+        quad_req_t hits [$];
+        bit [15:0] hit_ids [$];
+        bit [15:0] closed_ids [$];
+        int first_hit;
+        int last_hit;
+        int first_closed;
+
+        for (int k = 0; k < 4; k++) begin
+          int bank;
+          bank = 2 * k + 1 - phase;
+          fillers.push_back(bank_row_request(c, bank, 25 - open_row[bank]));
+          open_row[bank] = 25 - open_row[bank];
+        end
+        for (int bank = phase; bank < 16; bank += 2) begin
+          closed.push_back(bank_row_request(c, bank, 25 - open_row[bank]));
+          hits.push_back(bank_row_request(c, bank, open_row[bank]));
+          hit_ids.push_back(hits[$].id);
+          closed_ids.push_back(closed[$].id);
+          open_row[bank] = 25 - open_row[bank];
+        end
+
+        issue_ids[c].delete();
+        issue_watch = 1;
+        ar_hold_low[c] = 1;
+        foreach (fillers[i])
+          push(i % 2, fillers[i]);
+        while (!intake_idle())
+          @(posedge clk);
+        wait_cycles(LATENCY_BOUND);
+        foreach (closed[i])
+          push(i % 2, closed[i]);
+        while (!intake_idle())
+          @(posedge clk);
+        wait_cycles(LATENCY_BOUND);
+        foreach (hits[i])
+          push(i % 2, hits[i]);
+        while (!intake_idle())
+          @(posedge clk);
+        wait_cycles(LATENCY_BOUND);
+        ar_hold_low[c] = 0;
+        wait_drain();
+        issue_watch = 0;
+
+        if (issue_ids[c].size() != fillers.size() + closed.size() + hits.size()) begin
+          bench_fail($sformatf("channel %0d: %0d of %0d reads of the open-row case issued", c, issue_ids[c].size(),
+                               fillers.size() + closed.size() + hits.size()));
+          continue;
+        end
+        first_hit = issue_ids[c].size();
+        last_hit = -1;
+        first_closed = issue_ids[c].size();
+        foreach (issue_ids[c][i]) begin
+          if (hit_ids.find_first_index(id) with (id == issue_ids[c][i]).size() > 0) begin
+            if (i < first_hit)
+              first_hit = i;
+            last_hit = i;
+          end else if (closed_ids.find_first_index(id) with (id == issue_ids[c][i]).size() > 0 && i < first_closed) begin
+            first_closed = i;
+          end
+        end
+        bench_note($sformatf("channel %0d, banks %s: open-row reads issued in places %0d to %0d, the first closed-row read of those banks in place %0d",
+                             c, phase ? "1, 3 .. 15" : "0, 2 .. 14", first_hit, last_hit, first_closed));
+        if (first_closed < last_hit)
+          bench_fail($sformatf("channel %0d: a closed-row read issued in place %0d, ahead of a younger read of its bank's open row in place %0d (open-row table)",
+                               c, first_closed, last_hit));
+        else if (last_hit - first_hit + 1 != hits.size())
+          bench_fail($sformatf("channel %0d: the %0d reads of open rows issued over %0d places, not back to back",
+                               c, hits.size(), last_hit - first_hit + 1));
+      end
+    end
   endtask
 
   // One read of the row-hit stream
