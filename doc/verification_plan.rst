@@ -516,6 +516,10 @@ bench, coverage and mutant checks (``make bench``) on the RTL of commit f23a3f1 
 case pass all twelve runs in Verilator, with the same places in the case as in the team's
 simulator and every bench figure unchanged, at 100% of lines and 99.3% of branches, and
 caught 29 of 30 and 20 of 20 mutants, the window's bucket compare again the one survivor.
+The channel's check (``signoff run signoff/esinor_channel.toml --only
+lock,design,bench,coverage,mutants``) on the same RTL and bench passes at 100% of lines and
+99.1% of branches, and caught 28 of 30 and 19 of 20 mutants, with the three survivors of the
+release 1.4 draw described above.
 
 The first flat timing run on a complete layout met setup at both corners and missed hold
 by 6.8 ps at the fast corner on the swizzler's intake, which led to the hold rebudget in
